@@ -1,0 +1,376 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. TXC block plan, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=========================================
+TXC Text Compositor Block Specification
+=========================================
+
+1 Overview
+==========
+
+TXC is the crawl-and-roll text compositor of a broadcast character generator.
+One instance keys anti-aliased text over one program output, and the chip
+carries two identical instances. The block is hardened flat as the level
+``txc`` in sky130 (sky130_fd_sc_hd) with ten SRAM macros of the kit, and is
+delivered as a hard macro with its own LEF, Liberty, netlist, SPEF and SDC.
+
+Glyph descriptors and tiles enter on the west edge. The glyph walker addresses
+the glyph cache in every core cycle, the resampler places each pixel at its
+subpixel offset, the dilation unit derives edge, outline and shadow from five
+lines of coverage, and the keyer composites the four layers into key and 4:2:2
+fill. The result leaves through an asynchronous FIFO on the east edge. Data
+therefore flows west to east along the long axis of a 4:1 outline.
+
+What the ports and registers do is given in the TXC Interface Specification.
+This document gives the structure that implements it, with its main sizes and
+margins.
+
+2 Targets
+=========
+
+The targets of the block are listed below.
+
+.. table:: Targets
+
+   ==============================  ==========================================
+   Item                            Target
+   ==============================  ==========================================
+   Core clock                      82.5 MHz (12.121 ns), setup uncertainty 3%
+   Register clock                  41.25 MHz, clk_core / 2, synchronous
+   Pixel clock                     74.25 MHz, asynchronous
+   Setup corner                    ss_100C_1v60 with 5% OCV
+   Hold corners                    ss_100C_1v60 and ff_n40C_1v95
+   Clock skew                      0.6 ns in each domain
+   Throughput                      1,920-pixel line in at most 1,940 cycles
+   Latency                         16 core cycles beyond the two-line delay
+   Cell count                      about 34,000 (estimate)
+   Macros                          6 glyph banks, 4 line buffers
+   Starting utilization            46%
+   Outline                         about 4:1, pins on the short edges only
+   Static IR drop                  3% per rail
+   Signal layers                   met1 to met4, grid on met4 and met5
+   ==============================  ==========================================
+
+3 Units
+=======
+
+The RTL has one module per file. The units are listed below in data-flow
+order, with their instance names in ``txc``.
+
+.. table:: Units
+
+   ==========  ================  ============  ================================================
+   Instance    Module            Domain        Function
+   ==========  ================  ============  ================================================
+   u_axi       txc_axi_regs      clk_axi       AXI4-Lite slave and register file
+   u_control   txc_control       clk_core      field and line sequencing, shadow registers,
+                                               status counters
+   u_load      txc_load          clk_core      load stream parser, tile, advance and
+                                               descriptor writes, wait and field marks
+   u_desc      txc_descriptors   clk_core      descriptor list (two buffers of
+                                               DESCRIPTOR_DEPTH) and advance table
+   u_walker    txc_walker        clk_core      position recurrence, prefetch, bank addresses
+   u_cache     txc_glyph_cache   clk_core      six glyph banks and their capture registers
+   u_align     txc_aligner       clk_core      bank select and 4 by 2 sample window
+   u_resample  txc_resampler     clk_core      4-tap horizontal, 2-tap vertical filter
+   u_lines     txc_line_store    clk_core      four line buffers and the 5 by 5 window
+   u_dilate    txc_dilate        clk_core      edge, outline and shadow with their styles
+   u_keyer     txc_keyer         clk_core      premultiplied compositing and 4:2:2
+   u_fifo      txc_output_fifo   core to pix   16-word FIFO with Gray pointers
+   u_pixel     txc_pixel_out     clk_pix       strobe capture, key timing, output registers
+   ==========  ================  ============  ================================================
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+``txc_glyph_bank``, ``txc_line_bank``, ``txc_clock_gate`` (on
+sky130_fd_sc_hd__sdlclkp), ``txc_sync`` and ``txc_reset_sync``.
+
+4 Memories
+==========
+
+4.1 Sizes
+---------
+
+Every memory of the block is listed below. The SRAMs are the kit's dual-port
+macros, with port 0 read-write and port 1 read-only.
+
+.. table:: Memories
+
+   ===============  ===================================  =====  ====================================
+   Memory           Macro or cells                       Count  Contents
+   ===============  ===================================  =====  ====================================
+   Glyph banks      sky130_sram_2kbyte_1rw1r_32x512_8    6      32 tiles of 24 by 32 samples, 4 bits
+   Line buffers     sky130_sram_1kbyte_1rw1r_8x1024_8    4      one line of 1,920 samples each
+   Descriptor list  flip-flops                           2 x    tile (5), style (2), end of line (1)
+                                                         DEPTH
+   Advance table    flip-flops                           32     advance in 1/16 pixel (9)
+   Output FIFO      flip-flops                           16     key (10) and fill (20)
+   ===============  ===================================  =====  ====================================
+
+A tile is 32 rows of three 32-bit words, so the cache needs 32 x 32 x 3 =
+3,072 words, and six banks of 512 words hold exactly that. Word ``w`` of row
+``r`` lies in bank ``3 (r mod 2) + w`` at address ``16 t + r / 2``.
+
+4.2 Conflict-free reads
+-----------------------
+
+Each output pixel reads only its own glyph's tile, and its window is four
+columns of two adjacent rows. The two rows always have different parity, so
+they lie in different bank rows, and every word of both rows can be read in
+one cycle on the six read ports. The walker therefore reads all six banks in
+every advancing cycle, at one address for the even row and one for the odd
+row, and the aligner picks the columns. The read ports never conflict, whatever
+the advances, and narrow glyphs cost no cycles.
+
+4.3 Descriptor list as a stream
+-------------------------------
+
+The descriptor list holds two buffers of DESCRIPTOR_DEPTH entries used in
+turn. The walker frees an entry as it fetches it and the load unit refills free
+entries, so a line may hold any number of glyphs and the depth sets only how
+far ahead the font DMA must run. At 1,920 pixels a line of 8-pixel glyphs needs
+241 entries, more than the 192 entries of the planned depth, and is drawn while
+the list refills. An entry has 8 bits, since tile and style use all 128 codes of
+seven bits and the end-of-line flag needs its own.
+
+5 Pipeline
+==========
+
+5.1 Stages
+----------
+
+The fetch, resample, dilate and key chain runs in lock-step under one advance
+enable. The enable is a register in the output FIFO that falls only when the
+FIFO is almost full. Every stage holds while it is low, so no pixel is lost and
+no glyph switch inserts a bubble. The enable also gates the read clock of every
+glyph bank and both clocks of every line buffer, because the macros latch their
+address and change their read data on every rising edge.
+
+The stages are listed below. Pixel ``x`` enters the FIFO in the sixteenth
+advancing cycle counted from its walker cycle.
+
+.. table:: Pipeline stages
+
+   ==========  ======  =====================================================
+   Stage       Cycles  Work
+   ==========  ======  =====================================================
+   Walker      1       position add, glyph-end compare, glyph switch, bank
+                       addresses to the SRAM pins
+   Read        1       SRAM read, data captured beside each bank
+   Align       1       bank select, shift to the 4 by 2 window
+   Resample    3       horizontal taps, vertical taps, rounding to 4 bits
+   Window      3       line buffer read, two pixels of look-ahead
+   Dilate      2       edge, outline and shadow maxima with their styles
+   Key         4       premultiply and composite four layers, 4:2:2
+   FIFO write  1
+   Total       16
+   ==========  ======  =====================================================
+
+5.2 Walker loop
+---------------
+
+The walker recurrence is the one loop that pipelining cannot cut. In each cycle
+it adds one pixel to the source position, compares against the current glyph's
+end, switches to the next glyph and forms the bank addresses, which reach the
+SRAM address pins before the next edge. The loop is kept short in three ways.
+The next two glyphs' tile, style and advance are prefetched into registers, so
+the descriptor list's read mux and the advance table's read mux are off the
+loop. The distance to the glyph end is kept as a remaining count, so the
+compare is the borrow of one subtraction. Both candidate addresses, for the
+current glyph and the next, are formed a cycle ahead, so the loop ends in one
+2:1 select for each bank. Every advance is at least one pixel, so one step
+passes at most one glyph end.
+
+The functional ECO adds a signed tracking value to each advance. In this
+structure that add falls into the prefetch of the next advance, outside the
+loop. The tracked advance saturates at one pixel, so it keeps nine bits and one
+glyph end a step.
+
+5.3 Line timing
+---------------
+
+The keyer composites line ``y`` while the walker works on line ``y + 2``. A
+pixel takes the style of the glyph at its column two lines further on, and
+each layer takes the style of the column that won its maximum. With ink in
+tile rows 2 to 27, the last two lines of a text row carry no coverage, so the
+next row's style is never seen in a row's own pixels.
+
+5.4 Throughput and latency
+--------------------------
+
+One pixel leaves the pipeline in every advancing cycle. The walker forms 1,922
+addresses per line, 1,920 pixels and the two columns of look-ahead, and the
+last output pixel is written 16 cycles after its walker cycle, so a line takes
+1,919 + 16 = 1,935 advancing cycles. The specification allows 1,940, which
+leaves 5 cycles. The 1080i line lasts 2,200 pixel cycles, or 2,444 core cycles,
+so about 250 core cycles of the line remain after the FIFO back-pressure that
+the slower pixel clock causes.
+
+The pixel side starts a line 64 pixel cycles after its strobe. The strobe
+reaches the core in two pixel cycles and three core cycles, the line starts two
+core cycles later, and the first word needs 16 core cycles and a pointer
+synchronizer of three pixel cycles to become visible. That is about 25 pixel
+cycles, which leaves 39 pixel cycles of margin. Once the FIFO is full the core
+waits for the pixel side, so 16 words suffice.
+
+6 Clocks and Resets
+===================
+
+6.1 Clocks
+----------
+
+The clocks are listed below.
+
+.. table:: Clocks
+
+   ==========  ===========  =========  ==========  =================  ================
+   Clock       Frequency    Period     Source      Setup uncertainty  Hold uncertainty
+   ==========  ===========  =========  ==========  =================  ================
+   clk_core    82.5 MHz     12.121 ns  west pin    0.364 ns           0.05 ns
+   clk_axi     41.25 MHz    24.242 ns  west pin    0.727 ns           0.05 ns
+   clk_pix     74.25 MHz    13.468 ns  east pin    0.404 ns           0.05 ns
+   shift       20 MHz       50 ns      all three   1.5 ns             0.05 ns
+   ==========  ===========  =========  ==========  =================  ================
+
+``clk_axi`` is divided from ``clk_core`` outside the block with aligned rising
+edges, so paths between the two are timed as synchronous. ``clk_pix`` is
+asynchronous to both. The block is one flat level, so sign-off's timing is the
+flat timing of the block.
+
+6.2 Crossings
+-------------
+
+Two groups of signals cross between asynchronous domains. Output words cross
+from core to pixel through the FIFO, with two-stage synchronizers on the Gray
+pointers. The line strobe crosses from pixel to core as one toggle per line
+through a two-stage synchronizer, with the field flag held stable beside it
+until the next line, so the core can never see the two strobes apart. The
+resets of the core and pixel domains are synchronized into each other's
+domain.
+
+6.3 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer. Both FIFO pointers and the strobe toggle are
+cleared while either the core or the pixel reset is asserted, and edge
+detectors load the synchronized level on release so that no false event
+appears. After either reset the pixel side sends the transparent pixel, the
+descriptor list is cleared, descriptors are dropped until the next field mark,
+and the core waits for the next field strobe. The minimum length of each reset
+covers three cycles of the slowest clock that it reaches plus that clock's
+synchronizer, which gives 80 ns for the core and pixel resets and 150 ns for
+the register reset.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is sized so that standard cells and macros fill 46% of it, as OpenROAD
+counts utilization. The macro area is derived below.
+
+.. table:: Macro area
+
+   ===================================  =====  =================  ============
+   Macro                                Count  Size (um)          Area (mm2)
+   ===================================  =====  =================  ============
+   sky130_sram_2kbyte_1rw1r_32x512_8    6      683.10 x 416.54    1.707
+   sky130_sram_1kbyte_1rw1r_8x1024_8    4      455.30 x 446.46    0.813
+   Total                                10                        2.520
+   ===================================  =====  =================  ============
+
+The core height is set by the macro columns, each of which holds two macros, two
+write strips of about 25 um and a central channel. The line store needs
+2 x 446.46 + 2 x 25 + 280 = 1,223 um and the glyph cache
+2 x 416.54 + 2 x 25 + 350 = 1,233 um, so the core is at least 1,233 um high.
+The length then follows from the area. With about 0.5 mm2 of cells the core is
+(2.52 + 0.5) / 0.46 = 6.6 mm2, or 5.3 mm long, close to 4:1. The floorplan
+script fails when a macro column does not fit. The outline is fixed at RTL
+freeze.
+
+7.2 Zones
+---------
+
+The zones from west to east are listed below.
+
+.. table:: Zones
+
+   ============  ============  =====================================================
+   Zone          Length        Contents
+   ============  ============  =====================================================
+   West          about 0.6 mm  pins, u_axi, u_load, u_control, u_desc, u_walker
+   Glyph cache   about 2.2 mm  banks 0 to 2 in a north row and 3 to 5 in a south
+                               row, word w in column w, u_align under the middle
+                               column, u_resample under the east column
+   Line store    about 1.0 mm  two line buffers north and two south, u_dilate
+                               between them
+   East          remainder     u_keyer, u_fifo, u_pixel, pins
+   ============  ============  =====================================================
+
+Each macro is turned so that its read port (``dout1``, on the top edge in R0)
+faces the central channel and its read address pins (``addr1``, on the east
+side in R0) face west, toward the walker. The north row is therefore turned
+R180 and the south row mirrored about its vertical axis (MY). The write port
+then faces the long edge, and a strip of about 25 um between each macro row and
+the long edge carries the write buses. Each bank's read data are captured in
+registers beside it and reach the aligner in the next cycle.
+
+The walker and fetch region holds u_desc, u_walker, the capture registers and
+u_align. It is kept below 60% local density, so that the tracking ECO can place
+up to 150 cells there without moving anything outside it.
+
+7.3 Pins
+--------
+
+No pin lies on the north or south edge. The west edge carries the load stream,
+AXI4-Lite, scan, the core and register clocks and their resets, with
+``clk_core`` at the middle of the edge. The east edge carries key, fill,
+strobes, the pixel clock and its reset. Every input is driven by
+sky130_fd_sc_hd__buf_4 and every output drives 20 fF. Port budgets count from
+the mean clock arrival at the registers, as listed below.
+
+.. table:: Port budgets in func mode
+
+   ==========================  =====  ==========  ===============  ================
+   Ports                       Edge   Clock       Input delay      Output delay
+   ==========================  =====  ==========  ===============  ================
+   ld_*                        west   clk_core    45% (5.454 ns)   45% (5.454 ns)
+   s_axi_*                     west   clk_axi     50% (12.121 ns)  50% (12.121 ns)
+   vid_*                       east   clk_pix     40% (5.387 ns)
+   mix_*                       east   clk_pix                      40% (5.387 ns)
+   scan_*, test_mode           west   shift       40% of 50 ns     40% of 50 ns
+   ==========================  =====  ==========  ===============  ================
+
+7.4 Power grid
+--------------
+
+Signals use met1 to met4. The grid uses met1 rails, met4 straps and met5
+straps, with met5 straps over every macro joined to the macro supply pins. The
+block's supply pins are its met5 straps. Static IR drop is at most 3% on each
+rail with 4 mW for each glyph bank and 2 mW for each line buffer.
+
+7.5 Clock tree
+--------------
+
+The core clock enters at the middle of the west edge. An unloaded feeder
+carries it to the middle of the channel, where it splits into a balanced binary
+trunk (halves, quarters, eighths) with equal wire and equal buffers to eight
+taps along the channel. Each tap feeds a local tree, so that skew stays within
+0.6 ns at every corner. A trunk tapped in series along its length would not
+meet this, because each 500 um segment adds about 0.4 ns at the slow corner.
+The AXI tree is small and sits at the west end. Its root is delayed by clock
+buffers and wire of the same kind as the core feeder, not by delay cells, so
+that it tracks the core tree's insertion delay at every corner. The pixel tree
+sits at the east end.
+
+8 Scan
+======
+
+Every flip-flop is a scan flip-flop. There are eight chains, six in clk_core,
+one in clk_axi and one in clk_pix, so no chain crosses a clock and no lockup
+latch is needed. No chain ends on a synchronizer's first stage. Every clock
+gate opens while ``scan_en`` is 1, and ``test_mode`` bypasses the reset
+synchronizers.
