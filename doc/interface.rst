@@ -101,8 +101,9 @@ listed below.
                  The pixel side clears its FIFO read side and sends the
                  transparent pixel.
    rst_pix_n     strobe capture, FIFO read side, output registers (transparent  load parser, advance table,
-                 pixel). In the core: descriptor list, walker, prefetch,        status and counters,
-                 discard count, field sync, FIFO write side, line sequencing.   glyph cache, AXI registers
+                 pixel). In the core: descriptor list, walker, prefetch,        other status and counters,
+                 discard count, field sync, FIFO write side, line sequencing,   glyph cache, AXI registers
+                 RUNNING.
    rst_axi_n     every AXI register to its reset value, AXI handshake state.    everything in the core and
                                                                                 pixel domains
    ============  =============================================================  ==============================
@@ -251,8 +252,9 @@ EOL has been accepted.
 5.3 Underrun and discard
 ------------------------
 
-The walker never waits for a descriptor. If it needs the next descriptor and the
-list holds none, the line underruns. The rest of the line is transparent, and
+The walker never waits for a descriptor. If it needs the next descriptor for
+one of pixels 0 to 1,919 and the list holds none, the line underruns. The two
+look-ahead slots after pixel 1,919 need no descriptor. The rest of the line is transparent, and
 ``STATUS.UNDERRUN`` is set. A line also underruns from pixel 0 when its list
 has not started to arrive at the line's start, or when discards are pending then.
 
@@ -260,7 +262,8 @@ Every line removes its own list from the stream, through its EOL, even if
 entries arrive late. When a line underruns, or when it ends before the walker
 has fetched its EOL (for example because the glyphs reach past pixel 1,919),
 one EOL is added to the discard count. While the walker is not drawing from the
-list and the discard count is not zero, it removes one entry per cycle and
+list (between lines, and for the rest of a line after it underran) and the
+discard count is not zero, it removes one entry per cycle and
 lowers the count at each EOL. Only the late line and, if its entries are still
 missing when the next line starts, that next line are damaged.
 
@@ -382,7 +385,9 @@ Each style ``s`` (0 to 3) has one color register per layer ``l`` with alpha
 ``A``, and ``Y``, ``Cb``, ``Cr`` (section 8). The layers are composited back to
 front, shadow, outline, edge and face, in premultiplied form. With
 ``m(a, b) = (t + (t >> 8)) >> 8`` and ``t = a * b + 128`` (``a`` unsigned,
-``b`` signed, which gives ``a * b / 255`` rounded)::
+``b`` signed). For ``b >= 0`` this is ``a * b / 255`` rounded, and for negative
+``b`` it can differ from that by one. The formula as written is the
+definition::
 
    K = 0;  PY = 0;  PB = 0;  PR = 0
    for layer in shadow, outline, edge, face:
@@ -449,7 +454,8 @@ walker forms pixel ``x``'s glyph bank address to the cycle that writes output
 pixel ``x`` into the FIFO, for the output line two lines earlier. A line takes
 1,935 advancing core cycles from the walker's address of pixel 0 to the FIFO
 write of pixel 1,919. ``LINE_CYCLES`` reports this count for each line, less
-the cycles in which the pipeline held for the FIFO.
+the cycles in which the pipeline held for the FIFO. It is updated in the cycle
+of that FIFO write, for every line period, drawn or not.
 
 8 Registers
 ===========
@@ -507,7 +513,9 @@ Bits not listed read as 0. ``UNDERRUN`` is set when a line underruns
 (section 5.3). ``LATE_LINE`` is set when a line strobe reaches the core while
 the previous line is still in the pipeline. That strobe is ignored. A W1C bit is
 cleared by writing 1 to it, and an event in the same clk_axi cycle as the clear
-keeps the bit set. ``RUNNING`` is 1 from the first field strobe after a reset.
+keeps the bit set. ``RUNNING`` is 1 from the first field strobe after a core or pixel reset and
+is cleared by either reset. The status bits and counters live in the core, so
+an AXI reset leaves them as they are.
 ``LINE_CYCLES``, ``LINE_CYCLES_MAX`` and ``FIELD_COUNT`` are cleared by a core
 reset, and a line that completes in the same clk_axi cycle as a write to
 ``LINE_CYCLES_MAX`` is counted after the clear.
