@@ -514,8 +514,10 @@ Bits not listed read as 0. ``UNDERRUN`` is set when a line underruns
 the previous line is still in the pipeline. That strobe is ignored. A W1C bit is
 cleared by writing 1 to it, and an event in the same clk_axi cycle as the clear
 keeps the bit set. ``RUNNING`` is 1 from the first field strobe after a core or pixel reset and
-is cleared by either reset. The status bits and counters live in the core, so
-an AXI reset leaves them as they are.
+is cleared by either reset. ``UNDERRUN``, ``LATE_LINE`` and ``LINE_CYCLES_MAX``
+are held in the register block, so an AXI reset clears them as well.
+``LINE_CYCLES``, ``FIELD_COUNT``, ``SYNCED`` and ``RUNNING`` live in the core
+and an AXI reset leaves them as they are.
 ``LINE_CYCLES``, ``LINE_CYCLES_MAX`` and ``FIELD_COUNT`` are cleared by a core
 reset, and a line that completes in the same clk_axi cycle as a write to
 ``LINE_CYCLES_MAX`` is counted after the clear.

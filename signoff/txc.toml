@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------------------
+# txc.toml
+# Sign-off configuration of the TXC base revision
+# ------------------------------------------------------------------------------
+
+include = "signoff/txc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/txc/synth/txc.v"
+odb   = "build/txc/final/txc.odb"
+gds   = "build/txc/final/txc.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/txc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txc_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched into the placed design, so the RTL ties scan_out and leaves scan_in unread"
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_cache*/addr0", "u_cache*/addr1", "u_cache*/wmask0",
+          "u_lines*/addr0", "u_lines*/addr1", "u_lines*/wmask0"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no sky130_fd_sc_hd driver meets at these pins, so the SDC's own slew limit holds them"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# In shift mode test_mode takes each reset straight from its port to the
+# flip-flops' clears, so that the tester controls them
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
+reason = "test_mode bypasses the reset synchronizers during scan, and the tester holds each reset steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers change one bit per word and cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pixel.line_toggle", "u_pixel.line_field"]
+reason = "one toggle per line strobe crosses to clk_core, and the field flag held stable beside it is read one cycle after the toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo*stored"]
+reason = "FIFO words are written before the Gray write pointer that covers them crosses, and are read only behind that synchronized pointer"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
