@@ -111,7 +111,11 @@ listed below.
 While a domain is in reset its ports accept no transfer: ``ld_ready``,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
 ``mix_key`` and ``mix_fill`` carry the transparent pixel (section 7.3).
-ld_ready is also low while the pixel reset is seen in the core.
+ld_ready is also low while the pixel reset is seen in the core. The release of
+each reset passes its two-stage synchronizer, so the AXI4-Lite port accepts no
+transfer at the first two rising edges of clk_axi after ``rst_axi_n`` rises,
+and the load stream none at the first three rising edges of clk_core after
+``rst_core_n`` rises.
 
 After a core reset or a pixel reset the core sends nothing to the pixel side
 until the next field strobe. Every descriptor that reaches the block is

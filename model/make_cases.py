@@ -20,8 +20,8 @@ from txc_model import (  # noqa: E402
     ACTIVE_LINES, AXI, CONTROL, CORE, FIELD_COUNT, GENERATED_HEADER, H_OFFSET, ID, ID_VALUE,
     LINE_CYCLES, LINE_CYCLES_MAX, LINE_PIXELS, NOT_CHECKED, NOT_OUTPUT, OUTPUT, PIXEL,
     RATED_CORE_PS, RATED_PIXEL_PS, STATUS, STATUS_RUNNING, STATUS_SYNCED, STATUS_UNDERRUN,
-    STYLE_COLOR, TRACKING, V_OFFSET, TxcModel, advance_word, axi_read, axi_write, clocks,
-    descriptor_word, end, end_of_line_word, figure, load, mask, reset, tile_data_words,
+    STYLE_COLOR, TRACKING, V_OFFSET, RegisterFile, TxcModel, advance_word, axi_read, axi_write,
+    clocks, descriptor_word, end, end_of_line_word, figure, load, mask, reset, tile_data_words,
     tile_header, video, wait,
 )
 
@@ -301,8 +301,8 @@ class Case:
         return self
 
     # Registers
-    def write(self, address, value):
-        return self.add(axi_write(address, value))
+    def write(self, address, value, strobes=0xF):
+        return self.add(axi_write(address, value, strobes))
 
     def read(self, address, expected=None):
         command = axi_read(address, 0)
@@ -313,6 +313,16 @@ class Case:
 
     def mask(self, value):
         return self.add(mask(value))
+
+    # Byte-lane writes from current to target, each read back. Lanes left out carry the inverse of the register.
+    def write_lanes(self, address, current, target, strobes=(0x1, 0x2, 0x4, 0x8)):
+        field_mask = RegisterFile.FIELD_MASKS.get(address, 0xFFFF_FFFF)
+        for selected in strobes:
+            lanes = RegisterFile.lanes(selected)
+            data = (target & lanes) | (~current & ~lanes & 0xFFFF_FFFF)
+            current = ((current & ~lanes) | (target & lanes)) & field_mask
+            self.write(address, data, selected).read(address, current)
+        return current
 
     def configure(self, control=None, active_lines=None, h_offset=None, v_offset=None, colors=None):
         for address, value in ((CONTROL, control), (ACTIVE_LINES, active_lines),
@@ -651,9 +661,9 @@ def strobes():
 
 
 def long_lines():
-    """A line of 8 pixel glyphs, a spare glyph past pixel 1919, an underrun and a late list."""
-    per_field, active_lines = 10, 8
-    case = Case("long_lines", per_field, per_field)
+    """A line of 8 pixel glyphs, a spare glyph past pixel 1919, an underrun, a late list and a long discard."""
+    per_field, active_lines, fields = 10, 8, 5
+    case = Case("long_lines", per_field, per_field * fields)
     text = FIRST_TEXT
     styles = word_styles(text)
     h_offset = 56
@@ -693,14 +703,34 @@ def long_lines():
     case.at(8, 1100).glyphs(normal)
     case.at(9, 1500).read(STATUS, STATUS_SYNCED | STATUS_RUNNING).figure()
 
+    # The font DMA then stops for 34 lines, so that 34 EOLs are owed. Eight of them arrive as empty
+    # lists around the end of line 44, where that line adds its own, and the last 28 in a burst that
+    # ends just in time for line 46, whose list follows at once.
+    starved, first_burst, second_burst = 34, 8, 28
+    recovered = per_field + starved + 2
+    case.at(recovered - 2, 1951)
+    for _ in range(first_burst):
+        case.load(end_of_line_word())
+    case.at(recovered - 1, 700).write(STATUS, STATUS_UNDERRUN)
+    case.at(recovered - 1, 2163)
+    for _ in range(second_burst):
+        case.load(end_of_line_word())
+    case.glyphs(normal)
+    for strobe in range(recovered, case.strobes - 1):
+        case.at(strobe, 1100).glyphs(normal)
+    case.at(recovered + 1, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+    case.at(case.strobes - 1, 1500).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+
     def summary(result, measured):
         underruns = measured["underrun_pixels"]
         assert len(eights) + 1 > 240 and measured["max_entries"] > 240
-        assert len(underruns) == 3 and underruns[1][1] == 0 and underruns[2][1] == 0, underruns
-        assert underruns[0][1] > 0
+        assert len(underruns) == 3 + starved + 2 and underruns[1][1] == 0 and underruns[2][1] == 0, underruns
+        assert underruns[0][1] > 0 and all(pixel == 0 for _, pixel in underruns[3:])
+        assert result.lines[recovered + 2].words is not None and (result.lines[recovered + 2].words >> 20).any()
         return (f"list of {len(eights) + 1} entries, {measured['max_entries']} drawn, underruns at "
-                + ", ".join(f"line {line} pixel {pixel}" for line, pixel in underruns)
-                + f", {measured['entries_discarded']} entries discarded, {measured['past_end']} lines past pixel 1919")
+                + ", ".join(f"line {line} pixel {pixel}" for line, pixel in underruns[:3])
+                + f" and pixel 0 of lines {underruns[3][0]} to {underruns[-1][0]}, "
+                + f"{measured['entries_discarded']} entries discarded, {measured['past_end']} lines past pixel 1919")
 
     return case, summary
 
@@ -738,8 +768,9 @@ def resets():
     send_field(3)
 
     # Core reset alone; the advance table then stays at one pixel for a field
-    case.at(5, 900).reset(CORE, 80).read(STATUS, 0).read(FIELD_COUNT, 0).read(LINE_CYCLES, 0)
-    case.load(descriptor_word(TILE_OF["H"], 1))
+    case.at(5, 900).reset(CORE, 80).load(descriptor_word(TILE_OF["H"], 1))
+    case.read(STATUS, 0).read(FIELD_COUNT, 0).read(LINE_CYCLES, 0)
+    case.at(5, 1000)
     send_field(6)
     case.at(6, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING).read(FIELD_COUNT, 1)
     case.at(8, 1100)
@@ -818,7 +849,7 @@ def loads():
         2: text_list("HOT nO - OH no TO THO nOT ", 1),
         3: [(block, index % 4) for index in range(82)],
         4: text_list("#nO HOT #o# no # ", 2),
-        5: text_list("oo HOT nn OO ## - ", 3),
+        5: [(ring, 3), (block, 0), (TILE_OF["-"], 1), (ring, 2)],
         6: text_list("HOT o - no TOO HOT # ", 1),
         7: text_list("oooo HOT # oooo ", 2),
         8: text_list("Oo oO oOo HOT ", 3),
@@ -842,8 +873,21 @@ def loads():
 
     # A tile that every glyph of line 3 uses is rewritten while line 3 reads it
     case.at(3, 600).tile(block, replacement_samples("#")).glyphs(lists[4])
-    case.at(4, 1100).glyphs(lists[5])
-    case.at(5, 1100).glyphs(lists[6], field_mark=True)
+    case.at(4, 1100).glyphs(lists[5], end_tile=TILE_OF["H"])
+
+    # Line 5 ends its list early. Its rows of the first tile of line 6 are then rewritten, with the
+    # head of line 6's list waiting, and must not be held. FIELD_COUNT, read behind the loads, shows
+    # that no word waited for the end of line 5.
+    case.at(5, 600)
+    head = 24
+    for index, (tile, style) in enumerate(lists[6][:head]):
+        case.load(descriptor_word(tile, style, index == 0))
+    for character in "HOTHO":
+        case.tile(TILE_OF[character])
+    case.read(FIELD_COUNT, 1)
+    for tile, style in lists[6][head:]:
+        case.load(descriptor_word(tile, style))
+    case.load(end_of_line_word())
 
     # A marked replacement of a tile still used by queued lists
     case.at(6, 1100).glyphs(lists[7])
@@ -868,7 +912,7 @@ def loads():
 
 
 def axi():
-    """Register access during lines, read-back, unmapped addresses, W1C and shadowing."""
+    """Register access during lines, read-back, byte strobes, unmapped addresses, W1C and shadowing."""
     per_field, active_lines = 5, 3
     case = Case("axi", per_field, 2 * per_field)
     text = "HOT TO THE HOTEL "
@@ -900,19 +944,34 @@ def axi():
     case.write(H_OFFSET, 0xFFFF_FFFF).read(H_OFFSET, 0x1FF).write(V_OFFSET, 0xFFFF_FE00).read(V_OFFSET, 0)
     case.configure(*first_configuration)
 
+    # Byte strobes on every lane alone, then on pairs of lanes back to the value before
+    case.at(0, 900)
+    for address, current in zip((CONTROL, ACTIVE_LINES, H_OFFSET, V_OFFSET), first_configuration):
+        flipped = case.write_lanes(address, current, ~current)
+        case.write_lanes(address, flipped, current, (0x3, 0xC))
+
     # Line 1's list arrives in its own line period, so that line underruns
     case.at(1, 300).glyphs(glyphs)
     case.at(1, 700).read(STATUS, STATUS_UNDERRUN | STATUS_SYNCED | STATUS_RUNNING)
     case.read(LINE_CYCLES, 1935).read(LINE_CYCLES_MAX, 1935)
     case.write(STATUS, STATUS_SYNCED | STATUS_RUNNING).read(STATUS, STATUS_UNDERRUN | STATUS_SYNCED | STATUS_RUNNING)
     case.write(STATUS, 0xFFFF_FFFE).read(STATUS, STATUS_UNDERRUN | STATUS_SYNCED | STATUS_RUNNING)
-    case.write(STATUS, STATUS_UNDERRUN).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+    case.write(STATUS, 0xFFFF_FFFF, 0xE).read(STATUS, STATUS_UNDERRUN | STATUS_SYNCED | STATUS_RUNNING)
+    case.write(STATUS, 0xFFFF_FFFF, 0x1).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
     case.write(LINE_CYCLES_MAX, 0x123).read(LINE_CYCLES_MAX, 0).read(LINE_CYCLES, 1935)
     case.at(1, 1000).glyphs(glyphs)
 
-    # Configuration for the next field, written in mid-line and mid-field, and read back
+    # Configuration for the next field, written in mid-line and mid-field, and read back. Each color
+    # is first written with its inverse and then by pairs of lanes, and one color lane by lane.
     case.at(2, 700)
-    case.configure(control_word(True, 2, 0), 2, second_h_offset, 12 * 16 + 13, SECOND_PALETTE)
+    case.configure(control_word(True, 2, 0), 2, second_h_offset, 12 * 16 + 13)
+    for index, value in enumerate(SECOND_PALETTE):
+        address = STYLE_COLOR + 4 * index
+        if index == 5:
+            case.write_lanes(address, PALETTE[index], value)
+        else:
+            case.write(address, ~value & 0xFFFF_FFFF)
+            case.write_lanes(address, ~value & 0xFFFF_FFFF, value, (0x5, 0xA))
     case.read(CONTROL, control_word(True, 2, 0)).read(ACTIVE_LINES, 2).read(H_OFFSET, second_h_offset)
     case.read(V_OFFSET, 12 * 16 + 13).read(LINE_CYCLES_MAX, 1935)
     for index in range(16):
@@ -930,7 +989,7 @@ def axi():
         case.at(strobe, 1100).glyphs(second)
     case.at(4, 700).read(FIELD_COUNT, 1)
     case.at(5, 700).read(FIELD_COUNT, 2).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
-    case.at(8, 700).write(LINE_CYCLES_MAX, 0).read(LINE_CYCLES_MAX, 0)
+    case.at(8, 700).write(LINE_CYCLES_MAX, 0xFFFF_FFFF, 0x8).read(LINE_CYCLES_MAX, 0)
     case.at(9, 700).read(LINE_CYCLES_MAX, 1935).read(LINE_CYCLES, 1935)
     case.at(9, 1500).figure()
 

@@ -139,6 +139,11 @@ class Command:
     def address(self):
         return (self.value >> 32) & 0xFF
 
+    # Byte strobes of an AXI_WRITE, where 0 stands for all four lanes
+    @property
+    def byte_strobes(self):
+        return (self.value >> 40) & 0xF or 0xF
+
     @property
     def strobe(self):
         return (self.value >> 32) & 0xFFFF
@@ -171,8 +176,9 @@ def load(word):
     return Command(Code.LOAD, word & 0xFFFF_FFFF)
 
 
-def axi_write(address, data):
-    return Command(Code.AXI_WRITE, (address << 32) | (data & 0xFFFF_FFFF))
+def axi_write(address, data, strobes=0xF):
+    field_value = 0 if strobes == 0xF else strobes
+    return Command(Code.AXI_WRITE, (field_value << 40) | (address << 32) | (data & 0xFFFF_FFFF))
 
 
 def axi_read(address, expected=0):
@@ -321,11 +327,17 @@ class RegisterFile:
         for index in range(16):
             self.values[STYLE_COLOR + 4 * index] = 0
 
-    def write(self, address, data):
+    @staticmethod
+    def lanes(strobes):
+        return sum(0xFF << (8 * lane) for lane in range(4) if strobes >> lane & 1)
+
+    def write(self, address, data, strobes=0xF):
+        lanes = self.lanes(strobes)
         if address in self.FIELD_MASKS:
-            self.values[address] = data & self.FIELD_MASKS[address]
+            merged = (self.values[address] & ~lanes) | (data & lanes)
+            self.values[address] = merged & self.FIELD_MASKS[address]
         elif STYLE_COLOR <= address < STYLE_COLOR + 64:
-            self.values[address] = data & 0xFFFF_FFFF
+            self.values[address] = (self.values[address] & ~lanes) | (data & lanes)
 
     def read(self, address):
         if address == ID:
@@ -932,7 +944,7 @@ class TxcModel:
             start = self.aligned("axi")
             accepted = (start[0] + timing.axi, start[1] + timing.axi)
             if code == Code.AXI_WRITE:
-                self.axi_write(command.address & 0xFC, command.low, accepted)
+                self.axi_write(command.address & 0xFC, command.low, accepted, command.byte_strobes)
             else:
                 address = LINE_CYCLES_MAX if code == Code.FIGURE else command.address & 0xFC
                 read_mask = 0xFFFF_FFFF if code == Code.FIGURE else self.read_mask
@@ -1128,12 +1140,12 @@ class TxcModel:
             if self.timing.field_strobe(strobe):
                 raise CaseError(f"{what} races with field strobe {strobe}")
 
-    def axi_write(self, address, data, time):
+    def axi_write(self, address, data, time, strobes=0xF):
         if address in RegisterFile.SHADOWED:
             self.shadow_race(time, f"write of 0x{address:02X}")
-        self.registers.write(address, data)
+        self.registers.write(address, data, strobes)
         if address == STATUS:
-            self.status.add(time, "clear", data, self.position)
+            self.status.add(time, "clear", data & RegisterFile.lanes(strobes), self.position)
         elif address == LINE_CYCLES_MAX:
             self.status.add(time, "max_clear", position=self.position)
         self.statistics["axi_writes"] += 1

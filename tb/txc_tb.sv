@@ -27,6 +27,10 @@ module txc_tb;
   localparam real DRIVE_NS         = 0.001;
   localparam int  REPORT_LIMIT     = 8;
 
+  // Edges after a reset release at which a port still refuses every transfer
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int AXI_RELEASE_EDGES  = 2;
+
   localparam logic [31:0] TRANSPARENT = {2'b00, 10'd0, 10'd64, 10'd512};
 
   // Command codes
@@ -186,6 +190,12 @@ module txc_tb;
   bit          write_waiting    = 1'b0;
   bit          read_waiting     = 1'b0;
   int          axi_settle       = 0;
+
+  // Release times are set when a reset is asserted, so that the edge counters never race the release itself
+  realtime     core_release_ns     = INITIAL_RESET_NS;
+  realtime     axi_release_ns      = INITIAL_RESET_NS;
+  int          core_released_edges = 0;
+  int          axi_released_edges  = 0;
 
   // ------------------------------------------------------------------
   // Failure records
@@ -490,7 +500,7 @@ module txc_tb;
     finished_at(EDGE_CORE);
   endtask
 
-  task automatic axi_write(logic [7:0] address, logic [31:0] data);
+  task automatic axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobes);
     realtime start;
 
     align_axi();
@@ -498,7 +508,7 @@ module txc_tb;
     s_axi_awaddr  = address;
     s_axi_awvalid = 1'b1;
     s_axi_wdata   = data;
-    s_axi_wstrb   = 4'hF;
+    s_axi_wstrb   = strobes == 4'h0 ? 4'hF : strobes;
     s_axi_wvalid  = 1'b1;
     s_axi_bready  = 1'b1;
     do begin
@@ -582,10 +592,14 @@ module txc_tb;
     align_core();
     if (delay_ps > 0)
       #(real'(delay_ps) / 1000.0);
-    if (domains[0])
-      rst_core_n = 1'b0;
-    if (domains[1])
-      rst_axi_n = 1'b0;
+    if (domains[0]) begin
+      core_release_ns = $realtime + real'(length_ns);
+      rst_core_n      = 1'b0;
+    end
+    if (domains[1]) begin
+      axi_release_ns = $realtime + real'(length_ns);
+      rst_axi_n      = 1'b0;
+    end
     if (domains[2])
       rst_pix_n = 1'b0;
     #(real'(length_ns));
@@ -632,7 +646,7 @@ module txc_tb;
         COMMAND_LOAD:
           load_word(command[31:0], stimulus[command_index + 1][63:56] == COMMAND_LOAD);
         COMMAND_WRITE:
-          axi_write(command[39:32], command[31:0]);
+          axi_write(command[39:32], command[31:0], command[43:40]);
         COMMAND_READ:
           read_register(command[39:32], command[31:0]);
         COMMAND_MASK:
@@ -716,6 +730,31 @@ module txc_tb;
   assert property (@(posedge clk_axi) disable iff (!checks_armed)
                    !rst_axi_n |-> !s_axi_awready && !s_axi_wready && !s_axi_arready)
   else protocol_error("an AXI ready is high while rst_axi_n is low");
+
+  // Transfers after a reset release. An edge at the release instant counts as the first.
+  always @(posedge clk_core) begin
+    if ($realtime < core_release_ns)
+      core_released_edges <= 0;
+    else if (core_released_edges < CORE_RELEASE_EDGES)
+      core_released_edges <= core_released_edges + 1;
+  end
+
+  always @(posedge clk_axi) begin
+    if ($realtime < axi_release_ns)
+      axi_released_edges <= 0;
+    else if (axi_released_edges < AXI_RELEASE_EDGES)
+      axi_released_edges <= axi_released_edges + 1;
+  end
+
+  assert property (@(posedge clk_core) disable iff (!checks_armed)
+                   core_released_edges < CORE_RELEASE_EDGES |-> !(ld_valid && ld_ready))
+  else protocol_error("a load word was accepted within three clk_core edges of the rst_core_n release");
+
+  assert property (@(posedge clk_axi) disable iff (!checks_armed)
+                   axi_released_edges < AXI_RELEASE_EDGES
+                   |-> !(s_axi_awvalid && s_axi_awready) && !(s_axi_wvalid && s_axi_wready)
+                       && !(s_axi_arvalid && s_axi_arready))
+  else protocol_error("an AXI transfer was accepted within two clk_axi edges of the rst_axi_n release");
 
   // Master valid held until ready
   assert property (@(posedge clk_axi) disable iff (!rst_axi_n)

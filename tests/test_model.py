@@ -14,10 +14,11 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 
 import make_cases  # noqa: E402
 from txc_model import (  # noqa: E402
-    CONTROL, HORIZONTAL_TAPS, LINE_PIXELS, OUTPUT, STYLE_COLOR, TRANSPARENT_WORD, CaseError,
-    Compositor, Configuration, OutputWord, Resampler, Segment, TxcModel, advance_word, axi_write,
-    compare_expect, descriptor_word, end, end_of_line_word, load, mix, read_expect, read_stimulus,
-    tile_data_words, tile_header, video, wait,
+    CONTROL, HORIZONTAL_TAPS, LINE_PIXELS, OUTPUT, STATUS, STATUS_UNDERRUN, STYLE_COLOR,
+    TRANSPARENT_WORD, CaseError, Compositor, Configuration, OutputWord, RegisterFile, Resampler,
+    Segment, TxcModel, advance_word, axi_read, axi_write, compare_expect, descriptor_word, end,
+    end_of_line_word, load, mix, read_expect, read_stimulus, tile_data_words, tile_header, video,
+    wait,
 )
 
 
@@ -216,6 +217,49 @@ def test_lines_outside_the_field_are_transparent():
     assert [line.kind for line in result.lines] == [OUTPUT, OUTPUT]
     for line in result.lines:
         assert (line.words == TRANSPARENT_WORD).all()
+
+
+# ------------------------------------------------------------------------------
+# Byte strobes
+# ------------------------------------------------------------------------------
+
+def test_byte_strobe_field_encoding():
+    assert axi_write(0x40, 0x1234_5678).encode() == 0x0200_0040_1234_5678
+    assert axi_write(0x40, 0x1234_5678, 0xF).encode() == 0x0200_0040_1234_5678
+    assert axi_write(0x40, 0x1234_5678, 0x5).encode() == 0x0200_0540_1234_5678
+    assert axi_write(0x40, 0, 0x5).byte_strobes == 0x5
+    assert axi_write(0x40, 0).byte_strobes == 0xF
+
+
+def test_byte_strobes_select_the_lanes_written():
+    registers = RegisterFile()
+    registers.write(STYLE_COLOR, 0xAABB_CCDD)
+    registers.write(STYLE_COLOR, 0x1122_3344, 0x1)
+    assert registers.read(STYLE_COLOR) == 0xAABB_CC44
+    registers.write(STYLE_COLOR, 0x1122_3344, 0xA)
+    assert registers.read(STYLE_COLOR) == 0x11BB_3344
+
+    # CONTROL keeps SHADOW_DY in lane 1 and nothing in lanes 2 and 3
+    registers.write(CONTROL, 0xFFFF_FFFF, 0x1)
+    assert registers.read(CONTROL) == 0x031
+    registers.write(CONTROL, 0xFFFF_FFFF, 0xC)
+    assert registers.read(CONTROL) == 0x031
+    registers.write(CONTROL, 0x0000_0200, 0x2)
+    assert registers.read(CONTROL) == 0x231
+
+
+def status_after_clear(strobes):
+    commands = one_line_case([1], {1: 300}, 0)[:-2]
+    commands += [wait(1, 300), load(descriptor_word(1, 0)), load(end_of_line_word()),
+                 wait(1, 700), axi_write(STATUS, 0xFFFF_FFFF, strobes), axi_read(STATUS), end()]
+    result = TxcModel(commands).run()
+    return result.reads[len(commands) - 2]
+
+
+def test_status_clear_needs_lane_zero():
+    # Line 1's list arrives in its own line period, so that line underruns
+    assert status_after_clear(0xE) & STATUS_UNDERRUN
+    assert not status_after_clear(0x1) & STATUS_UNDERRUN
 
 
 # ------------------------------------------------------------------------------
