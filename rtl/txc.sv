@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module txc #(
-  parameter int DESCRIPTOR_DEPTH = 96
+  parameter int DESCRIPTOR_DEPTH = 128
 ) (
   // clocks and resets
   input  logic        clk_core,
@@ -88,19 +88,29 @@ module txc #(
     .rst_n_out (pix_rst_n)
   );
 
-  txc_reset_sync u_pix_reset_core (
-    .clk       (clk_core),
-    .rst_n_in  (rst_pix_n),
-    .test_mode (test_mode),
-    .rst_n_out (pix_rst_core_n)
+  // The other domain's reset is taken through a plain two-flop
+  // synchronizer, so it reaches the line and output sides in step with
+  // their own clock and never clears part of a domain between two edges.
+  logic pix_rst_core_sync_n;
+  logic core_rst_pix_sync_n;
+
+  txc_sync u_pix_reset_core (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (rst_pix_n),
+    .q     (pix_rst_core_sync_n)
   );
 
-  txc_reset_sync u_core_reset_pix (
-    .clk       (clk_pix),
-    .rst_n_in  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_pix_n)
+  txc_sync u_core_reset_pix (
+    .clk   (clk_pix),
+    .rst_n (pix_rst_n),
+    .d     (rst_core_n),
+    .q     (core_rst_pix_sync_n)
   );
+
+  // Scan controls these resets straight from the ports
+  assign pix_rst_core_n = test_mode ? rst_pix_n : pix_rst_core_sync_n;
+  assign core_rst_pix_n = test_mode ? rst_core_n : core_rst_pix_sync_n;
 
   // the line side and the output side clear with either reset
   assign line_rst_n = core_rst_n && pix_rst_core_n;
