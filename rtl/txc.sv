@@ -391,8 +391,8 @@ module txc #(
   logic         window_valid;
   logic         window_first;
   logic [31:0]  window_samples;
-  logic [3:0]   window_phase;
   logic [1:0]   window_style;
+  logic [3:0]   read_phase;
 
   txc_glyph_cache u_cache (
     .clk                 (clk_core),
@@ -428,8 +428,8 @@ module txc #(
     .window_valid   (window_valid),
     .window_first   (window_first),
     .window_samples (window_samples),
-    .window_phase   (window_phase),
-    .window_style   (window_style)
+    .window_style   (window_style),
+    .read_phase     (read_phase)
   );
 
   // ------------------------------------------------------------------
@@ -443,9 +443,11 @@ module txc #(
     .clk            (clk_core),
     .advance        (advance),
     .scan_en        (scan_en),
+    .window_valid   (window_valid),
+    .window_first   (window_first),
     .window_samples (window_samples),
-    .window_phase   (window_phase),
     .window_style   (window_style),
+    .read_phase     (read_phase),
     .line_vphase    (line_vphase),
     .coverage       (coverage),
     .style          (style)
@@ -489,6 +491,22 @@ module txc #(
     .held_style        (held_style)
   );
 
+  // The shadow offsets are copied beside the dilation, since the control
+  // unit sits at the far end of the die. They change only at a field
+  // strobe, long before the first pixel of the field reaches the window.
+  logic [1:0] dilate_shadow_dx;
+  logic [1:0] dilate_shadow_dy;
+
+  always_ff @(posedge clk_core or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      dilate_shadow_dx <= '0;
+      dilate_shadow_dy <= '0;
+    end else begin
+      dilate_shadow_dx <= shadow_dx;
+      dilate_shadow_dy <= shadow_dy;
+    end
+  end
+
   logic [3:0] face_coverage;
   logic [1:0] face_style;
   logic [7:0] face_color_alpha;
@@ -520,8 +538,8 @@ module txc #(
     .held_inner          (held_inner),
     .held_outer          (held_outer),
     .held_style          (held_style),
-    .shadow_dx           (shadow_dx),
-    .shadow_dy           (shadow_dy),
+    .shadow_dx           (dilate_shadow_dx),
+    .shadow_dy           (dilate_shadow_dy),
     .style_color         (style_color),
     .face_coverage       (face_coverage),
     .face_style          (face_style),

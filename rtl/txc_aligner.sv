@@ -25,8 +25,10 @@ module txc_aligner (
   output logic         window_valid,
   output logic         window_first,
   output logic [31:0]  window_samples,
-  output logic [3:0]   window_phase,
-  output logic [1:0]   window_style
+  output logic [1:0]   window_style,
+
+  // phase of the slot being aligned, for the resampler's tap registers
+  output logic [3:0]   read_phase
 );
 
   logic align_clk;
@@ -85,6 +87,7 @@ module txc_aligner (
   assign lower_padded = {44'd0, lower_row, 4'd0};
 
   assign column       = read_position[8:4];
+  assign read_phase   = read_position[3:0];
   assign upper_window = upper_padded[4*column +: 16];
   assign lower_window = lower_padded[4*column +: 16];
 
@@ -104,7 +107,6 @@ module txc_aligner (
 
   always_ff @(posedge align_clk) begin
     window_samples <= read_visible ? {lower_window, upper_window} : 32'd0;
-    window_phase   <= read_visible ? read_position[3:0] : 4'd0;
     window_style   <= read_visible ? read_style : 2'd0;
   end
 

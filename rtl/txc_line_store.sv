@@ -65,6 +65,8 @@ module txc_line_store (
   logic [3:0][7:0]      line_byte;
   logic [3:0]           even_coverage;
 
+  logic [4:0]           rows_valid;
+  logic                 rows_output;
   logic [4:0]           row_mask;
   logic [3:0][7:0]      route_byte;
   logic [3:0][3:0]      route_row;
@@ -192,9 +194,21 @@ module txc_line_store (
     route_odd <= fetch_odd;
   end
 
+  // The line constants are copied here with pixel 0, two cycles before its
+  // first route, so that the route starts from local registers.
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_valid  <= '0;
+      rows_output <= 1'b0;
+    end else if (window_valid && window_first) begin
+      rows_valid  <= line_rows_valid;
+      rows_output <= line_output;
+    end
+  end
+
   // Lines outside the field read as zero, and so does every line when
   // the keyed line is not output, which makes the whole line transparent.
-  assign row_mask = line_rows_valid & {5{line_output}};
+  assign row_mask = rows_valid & {5{rows_output}};
 
   for (genvar role = 0; role < 4; role++) begin : g_role
     assign route_byte[role] = line_byte[oldest + 2'(role)];
