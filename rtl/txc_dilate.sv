@@ -28,18 +28,20 @@ module txc_dilate (
   input  logic [1:0]           shadow_dy,
   input  logic [31:0]          style_color [16],
 
-  // face and shadow of pixel c
+  // face and shadow of pixel c, unregistered
   output logic [3:0]           face_coverage,
   output logic [1:0]           face_style,
   output logic [7:0]           face_color_alpha,
   output logic [3:0]           shadow_coverage,
   output logic [1:0]           shadow_style,
   output logic [7:0]           shadow_color_alpha,
+
+  // flags of pixel c, registered
   output logic                 pixel_output,
   output logic                 pixel_last,
   output logic                 pixel_odd,
 
-  // edge and outline of pixel c - 2, two cycles after its face and shadow
+  // edge and outline of pixel c - 2, unregistered
   output logic [3:0]           edge_coverage,
   output logic [1:0]           edge_style,
   output logic [7:0]           edge_color_alpha,
@@ -96,6 +98,9 @@ module txc_dilate (
   // Face and shadow, when column c enters
   // ----------------------------------------------------------------
 
+  // The layers leave unregistered, so that the keyer can start the
+  // shadow and outline alpha products in this cycle.
+
   // Shadow column c - dx as {coverage of lines y - 2 to y, style}. Offsets of 3 act as 2.
   always_comb begin
     case (shadow_dx)
@@ -110,14 +115,19 @@ module txc_dilate (
     endcase
   end
 
+  assign face_coverage      = entering_coverage[2];
+  assign face_style         = entering_style;
+  assign face_color_alpha   = style_color[{entering_style, FACE}][31:24];
+  assign shadow_coverage    = shadow_column[4 * shadow_row + 2 +: 4];
+  assign shadow_style       = shadow_column[1:0];
+  assign shadow_color_alpha = style_color[{shadow_column[1:0], SHADOW}][31:24];
+
+  // ----------------------------------------------------------------
+  // Pixel flags
+  // ----------------------------------------------------------------
+
   always_ff @(posedge stage_clk) begin
-    face_coverage      <= entering_coverage[2];
-    face_style         <= entering_style;
-    face_color_alpha   <= style_color[{entering_style, FACE}][31:24];
-    shadow_coverage    <= shadow_column[4 * shadow_row + 2 +: 4];
-    shadow_style       <= shadow_column[1:0];
-    shadow_color_alpha <= style_color[{shadow_column[1:0], SHADOW}][31:24];
-    pixel_odd          <= entering_odd;
+    pixel_odd <= entering_odd;
   end
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
@@ -147,9 +157,7 @@ module txc_dilate (
   assign outline_candidate[3] = {held_inner[4], held_style[4], style_color[{held_style[4], OUTLINE}][31:24]};
   assign outline_candidate[4] = {entering_inner, entering_style, style_color[{entering_style, OUTLINE}][31:24]};
 
-  always_ff @(posedge stage_clk) begin
-    {edge_coverage, edge_style, edge_color_alpha}          <= strongest(edge_candidate);
-    {outline_coverage, outline_style, outline_color_alpha} <= strongest(outline_candidate);
-  end
+  assign {edge_coverage, edge_style, edge_color_alpha}          = strongest(edge_candidate);
+  assign {outline_coverage, outline_style, outline_color_alpha} = strongest(outline_candidate);
 
 endmodule

@@ -252,13 +252,14 @@ module txc_line_store (
   // Held columns
   // ----------------------------------------------------------------
 
-  // Column 0 clears the columns left of it once it is in. While it
-  // enters, the two nearest ones read as zero for the shadow of pixel 0.
+  // Column 0 clears the columns left of it once it is in. The two
+  // nearest ones are cleared a cycle ahead, so that they read as zero
+  // while it enters: they feed the dilation unregistered.
   always_ff @(posedge stage_clk) begin
-    near_store[1] <= staged_row[2:0];
-    near_store[2] <= entry_first ? '0 : near_store[1];
-    near_style[1] <= style;
-    near_style[2] <= entry_first ? '0 : near_style[1];
+    near_store[1] <= route_first ? '0 : staged_row[2:0];
+    near_store[2] <= route_first ? '0 : near_store[1];
+    near_style[1] <= route_first ? '0 : style;
+    near_style[2] <= route_first ? '0 : near_style[1];
     far_style[3]  <= entry_first ? '0 : near_style[2];
     far_style[4]  <= entry_first ? '0 : far_style[3];
     held_inner[1] <= entering_inner;
@@ -270,7 +271,7 @@ module txc_line_store (
     held_outer[3] <= entry_first ? '0 : held_outer[2];
   end
 
-  assign held_coverage = entry_first ? '0 : near_store;
-  assign held_style    = {far_style, entry_first ? 4'd0 : near_style};
+  assign held_coverage = near_store;
+  assign held_style    = {far_style, near_style};
 
 endmodule
