@@ -1,0 +1,180 @@
+# ------------------------------------------------------------------
+# Makefile
+# Implementation flow of the txc block
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+export BUILD_DIR  = build/txc
+export VIEWS_DIR  = $(BUILD_DIR)/views
+export REPORT_DIR = $(BUILD_DIR)/reports
+LOG_DIR           = $(BUILD_DIR)/logs
+
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# An empty depth keeps the RTL default; any other lands in its own folder
+export DESCRIPTOR_DEPTH ?=
+export SYNTH_DIR = $(BUILD_DIR)/synth$(if $(DESCRIPTOR_DEPTH),_depth$(DESCRIPTOR_DEPTH))
+export NETLIST   = $(BUILD_DIR)/synth/$(DESIGN_NAME).v
+export SDC_FILE  = constraints/txc_func.sdc
+
+OPENROAD   = openroad -no_init -no_splash -threads $(THREADS) -exit
+ODB_PYTHON = openroad -no_init -no_splash -python -exit
+PYTHON_EXE ?= python3
+TIMED      = /usr/bin/time -f "$@ %e s" -a -o $(LOG_DIR)/runtime.txt
+
+.PHONY: all views synth cell-counts floorplan scan global-place place reports image check-floorplan clean
+
+all: place reports image check-floorplan
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# The SRAM Liberty loses its 0.04 ns pin limit (the SDC holds those pins)
+# and gets one copy for each corner, named after it. The LEF gains an
+# antenna gate area on every input, so that the router protects the nets
+# into the macro.
+CORNERS    = $(SLOW_CORNER) $(FAST_CORNER)
+SRAM_VIEWS = $(foreach sram,$(SRAM_MASTERS),$(VIEWS_DIR)/$(sram).lef $(VIEWS_DIR)/$(sram).lib \
+                 $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(sram)_$(corner).lib))
+
+views: $(SRAM_VIEWS)
+
+$(VIEWS_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+$(VIEWS_DIR)/%_$(SLOW_CORNER).lib: $(VIEWS_DIR)/%.lib
+	sed -e '1s/^library *(\([^)]*\))/library (\1_$(SLOW_CORNER))/' $< > $@
+
+$(VIEWS_DIR)/%_$(FAST_CORNER).lib: $(VIEWS_DIR)/%.lib
+	sed -e '1s/^library *(\([^)]*\))/library (\1_$(FAST_CORNER))/' $< > $@
+
+$(VIEWS_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) | views
+	mkdir -p $(@D) $(LOG_DIR)
+	TMPDIR=/tmp $(TIMED) yosys -c flow/synth.tcl > $(SYNTH_DIR)/yosys.log 2>&1
+	cat $(SYNTH_DIR)/cell_count.txt
+
+DEPTHS = 64 96 128
+
+cell-counts:
+	for depth in $(DEPTHS); do $(MAKE) --no-print-directory synth DESCRIPTOR_DEPTH=$$depth || exit 1; done
+	for depth in $(DEPTHS); do cat $(BUILD_DIR)/synth_depth$$depth/cell_count.txt; echo; done
+
+# ------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+$(BUILD_DIR)/netlist.odb: $(NETLIST) flow/load_netlist.tcl flow/common.tcl | views
+	mkdir -p $(LOG_DIR)
+	$(TIMED) $(OPENROAD) flow/load_netlist.tcl 2>&1 | tee $(LOG_DIR)/load_netlist.log
+
+$(BUILD_DIR)/macros.odb: $(BUILD_DIR)/netlist.odb flow/floorplan.py
+	$(TIMED) $(ODB_PYTHON) flow/floorplan.py 2>&1 | tee $(LOG_DIR)/floorplan.log
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/macros.odb flow/power_grid.tcl flow/common.tcl
+	$(TIMED) $(OPENROAD) flow/power_grid.tcl 2>&1 | tee $(LOG_DIR)/power_grid.log
+
+scan: $(BUILD_DIR)/scan.odb
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb flow/scan_replace.py
+	$(TIMED) $(ODB_PYTHON) flow/scan_replace.py 2>&1 | tee $(LOG_DIR)/scan_replace.log
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+global-place: $(BUILD_DIR)/global_place.odb
+
+place: $(BUILD_DIR)/detail_place.odb
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/common.tcl $(SDC_FILE)
+	$(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/global_place.log
+
+$(BUILD_DIR)/repair_design.odb: $(BUILD_DIR)/global_place.odb flow/repair_design.tcl
+	$(TIMED) $(OPENROAD) flow/repair_design.tcl 2>&1 | tee $(LOG_DIR)/repair_design.log
+
+$(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/repair_design.odb flow/detail_place.tcl
+	$(TIMED) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG_DIR)/detail_place.log
+
+reports: $(REPORT_DIR)/detail_place_timing.rpt
+
+$(REPORT_DIR)/detail_place_timing.rpt: $(BUILD_DIR)/detail_place.odb flow/report_timing.tcl $(SDC_FILE)
+	mkdir -p $(@D)
+	REPORT_STAGE=detail_place $(TIMED) $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOG_DIR)/report_timing.log
+
+image: runs/txc_place.png
+
+export IMAGE_DEF = $(BUILD_DIR)/image/detail_place.def
+
+runs/txc_place.png: $(BUILD_DIR)/detail_place.odb flow/image_def.tcl flow/save_image.py
+	mkdir -p $(dir $(IMAGE_DEF))
+	$(OPENROAD) flow/image_def.tcl > $(LOG_DIR)/image.log 2>&1
+	$(PYTHON_EXE) flow/save_image.py $(IMAGE_DEF) $@ | tee -a $(LOG_DIR)/image.log
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check-floorplan: $(BUILD_DIR)/detail_place.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/detail_place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------
+# Verification and integration checks
+# ------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/txc.toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: cases test-model bench mutants early check-global-place ci
+
+cases:
+	python3 model/make_cases.py
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
+
+# The early run holds the placed design's constraints and taps to the
+# specification's limits in every mode and corner
+early: $(BUILD_DIR)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.odb
+
+check-global-place: $(BUILD_DIR)/global_place.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/global_place.odb
+
+# The test command of the project: model checks, bench and mutants, then
+# the flow through global placement with its entry checks, the early
+# sign-off run and the floorplan check
+ci:
+	$(MAKE) --no-print-directory test-model
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory mutants
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-global-place

@@ -1,0 +1,193 @@
+# ------------------------------------------------------------------
+# common.tcl
+# Views, corners and checks of the OpenROAD stages
+# ------------------------------------------------------------------
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+set slow_corner $::env(SLOW_CORNER)
+set fast_corner $::env(FAST_CORNER)
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+proc read_physical_views {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach sram $::env(SRAM_MASTERS) {
+        read_lef $::env(VIEWS_DIR)/$sram.lef
+    }
+}
+
+# The SRAMs have a typical view only, which serves both corners with the
+# SDC's derate. Each corner reads its own copy, since a library name may be
+# read only once.
+proc read_corners {} {
+    define_corners $::slow_corner $::fast_corner
+    foreach corner [list $::slow_corner $::fast_corner] {
+        read_liberty -corner $corner $::env(CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+        foreach sram $::env(SRAM_MASTERS) {
+            read_liberty -corner $corner $::env(VIEWS_DIR)/${sram}_$corner.lib
+        }
+    }
+}
+
+proc apply_dont_use {args} {
+    foreach setting [concat DONT_USE $args] {
+        foreach pattern $::env($setting) {
+            set_dont_use [get_lib_cells $pattern]
+        }
+    }
+}
+
+proc set_layers {} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# Every pattern of every object query in the SDC must find something: one
+# that matches nothing stops the stage instead of leaving a warning
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::unguarded_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set flags {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word in {-filter -of_objects}} {
+                    lappend flags $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend flags $word
+                } else {
+                    set patterns $word
+                }
+            }
+            foreach pattern $patterns {
+                if {![llength [::unguarded_QUERY {*}$flags -quiet [list $pattern]]]} {
+                    error "QUERY $pattern matches nothing"
+                }
+            }
+            return [::unguarded_QUERY {*}$args]
+        }]
+    }
+    set failed [catch {uplevel #0 [list source $file]} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::unguarded_$query ::$query
+    }
+    if {$failed} {
+        error "$file: $message"
+    }
+}
+
+# check_setup must be clean, except for the asynchronous inputs, which have
+# a set_max_delay in place of an input delay. check_setup also lists the
+# endpoints that such a bound alone times, so an endpoint counts as
+# unconstrained only if no timed path reaches it.
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set faults {}
+    set heading ""
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        set item [string trim $line]
+        if {[regexp {^Warning: (.*)} $line -> heading]} {
+            if {![string match "*missing set_input_delay*" $heading] && ![string match "*unconstrained endpoints*" $heading]} {
+                lappend faults $heading
+            }
+        } elseif {[string match "*missing set_input_delay*" $heading] && $item ni $::env(ASYNC_INPUTS)} {
+            lappend faults "$item has no input delay"
+        } elseif {[string match "*unconstrained endpoints*" $heading]} {
+            set endpoint [concat [get_pins -quiet $item] [get_ports -quiet $item]]
+            if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+                lappend faults "$item is unconstrained"
+            }
+        }
+    }
+    close $stream
+    if {[llength $faults]} {
+        error "check_setup: [join $faults {; }] (see $report)"
+    }
+}
+
+# ------------------------------------------------------------------
+# Physical checks
+# ------------------------------------------------------------------
+
+proc check_supplies {} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, first [lrange $open 0 4]"
+    }
+    foreach net {VPWR VGND} {
+        check_power_grid -net $net
+    }
+}
+
+# Macros are fixed, inside the core and apart from each other. Each sits on
+# the site grid, except that a macro flush with the top of the core may end
+# off the row grid at its bottom
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set step_x [$site getWidth]
+    set step_y [$site getHeight]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        if {([$box xMin] - [$core xMin]) % $step_x
+            || (([$box yMin] - [$core yMin]) % $step_y && [$box yMax] != [$core yMax])} {
+            lappend faults "$name is off the site grid"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$other getId] > [$inst getId]
+                && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {![llength $macros]} {
+        lappend faults "no macro found"
+    }
+    if {[llength $faults]} {
+        error "illegal macro placement: [join $faults {; }]"
+    }
+}
+
+proc finish_stage {odb} {
+    write_db $odb
+    puts "stage written: $odb"
+}

@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------
+# config.mk
+# Flow settings of the txc block, by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Kit and views
+# ------------------------------------------------------------------
+
+export DESIGN_NAME   = txc
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_CORNER   = ss_100C_1v60
+export FAST_CORNER   = ff_n40C_1v95
+export SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_MASTERS  = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# Cells that no step may use: probes, power-gating cells, tri-states, latches
+# and every flop but dfxtp, dfrtp and dfstp, the three that scan swaps
+export DONT_USE = *probe* *lpflow* *ebufn* *einv* *dlx* *dlrt* *dlrb* *edfx* *dfbb* *dfrb* *dfsb* *dfxb* *dfrtn*
+
+# Inputs that the SDC bounds with set_max_delay instead of an input delay
+export ASYNC_INPUTS = rst_core_n rst_axi_n rst_pix_n
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export CLOCK_PERIOD_PS  = 12121
+
+# Clock, delay and tie cells stay out of mapping, for the tree, hold repair
+# and hilomap; the weakest sizes too
+export SYNTH_DONT_USE   = *sdlclkp* *dlclkp* *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal* *conb* *_0
+export ABC_SCRIPT       = flow/abc_delay.script
+export TIE_CELL         = sky130_fd_sc_hd__conb_1
+export PORT_BUFFER      = sky130_fd_sc_hd__buf_2
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export CORE_UTILIZATION   = 0.46
+
+# Empty until the outline is fixed at RTL freeze: the height follows from
+# the macro columns and the length from the utilization
+export CORE_HEIGHT_UM     =
+export CORE_WIDTH_UM      =
+export PLACE_SITE         = unithd
+export WRITE_STRIP_UM     = 25
+export LINE_CHANNEL_UM    = 280
+export GLYPH_CHANNEL_UM   = 280
+export MACRO_GAP_UM       = 60
+export GAP_MOUTH_UM       = 60
+export WEST_ZONE_UM       = 600
+export EAST_ZONE_MIN_UM   = 600
+export SIDE_MARGIN_UM     = 10
+export GCELL_PITCH_UM     = 6.9
+export MACRO_TOP_OFFSET_UM = 0.8
+export FETCH_REGION_UNITS = u_desc. u_walker. u_align. u_cache.
+export FETCH_REGION_WEST_UM = 150
+export FETCH_BAND_UM      = 60
+export REGION_DENSITY = 0.60
+export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
+export PIN_LAYER          = met3
+export PIN_LENGTH_UM      = 1.0
+export PIN_PITCH_TRACKS   = 4
+export PIN_GROUP_GAP_TRACKS = 12
+export TAP_CELL           = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE_UM    = 14
+export MET4_STRAP_PITCH_UM  = 27.14
+export MET4_STRAP_OFFSET_UM = 13.57
+export MET5_STRAP_PITCH_UM  = 27.20
+export MET5_STRAP_OFFSET_UM = 13.60
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = 8
+
+# The flops are swapped after the floorplan; the chains are not stitched
+# yet, so each flop shifts its own output
+export SCAN_STITCHED    = 0
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export THREADS          = 8
+
+# Clock and delay cells stay out of placement repair, for the tree and for
+# hold repair
+export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
+export PLACE_DENSITY    = 0.50
+export TIMING_REWEIGHT_OVERFLOW = 30 15
+export MAX_DISPLACEMENT_UM = 500
+export IMAGE_WIDTH_PX   = 1200
+export SIGNAL_LAYERS    = met1-met4
+export CLOCK_LAYERS     = met3-met4

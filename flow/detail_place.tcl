@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# detail_place.tcl
+# Legal placement of txc
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $build_dir/repair_design.odb
+read_corners
+apply_dont_use REPAIR_DONT_USE
+read_constraints $::env(SDC_FILE)
+set_layers
+
+# A tie cell that abuts some cells breaks the kit's npc.2 rule
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# The region groups steer global placement only. With the fetch group in
+# force the legalizer moved its cells 66 um on average and lengthened the
+# wiring by 80%, without it by 3 um and 3%. The regions stay, the fetch
+# region as the area that later changes to the walker may use.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+}
+
+# Cells drawn to the write pins on the far side of a macro can end up over
+# it, hundreds of microns from the nearest free row
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+optimize_mirroring
+check_placement -verbose
+
+report_design_area
+finish_stage $build_dir/detail_place.odb

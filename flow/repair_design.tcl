@@ -1,0 +1,20 @@
+# ------------------------------------------------------------------
+# repair_design.tcl
+# Port buffers and slew, load and fanout repair of txc
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $build_dir/global_place.odb
+read_corners
+apply_dont_use REPAIR_DONT_USE
+read_constraints $::env(SDC_FILE)
+set_layers
+
+estimate_parasitics -placement
+
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+repair_design
+
+report_design_area
+finish_stage $build_dir/repair_design.odb

@@ -1,0 +1,337 @@
+# ------------------------------------------------------------------
+# check_floorplan.py
+# Holds the placed txc to its floorplan and scan targets
+# ------------------------------------------------------------------
+
+import os
+import re
+import sys
+
+import odb
+
+settings = os.environ
+placed_path = sys.argv[1] if len(sys.argv) > 1 else f"{settings['BUILD_DIR']}/detail_place.odb"
+floorplan_path = sys.argv[2] if len(sys.argv) > 2 else f"{settings['BUILD_DIR']}/macros.odb"
+
+faults = []
+notes = []
+
+
+def check(condition, message):
+    if not condition:
+        faults.append(message)
+    return condition
+
+
+def load(path):
+    if not os.path.exists(path):
+        sys.exit(f"check_floorplan: {path} does not exist")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+block = load(placed_path)
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+die = block.getDieArea()
+
+
+def um(value):
+    return value / dbu
+
+
+def area(box):
+    return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
+
+
+def inst_area(inst):
+    return um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+
+
+def overlap(box, low_x, low_y, high_x, high_y):
+    width = min(box.xMax(), high_x) - max(box.xMin(), low_x)
+    height = min(box.yMax(), high_y) - max(box.yMin(), low_y)
+    return um(width) * um(height) if width > 0 and height > 0 else 0.0
+
+
+# ------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------
+
+check(float(settings["CORE_UTILIZATION"]) == 0.46, f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}, not 0.46")
+check(settings["SIGNAL_LAYERS"] == "met1-met4", f"signal layers are {settings['SIGNAL_LAYERS']}, not met1-met4")
+clock_low, clock_high = settings["CLOCK_LAYERS"].split("-")
+check(clock_low.startswith("met") and int(clock_high[3:]) <= 4, f"clock layers {settings['CLOCK_LAYERS']} reach above met4")
+check(settings["PIN_LAYER"] in ("met2", "met3"), f"pins on {settings['PIN_LAYER']}")
+check(float(settings["REGION_DENSITY"]) <= 0.60, "the fetch region may exceed 60% density")
+
+# ------------------------------------------------------------------
+# Utilization at the floorplan
+# ------------------------------------------------------------------
+
+floorplan = load(floorplan_path)
+floorplan_core = floorplan.getCoreArea()
+floorplan_utilization = sum(inst_area(inst) for inst in floorplan.getInsts()) / area(floorplan_core)
+check(abs(floorplan_utilization - 0.46) <= 0.005, f"utilization at the floorplan is {100 * floorplan_utilization:.2f}%, not 46%")
+placed_utilization = sum(inst_area(inst) for inst in block.getInsts()) / area(core)
+notes.append(f"utilization {100 * floorplan_utilization:.2f}% at the floorplan, {100 * placed_utilization:.2f}% placed")
+notes.append(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {um(core.dx()):.2f} x {um(core.dy()):.2f} um,"
+             f" aspect {um(die.dx()) / um(die.dy()):.2f}")
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+glyph_master, line_master = settings["SRAM_MASTERS"].split()
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def bank_index(inst):
+    return int(re.search(r"\[(\d+)\\?\]", inst.getName()).group(1))
+
+
+def middle_x(box):
+    return (box.xMin() + box.xMax()) / 2
+
+
+def middle_y(box):
+    return (box.yMin() + box.yMax()) / 2
+
+
+def pins_center(inst, prefix):
+    boxes = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getMTerm().getName().startswith(prefix)]
+    return (sum(map(middle_x, boxes)) / len(boxes), sum(map(middle_y, boxes)) / len(boxes))
+
+
+rows = {}
+for inst in macros:
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    if master == glyph_master and name.startswith("u_cache."):
+        bank, per_row = bank_index(inst), 3
+    elif master == line_master and name.startswith("u_lines."):
+        bank, per_row = bank_index(inst), 2
+    else:
+        check(False, f"{name} ({master}) is no glyph or line bank")
+        continue
+    north = bank < per_row
+    box = inst.getBBox()
+    expected = "R180" if north else "MY"
+    check(inst.getOrient() == expected, f"{name} is {inst.getOrient()}, not {expected}")
+    check(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{name} is not fixed")
+    if north:
+        check(box.yMax() == core.yMax(), f"{name} is not flush with the top of the core")
+    else:
+        check(box.yMin() == core.yMin(), f"{name} is not flush with the bottom of the core")
+    rows.setdefault((master, north), []).append((box.xMin(), bank, name))
+
+    # read port to the channel, read address to the west
+    _, read_y = pins_center(inst, "dout1")
+    address_x, _ = pins_center(inst, "addr1")
+    faces_channel = read_y < middle_y(box) if north else read_y > middle_y(box)
+    check(faces_channel, f"{name} turns its read port away from the channel")
+    check(address_x < middle_x(box), f"{name} turns its read address away from the west")
+
+check(len(macros) == 10, f"{len(macros)} macros, not 10")
+columns = {}
+for (master, north), members in rows.items():
+    for x, bank, _ in members:
+        columns.setdefault((master, bank % (3 if master == glyph_master else 2)), set()).add(x)
+check(all(len(xs) == 1 for xs in columns.values()), "north and south banks of a column are not aligned")
+for (master, north), members in rows.items():
+    order = [bank for _, bank, _ in sorted(members)]
+    check(order == sorted(order), f"the {'north' if north else 'south'} row of {master} runs {order} west to east")
+
+all_boxes = sorted((inst.getBBox() for inst in macros), key=lambda box: box.xMin())
+glyph_east = max(inst.getBBox().xMax() for inst in macros if inst.getMaster().getName() == glyph_master)
+line_west = min(inst.getBBox().xMin() for inst in macros if inst.getMaster().getName() == line_master)
+check(glyph_east < line_west, "the line store does not lie east of the glyph cache")
+
+# ------------------------------------------------------------------
+# Keep-outs and the fetch region
+# ------------------------------------------------------------------
+
+soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+gaps = sum(len(members) - 1 for members in
+           [[box for box in all_boxes if (box.yMax() == core.yMax()) == north] for north in (True, False)])
+check(len(soft) >= gaps, f"{len(soft)} soft blockages for {gaps} gaps between macros")
+for blockage in soft:
+    box = blockage.getBBox()
+    check(not any(overlap(macro, box.xMin(), box.yMin(), box.xMax(), box.yMax()) for macro in all_boxes),
+          f"a soft blockage at ({um(box.xMin()):.1f}, {um(box.yMin()):.1f}) lies over a macro")
+
+# The legalizer may push a fetch cell a little past the region's edge
+edge_margin = 20 * dbu
+
+region = block.findRegion("fetch")
+if check(region is not None, "there is no fetch region"):
+    boundaries = list(region.getBoundaries())
+    prefixes = tuple(settings["FETCH_REGION_UNITS"].split())
+    fetch_cells = [inst for inst in block.getInsts() if inst.getName().startswith(prefixes) and not inst.getMaster().isBlock()]
+    outside = [inst.getName() for inst in fetch_cells
+               if not any(boundary.xMin() - edge_margin <= inst.getBBox().xMin()
+                          and inst.getBBox().xMax() <= boundary.xMax() + edge_margin
+                          and boundary.yMin() - edge_margin <= inst.getBBox().yMin()
+                          and inst.getBBox().yMax() <= boundary.yMax() + edge_margin
+                          for boundary in boundaries)]
+    check(fetch_cells, "no walker or fetch cell found")
+    check(not outside, f"{len(outside)} walker and fetch cells lie outside the region, first {outside[:3]}")
+    region_area = sum(area(boundary) for boundary in boundaries)
+    used = sum(overlap(inst.getBBox(), boundary.xMin(), boundary.yMin(), boundary.xMax(), boundary.yMax())
+               for boundary in boundaries for inst in block.getInsts() if not inst.getMaster().isBlock())
+    density = used / region_area
+    check(density < float(settings["REGION_DENSITY"]), f"the fetch region is {100 * density:.1f}% full")
+
+    # densest 50 um window, for the record
+    window = 50 * dbu
+    bins = {}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if inst.getMaster().isBlock() or not any(overlap(box, b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in boundaries):
+            continue
+        key = (box.xMin() // window, box.yMin() // window)
+        bins[key] = bins.get(key, 0.0) + inst_area(inst)
+    densest = max(bins.values(), default=0.0) / (um(window) ** 2)
+    notes.append(f"fetch region {len(fetch_cells)} walker and fetch cells, {100 * density:.1f}% full,"
+                 f" densest 50 um window {100 * densest:.1f}%")
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+west = re.compile(r"^(ld_|s_axi_|scan_|test_mode|clk_core|clk_axi|rst_core_n|rst_axi_n)")
+east = re.compile(r"^(mix_|vid_|clk_pix|rst_pix_n)")
+sides = {"west": [], "east": []}
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    pins = list(bterm.getBPins())
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        layers = {box.getTechLayer().getName() for pin in pins for box in pin.getBoxes()}
+        check(layers == {"met5"}, f"supply {name} has pins on {sorted(layers)}")
+        continue
+    if not check(len(pins) == 1, f"{name} has {len(pins)} pins"):
+        continue
+    box = pins[0].getBBox()
+    layer = pins[0].getBoxes()[0].getTechLayer().getName()
+    check(layer in ("met2", "met3"), f"{name} is on {layer}")
+    if box.xMin() == die.xMin():
+        side = "west"
+    elif box.xMax() == die.xMax():
+        side = "east"
+    else:
+        side = "north or south"
+    wanted = "west" if west.match(name) else "east" if east.match(name) else "none"
+    check(side == wanted, f"{name} is on the {side} edge, not the {wanted}")
+    if side in sides:
+        sides[side].append((middle_y(box), name))
+
+
+
+def interface(name):
+    base = re.sub(r"\[\d+\]$", "", name)
+    if base == "test_mode":
+        return "scan_"
+    return next((prefix for prefix in ("s_axi_", "ld_", "scan_", "vid_") if base.startswith(prefix)), base)
+
+
+for side, clock in (("west", "clk_core"), ("east", "clk_pix")):
+    found = [y for y, name in sides[side] if name == clock]
+    if check(found, f"{clock} has no pin"):
+        off = abs(um(found[0]) - um(middle_y(die)))
+        check(off <= 0.05 * um(die.dy()), f"{clock} is {off:.1f} um from the middle of its edge")
+    interfaces = [interface(name) for _, name in sorted(sides[side])]
+    runs = [interface for index, interface in enumerate(interfaces) if index == 0 or interfaces[index - 1] != interface]
+    check(len(runs) == len(set(runs)), f"the {side} edge splits an interface: {runs}")
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+flops = [inst for inst in block.getInsts() if re.match(r"^sky130_fd_sc_hd__s?df", inst.getMaster().getName())]
+plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf")]
+check(not plain, f"{len(plain)} flops have no scan mux, first {plain[:3]}")
+
+
+def source_port(net, depth=0):
+    """The port that a net comes from, through buffers."""
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and depth < 20:
+            master = iterm.getInst().getMaster().getName()
+            if re.search(r"__(buf|clkbuf)_", master):
+                upstream = iterm.getInst().findITerm("A").getNet()
+                return source_port(upstream, depth + 1) if upstream else None
+    return None
+
+
+def loads_through_buffers(net, depth=0):
+    """(instance, pin) of every load of a net, looking through buffers."""
+    loads = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) and depth < 20:
+            output = inst.findITerm("X").getNet()
+            loads += loads_through_buffers(output, depth + 1) if output and not output.getBTerms() else [(inst, "A")]
+        else:
+            loads.append((inst, iterm.getMTerm().getName()))
+    return loads
+
+
+enable_port = settings["SCAN_ENABLE_PORT"]
+scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf")]
+loose_enable = [inst.getName() for inst in scan_flops
+                if not inst.findITerm("SCE").getNet() or source_port(inst.findITerm("SCE").getNet()) != enable_port]
+check(not loose_enable, f"{len(loose_enable)} scan flops take SCE from elsewhere than {enable_port}, first {loose_enable[:3]}")
+
+def driver_through_buffers(net, depth=0):
+    """The instance that drives a net, looking through buffers."""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            upstream = inst.findITerm("A").getNet() if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) else None
+            return driver_through_buffers(upstream, depth + 1) if upstream and depth < 20 else inst
+    return None
+
+
+self_shifting = [inst for inst in scan_flops if inst.findITerm("SCD").getNet()
+                 and driver_through_buffers(inst.findITerm("SCD").getNet()) == inst]
+if settings["SCAN_STITCHED"] == "0":
+    check(len(self_shifting) == len(scan_flops),
+          f"chains are declared unstitched, yet {len(scan_flops) - len(self_shifting)} flops shift from another")
+    notes.append(f"{len(scan_flops)} scan flops, chains not stitched: each shifts its own output")
+else:
+    chains = int(settings["SCAN_CHAINS"])
+    reached = set()
+    for chain in range(chains):
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        length = 0
+        while net is not None:
+            next_flop = next((inst for inst, pin in loads_through_buffers(net)
+                              if pin == "SCD" and inst.getName() not in reached), None)
+            if next_flop is None:
+                break
+            reached.add(next_flop.getName())
+            length += 1
+            net = next_flop.findITerm("Q").getNet()
+        ends = {bterm.getName() for bterm in net.getBTerms()} if net else set()
+        for inst, pin in loads_through_buffers(net) if net else []:
+            ends |= {bterm.getName() for bterm in inst.findITerm("X").getNet().getBTerms()} if pin == "A" else set()
+        check(f"scan_out[{chain}]" in ends, f"chain {chain} stops after {length} flops short of scan_out[{chain}]")
+        notes.append(f"chain {chain}: {length} flops")
+    check(len(reached) == len(scan_flops), f"{len(scan_flops) - len(reached)} scan flops are on no chain")
+
+# ------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------
+
+for note in notes:
+    print(f"check_floorplan: {note}")
+for fault in faults:
+    print(f"check_floorplan: FAIL {fault}")
+if faults:
+    sys.exit(f"check_floorplan: {len(faults)} faults in {placed_path}")
+print(f"check_floorplan: PASS {placed_path}")
