@@ -146,7 +146,7 @@ clean:
 SIGNOFF_CONFIG = signoff/txc.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: cases test-model bench mutants early check-global-place ci
+.PHONY: cases test-model bench bench-depths mutants early check-global-place ci
 
 cases:
 	python3 model/make_cases.py
@@ -156,6 +156,12 @@ test-model:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
+
+# The bench at the other descriptor depths, outside sign-off, which runs the
+# RTL default of 128
+bench-depths:
+	scripts/bench_depth.sh 64
+	scripts/bench_depth.sh 96
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6

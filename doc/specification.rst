@@ -152,20 +152,26 @@ advancing cycle counted from its walker cycle.
 
 .. table:: Pipeline stages
 
-   ==========  ======  =====================================================
-   Stage       Cycles  Work
-   ==========  ======  =====================================================
-   Walker      1       position add, glyph-end compare, glyph switch, bank
-                       addresses to the SRAM pins
-   Read        1       SRAM read, data captured beside each bank
-   Align       1       bank select, shift to the 4 by 2 window
-   Resample    3       horizontal taps, vertical taps, rounding to 4 bits
-   Window      3       line buffer read, two pixels of look-ahead
-   Dilate      2       edge, outline and shadow maxima with their styles
-   Key         4       premultiply and composite four layers, 4:2:2
-   FIFO write  1
-   Total       16
-   ==========  ======  =====================================================
+   ========  ======================================================================
+   Cycle     Work
+   ========  ======================================================================
+   1         walker: position add, glyph-end compare, glyph switch, bank addresses
+             to the SRAM pins
+   2         SRAM read, data captured beside each bank
+   3         aligner: bank select, 4 by 2 window, taps of the phase decoded
+   4 to 6    resampler: horizontal taps, vertical blend, rounding to 4 bits
+   7         column x + 2 enters the line window, face and shadow maxima, shadow
+             alpha first half
+   8 to 9    shadow alpha and colours, edge and outline maxima with their styles
+   10 to 15  layer alphas and compositing, one carry-save cycle and one
+             prefix-adder cycle for each product, 4:2:2
+   16        face resolved and written into the FIFO
+   ========  ======================================================================
+
+Every product of the keyer takes two cycles, partial products reduced in
+carry-save form in the first and one prefix adder in the second, because a
+ripple multiply-add of the premultiplied layers took about 11 ns at the slow
+corner.
 
 5.2 Walker loop
 ---------------

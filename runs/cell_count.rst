@@ -19,31 +19,42 @@ without the variable, is 128.
 2 Results
 =========
 
-The counts below come from ``build/txc/synth_depthN/cell_count.txt``. Logic
-cells leave out the 10 SRAM macros, buffers and tie cells. Flip-flops and
-the 35 clock gates are part of the logic cells. Cell area is the area of the
-standard cells in um2, without the macros.
+The counts below come from ``build/txc/synth_depthN/cell_count.txt`` for the
+RTL of commit 95d68a3. Logic cells leave out the 10 SRAM macros, buffers and
+tie cells. Flip-flops and the 35 clock gates are part of the logic cells. Cell
+area is the area of the standard cells in um2, without the macros.
 
-.. table:: Cell count by descriptor depth
+.. table:: Cell count by descriptor depth, RTL 95d68a3
 
    =====  ===========  ===========  ==============  ===========  ==========
    Depth  All cells    Logic cells  Buffers, ties   Flip-flops   Cell area
    =====  ===========  ===========  ==============  ===========  ==========
-   64     26,908       26,319       579             5,167        267,872
-   96     28,569       27,967       592             5,685        287,673
-   128    30,066       29,384       672             6,202        306,742
+   64     26,902       26,257       635             5,210        268,175
+   96     28,528       27,830       688             5,728        288,238
+   128    30,314       29,597       707             6,245        309,000
    =====  ===========  ===========  ==============  ===========  ==========
+
+The first synthesis, of the trial RTL at commit f27ec77 before the
+pipelining of the keyer, list read and resampler, gave the counts below.
+
+.. table:: Cell count of the first synthesis, RTL f27ec77
+
+   =====  ===========  ===========  ===========
+   Depth  All cells    Logic cells  Flip-flops
+   =====  ===========  ===========  ===========
+   64     25,744       25,065       4,455
+   96     27,098       26,383       4,969
+   128    28,607       27,867       5,482
+   =====  ===========  ===========  ===========
 
 3 Findings
 ==========
 
-Each step of 32 entries moves the count by 1,500 to 1,650 cells. About 518
-of them are flip-flops, 448 of which are the new entries of the two
-descriptor buffers (2 x 32 x 7 bits), and most of the rest are their read
-multiplexers. Over the whole range the count moves by 12%, which is more
-than the few percent that the plan expected, and every depth stays below
-the planned 34,000 cells. Depth 128 comes nearest, at 29,384 logic cells,
-14% short. The count is reported as it is and is neither padded nor cut.
-
-The counts rest on the RTL as it stood at the run, and ``make cell-counts``
-repeats the sweep on any later one.
+Each step of 32 entries moves the count by 1,600 to 1,800 cells. About 518
+of them are flip-flops, 512 of which are the new entries of the two
+descriptor buffers (2 x 32 x 8 bits), and most of the rest are their write
+enables and read selects. Over the whole range the count moves by 13%, more
+than the few percent that the plan expected, and every depth stays below the
+planned 34,000 cells. Depth 128 comes nearest, at 30,314 cells, 11% short, so
+the RTL default is 128. The count is reported as it is and is neither padded
+nor cut.
