@@ -133,8 +133,9 @@ runs/txc_place.png: $(BUILD_DIR)/detail_place.odb flow/image_def.tcl flow/save_i
 # Checks
 # ------------------------------------------------------------------
 
-check-floorplan: $(BUILD_DIR)/detail_place.odb
-	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/detail_place.odb
+# The check reads what the flow left and rebuilds nothing
+check-floorplan:
+	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/detail_place.odb $(BUILD_DIR)/macros.odb
 
 clean:
 	rm -rf $(BUILD_DIR)

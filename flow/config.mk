@@ -60,7 +60,6 @@ export GCELL_PITCH_UM     = 6.9
 export MACRO_TOP_OFFSET_UM = 0.8
 export FETCH_REGION_UNITS = u_desc. u_walker. u_align. u_cache.
 export FETCH_REGION_WEST_UM = 150
-export FETCH_BAND_UM      = 60
 export REGION_DENSITY = 0.60
 export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
 export PIN_LAYER          = met3

@@ -226,19 +226,12 @@ def make_region(name, prefixes, boxes):
 
 
 # The walker, the descriptor list, the aligner and the bank capture
-# registers share the glyph-cache channel from a little west of column 0 to
-# column 2. Under column 2 the region keeps only a band along each macro
-# row for that column's capture registers, and leaves the middle of the
-# channel to the resampler. The region stays under its density limit, so
-# that a later change can add cells there without moving anything outside
-# it.
-channel_low = core_y + glyph_height
-channel_high = core_top - glyph_height
-band = float(settings["FETCH_BAND_UM"])
+# registers share the glyph-cache channel from a little west of column 0.
+# The region stays under its density limit, so that a later change can add
+# cells there without moving anything outside it. Global placement fences a
+# region by its bounding box, so the region is one box.
 make_region("fetch", settings["FETCH_REGION_UNITS"], [
-    (glyph_x - float(settings["FETCH_REGION_WEST_UM"]), channel_low, glyph_columns[2], channel_high),
-    (glyph_columns[2], channel_high - band, glyph_end, channel_high),
-    (glyph_columns[2], channel_low, glyph_end, channel_low + band)])
+    (glyph_x - float(settings["FETCH_REGION_WEST_UM"]), core_y + glyph_height, glyph_end, core_top - glyph_height)])
 
 # The keyer, the output FIFO and the pixel side fill the east zone. The
 # shadow style colors go with them: they feed the keyer's and the

@@ -10,7 +10,7 @@ Floorplan Check on a Damaged Layout
 1 Run
 =====
 
-``scripts/check_floorplan.py`` was run on the detailed placement of run P2
+``scripts/check_floorplan.py`` was run on the detailed placement of run 3
 and on a copy of it in which glyph bank 0 was turned to R0, its
 orientation in the kit's view, instead of R180. The copy was written by a
 short OpenDB script that set the instance's orientation and saved the
@@ -41,6 +41,7 @@ placement meets at 21%. The densest 50 um window in the region reached 78%,
 so the region is not yet below 60% everywhere, and the ECO room that the plan
 asks for is open until the window figure is held too.
 
-On a global placement the check reports, but does not judge, walker and
-fetch cells outside the region, because only the legalizer holds cells
-inside it.
+Global placement fences a region by its bounding box, so a region drawn as
+several boxes leaves cells between them. Run 5 placed the region as three
+boxes, and the check failed it with 699 walker and fetch cells outside them.
+The region is one box again.

@@ -11,7 +11,6 @@ import odb
 
 settings = os.environ
 placed_path = sys.argv[1] if len(sys.argv) > 1 else f"{settings['BUILD_DIR']}/detail_place.odb"
-legal_placement = not os.path.basename(placed_path).startswith("global_place")
 floorplan_path = sys.argv[2] if len(sys.argv) > 2 else f"{settings['BUILD_DIR']}/macros.odb"
 
 faults = []
@@ -177,12 +176,7 @@ if check(region is not None, "there is no fetch region"):
                           and inst.getBBox().yMax() <= boundary.yMax() + edge_margin
                           for boundary in boundaries)]
     check(fetch_cells, "no walker or fetch cell found")
-    # Global placement treats the region as a pull, and only the legalizer
-    # holds cells inside it, so membership is judged on legal placements
-    if legal_placement:
-        check(not outside, f"{len(outside)} walker and fetch cells lie outside the region, first {outside[:3]}")
-    else:
-        notes.append(f"not judged before legalization: {len(outside)} walker and fetch cells outside the region")
+    check(not outside, f"{len(outside)} walker and fetch cells lie outside the region, first {outside[:3]}")
     region_area = sum(area(boundary) for boundary in boundaries)
     used = sum(overlap(inst.getBBox(), boundary.xMin(), boundary.yMin(), boundary.xMax(), boundary.yMax())
                for boundary in boundaries for inst in block.getInsts() if not inst.getMaster().isBlock())

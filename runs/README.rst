@@ -1,0 +1,48 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Table of txc implementation runs
+.. ----------------------------------------------------------------------------
+
+============
+TXC Runs
+============
+
+1 Table
+=======
+
+Every flow run that reached a saved database is listed below. Slack is the
+clk_core setup slack at ss_100C_1v60 with 5% derate, 3% uncertainty, scan flops
+and ideal clocks, and hold is the worst hold slack at ff_n40C_1v95. Overflow
+and DRC count stay empty until the design is routed. Area is OpenROAD's design
+area in um2, macros included (2,520,322 um2 of it), after global placement for
+runs 2 and 3 and after repair for run 5.
+
+.. table:: Runs
+
+   ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
+   Run  RTL commit  Change                                    Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+   ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
+   1    f27ec77     first full-size placement, depth 96       detail place
+   2    f27ec77     trial repairs undone in global placement  detail place   -6.151    -146.827  0.128                     3,055,748
+   3    9bccdd5     depth 128, east region for the keyer      detail place   -3.493    -69.418   0.104                     2,911,772
+   4    9bccdd5+    fetch region in three boxes               detail place   -1.20     -54.2     0.124
+   5    95d68a3     keyer, list read, resampler pipelined     detail place   -3.125    -32.299   0.113                     3,027,226
+   ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
+
+Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
+commit 9bccdd5 with the keyer and list read reworks in progress, so its RTL
+is no commit, and its area was not recorded. Runs 1 to 4 are described in
+``placement.rst`` and runs 2, 3 and 5 in ``place_trial.rst``. Run 5 came out
+worse than run 4. Its worst path, from the advance enable through the list pop
+into the registered next entry, belongs to the list read of commit 1fbe26f,
+which run 4 did not have.
+
+2 Records
+=========
+
+- ``cell_count.rst``: synthesis at each descriptor depth.
+- ``placement.rst``: runs 1 to 4, the global placement settings, the fetch
+  region and the flow's entry checks seen to fail on bad inputs.
+- ``place_trial.rst``: the placed timing of the trial netlist and the RTL
+  changes that followed it.
+- ``floorplan_check.rst``: the floorplan check on a damaged layout.
