@@ -11,8 +11,8 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 
 ![Placed txc](runs/txc_place.png)
 
-The picture shows the placed block of run 5 (5.0 by 1.28 mm): glyph banks in two rows
-of three, line buffers in two rows of two, the walker and fetch region at the
+The picture shows the placed block of run 5 (5.0 by 1.28 mm): glyph banks in
+two rows of three, line buffers in two rows of two, the walker and fetch region at the
 west end of the channel and the keyer at the east end.
 
 ## Status
@@ -64,13 +64,18 @@ The targets are listed against the measured results below.
   This is not yet confirmed. Depth 96 passes every case.
 - CI runs about 40 minutes, mostly timing-driven global placement (31
   minutes on 7 threads), against an aim of 20.
-- Cell count: the design comes to 28,678 cells at the largest descriptor depth
-  allowed, 16% under the planned 34,000. The count is reported as it is, and
+- Cell count: the design comes to 30,314 cells at the largest descriptor depth
+  allowed, 11% under the planned 34,000. The count is reported as it is, and
   the design is neither padded nor cut (review finding DR-11).
 - Clock trees, routing, GDS, parasitic extraction, IR drop, DRC, LVS and the
   full sign-off run are not done yet.
 - Scan flops are in place, but the chains are not stitched, so the scan shift
   simulation has not run.
+- The layout is built with run-time copies of the SRAM LEFs that carry an
+  antenna gate area on every input. The sign-off configuration still names
+  the kit's views, and must name those copies before a whole run.
+- The reset nets reach their flops through repair's repeater chains, not a
+  tree (the core reset's recovery slack is -0.84 ns at ss in run 5).
 - Mutant survivors: the end of the 1,920-pixel output window (visible only
   if the FIFO ran empty in mid-line, which supported timing excludes), the
   first stage of the core reset synchronizer (hidden behind the pixel reset's
@@ -94,6 +99,7 @@ Python 3.11 with numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | `make bench` | `signoff run signoff/txc.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/txc` |
 | `make cell-counts` | synthesis at DESCRIPTOR_DEPTH 64, 96 and 128 |
+| `make bench-depths` | the bench on the RTL at DESCRIPTOR_DEPTH 64 and 96, outside sign-off |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` is the output folder. It may be a link to a cache folder.
