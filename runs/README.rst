@@ -15,7 +15,7 @@ clk_core setup slack at ss_100C_1v60 with 5% derate, 3% uncertainty, scan flops
 and ideal clocks, and hold is the worst hold slack at ff_n40C_1v95. Overflow
 and DRC count stay empty until the design is routed. Area is OpenROAD's design
 area in um2, macros included (2,520,322 um2 of it), after global placement for
-runs 2 and 3 and after repair for run 5.
+runs 2, 3 and 6 and after repair for run 5.
 
 .. table:: Runs
 
@@ -27,6 +27,7 @@ runs 2 and 3 and after repair for run 5.
    3    9bccdd5     depth 128, east region for the keyer      detail place   -3.493    -69.418   0.104                     2,911,772
    4    9bccdd5+    fetch region in three boxes               detail place   -1.20     -54.2     0.124
    5    95d68a3     keyer, list read, resampler pipelined     detail place   -3.125    -32.299   0.113                     3,027,226
+   6    95d68a3     fetch region one box again (CI run)       global place                                                  2,928,949
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -35,7 +36,10 @@ is no commit, and its area was not recorded. Runs 1 to 4 are described in
 ``placement.rst`` and runs 2, 3 and 5 in ``place_trial.rst``. Run 5 came out
 worse than run 4. Its worst path, from the advance enable through the list pop
 into the registered next entry, belongs to the list read of commit 1fbe26f,
-which run 4 did not have.
+which run 4 did not have. Run 6 is ``make ci`` from a clean clone of commit
+7c8c8bc. It passed the model checks, the bench, the mutants, the early
+sign-off run and the floorplan check (fetch region 16% full, densest 50 um
+window 54%), in 42 minutes, 33 of them in global placement.
 
 2 Records
 =========

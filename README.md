@@ -53,17 +53,18 @@ The targets are listed against the measured results below.
 - Run 5 placed the fetch region as three boxes (flow commit 38f1bb4), and
   the floorplan check failed it: 699 walker and fetch cells lie outside the
   boxes, because global placement fences a region by its bounding box. The
-  flow now makes the region one box again, as in run 3, which has not yet
-  been run through placement. The region is 25% full overall, but its
-  densest 50 um window is 98%, so the room that the tracking ECO needs is not
-  yet held.
+  flow now makes the region one box again, as in run 3. Run 6 (`make ci` on a
+  clean clone) took that flow through global placement, where the region is
+  16% full and its densest 50 um window 54%. Run 5's detailed placement had a
+  densest window of 98%, so whether the room that the tracking ECO needs holds
+  after legalization is open until the one-box flow is placed in full.
 - The bench at DESCRIPTOR_DEPTH 64 (`make bench-depths`, outside sign-off)
   passes nine cases and fails one LINE_CYCLES_MAX read in the axi case (0
   against 1,935). The likely cause is the case's own timing: the smaller list
   holds the load stream longer and moves the register clear past a line's end.
   This is not yet confirmed. Depth 96 passes every case.
-- CI runs about 40 minutes, mostly timing-driven global placement (31
-  minutes on 7 threads), against an aim of 20.
+- CI runs about 42 minutes (run 6), 33 of them in timing-driven global
+  placement, against an aim of 20.
 - Cell count: the design comes to 30,314 cells at the largest descriptor depth
   allowed, 11% under the planned 34,000. The count is reported as it is, and
   the design is neither padded nor cut (review finding DR-11).
