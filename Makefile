@@ -147,7 +147,7 @@ clean:
 SIGNOFF_CONFIG = signoff/txc.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: cases test-model bench bench-depths mutants early check-global-place ci
+.PHONY: cases test-model bench coverage bench-depths mutants early check-global-place ci
 
 cases:
 	python3 model/make_cases.py
@@ -157,6 +157,9 @@ test-model:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j 4
 
 # The bench at the other descriptor depths, outside sign-off, which runs the
 # RTL default of 128
@@ -175,12 +178,13 @@ early: $(BUILD_DIR)/global_place.odb
 check-global-place: $(BUILD_DIR)/global_place.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/global_place.odb
 
-# The test command of the project: model checks, bench and mutants, then
+# The test command of the project: model checks, bench, coverage and mutants, then
 # the flow through global placement with its entry checks, the early
 # sign-off run and the floorplan check
 ci:
 	$(MAKE) --no-print-directory test-model
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory early

@@ -62,6 +62,7 @@ export FETCH_REGION_UNITS = u_desc. u_walker. u_align. u_cache.
 export FETCH_REGION_WEST_UM = 150
 export REGION_DENSITY = 0.60
 export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
+export REGISTER_REGION_UNITS = u_axi.
 export PIN_LAYER          = met3
 export PIN_LENGTH_UM      = 1.0
 export PIN_PITCH_TRACKS   = 4

@@ -233,6 +233,12 @@ def make_region(name, prefixes, boxes):
 make_region("fetch", settings["FETCH_REGION_UNITS"], [
     (glyph_x - float(settings["FETCH_REGION_WEST_UM"]), core_y + glyph_height, glyph_end, core_top - glyph_height)])
 
+# The register file stays in the west zone beside its AXI pins. Left free,
+# its 512 style-color flops followed their shadow copies east, and every
+# write crossed the block within half a clk_axi period of the port.
+make_region("registers", settings["REGISTER_REGION_UNITS"], [
+    (core_x, core_y, glyph_x - float(settings["FETCH_REGION_WEST_UM"]), core_top)])
+
 # The keyer, the output FIFO and the pixel side fill the east zone. The
 # shadow style colors go with them: they feed the keyer's and the
 # dilation's first stages, and left beside the register file they drew that

@@ -185,6 +185,7 @@ module txc #(
   // ------------------------------------------------------------------
 
   logic        advance;
+  logic        advance_next;
   logic        line_done;
   logic        line_toggle;
   logic        line_field;
@@ -201,11 +202,47 @@ module txc #(
   logic [1:0]  shadow_dy;
   logic [31:0] style_color [16];
 
+  // Every unit takes its own copy of the output FIFO's advance register,
+  // loaded from the same next value and cleared with it, so that no copy
+  // crosses the die in the cycle that uses it. The keep attribute stops
+  // synthesis from merging the copies back into one register.
+  logic advance_control;
+  logic advance_walker;
+  logic advance_cache;
+  logic advance_align;
+  logic advance_resample;
+  logic advance_lines;
+  logic advance_dilate;
+  logic advance_keyer;
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      advance_control  <= 1'b1;
+      advance_walker   <= 1'b1;
+      advance_cache    <= 1'b1;
+      advance_align    <= 1'b1;
+      advance_resample <= 1'b1;
+      advance_lines    <= 1'b1;
+      advance_dilate   <= 1'b1;
+      advance_keyer    <= 1'b1;
+    end else begin
+      advance_control  <= advance_next;
+      advance_walker   <= advance_next;
+      advance_cache    <= advance_next;
+      advance_align    <= advance_next;
+      advance_resample <= advance_next;
+      advance_lines    <= advance_next;
+      advance_dilate   <= advance_next;
+      advance_keyer    <= advance_next;
+    end
+  end
+
   txc_control u_control (
     .clk                 (clk_core),
     .core_rst_n          (core_rst_n),
     .line_rst_n          (line_rst_n),
-    .advance             (advance),
+    .advance             (advance_control),
     .line_toggle         (line_toggle),
     .line_field          (line_field),
     .config_key_enable   (key_enable),
@@ -348,7 +385,7 @@ module txc #(
   txc_walker u_walker (
     .clk                 (clk_core),
     .line_rst_n          (line_rst_n),
-    .advance             (advance),
+    .advance             (advance_walker),
     .line_start          (line_start),
     .line_draw           (line_draw),
     .line_row            (line_row),
@@ -396,7 +433,7 @@ module txc #(
 
   txc_glyph_cache u_cache (
     .clk                 (clk_core),
-    .advance             (advance),
+    .advance             (advance_cache),
     .scan_en             (scan_en),
     .write_enable        (glyph_write_enable),
     .write_address       (glyph_write_address),
@@ -415,7 +452,7 @@ module txc #(
   txc_aligner u_align (
     .clk            (clk_core),
     .line_rst_n     (line_rst_n),
-    .advance        (advance),
+    .advance        (advance_align),
     .scan_en        (scan_en),
     .pixel_valid    (pixel_valid),
     .pixel_first    (pixel_first),
@@ -441,7 +478,7 @@ module txc #(
 
   txc_resampler u_resample (
     .clk            (clk_core),
-    .advance        (advance),
+    .advance        (advance_resample),
     .scan_en        (scan_en),
     .window_valid   (window_valid),
     .window_first   (window_first),
@@ -471,7 +508,7 @@ module txc #(
   txc_line_store u_lines (
     .clk               (clk_core),
     .rst_n             (line_rst_n),
-    .advance           (advance),
+    .advance           (advance_lines),
     .scan_en           (scan_en),
     .window_valid      (window_valid),
     .window_first      (window_first),
@@ -526,7 +563,7 @@ module txc #(
   txc_dilate u_dilate (
     .clk                 (clk_core),
     .rst_n               (line_rst_n),
-    .advance             (advance),
+    .advance             (advance_dilate),
     .scan_en             (scan_en),
     .entering_coverage   (entering_coverage),
     .entering_inner      (entering_inner),
@@ -569,7 +606,7 @@ module txc #(
   txc_keyer u_keyer (
     .clk                 (clk_core),
     .rst_n               (line_rst_n),
-    .advance             (advance),
+    .advance             (advance_keyer),
     .scan_en             (scan_en),
     .face_coverage       (face_coverage),
     .face_style          (face_style),
@@ -597,19 +634,20 @@ module txc #(
   logic [23:0] fifo_data;
 
   txc_output_fifo u_fifo (
-    .clk_core    (clk_core),
-    .line_rst_n  (line_rst_n),
-    .scan_en     (scan_en),
-    .write_valid (word_valid),
-    .write_last  (word_last),
-    .write_data  (word_data),
-    .advance     (advance),
-    .line_done   (line_done),
-    .clk_pix     (clk_pix),
-    .out_rst_n   (out_rst_n),
-    .read        (fifo_read),
-    .empty       (fifo_empty),
-    .read_data   (fifo_data)
+    .clk_core     (clk_core),
+    .line_rst_n   (line_rst_n),
+    .scan_en      (scan_en),
+    .write_valid  (word_valid),
+    .write_last   (word_last),
+    .write_data   (word_data),
+    .advance      (advance),
+    .advance_next (advance_next),
+    .line_done    (line_done),
+    .clk_pix      (clk_pix),
+    .out_rst_n    (out_rst_n),
+    .read         (fifo_read),
+    .empty        (fifo_empty),
+    .read_data    (fifo_data)
   );
 
   txc_pixel_out u_pixel (

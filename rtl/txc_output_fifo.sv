@@ -12,6 +12,7 @@ module txc_output_fifo (
   input  logic        write_last,
   input  logic [23:0] write_data,
   output logic        advance,
+  output logic        advance_next,
   output logic        line_done,
 
   // read side, clk_pix
@@ -61,7 +62,10 @@ module txc_output_fifo (
 
   // Advance stays high only while the fill after this edge is under 16,
   // so the write that the registered advance allows next cycle still fits.
-  // The read pointer seen here lags, which only overstates the fill.
+  // The read pointer seen here lags, which only overstates the fill. The
+  // next value leaves for the copies that each unit keeps of it.
+  assign advance_next = fill_next < 5'd16;
+
   always_ff @(posedge clk_core or negedge line_rst_n) begin
     if (!line_rst_n) begin
       write_pointer <= '0;
@@ -70,7 +74,7 @@ module txc_output_fifo (
     end else begin
       write_pointer <= write_pointer_next;
       write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
-      advance       <= fill_next < 5'd16;
+      advance       <= advance_next;
     end
   end
 
