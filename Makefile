@@ -185,7 +185,14 @@ ci:
 	$(MAKE) --no-print-directory test-model
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory coverage
+	$(MAKE) --no-print-directory check-latency
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-global-place
+
+# ------------------------------------------------------------------
+# Stages and checks kept in their own files
+# ------------------------------------------------------------------
+
+include flow/checks.mk
