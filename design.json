@@ -48,7 +48,8 @@
       "+test=resets",
       "+test=loads",
       "+test=axi",
-      "+test=styles"
+      "+test=styles",
+      "+test=fifo_empty"
     ]
   },
   "spec": "doc/interface.rst",

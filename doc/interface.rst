@@ -115,7 +115,10 @@ ld_ready is also low while the pixel reset is seen in the core. The release of
 each reset passes its two-stage synchronizer, so the AXI4-Lite port accepts no
 transfer at the first two rising edges of clk_axi after ``rst_axi_n`` rises,
 and the load stream none at the first three rising edges of clk_core after
-``rst_core_n`` rises.
+``rst_core_n`` rises. After ``rst_core_n`` rises with no pixel reset seen in
+the core, ``ld_ready`` is low up to and including the fifth rising edge of
+clk_core and high from the sixth, unless a word is held. After ``rst_axi_n``
+rises, ``s_axi_arready`` is high from the fourth rising edge of clk_axi.
 
 After a core reset or a pixel reset the core sends nothing to the pixel side
 until the next field strobe. Every descriptor that reaches the block is

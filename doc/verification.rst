@@ -77,6 +77,12 @@ a tile word written as the walker starts to read it, an AXI read racing with a
 status event and a reset overlapping a line strobe. Every generated case
 therefore has exactly one expected outcome for any descriptor depth in range.
 
+A case whose clk_pix runs faster than its clk_core lets the pixel side outrun
+the core, so the output FIFO can run empty near the end of a line (section 7.3
+of the specification). The edges at which this happens depend on the
+synchronizers and are not predicted. The model then marks every output line as
+lagging, and the testbench checks the order of the words instead of their edges.
+
 2.4 Self-checks
 ---------------
 
@@ -86,7 +92,8 @@ and symmetry, single-column resampling at phases 0 and 8, rows and columns
 outside the tile, the walk recurrence with a clamped advance against a
 pixel-by-pixel form of section 6.2, the winning-column order and its tie rule,
 the output word packing and clamps, the byte strobe field and the lanes that it
-selects, a STATUS clear that leaves out lane 0, and that every file in
+selects, a STATUS clear that leaves out lane 0, lagging lines under a pixel
+clock faster than the core clock, and that every file in
 ``tests/cases`` matches the model. Negative checks confirm that a corrupted
 expected word is reported and that racing stimuli are refused.
 
@@ -174,6 +181,13 @@ and it ends with the word 0xF000_0000.
                     ``{2'b00, mix_key[9:0], mix_fill[19:0]}`` follow. After edge
                     ``E_k + 64 + x`` the outputs equal word ``x``, and after every
                     other edge of the line period they carry the transparent pixel.
+   0xB000_0000 | k  Line ``k`` is output and lagging. Exactly 1,920 words follow.
+                    After edges ``E_k + 64`` to ``E_k + 1,983`` the outputs carry
+                    the words of the lagging lines in order, each either the next
+                    word or, where the FIFO was empty, the transparent pixel. Words
+                    left in the FIFO when a window closes lead the next window,
+                    since only a reset clears the FIFO. Every other edge of the line
+                    period carries the transparent pixel.
    0xA000_0000 | k  Line ``k`` is not output. Every edge of its period shows the
                     transparent pixel.
    0xE000_0000 | k  Line ``k`` is not checked, because a reset touches its period.
@@ -295,9 +309,15 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
                         tie the columns either side, cells of 22.5 pixels, mixed        colors
                         glyphs and a shadow of two pixels, so that edge, outline and
                         shadow reach into cells of other styles.
+   fifo_empty    3      One field of solid cells with clk_pix at 12.03 ns, faster than  FIFO empty in mid-line
+                        clk_core, so that the output FIFO runs empty near the end of
+                        every line and keyed words are left in it when the last window
+                        closes. They must not be output after that window. STATUS,
+                        read in the keyed line, shows no late line. Ends with FIGURE
+                        1935.
    ============  =====  ==============================================================  ======================
 
-The cases hold 218 line strobes in all.
+The cases hold 221 line strobes in all.
 
 4.2 Font
 --------

@@ -17,7 +17,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from txc_model import (  # noqa: E402
-    ACTIVE_LINES, AXI, CONTROL, CORE, FIELD_COUNT, GENERATED_HEADER, H_OFFSET, ID, ID_VALUE,
+    ACTIVE_LINES, AXI, CONTROL, CORE, FIELD_COUNT, GENERATED_HEADER, H_OFFSET, ID, ID_VALUE, LAGGING,
     LINE_CYCLES, LINE_CYCLES_MAX, LINE_PIXELS, NOT_CHECKED, NOT_OUTPUT, OUTPUT, PIXEL,
     RATED_CORE_PS, RATED_PIXEL_PS, STATUS, STATUS_RUNNING, STATUS_SYNCED, STATUS_UNDERRUN,
     STYLE_COLOR, TRACKING, V_OFFSET, RegisterFile, TxcModel, advance_word, axi_read, axi_write,
@@ -1037,6 +1037,36 @@ def styles():
     return case, summary
 
 
+def fifo_empty():
+    """clk_pix faster than clk_core, so that the output FIFO runs empty at the end of every line."""
+    per_field, active_lines = 3, 1
+
+    # At 12.03 ns the FIFO runs empty a few times a line. A faster clock leaves so many words in the FIFO
+    # that the pipeline still holds the line at the next strobe, a late line that the model does not predict.
+    case = Case("fifo_empty", per_field, per_field, pixel_ps=12030)
+    solid = rasterize([("box", 1.0, 2.0, 23.0, 28.0)], (1, 22))
+    tile, advance = 21, 368
+    cells = [(tile, index % 4) for index in range(-(-16 * LINE_PIXELS // advance))]
+
+    # Solid cells reach past pixel 1,919, so that the words left in the FIFO are keyed
+    case.configure(control_word(True, 1, 1), active_lines, 0, 12 * 16, PALETTE)
+    case.tile(tile, solid).advance(tile, advance)
+    case.glyphs(cells, field_mark=True)
+    for line in range(1, active_lines + 2):
+        case.at(line - 1, 1100).glyphs(cells)
+    case.at(2, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+    case.at(2, 1500).figure()
+
+    def summary(result, measured):
+        kinds = measured["kinds"]
+        last = result.lines[-1].words
+        assert kinds[LAGGING] == per_field and (last[-8:] >> 20).all()
+        return (f"clk_pix {case.pixel_ps} ps against clk_core {RATED_CORE_PS} ps, {kinds[LAGGING]} lagging lines, "
+                f"{measured['keyed_pixels']} keyed pixels")
+
+    return case, summary
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -1048,6 +1078,7 @@ CASE_BUILDERS = {
     "loads": loads,
     "axi": axi,
     "styles": styles,
+    "fifo_empty": fifo_empty,
 }
 
 
@@ -1064,7 +1095,7 @@ def measure(result):
     for strobe, line in enumerate(result.lines):
         for key, value in line.statistics.items():
             measured[key] += value
-        if line.kind == OUTPUT and line.statistics.get("keyed_pixels"):
+        if line.kind in (OUTPUT, LAGGING) and line.statistics.get("keyed_pixels"):
             measured["keyed_lines"] += 1
             measured["keyed_lines_checked"] += 1
         walk = line.walk
@@ -1111,7 +1142,8 @@ def generate(name):
                                  f"{positions[id(command)]} gives 0x{actual:X}, the case expects 0x{expected:X}")
     measured = measure(result)
     kinds = measured["kinds"]
-    line = (f"{name:13s} {case.strobes:3d} lines ({kinds[OUTPUT]} output, {kinds[NOT_OUTPUT]} not output, "
+    line = (f"{name:13s} {case.strobes:3d} lines ({kinds[OUTPUT] + kinds[LAGGING]} output, "
+            f"{kinds[NOT_OUTPUT]} not output, "
             f"{kinds[NOT_CHECKED]} not checked): {summary(result, measured)}")
     write_case(name, result.completed_commands(), result)
     return line, case.strobes

@@ -254,6 +254,9 @@ class Timing:
         self.core = core_ps / pixel_ps
         self.axi = 2 * self.core
 
+        # A pixel side that reads faster than the core writes can find the output FIFO empty in mid-line
+        self.lagging = pixel_ps < core_ps
+
     def edge(self, strobe):
         return FIRST_STROBE_EDGE + strobe * self.period
 
@@ -741,6 +744,7 @@ class OutputWord:
 # ------------------------------------------------------------------------------
 
 OUTPUT = "output"
+LAGGING = "output lagging"
 NOT_OUTPUT = "not output"
 NOT_CHECKED = "not checked"
 
@@ -787,8 +791,8 @@ class Result:
     def expect_words(self):
         words = []
         for strobe, line in enumerate(self.lines):
-            if line.kind == OUTPUT:
-                words.append(0xC000_0000 | strobe)
+            if line.kind in (OUTPUT, LAGGING):
+                words.append((0xC000_0000 if line.kind == OUTPUT else 0xB000_0000) | strobe)
                 words.extend(int(word) for word in line.words)
             elif line.kind == NOT_OUTPUT:
                 words.append(0xA000_0000 | strobe)
@@ -1253,7 +1257,8 @@ class TxcModel:
         walk = self.walk
         if walk is not None:
             field_state.coverage[line] = self.coverage(walk)
-        result = LineResult(OUTPUT, field_line=line, walk=walk, coverage=field_state.coverage.get(line))
+        kind = LAGGING if self.timing.lagging else OUTPUT
+        result = LineResult(kind, field_line=line, walk=walk, coverage=field_state.coverage.get(line))
         output_line = line - 2
         active = configuration.active_lines
         if field_state.drawn and configuration.key_enable and 0 <= output_line < active:

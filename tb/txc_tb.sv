@@ -31,6 +31,9 @@ module txc_tb;
   localparam int CORE_RELEASE_EDGES = 3;
   localparam int AXI_RELEASE_EDGES  = 2;
 
+  // Edge after a core reset alone at which ld_ready is first high
+  localparam int CORE_OPEN_EDGE     = 6;
+
   localparam logic [31:0] TRANSPARENT = {2'b00, 10'd0, 10'd64, 10'd512};
 
   // Command codes
@@ -48,6 +51,7 @@ module txc_tb;
 
   // Expected line headers
   localparam logic [3:0] LINE_OUTPUT  = 4'hC;
+  localparam logic [3:0] LINE_LAGGING = 4'hB;
   localparam logic [3:0] LINE_BLANK   = 4'hA;
   localparam logic [3:0] LINE_SKIPPED = 4'hE;
   localparam logic [3:0] LINE_END     = 4'hF;
@@ -172,6 +176,7 @@ module txc_tb;
   int          protocol_errors  = 0;
   longint      pixels_compared  = 0;
   int          lines_compared   = 0;
+  int          empty_pixels     = 0;
   string       first_failures [REPORT_LIMIT];
   int          reported         = 0;
   string       stop_reason      = "";
@@ -187,6 +192,10 @@ module txc_tb;
   logic [31:0] rdata_seen       = '0;
   logic [1:0]  rresp_seen       = '0;
 
+  // Next word of the lagging lines, as a line and a pixel (line -1 once every word has been shown)
+  int          stream_line      = -1;
+  int          stream_pixel     = 0;
+
   bit          write_waiting    = 1'b0;
   bit          read_waiting     = 1'b0;
   int          axi_settle       = 0;
@@ -195,6 +204,8 @@ module txc_tb;
   realtime     core_release_ns     = INITIAL_RESET_NS;
   realtime     axi_release_ns      = INITIAL_RESET_NS;
   int          core_released_edges = 0;
+  int          core_open_edges     = 0;
+  bit          core_reset_alone    = 1'b0;
   int          axi_released_edges  = 0;
 
   // ------------------------------------------------------------------
@@ -225,8 +236,9 @@ module txc_tb;
   endfunction
 
   task automatic finish_run();
-    $display("BENCH SUMMARY test %s: %0d commands, %0d lines and %0d pixels compared, %0d mismatches, %0d protocol errors, %0d failures",
-             test_name, command_index, lines_compared, pixels_compared, mismatches, protocol_errors, failures);
+    $display("BENCH SUMMARY test %s: %0d commands, %0d lines and %0d pixels compared, %0d with the FIFO empty, %0d mismatches, %0d protocol errors, %0d failures",
+             test_name, command_index, lines_compared, pixels_compared, empty_pixels, mismatches, protocol_errors,
+             failures);
     for (int index = 0; index < reported; index++)
       $display("failure %0d: %s", index + 1, first_failures[index]);
     if (stop_reason != "")
@@ -297,11 +309,11 @@ module txc_tb;
     position = 0;
     for (int line = 0; line < strobe_count; line++) begin
       header = expected_words[position];
-      if (header[27:0] != 28'(line) || !(header[31:28] inside {LINE_OUTPUT, LINE_BLANK, LINE_SKIPPED}))
+      if (header[27:0] != 28'(line) || !(header[31:28] inside {LINE_OUTPUT, LINE_LAGGING, LINE_BLANK, LINE_SKIPPED}))
         fail_now($sformatf("expect word %0d is 0x%08h, not the header of line %0d", position, header, line));
       line_kind[line]  = header[31:28];
       line_start[line] = position + 1;
-      position += 1 + (header[31:28] == LINE_OUTPUT ? LINE_PIXELS : 0);
+      position += 1 + (header[31:28] inside {LINE_OUTPUT, LINE_LAGGING} ? LINE_PIXELS : 0);
       if (position >= EXPECT_WORDS)
         fail_now("the expect file overflows the bench's array");
     end
@@ -368,6 +380,41 @@ module txc_tb;
     end
   endtask
 
+  // A lagging line shows the words of the lagging lines in order, and the transparent pixel at each edge where the
+  // FIFO was empty. Words still in the FIFO when a window closes lead the next line's window.
+  function automatic void next_stream_word();
+    stream_pixel++;
+    if (stream_pixel == LINE_PIXELS) begin
+      stream_line++;
+      stream_pixel = 0;
+      if (stream_line == strobe_count || line_kind[stream_line] != LINE_LAGGING)
+        stream_line = -1;
+    end
+  endfunction
+
+  function automatic void check_lagging(int line, int pixel, logic [31:0] got);
+    logic [31:0] wanted;
+
+    if (pixel == 0 && (stream_line < 0 || line == 0 || line_kind[line - 1] != LINE_LAGGING)) begin
+      stream_line  = line;
+      stream_pixel = 0;
+    end
+    wanted = stream_line < 0 ? TRANSPARENT : expected_words[line_start[stream_line] + stream_pixel];
+    pixels_compared++;
+
+    if (got == wanted && stream_line >= 0) begin
+      next_stream_word();
+    end
+    else if (got == TRANSPARENT) begin
+      empty_pixels++;
+    end
+    else begin
+      mismatches++;
+      record_failure($sformatf("mismatch at edge %0d, lagging line %0d, pixel %0d: got %s, expected %s of line %0d pixel %0d",
+                               pixel_edge, line, pixel, pixel_text(got), pixel_text(wanted), stream_line, stream_pixel));
+    end
+  endfunction
+
   // Edge E_k + j (j = 1 to the period) belongs to line k. Pixel x follows edge E_k + 64 + x.
   task automatic check_output();
     logic [31:0] got;
@@ -397,10 +444,14 @@ module txc_tb;
         return;
       if (line_kind[line] == LINE_SKIPPED)
         return;
-      if (line_kind[line] == LINE_OUTPUT && step >= KEY_DELAY && step < KEY_DELAY + LINE_PIXELS)
+      if (line_kind[line] inside {LINE_OUTPUT, LINE_LAGGING} && step >= KEY_DELAY && step < KEY_DELAY + LINE_PIXELS)
         pixel = step - KEY_DELAY;
       if (step == 1)
         lines_compared++;
+      if (pixel >= 0 && line_kind[line] == LINE_LAGGING) begin
+        check_lagging(line, pixel, got);
+        return;
+      end
     end
     else if (pixel_edge > FIRST_STROBE_EDGE) begin
       return;
@@ -593,8 +644,9 @@ module txc_tb;
     if (delay_ps > 0)
       #(real'(delay_ps) / 1000.0);
     if (domains[0]) begin
-      core_release_ns = $realtime + real'(length_ns);
-      rst_core_n      = 1'b0;
+      core_release_ns  = $realtime + real'(length_ns);
+      core_reset_alone = !domains[2];
+      rst_core_n       = 1'b0;
     end
     if (domains[1]) begin
       axi_release_ns = $realtime + real'(length_ns);
@@ -739,6 +791,13 @@ module txc_tb;
       core_released_edges <= core_released_edges + 1;
   end
 
+  always @(posedge clk_core) begin
+    if ($realtime < core_release_ns)
+      core_open_edges <= 0;
+    else if (core_open_edges < CORE_OPEN_EDGE)
+      core_open_edges <= core_open_edges + 1;
+  end
+
   always @(posedge clk_axi) begin
     if ($realtime < axi_release_ns)
       axi_released_edges <= 0;
@@ -749,6 +808,15 @@ module txc_tb;
   assert property (@(posedge clk_core) disable iff (!checks_armed)
                    core_released_edges < CORE_RELEASE_EDGES |-> !(ld_valid && ld_ready))
   else protocol_error("a load word was accepted within three clk_core edges of the rst_core_n release");
+
+  // After a core reset alone the parser holds no word, so ld_ready opens at one exact edge
+  assert property (@(posedge clk_core) disable iff (!checks_armed || !core_reset_alone)
+                   $realtime >= core_release_ns && core_open_edges < CORE_OPEN_EDGE - 1 |-> !ld_ready)
+  else protocol_error("ld_ready rose before the sixth clk_core edge after a core reset alone");
+
+  assert property (@(posedge clk_core) disable iff (!checks_armed || !core_reset_alone)
+                   core_open_edges == CORE_OPEN_EDGE - 1 |-> ld_ready)
+  else protocol_error("ld_ready was low at the sixth clk_core edge after a core reset alone");
 
   assert property (@(posedge clk_axi) disable iff (!checks_armed)
                    axi_released_edges < AXI_RELEASE_EDGES

@@ -14,11 +14,11 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 
 import make_cases  # noqa: E402
 from txc_model import (  # noqa: E402
-    CONTROL, HORIZONTAL_TAPS, LINE_PIXELS, OUTPUT, STATUS, STATUS_UNDERRUN, STYLE_COLOR,
+    CONTROL, HORIZONTAL_TAPS, LAGGING, LINE_PIXELS, OUTPUT, STATUS, STATUS_UNDERRUN, STYLE_COLOR,
     TRANSPARENT_WORD, CaseError, Compositor, Configuration, OutputWord, RegisterFile, Resampler,
-    Segment, TxcModel, advance_word, axi_read, axi_write, compare_expect, descriptor_word, end,
-    end_of_line_word, load, mix, read_expect, read_stimulus, tile_data_words, tile_header, video,
-    wait,
+    Segment, TxcModel, advance_word, axi_read, axi_write, clocks, compare_expect, descriptor_word,
+    end, end_of_line_word, load, mix, read_expect, read_stimulus, tile_data_words, tile_header,
+    video, wait,
 )
 
 
@@ -217,6 +217,15 @@ def test_lines_outside_the_field_are_transparent():
     assert [line.kind for line in result.lines] == [OUTPUT, OUTPUT]
     for line in result.lines:
         assert (line.words == TRANSPARENT_WORD).all()
+
+
+def test_a_pixel_clock_faster_than_the_core_makes_lines_lagging():
+    commands = one_line_case([1], {1: 300}, 0)
+    assert [line.kind for line in TxcModel(commands).run().lines] == [OUTPUT, OUTPUT]
+    result = TxcModel(commands[:1] + [clocks(12030)] + commands[1:]).run()
+    assert [line.kind for line in result.lines] == [LAGGING, LAGGING]
+    words = result.expect_words()
+    assert words[0] == 0xB000_0000 and words[LINE_PIXELS + 1] == 0xB000_0001
 
 
 # ------------------------------------------------------------------------------
