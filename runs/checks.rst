@@ -20,7 +20,7 @@ command does not measure them.
    ===================  ===============================  ====================================================  ==========================
    Target               Command                          Measured                                              Limit
    ===================  ===============================  ====================================================  ==========================
-   Coverage             ``make coverage``                lines and branches of rtl/\*.sv over every run         90% lines, 90% branches
+   Coverage             ``make coverage``                lines and branches of rtl/\*.sv over every run        90% lines, 90% branches
    Latency              ``make check-latency``           walker address to FIFO write of each pixel            16 advancing cycles
    Floorplan figures    ``make check-floorplan``         utilization before taps, pin side of every port       46% within 0.5 points
    ===================  ===============================  ====================================================  ==========================
