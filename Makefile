@@ -133,9 +133,12 @@ runs/txc_place.png: $(BUILD_DIR)/detail_place.odb flow/image_def.tcl flow/save_i
 # Checks
 # ------------------------------------------------------------------
 
-# The check reads what the flow left and rebuilds nothing
+# The check reads what the flow left and rebuilds nothing. Any later
+# database may be given, e.g. CHECK_PLACED=build/txc/final/txc.odb
+CHECK_PLACED ?= $(BUILD_DIR)/detail_place.odb
+
 check-floorplan:
-	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/detail_place.odb $(BUILD_DIR)/macros.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(CHECK_PLACED) $(BUILD_DIR)/macros.odb
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -89,6 +89,13 @@ proc read_constraints {file} {
     }
 }
 
+# The repair stages leave the scan enable and the test mode free, so that
+# scan_en gets a buffer tree and the shift paths get hold repair. Sign-off's
+# modes hold each of them by case analysis.
+proc free_test_inputs {} {
+    unset_case_analysis [get_ports $::env(TEST_INPUTS)]
+}
+
 # check_setup must be clean, except for the asynchronous inputs, which have
 # a set_max_delay in place of an input delay. check_setup also lists the
 # endpoints that such a bound alone times, so an endpoint counts as

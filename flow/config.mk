@@ -79,6 +79,7 @@ export MET5_STRAP_OFFSET_UM = 13.60
 # ------------------------------------------------------------------
 
 export SCAN_ENABLE_PORT = scan_en
+export TEST_INPUTS      = scan_en test_mode
 export SCAN_CHAINS      = 8
 
 # The flops are swapped after the floorplan; the chains are not stitched

@@ -9,6 +9,7 @@ read_db $build_dir/global_place.odb
 read_corners
 apply_dont_use REPAIR_DONT_USE
 read_constraints $::env(SDC_FILE)
+free_test_inputs
 set_layers
 
 estimate_parasitics -placement

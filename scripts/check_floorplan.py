@@ -307,7 +307,10 @@ else:
     chains = int(settings["SCAN_CHAINS"])
     reached = set()
     for chain in range(chains):
-        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        port = block.findBTerm(f"scan_in[{chain}]") or block.findBTerm(f"scan_in\\[{chain}\\]")
+        if not check(port is not None, f"scan_in[{chain}] is not a port"):
+            continue
+        net = port.getNet()
         length = 0
         while net is not None:
             next_flop = next((inst for inst, pin in loads_through_buffers(net)
@@ -317,9 +320,9 @@ else:
             reached.add(next_flop.getName())
             length += 1
             net = next_flop.findITerm("Q").getNet()
-        ends = {bterm.getName() for bterm in net.getBTerms()} if net else set()
+        ends = {bterm.getName().replace("\\", "") for bterm in net.getBTerms()} if net else set()
         for inst, pin in loads_through_buffers(net) if net else []:
-            ends |= {bterm.getName() for bterm in inst.findITerm("X").getNet().getBTerms()} if pin == "A" else set()
+            ends |= {bterm.getName().replace("\\", "") for bterm in inst.findITerm("X").getNet().getBTerms()} if pin == "A" else set()
         check(f"scan_out[{chain}]" in ends, f"chain {chain} stops after {length} flops short of scan_out[{chain}]")
         notes.append(f"chain {chain}: {length} flops")
     check(len(reached) == len(scan_flops), f"{len(scan_flops) - len(reached)} scan flops are on no chain")
