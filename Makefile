@@ -198,4 +198,7 @@ ci:
 # Stages and checks kept in their own files
 # ------------------------------------------------------------------
 
+include flow/scan.mk
+include flow/clock.mk
+include flow/route.mk
 include flow/checks.mk

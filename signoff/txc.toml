@@ -6,10 +6,15 @@
 include = "signoff/txc.limits.toml"
 design  = "design.json"
 
+# The build folder is a variable, so that one configuration serves any
+# build folder (signoff run ... -D build=build/NAME)
+[vars]
+build = "build/txc"
+
 [files]
-synth = "build/txc/synth/txc.v"
-odb   = "build/txc/final/txc.odb"
-gds   = "build/txc/final/txc.gds"
+synth = "$build/synth/txc.v"
+odb   = "$build/final/txc.odb"
+gds   = "$build/final/txc.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -27,11 +32,15 @@ sdc  = ["constraints/txc_shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The run-time LEFs carry an antenna gate area on every input, which the
+# kit's LEFs lack, so that the antenna check sees the nets into the macros
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "$build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # ------------------------------------------------------------------------------
 # Scan

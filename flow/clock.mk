@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------
+# clock.mk
+# Clock tree and skew check rules of txc
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+export CLOCK_TAPS                = 8
+export CLOCK_TRUNK_CELL          = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_STAGE_UM            = 650
+export CLOCK_PIN_BUFFER_UM       = 8
+export CLOCK_SIDE_OFFSET_UM      = 20
+export CLOCK_GATE_CELLS          = sky130_fd_sc_hd__sdlclkp_*
+export CLOCK_TREE_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_PAD_STAGE_NS        = 0.3
+export CLOCK_LEAF_WINDOW_NS      = 0.40
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+export CLOCK_REPAIR_DONT_USE     = *clkbuf* *clkinv*
+export CLOCK_MAX_UTILIZATION     = 70
+export SETUP_MARGIN_NS           = 0.0
+export HOLD_MARGIN_NS            = 0.05
+
+# ------------------------------------------------------------------
+# Skew check
+# ------------------------------------------------------------------
+
+SKEW_CORNERS                     = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+export SKEW_LIMIT_NS             = 0.6
+export SKEW_DATABASE             = $(BUILD_DIR)/clock_tree.odb
+
+.PHONY: clock-tree check-skew
+
+clock-tree: $(BUILD_DIR)/clock_tree.odb
+
+$(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/scan_stitch.odb flow/clock_tree.tcl flow/common.tcl $(SDC_FILE)
+	mkdir -p $(LOG_DIR)
+	$(TIMED) $(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOG_DIR)/clock_tree.log
+
+# Each corner is read in a session of its own; every corner is checked
+# before the rule fails
+check-skew:
+	status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	    SKEW_CORNER=$$corner $(OPENROAD) scripts/check_skew.tcl 2>&1 | tee $(LOG_DIR)/check_skew_$$corner.log || status=1; \
+	done; \
+	exit $$status

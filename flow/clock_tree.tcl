@@ -1,0 +1,667 @@
+# ------------------------------------------------------------------
+# clock_tree.tcl
+# Clock trunks, local trees and timing repair of txc
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $build_dir/scan_stitch.odb
+read_corners
+apply_dont_use
+read_constraints $::env(SDC_FILE)
+set_layers
+
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_low  [expr {[$core xMin] / double($micron)}]
+set core_high [expr {[$core xMax] / double($micron)}]
+set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $micron}]
+
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set stage_um     $::env(CLOCK_STAGE_UM)
+
+# ------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------
+
+# A trunk buffer centred on (x, y) in microns, driven by input_net; returns
+# the net that it drives
+proc trunk_buffer {name input_net x y} {
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    set left [expr {round($x * $::micron) - [$::trunk_master getWidth] / 2}]
+    $inst setLocation $left [expr {round($y * $::micron)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $::block ${name}_out]
+    $output_net setSigType CLOCK
+    [$inst findITerm X] connect $output_net
+    return $output_net
+}
+
+proc pin_x {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}]
+}
+
+proc port_location {name} {
+    set box [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]]
+}
+
+proc tap_of {iterm} {
+    set tap [expr {int(([pin_x $iterm] - $::core_low) / ($::core_width / $::taps))}]
+    return [expr {min(max($tap, 0), $::taps - 1)}]
+}
+
+proc is_macro {iterm} {
+    return [[[$iterm getInst] getMaster] isBlock]
+}
+
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Nets at the bottom of the buffered tree below net
+proc leaf_nets {net} {
+    set leaves {}
+    set below {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match *clkbuf* [[$inst getMaster] getName]]} {
+            lappend below [[$inst findITerm X] getNet]
+        }
+    }
+    if {![llength $below]} {
+        return [list $net]
+    }
+    foreach child $below {
+        lappend leaves {*}[leaf_nets $child]
+    }
+    return $leaves
+}
+
+# The net among nets whose driver lies nearest the pin
+proc nearest_net {iterm nets} {
+    set box [$iterm getBBox]
+    set best ""
+    foreach net $nets {
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getBBox]
+            }
+        }
+        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# ------------------------------------------------------------------
+# Channel
+# ------------------------------------------------------------------
+
+# The trunks run along the middle of the channel between the macro rows
+set channel_low  [expr {[$core yMin] / double($micron)}]
+set channel_high [expr {[$core yMax] / double($micron)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set top    [expr {[$box yMax] / double($micron)}]
+        set bottom [expr {[$box yMin] / double($micron)}]
+        if {$top < $core_mid_y} {
+            set channel_low [expr {max($channel_low, $top)}]
+        } elseif {$bottom > $core_mid_y} {
+            set channel_high [expr {min($channel_high, $bottom)}]
+        }
+    }
+}
+set trunk_y [expr {($channel_low + $channel_high) / 2.0}]
+puts "clock trunk: channel $channel_low to $channel_high um, trunk at y $trunk_y um"
+
+# ------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------
+
+# Macro clock pins leave the nets before the tree is built and join a leaf
+# of the register tree after it. Left on, the tree builder gives them a
+# macro tree of their own that arrives far from the registers.
+set macro_sinks {}
+set core_net [$block findNet clk_core]
+set core_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {[is_macro $iterm]} {
+        lappend macro_sinks $iterm clk_core
+    } else {
+        lappend core_sinks $iterm
+    }
+}
+
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        set registers 0
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal] && [is_macro $iterm]} {
+                lappend macro_sinks $iterm [$gated getName]
+            } elseif {[$iterm isInputSignal]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend gate_nets $gated
+        }
+    }
+}
+
+# Gated nets of macro pins alone keep their pins and get no tree
+set held_sinks {}
+foreach {iterm net_name} $macro_sinks {
+    set net [$block findNet $net_name]
+    if {$net ne $core_net && $net ni $gate_nets} continue
+    lappend held_sinks $iterm $net_name
+    $iterm disconnect
+}
+puts "clock trunk: [llength $core_sinks] core sinks, [llength $gate_nets] gated nets with registers, [expr {[llength $held_sinks] / 2}] macro clock pins held"
+
+# ------------------------------------------------------------------
+# Core feeder and split
+# ------------------------------------------------------------------
+
+lassign [port_location clk_core] port_x port_y
+set core_width [expr {$core_high - $core_low}]
+set core_center [expr {($core_low + $core_high) / 2.0}]
+set taps $::env(CLOCK_TAPS)
+set split_levels [expr {int(round(log($taps) / log(2)))}]
+
+# Feeder: one buffer at the pin, then equal unloaded stages to the middle
+set feeder_stages [expr {int(ceil(($core_center - $port_x) / $stage_um))}]
+set feeder_step [expr {($core_center - $port_x) / $feeder_stages}]
+set net [trunk_buffer clock_core_feeder_0 $core_net [expr {$port_x + $::env(CLOCK_PIN_BUFFER_UM)}] $trunk_y]
+set stage_lengths {}
+for {set stage 1} {$stage <= $feeder_stages} {incr stage} {
+    set net [trunk_buffer clock_core_feeder_$stage $net [expr {$port_x + $feeder_step * $stage}] $trunk_y]
+    lappend stage_lengths $feeder_step
+}
+
+# Split: at each level every branch divides in two with mirrored stages, so
+# that each tap sees the same wire and buffers
+set ends [list [list $net $core_center]]
+for {set level 1} {$level <= $split_levels} {incr level} {
+    set offset [expr {$core_width / 2 ** ($level + 1)}]
+    set stages [expr {int(ceil($offset / $stage_um))}]
+    set step [expr {$offset / $stages}]
+    set next {}
+    foreach end $ends {
+        lassign $end end_net end_x
+        foreach side {-1 1} {
+            set branch [llength $next]
+            set net $end_net
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set name clock_core_split_${level}_${branch}_$stage
+                if {$level == $split_levels && $stage == $stages} {
+                    set name clock_core_tap_$branch
+                }
+                set net [trunk_buffer $name $net [expr {$end_x + $side * $step * $stage}] $trunk_y]
+            }
+            lappend next [list $net [expr {$end_x + $side * $offset}]]
+        }
+    }
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        lappend stage_lengths $step
+    }
+    set ends $next
+}
+
+# Each sink belongs to the tap of its own slice of the core
+set tap_names {}
+set tap_x {}
+set tap_sinks {}
+foreach end $ends {
+    lappend tap_names [[lindex $end 0] getName]
+    lappend tap_x [lindex $end 1]
+    lappend tap_sinks {}
+}
+foreach iterm $core_sinks {
+    lset tap_sinks [tap_of $iterm] end+1 $iterm
+}
+puts "clock trunk: $feeder_stages feeder stages, stages of [join [lmap length $stage_lengths {format %.0f $length}] { }] um"
+puts "clock trunk: tap sinks [join [lmap sinks $tap_sinks {llength $sinks}] { }]"
+
+# A tap without sinks goes, with any split buffer left without a load. A
+# macro clock pin keeps its tap.
+foreach {iterm net_name} $held_sinks {
+    if {$net_name eq "clk_core"} {
+        lset tap_sinks [tap_of $iterm] end+1 $iterm
+    }
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set tap [lsearch $tap_names ${name}_out]
+        if {[string match clock_core_* $name] && [llength [[[$inst findITerm X] getNet] getITerms]] == 1
+            && ($tap < 0 || ![llength [lindex $tap_sinks $tap]])} {
+            set output_net [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            puts "clock trunk: $name removed, it has no load"
+            set removed 1
+        }
+    }
+}
+
+# Clock gates hang on the tap itself, and the registers on a buffer beside
+# them, so that a gate and its own tree stand level with the register tree
+# instead of below it
+set register_names {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+    set registers {}
+    set gates {}
+    set macros 0
+    foreach iterm [lindex $tap_sinks $tap] {
+        if {[is_macro $iterm]} {
+            incr macros
+        } elseif {[string match $::env(CLOCK_GATE_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    lappend register_names {}
+    if {![llength [lindex $tap_sinks $tap]]} continue
+    set tap_net [$block findNet [lindex $tap_names $tap]]
+    move_sinks $gates $tap_net
+    if {[llength $registers] || $macros} {
+        set register_net [trunk_buffer clock_core_registers_$tap $tap_net [lindex $tap_x $tap] [expr {$trunk_y - $::env(CLOCK_SIDE_OFFSET_UM)}]]
+        move_sinks $registers $register_net
+        lset register_names $tap [$register_net getName]
+    }
+}
+
+# ------------------------------------------------------------------
+# AXI delay chain
+# ------------------------------------------------------------------
+
+# The AXI root repeats the core path's stages, the same buffers at the same
+# spacing, so that its delay tracks the core feeder and split at every
+# corner. The chain folds back where needed to end over the AXI registers.
+set axi_net [$block findNet clk_axi]
+set axi_sinks {}
+set axi_sum 0.0
+foreach iterm [$axi_net getITerms] {
+    lappend axi_sinks $iterm
+    set axi_sum [expr {$axi_sum + [pin_x $iterm]}]
+}
+set axi_target [expr {$axi_sum / [llength $axi_sinks]}]
+
+lassign [port_location clk_axi] axi_port_x axi_port_y
+set axi_start [expr {$axi_port_x + $::env(CLOCK_PIN_BUFFER_UM)}]
+set axi_y [expr {$trunk_y + $::env(CLOCK_SIDE_OFFSET_UM)}]
+set best_signs {}
+for {set pattern 0} {$pattern < 2 ** [llength $stage_lengths]} {incr pattern} {
+    set x $axi_start
+    set inside 1
+    set signs {}
+    foreach length $stage_lengths {
+        set sign [expr {($pattern >> [llength $signs]) & 1 ? -1 : 1}]
+        lappend signs $sign
+        set x [expr {$x + $sign * $length}]
+        if {$x < $core_low || $x > $core_high} {
+            set inside 0
+        }
+    }
+    if {$inside && ($best_signs eq "" || abs($x - $axi_target) < $best_miss)} {
+        set best_signs $signs
+        set best_miss [expr {abs($x - $axi_target)}]
+    }
+}
+
+set net [trunk_buffer clock_axi_delay_0 $axi_net $axi_start $axi_y]
+set x $axi_start
+set stage 0
+foreach length $stage_lengths sign $best_signs {
+    set x [expr {$x + $sign * $length}]
+    set name clock_axi_delay_[incr stage]
+    if {$stage == [llength $stage_lengths]} {
+        set name clock_axi_tap
+    }
+    set net [trunk_buffer $name $net $x $axi_y]
+}
+set axi_tap_net $net
+move_sinks $axi_sinks $axi_tap_net
+puts [format "clock trunk: AXI chain of %d stages ends at x %.0f um, registers centred at %.0f um" [llength $stage_lengths] $x $axi_target]
+
+# ------------------------------------------------------------------
+# Local trees
+# ------------------------------------------------------------------
+
+set tree_nets [list $axi_tap_net [$block findNet clk_pix]]
+foreach name $register_names {
+    if {$name ne "" && [llength [[$block findNet $name] getITerms]] > 1} {
+        lappend tree_nets [$block findNet $name]
+    }
+}
+lappend tree_nets {*}$gate_nets
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+    -buf_list $::env(CLOCK_TREE_BUFFERS) \
+    -root_buf $::env(CLOCK_TRUNK_CELL) \
+    -sink_clustering_enable \
+    -dont_use_dummy_load \
+    -apply_ndr none
+
+# Each macro clock pin joins the nearest leaf of the tree that it left
+foreach {iterm net_name} $held_sinks {
+    set root [$block findNet $net_name]
+    if {$root eq $core_net} {
+        set root [$block findNet [lindex $register_names [tap_of $iterm]]]
+    }
+    set leaf [nearest_net $iterm [leaf_nets $root]]
+    $iterm connect $leaf
+    puts "clock trunk: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# ------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+free_test_inputs
+estimate_parasitics -placement
+
+# The registers, macro pins and gates below a load of a tap
+proc branch_sinks {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *clkbuf* $master]} {
+        set output [$inst findITerm X]
+    } elseif {[string match $::env(CLOCK_GATE_CELLS) $master]} {
+        set output [$inst findITerm GCLK]
+    } else {
+        return [list $iterm]
+    }
+    set sinks {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks {*}[branch_sinks $load]
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc arrival_range {iterms} {
+    set arrivals {}
+    foreach iterm $iterms {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Pads each group in items until its earliest sink is within window of the
+# latest sink of all, as far as its own latest sink allows
+proc lift {items window} {
+    set ranges {}
+    dict for {inputs sinks} $items {
+        dict set ranges $inputs [arrival_range $sinks]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
+    set added {}
+    dict for {inputs range} $ranges {
+        lassign $range low high
+        set count [expr {min(int(ceil(($latest - $window - $low) / $::stage_delay)), int(floor(($latest - $high) / $::stage_delay)))}]
+        if {$count > 0} {
+            dict set added $inputs [list [mean_arrival [dict get $items $inputs]] $count]
+            pad_inputs $inputs $count
+        }
+    }
+    puts [format "clock balance: %d groups within %.3f ns of %.3f ns, %d pads" [dict size $ranges] $window $latest $::pad_count]
+    estimate_parasitics -placement
+    return $added
+}
+
+# Nets below root that drive registers or macro pins
+proc leaf_sink_nets {net} {
+    set leaves {}
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
+            lappend leaves {*}[leaf_sink_nets [[$inst findITerm X] getNet]]
+        } elseif {[string match $::env(CLOCK_GATE_CELLS) $master]} {
+            lappend leaves {*}[leaf_sink_nets [[$inst findITerm GCLK] getNet]]
+        } else {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc net_driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            return [expr {[string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        }
+    }
+}
+
+# count buffers in series ahead of the inputs, which share one net
+proc pad_inputs {iterms count} {
+    set inst [[lindex $iterms 0] getInst]
+    lassign [$inst getLocation] x y
+    set net [[lindex $iterms 0] getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set pad [odb::dbInst_create $::block $::pad_master clock_pad_[incr ::pad_count]]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        [$pad findITerm A] connect $net
+        set net [odb::dbNet_create $::block clock_pad_${::pad_count}_out]
+        $net setSigType CLOCK
+        [$pad findITerm X] connect $net
+    }
+    move_sinks $iterms $net
+}
+
+# Pads each group of inputs in items, a dict of {inputs sinks} whose inputs
+# share one net, toward the latest mean arrival among them, in count of
+# stage_delay rounded down by slack. Returns the pads that each group got.
+proc balance {items slack {target ""}} {
+    set means {}
+    dict for {inputs sinks} $items {
+        dict set means $inputs [mean_arrival $sinks]
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set ::balance_target $target
+    set added {}
+    dict for {inputs mean} $means {
+        set count [expr {int(floor(($target - $mean) / $::stage_delay + 1.0 - $slack))}]
+        if {$count > 0} {
+            pad_inputs $inputs $count
+            dict set added $inputs [list $mean $count]
+        }
+    }
+    puts [format "clock balance: %d groups toward %.3f ns, %d pads" [dict size $means] $target $::pad_count]
+    estimate_parasitics -placement
+    return $added
+}
+
+proc measure_stage {items added} {
+    set gain 0.0
+    set pads 0
+    dict for {inputs record} $added {
+        lassign $record mean count
+        set gain [expr {$gain + [mean_arrival [dict get $items $inputs]] - $mean}]
+        incr pads $count
+    }
+    if {$pads} {
+        set ::stage_delay [expr {$gain / $pads}]
+    }
+    puts [format "clock balance: %.3f ns a pad stage" $::stage_delay]
+}
+
+# Each branch below a tap (a gate, the register tree, the AXI registers)
+# gets clock buffers ahead of it until its mean arrival at the slow corner
+# meets the latest branch. The first round stops short, the later ones
+# round with the stage delay that the first one measured, toward the same
+# target. Then each leaf of the local trees whose earliest sink is more than
+# a window ahead of the latest sink of its clock is brought up to the
+# window, so that a few late leaves do not pad the whole tree.
+set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
+set pad_count 0
+set stage_delay $::env(CLOCK_PAD_STAGE_NS)
+# The tree builder may clone a tap buffer for far sinks; the clone's net is
+# a root as well
+proc tap_roots {tap_nets} {
+    set roots {}
+    foreach net $tap_nets {
+        set tap_input [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        foreach iterm [$tap_input getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match *clkbuf* [[$inst getMaster] getName]]} {
+                set root [[$inst findITerm X] getNet]
+                if {$root ni $roots && ([$root getName] in [lmap tap $tap_nets {$tap getName}] || [string match clone* [$inst getName]])} {
+                    lappend roots $root
+                }
+            }
+        }
+    }
+    return $roots
+}
+
+set core_taps {}
+foreach name $tap_names {
+    if {[$block findNet $name] ne "NULL"} {
+        lappend core_taps [$block findNet $name]
+    }
+}
+set core_roots [tap_roots $core_taps]
+set axi_roots [tap_roots [list $axi_tap_net]]
+
+set balance_target ""
+foreach slack {1.0 0.5 0.5} {
+    set branches {}
+    foreach net [concat $core_roots $axi_roots] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set branches [list $iterm] [branch_sinks $iterm]
+            }
+        }
+    }
+    set added [balance $branches $slack $balance_target]
+    if {$slack == 1.0} {
+        measure_stage $branches $added
+    }
+}
+
+foreach roots [list $core_roots $axi_roots] {
+    set leaves {}
+    foreach root $roots {
+        foreach net [leaf_sink_nets $root] {
+            set sinks {}
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set master [[[$iterm getInst] getMaster] getName]
+                if {![string match *clkbuf* $master] && ![string match $::env(CLOCK_GATE_CELLS) $master]} {
+                    lappend sinks $iterm
+                }
+            }
+            # A net that also drives buffers pads only its own sinks
+            if {[llength $sinks] == $loads} {
+                dict set leaves [list [net_driver_input $net]] $sinks
+            } else {
+                dict set leaves $sinks $sinks
+            }
+        }
+    }
+    set added [lift $leaves $::env(CLOCK_LEAF_WINDOW_NS)]
+    measure_stage $leaves $added
+    lift $leaves $::env(CLOCK_LEAF_WINDOW_NS)
+}
+
+global_connect
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+proc report_slack {label} {
+    foreach corner [list $::slow_corner $::fast_corner] {
+        foreach delay {max min} {
+            puts [format "clock timing: %-8s %-14s %-5s wns %8.3f ns  tns %10.3f ns" $label $corner \
+                      [expr {$delay eq "max" ? "setup" : "hold"}] \
+                      [worst_slack -corner $corner -$delay] [total_negative_slack -corner $corner -$delay]]
+        }
+    }
+}
+
+# Clock cells stay for the tree; delay cells are left free for hold. The
+# tree's buffers are held, since gate cloning otherwise splits a tap.
+apply_dont_use CLOCK_REPAIR_DONT_USE
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend clock_buffers $inst
+    }
+}
+estimate_parasitics -placement
+report_slack tree
+
+# Slew and load first, for the scan hops that stitching added
+repair_design
+estimate_parasitics -placement
+
+set started [clock seconds]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+estimate_parasitics -placement
+report_slack setup
+puts "clock timing: setup repair [expr {[clock seconds] - $started}] s"
+
+set started [clock seconds]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+puts "clock timing: hold repair [expr {[clock seconds] - $started}] s"
+
+foreach inst $clock_buffers {
+    $inst setDoNotTouch 0
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_slack legal
+report_design_area
+finish_stage $build_dir/clock_tree.odb

@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# detail_route.tcl
+# Detailed routing of txc on met1 to met4
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $build_dir/global_route.odb
+read_corners
+apply_dont_use REPAIR_DONT_USE
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_layers
+
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+if {![grt::have_routes]} {
+    error "global_route.odb holds no routing guides"
+}
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+# The layers are set_layers' signal layers, met1 to met4
+set route_options [list -output_drc $report_dir/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# Detours of the detailed router can break nets that passed at global
+# route. Each round adds diodes and routes the changed nets again.
+set round 0
+while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
+    incr round
+    puts "antenna repair round $round"
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+    check_placement -verbose
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $report_dir/detail_route_antennas.rpt
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+if {![design_is_routed]} {
+    error "design has unrouted nets"
+}
+
+report_design_area
+finish_stage $build_dir/detail_route.odb
