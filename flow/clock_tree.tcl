@@ -640,7 +640,7 @@ estimate_parasitics -placement
 report_slack tree
 
 # Slew and load first, for the scan hops that stitching added
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 estimate_parasitics -placement
 
 set started [clock seconds]

@@ -28,6 +28,13 @@ foreach region [[ord::get_db_block] getRegions] {
 # it, hundreds of microns from the nearest free row
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 optimize_mirroring
+
+# Setup repair on the legal placement, with ideal clocks. The design repair
+# before it buffers long nets for slew alone, which left the advance copies
+# 7 ns short behind a chain of 68 small repeaters.
+estimate_parasitics -placement
+repair_timing -setup -max_utilization $::env(PLACE_MAX_UTILIZATION)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 check_placement -verbose
 
 report_design_area

@@ -15,7 +15,11 @@ set_layers
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
-repair_design
+
+# The default wire length limit, about 70 um here, cut a 4 mm net into 60
+# buffers of 0.22 ns each at ss. The limit is raised, and slew and load
+# alone place the repeaters.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 
 report_design_area
 finish_stage $build_dir/repair_design.odb

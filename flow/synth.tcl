@@ -61,7 +61,6 @@ opt_clean -purge
 
 setundef -zero
 hilomap -hicell $::env(TIE_CELL) HI -locell $::env(TIE_CELL) LO
-splitnets -ports
 insbuf -buf $::env(PORT_BUFFER) A X
 opt_clean -purge
 check -assert
