@@ -97,8 +97,10 @@ least_height = max(columns.values())
 # The routed SRAM rows had their top edges 0.8 um above the 6.9 um global
 # routing grid. The north row meets it at the top of the core and the south
 # glyph row through the core's bottom edge. Both edges lie on the row grid
-# of the die, so the bottom margin (about one write strip) and the row count
-# are chosen among a few rows to bring both close.
+# of the die, so the bottom margin (at least one write strip) and the row
+# count are chosen among a few rows to bring both close. With the south glyph
+# tops 1.34 um off, global routing overflowed along them, where the read
+# data pins of the south banks leave the macros on met4.
 gcell = float(settings["GCELL_PITCH_UM"])
 offset = float(settings["MACRO_TOP_OFFSET_UM"])
 
@@ -111,7 +113,7 @@ def grid_miss(value):
 least_rows = int(math.ceil(least_height / row_height - 1e-9))
 least_margin_rows = int(round(strip / row_height))
 bottom_rows, core_rows = min(
-    ((bottom, rows) for bottom in (least_margin_rows, least_margin_rows + 1)
+    ((bottom, rows) for bottom in range(least_margin_rows, least_margin_rows + 4)
      for rows in range(least_rows, least_rows + 10)),
     key=lambda choice: (round(grid_miss((choice[0] + choice[1]) * row_height)
                               + grid_miss(choice[0] * row_height + glyph_height), 2), choice[1]))
