@@ -121,7 +121,50 @@ recovery path of the core reset also runs through a chain of repeaters
 instead of a tree. Hold meets at both corners with ideal clocks. The
 design area is 49% of the core after repair.
 
-6 Not Checked
+6 Run 7
+=======
+
+Run 7 took RTL 37f7089, in which each unit keeps its own copy of the output
+FIFO's advance register, loaded from the FIFO's next value, and the flow of
+commit 3f767ce, which holds ``u_axi`` in a west region beside its pins. It
+ran on 8 threads beside other work. Global placement took 59 minutes, design
+repair 21 and detailed placement one. The first repair ran into a script
+edited during the run and was repeated from the saved global placement.
+
+.. code-block:: text
+
+   corner         check  clock         wns_ns     tns_ns   failing
+   ss_100C_1v60   setup  clk_core      -7.272    -25.716         9
+   ss_100C_1v60   setup  clk_pix        5.833      0.000         0
+   ss_100C_1v60   setup  clk_axi        4.157      0.000         0
+   ss_100C_1v60   hold   clk_core       0.684      0.000         0
+   ff_n40C_1v95   hold   clk_core       0.170      0.000         0
+
+   -7.272      68  u_keyer.write_valid_reg/Q         advance_walker_reg/D
+   -6.638      66  u_keyer.write_valid_reg/Q         advance_control_reg/D
+   -2.223      47  u_keyer.write_valid_reg/Q         advance_cache_reg/D
+   -1.633      37  u_resample.blend_phase[0]_reg/Q   u_resample.coverage[3]_reg/D
+   -1.372      25  ld_valid                          u_cache.g_bank[0].u_bank.u_sram/csb0
+
+The AXI writes now meet with 4.2 ns to spare, the reset recovery path has
+left the list, and the list pop no longer reaches the worst paths. Nine
+endpoints fail. The five worst are the advance copies of the west units,
+and their paths are long for a reason of the flow rather than of the
+design. After the FIFO's compare (3.3 ns) the next value runs west through
+60 ``buf_6`` repeaters spaced about 70 um apart, each adding 0.22 ns at ss.
+Design repair places them, since its default wire length limit is about
+70 um in this setup. The same limit put 9,879 buffers into the design. A
+setup repair tried on the legal placement (run 7r, not committed) removed
+13 of them and inserted 117, but the chain grew to 104 stages and the
+worst slack fell to -9.95 ns, while the resampler and load paths met.
+
+Two flow changes follow. Design repair takes a wire length limit of 1 mm,
+so that slew and load alone place the repeaters, and detailed placement ends
+with a setup repair, which cleared the resampler and ``ld_valid`` paths in
+run 7r. Run 8 carries both, and the bus ports that sign-off's gate-level
+simulation needs.
+
+7 Not Checked
 =============
 
 Clock trees are not built, so skew and the real insertion delays are not in

@@ -6,6 +6,10 @@
 include = "signoff/txc.limits.toml"
 design  = "design.json"
 
+# clk_axi is clk_core divided by two outside the block with aligned rising
+# edges, and the SDC times the paths between them as synchronous
+related_clocks = [["clk_core", "clk_axi"]]
+
 # The build folder is a variable, so that one configuration serves any
 # build folder (signoff run ... -D build=build/NAME)
 [vars]
@@ -53,6 +57,25 @@ stage  = "layout"
 reason = "the scan chains are stitched into the placed design, so the RTL ties scan_out and leaves scan_in unread"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["mix_fill[0]", "mix_fill[1]", "mix_fill[10]", "mix_fill[11]"]
+reason = "Y and C are 4 times an 8-bit premultiplied value plus 64 or 512 and stay inside the clamp, so their two low bits are always 0 (TXC Interface Specification, section 6.8)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every register access completes with OKAY; an unmapped address reads 0 and ignores writes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words on word addresses, and the byte offset within a word is ignored"
+
+# ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
@@ -85,7 +108,7 @@ reason = "Gray-coded FIFO pointers change one bit per word and cross through two
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pixel.line_toggle", "u_pixel.line_field"]
+from   = ["u_pixel.line_toggle_reg", "u_pixel.line_field_reg"]
 reason = "one toggle per line strobe crosses to clk_core, and the field flag held stable beside it is read one cycle after the toggle edge"
 
 [[crossing]]
