@@ -289,13 +289,27 @@ counts utilization. The macro area is derived below.
    ===================================  =====  =================  ============
 
 The core height is set by the macro columns, each of which holds two macros, two
-write strips of about 25 um and a central channel. The line store needs
-2 x 446.46 + 2 x 25 + 280 = 1,223 um and the glyph cache
-2 x 416.54 + 2 x 25 + 350 = 1,233 um, so the core is at least 1,233 um high.
-The length then follows from the area. With about 0.5 mm2 of cells the core is
-(2.52 + 0.5) / 0.46 = 6.6 mm2, or 5.3 mm long, close to 4:1. The floorplan
-script fails when a macro column does not fit. The outline is fixed at RTL
-freeze.
+write strips of at least 25 um and a central channel of at least 280 um. The
+line store needs 2 x 446.46 + 2 x 25 + 280 = 1,222.92 um and the glyph cache
+2 x 416.54 + 2 x 25 + 280 = 1,163.08 um, so the core is at least 1,222.92 um
+high, or 450 rows of 2.72 um. The bottom margin is chosen among four row
+counts so that the top edges of the north macros and of the south glyph
+banks lie within 0.12 um of 0.8 um above the 6.9 um global routing grid.
+With 0.31 mm2 of cells after synthesis the core is (2.52 + 0.31) / 0.46 =
+6.15 mm2, or 5.0 mm long, close to 4:1. The floorplan script fails when a
+macro column does not fit.
+
+.. table:: Outline at RTL freeze
+
+   ======  ==========  ===========  ==========
+   Box     Width (um)  Height (um)  Area (mm2)
+   ======  ==========  ===========  ==========
+   Die     5,045.74    1,281.64     6.467
+   Core    5,025.50    1,224.00     6.151
+   ======  ==========  ===========  ==========
+
+The core starts at (10.12, 32.64) um. Its size is fixed in the flow
+settings from RTL freeze on.
 
 7.2 Zones
 ---------
@@ -380,3 +394,12 @@ one in clk_axi and one in clk_pix, so no chain crosses a clock and no lockup
 latch is needed. No chain ends on a synchronizer's first stage. Every clock
 gate opens while ``scan_en`` is 1, and ``test_mode`` bypasses the reset
 synchronizers.
+
+9 RTL Freeze
+============
+
+The RTL is frozen at commit d9d9a63 with ``DESCRIPTOR_DEPTH`` 128, which gives
+30,318 cells after synthesis (section 2 plans about 34,000, an estimate). The
+outline is the one of section 7.1. From the freeze on, a change to the RTL
+needs a reason from a report, a review finding or a failing test.
+

@@ -43,10 +43,10 @@ export PORT_BUFFER      = sky130_fd_sc_hd__buf_2
 
 export CORE_UTILIZATION   = 0.46
 
-# Empty until the outline is fixed at RTL freeze: the height follows from
-# the macro columns and the length from the utilization
-export CORE_HEIGHT_UM     =
-export CORE_WIDTH_UM      =
+# Fixed at RTL freeze (commit d9d9a63): the height follows from the macro
+# columns and the length from 46% utilization of the frozen netlist
+export CORE_HEIGHT_UM     = 1224.00
+export CORE_WIDTH_UM      = 5025.50
 export PLACE_SITE         = unithd
 export WRITE_STRIP_UM     = 25
 export LINE_CHANNEL_UM    = 280

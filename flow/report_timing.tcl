@@ -77,6 +77,20 @@ foreach path_end $worst_paths {
     puts $summary [format "%-8.3f %5d  %-48s %s" [get_property $path_end slack] [logic_depth $path_end] \
                        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+# ------------------------------------------------------------------
+# Prefetch of the next advance
+# ------------------------------------------------------------------
+
+# The tracking field will be added to each glyph's advance on its way into
+# the walker's second slot, so the slack of that path is the room it has
+set prefetch_pins [get_pins -quiet u_walker.second_extra*_reg/D]
+if {![llength $prefetch_pins]} {
+    error "no prefetch register of the walker found"
+}
+set prefetch [find_timing_paths -corner $slow_corner -path_delay max -to $prefetch_pins -group_path_count 1]
+puts $summary ""
+puts $summary [format "prefetch %-8.3f %5d  %-48s %s" [get_property $prefetch slack] [logic_depth $prefetch] \
+                   [get_full_name [get_property $prefetch startpoint]] [get_full_name [get_property $prefetch endpoint]]]
 close $summary
 
 # ------------------------------------------------------------------
