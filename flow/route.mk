@@ -14,7 +14,8 @@ export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
 
 # Detailed route
-export ANTENNA_ROUNDS          = 3
+export ANTENNA_ROUNDS          = 1
+export DETAIL_ROUTE_ITERATIONS = 40
 
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
