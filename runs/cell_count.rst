@@ -58,3 +58,18 @@ than the few percent that the plan expected, and every depth stays below the
 planned 34,000 cells. Depth 128 comes nearest, at 30,314 cells, 11% short, so
 the RTL default is 128. The count is reported as it is and is neither padded
 nor cut.
+
+4 Frozen RTL
+============
+
+The RTL frozen at commit d9d9a63 adds eight copies of the advance register,
+one beside each unit. Synthesized at depth 128 by the flow of commit
+f1829ff (run 8), it gives the counts below, 10.8% under the planned 34,000.
+
+.. table:: Cell count of the frozen RTL, depth 128
+
+   ===========  ===========  ==============  ===========  ============
+   All cells    Logic cells  Buffers, ties   Flip-flops   Clock gates
+   ===========  ===========  ==============  ===========  ============
+   30,318       29,600       708             6,253        35
+   ===========  ===========  ==============  ===========  ============
