@@ -30,7 +30,7 @@ runs 2, 3 and 6 and after repair for run 5.
    6    95d68a3     fetch region one box again (CI run)       global place                                                  2,928,949
    7    d9d9a63     advance copies, west register region      detail place   -7.272    -25.716   0.170                         3,098,693
    7b   d9d9a63     stitch, tree, repair, global route        global route   -8.777    -6866.5   0.025      stopped            3,125,296
-   8    d9d9a63     bus ports, 1 mm repair wires, aligned     RUN8_STAGE     RUN8_WNS  RUN8_TNS  RUN8_HOLD  RUN8_OVF  RUN8_DRC RUN8_AREA
+   8    d9d9a63     bus ports, 1 mm repair wires, aligned     detail place   -0.317    -1.510    0.125                         3,099,931
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
