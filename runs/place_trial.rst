@@ -164,7 +164,42 @@ with a setup repair, which cleared the resampler and ``ld_valid`` paths in
 run 7r. Run 8 carries both, and the bus ports that sign-off's gate-level
 simulation needs.
 
-7 Not Checked
+7 Run 8
+=======
+
+Run 8 took the frozen RTL d9d9a63 with the flow of commit f1829ff: ports
+kept as buses, design repair with a 1 mm wire limit, setup repair after
+legalization, and the floorplan of commit b3e4187 with the south glyph tops
+0.12 um off the routing grid offset. It ran on 8 threads beside other work.
+Global placement took 62 minutes, design repair 21 and detailed placement
+with its setup repair two.
+
+.. code-block:: text
+
+   corner         check  clock         wns_ns     tns_ns   failing
+   ss_100C_1v60   setup  clk_core      -0.317     -1.510        27
+   ss_100C_1v60   setup  clk_pix        5.773      0.000         0
+   ss_100C_1v60   setup  clk_axi        3.701      0.000         0
+   ss_100C_1v60   hold   clk_core       0.678      0.000         0
+   ff_n40C_1v95   hold   clk_core       0.170      0.000         0
+   ff_n40C_1v95   hold   clk_pix        0.125      0.000         0
+
+   -0.317      23  ld_valid                          u_cache.g_bank[0].u_bank.u_sram/csb0
+   -0.169      41  u_keyer.write_valid_reg/Q         advance_walker_reg/D
+   -0.060      32  u_resample.blend_phase[1]_reg/Q   u_resample.coverage[2]_reg/D
+   -0.049      38  u_core_reset.stage2_reg/Q         u_control.style_color[269]_reg/RESET_B
+
+   prefetch 4.576  10  u_walker.fetch_tile[0]_reg/Q  u_walker.second_extra[8]_reg/D
+
+clk_core is within 0.317 ns of the period, inside the trial netlist's bar of
+0.6 ns. The advance copy of the walker now misses by 0.17 ns instead of
+7.3 ns. Design repair still inserted 10,189 buffers, so the slew and load
+limits, not the wire length, account for most of them. The worst path is
+the load stream's valid into the write chip select of glyph bank 0, which
+has 45% of the period outside the block. The prefetch of the next advance,
+the path that the tracking change will join, has 4.58 ns to spare.
+
+8 Not Checked
 =============
 
 Clock trees are not built, so skew and the real insertion delays are not in
