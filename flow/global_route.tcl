@@ -27,7 +27,13 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # Overflow stops the stage, with the congestion report left for the viewer
-global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+# Overflow stops the stage. A run that must reach sign-off however dirty
+# may keep it, and detailed routing then meets it as violations.
+set congestion_options {}
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+    lappend congestion_options -allow_congestion
+}
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose {*}$congestion_options
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -12,6 +12,7 @@ export ROUTE_LAYER_ADJUSTMENTS = met1 0.15  met2 0.10  met3 0.00  met4 0.00
 export DIODE_CELL              = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
+export ROUTE_ALLOW_CONGESTION  = 0
 
 # Detailed route
 export ANTENNA_ROUNDS          = 1
