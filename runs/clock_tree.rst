@@ -138,14 +138,60 @@ early. It remained when the tree's buffers were held during repair, so a
 clone of a tap now counts as a root of the balancing. Every branch now gets
 a chain of its own.
 
-7 Open Items
+7 Run 8
+=======
+
+Run 8 built the trees on its own stitched placement with the flow of commit
+2c7162b, on 12 threads. The first attempt, on commit bdfd0fd, timed the
+scan enable at the core period once the flow had freed it: every flop's SCE
+failed by up to 17.15 ns through the 5,900-load scan_en buffers, and setup
+repair worked on those paths. It was stopped, and the flow now cuts the
+paths from scan_en and test_mode, which sign-off holds constant in each
+mode. The trunk ran at y = 644.64 um in four feeder stages of 631 um and a
+split of 631, 631, 628, 628, 628 and 314 um stages. The eight taps carry
+103, 445, 2,038, 114, 5, 25, 522 and 36 sinks; 31 gated nets have
+registers, and the 12 glyph bank clock pins were held and joined to the
+nearest leaf afterwards. The AXI chain of eight stages ends at x = 332 um,
+beside the AXI registers in the west region.
+
+.. table:: Timing of run 8 around the tree (placement estimates, both corners loaded)
+
+   ====================  ==============  ==============  ==============
+   Step                  Setup WNS ss    Hold WNS ss     Hold WNS ff
+   ====================  ==============  ==============  ==============
+   After the tree        -1.070          -0.191          -0.145
+   After setup repair    +0.001          -0.330          -0.160
+   After hold repair     +0.010          +0.155          +0.043
+   ====================  ==============  ==============  ==============
+
+Setup repair took 43 s and hold repair, on 66 endpoints, 2 s. The design
+area after the stage is 3,124,695 um2, 51% of the core.
+
+``make check-skew`` on ``build/txc_p8/clock_tree.odb`` passed at every
+corner, as listed below. The core skew at ss, 0.595 ns, is 5 ps under the
+limit, so a routed run may exceed it.
+
+.. table:: Skew of run 8 by corner and domain (ns)
+
+   ==============  =============  ==============  =============
+   Corner          clk_core       clk_axi         clk_pix
+   ==============  =============  ==============  =============
+   ss_100C_1v60    6.725 - 7.320  6.843 - 7.031   1.341 - 1.389
+                   skew 0.595     skew 0.187      skew 0.047
+   tt_025C_1v80    3.918 - 4.190  3.917 - 4.028   0.767 - 0.797
+                   skew 0.272     skew 0.111      skew 0.030
+   ff_n40C_1v95    2.711 - 2.882  2.704 - 2.782   0.528 - 0.551
+                   skew 0.171     skew 0.078      skew 0.023
+   ==============  =============  ==============  =============
+
+The core and AXI insertion delays agree within 0.29 ns at ss (latest core
+7.320 ns against latest AXI 7.031 ns) and 0.10 ns at ff.
+
+8 Open Items
 ============
 
-Scan-stitched placement was not available, and the AXI4-Lite registers
-moved to the west zone after this placement, so the AXI chain's fold and
-the balancing will change on the real input. Setup at ss_100C_1v60 misses
-by 0.171 ns and hold at ff_n40C_1v95 holds 0.043 ns after legal placement,
-below the 0.05 ns margin. Clock slew, the shift mode and routed parasitics
-were not checked here. The skew script reads a placed database by estimate
-and a routed one only through ``SKEW_SPEF_DIR`` (one ``CORNER.spef`` for
-each corner).
+Hold at ff_n40C_1v95 holds 0.043 ns after legal placement in run 8, below
+the 0.05 ns margin. The core skew at ss leaves 5 ps to the limit. Clock
+slew, the shift mode and routed parasitics are judged by the whole sign-off
+run. The skew script reads a placed database by estimate and a routed one
+only through ``SKEW_SPEF_DIR`` (one ``CORNER.spef`` for each corner).
