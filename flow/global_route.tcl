@@ -29,7 +29,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # Overflow stops the stage, with the congestion report left for the viewer
 # Overflow stops the stage. A run that must reach sign-off however dirty
 # may keep it, and detailed routing then meets it as violations.
-set congestion_options {}
+set congestion_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)]
 if {$::env(ROUTE_ALLOW_CONGESTION)} {
     lappend congestion_options -allow_congestion
 }

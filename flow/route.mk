@@ -13,6 +13,7 @@ export DIODE_CELL              = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
 export ROUTE_ALLOW_CONGESTION  = 0
+export ROUTE_CONGESTION_ITERATIONS = 50
 
 # Detailed route
 export ANTENNA_ROUNDS          = 1
