@@ -183,7 +183,8 @@ if check(region is not None, "there is no fetch region"):
     density = used / region_area
     check(density < float(settings["REGION_DENSITY"]), f"the fetch region is {100 * density:.1f}% full")
 
-    # densest 50 um window, for the record
+    # densest 50 um window, which the ECO room needs under the same limit;
+    # each cell counts in the window of its lower left corner
     window = 50 * dbu
     bins = {}
     for inst in block.getInsts():
@@ -195,6 +196,8 @@ if check(region is not None, "there is no fetch region"):
     densest = max(bins.values(), default=0.0) / (um(window) ** 2)
     notes.append(f"fetch region {len(fetch_cells)} walker and fetch cells, {100 * density:.1f}% full,"
                  f" densest 50 um window {100 * densest:.1f}%")
+    check(densest < float(settings["REGION_DENSITY"]),
+          f"the fetch region's densest 50 um window is {100 * densest:.1f}% full, over {100 * float(settings['REGION_DENSITY']):.0f}%")
 
 # ------------------------------------------------------------------
 # Pins
@@ -253,12 +256,17 @@ plain = [inst.getName() for inst in flops if not inst.getMaster().getName().star
 check(not plain, f"{len(plain)} flops have no scan mux, first {plain[:3]}")
 
 
+# Design repair strings the scan enable through a daisy chain of about 60
+# buffers, so a search through buffers goes that deep and further
+BUFFER_DEPTH = 400
+
+
 def source_port(net, depth=0):
     """The port that a net comes from, through buffers."""
     for bterm in net.getBTerms():
         return bterm.getName()
     for iterm in net.getITerms():
-        if iterm.isOutputSignal() and depth < 20:
+        if iterm.isOutputSignal() and depth < BUFFER_DEPTH:
             master = iterm.getInst().getMaster().getName()
             if re.search(r"__(buf|clkbuf)_", master):
                 upstream = iterm.getInst().findITerm("A").getNet()
@@ -273,7 +281,7 @@ def loads_through_buffers(net, depth=0):
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) and depth < 20:
+        if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) and depth < BUFFER_DEPTH:
             output = inst.findITerm("X").getNet()
             loads += loads_through_buffers(output, depth + 1) if output and not output.getBTerms() else [(inst, "A")]
         else:
@@ -293,7 +301,7 @@ def driver_through_buffers(net, depth=0):
         if iterm.isOutputSignal():
             inst = iterm.getInst()
             upstream = inst.findITerm("A").getNet() if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) else None
-            return driver_through_buffers(upstream, depth + 1) if upstream and depth < 20 else inst
+            return driver_through_buffers(upstream, depth + 1) if upstream and depth < BUFFER_DEPTH else inst
     return None
 
 
