@@ -330,7 +330,9 @@ else:
             net = next_flop.findITerm("Q").getNet()
         ends = {bterm.getName().replace("\\", "") for bterm in net.getBTerms()} if net else set()
         for inst, pin in loads_through_buffers(net) if net else []:
-            ends |= {bterm.getName().replace("\\", "") for bterm in inst.findITerm("X").getNet().getBTerms()} if pin == "A" else set()
+            output = inst.findITerm("X") if pin == "A" else None
+            if output and output.getNet():
+                ends |= {bterm.getName().replace("\\", "") for bterm in output.getNet().getBTerms()}
         check(f"scan_out[{chain}]" in ends, f"chain {chain} stops after {length} flops short of scan_out[{chain}]")
         notes.append(f"chain {chain}: {length} flops")
     check(len(reached) == len(scan_flops), f"{len(scan_flops) - len(reached)} scan flops are on no chain")
