@@ -23,10 +23,10 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------
 
 # The layers are set_layers' signal layers, met1 to met4
-# Signals stay on met1 to met4 under the met5 grid. The iteration count is
-# bounded so that a run that does not converge still ends with its figures.
+# Signals stay on met1 to met4, as set_layers gives them. The iteration
+# count is bounded so that a run that does not converge still ends with its
+# figures.
 set route_options [list -output_drc $report_dir/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-                       -bottom_routing_layer met1 -top_routing_layer met4 \
                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_options
 
