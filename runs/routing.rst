@@ -125,3 +125,70 @@ filled from the kit's GDS, in 10 s. The routed GDS is not made yet.
 
 The whole run (``signoff run signoff/txc.toml -D build=build/txc_route
 --out build/txc_route_signoff -j 4``) has not run yet, so no miss is listed.
+
+6 Run 8
+=======
+
+Run 8 took the frozen RTL through its own placement (``runs/place_trial.rst``,
+section 7), stitching and clock trees (``runs/clock_tree.rst``, section 7)
+with the flow of commit 2c7162b. Its floorplan puts the south glyph tops
+0.12 um off the grid offset, so the row of run G4 no longer overflowed.
+
+Global routing still overflowed, in the walker and fetch region. A probe with
+five overflow iterations (run G8) ended with 10,521 overflowing gcell edges,
+and the flow's stage with 20 iterations and overflow allowed (run G9) with
+about 40,800, as listed below. Both runs were stopped before detailed
+routing.
+
+.. table:: Global route overflow of run 8
+
+   ===  ==========  =====  =====  =====  =====  ======
+   Run  Iterations  met1   met2   met3   met4   Total
+   ===  ==========  =====  =====  =====  =====  ======
+   G8   5           4,925  2,485  2,754  357    10,521
+   G9   20          18,549 14,240 4,260  3,750  40,799
+   ===  ==========  =====  =====  =====  =====  ======
+
+The overflowing gcells crowd between x = 1,450 and 1,850 um in the channel
+of the glyph cache, where the descriptor list sits, at capacities of 19 to 22
+tracks with usage one or two over. The floorplan check (commit 5fc58b0) read
+the fetch region's densest 50 um window at 56.2% after global placement and
+at 101.1% after design repair and legalization. Design repair inserted
+10,189 buffers and drops each beside the net that it repairs, so the list's
+write data and read selects packed the window. A global placement from the
+present positions, without initial placement or timing drive, brought the
+window to 57.0% in three minutes (run 8s, the first step of the clock tree
+stage from commit 3cc68f3), at a placed setup slack of -2.83 ns before the
+tree's repair.
+
+7 Run 8s
+========
+
+Run 8s starts from run 8's stitched placement and runs the flow of commit
+e36060d on 12 to 14 threads, the clock tree stage beginning with the spread
+of section 6. After the spread, the tree and its repair, setup at ss was
+-0.951 ns (TNS -6.21 ns) and hold +0.054 ns at ff, by placement estimates.
+The clock skew stayed within the limit at every corner (core 0.541 ns at ss,
+0.322 ns at tt, 0.245 ns at ff).
+
+Global routing (79 s of routing in a 159 s stage) ended with no overflow on
+any layer, with 3.82 m of wire and met1 to met4 used at 18.6%, 14.8%, 12.5%
+and 3.5%. Antenna repair found 962 violations and left 4 after its
+iterations, with 1,806 diodes and 793 jumpers in all. Timing by global route
+estimates, both corners loaded, is shown below.
+
+.. table:: Timing of run 8s at global route
+
+   ==========================  ==========  ==========
+   Point                       WNS (ns)    TNS (ns)
+   ==========================  ==========  ==========
+   Setup, before diodes        -1.48       -11.86
+   Setup, after diodes         -1.61       -13.61
+   Hold, after diodes          +0.06       0.00
+   ==========================  ==========  ==========
+
+The first detailed route stopped at once on a deprecated layer option
+(DRT-0509); the layers now come from ``set_routing_layers``. The second
+started at 05:59 with 14 threads and a bound of 30 iterations. Iteration 0
+took 3.5 minutes and left 41,377 violations, iteration 1 26,057.
+
