@@ -34,13 +34,19 @@ detailed_route {*}$route_options
 # Antennas
 # ------------------------------------------------------------------
 
+# The routed database is saved before any antenna round, which in run 8s
+# stopped on the legality of its diodes (DPL-0036) and lost a 30 minute
+# route
+write_db $build_dir/detail_route.odb
+
 # Detours of the detailed router can break nets that passed at global
-# route. Each round adds diodes and routes the changed nets again.
+# route. Each round adds diodes, legalizes them and routes again.
 set round 0
-while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
+while {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {
     incr round
     puts "antenna repair round $round"
-    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+    repair_antennas $::env(DIODE_CELL) -iterations 1
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
     check_placement -verbose
     detailed_route {*}$route_options
 }
