@@ -189,6 +189,38 @@ estimates, both corners loaded, is shown below.
 
 The first detailed route stopped at once on a deprecated layer option
 (DRT-0509); the layers now come from ``set_routing_layers``. The second
-started at 05:59 with 14 threads and a bound of 30 iterations. Iteration 0
-took 3.5 minutes and left 41,377 violations, iteration 1 26,057.
+(run D2, commit e36060d, 14 threads, a bound of 30 iterations) converged to
+no violation in 30 minutes, as listed below.
+
+.. table:: Detailed route violations, run D2
+
+   =========  ==========  ============
+   Iteration  Violations  Elapsed (s)
+   =========  ==========  ============
+   0          41,377      206
+   1          26,057      203
+   2          24,085      222
+   3          4,980       293
+   4          1,631       146
+   5          727         124
+   6          404         98
+   7          178         90
+   8          80          68
+   9 to 13    63 to 23    under 60
+   14         0
+   =========  ==========  ============
+
+Its antenna round then found 114 violations, and the placement check of the
+new diodes stopped the stage (DPL-0036) before the routed database was
+written, so the route was lost::
+
+   [INFO GRT-0012] Found 114 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The stage now writes the routed database before any antenna round, repairs
+in one iteration and legalizes the diodes before routing again. Run D3
+(commit 26f28d5) routes again from the same global route with the antenna
+round left out, so that the whole sign-off run sees the antenna violations
+that the route leaves.
 
