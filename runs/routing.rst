@@ -206,8 +206,8 @@ no violation in 30 minutes, as listed below.
    6          404         98
    7          178         90
    8          80          68
-   9 to 13    63 to 23    under 60
-   14         0
+   9 to 12    63 to 23    under 60
+   13         0
    =========  ==========  ============
 
 Its antenna round then found 114 violations, and the placement check of the
