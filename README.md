@@ -18,65 +18,62 @@ the keyer, FIFO and pixel side at the east end.
 
 ## Status
 
-The block is **not signed off**. This revision carries the trial
-netlist's specification, model, RTL, bench, constraints and placement flow,
-and the back end of the first full pass: scan stitching, the planned clock
-trees, routing, fill and a GDS with the kit's macros, the project's own checks
-of the final layout and netlist, and `make signoff`, which runs all of it and
-the `signoff` command whole. Run 8 (flow commit 2c7162b) is taking the frozen
-RTL through that back end; its placed figures are given below, and its
-routed figures and the whole sign-off run are not in this revision yet.
+The block is **not signed off**. This revision carries the trial netlist's
+specification, model, RTL, bench, constraints and placement flow, and the
+back end of the first full pass: scan stitching, the planned clock trees,
+routing, fill and a GDS with the kit's macros, the project's own checks of the
+final layout and netlist, and `make signoff`, which runs all of it and the
+`signoff` command whole. Run 8s (flow commit 26f28d5) takes the frozen RTL
+through that back end. It routed globally with no overflow and in detail to
+no violation, but lost that route in its antenna round; the route is being
+repeated, and the final database, GDS and whole sign-off run are not in this
+revision.
 
 The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
 that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
 1,281.64 um (6.467 mm2) and a core of 5,025.50 by 1,224.00 um (6.151 mm2).
 
-The targets are listed against the measured results below. Placement figures come from run 8
-(RTL d9d9a63, flow f1829ff for the stages through detailed placement), the
-bench, coverage, latency and mutants from commit bdfd0fd (`make ci` on a
-clean clone, run 9).
+The targets are listed against the measured results below. Placement figures
+come from run 8 (RTL d9d9a63, flow f1829ff through detailed placement), tree
+and global route figures from run 8s (flow 3cc68f3 for the tree, e36060d for
+the route), and the bench, coverage, latency and mutants from `make ci` on a
+clean clone of commit bdfd0fd (run 9).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: clk_core -0.317 ns (TNS -1.51 ns, 27 endpoints), clk_axi +3.701 ns, clk_pix +5.773 ns | run 8, `runs/place_trial.rst` |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | placed, ideal clocks: +0.125 ns at ff, +0.426 ns at ss | run 8 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | with the tree: +0.054 ns at ff, +0.272 ns at ss; at global route +0.06 ns | run 8s |
+| Clock skew | 0.6 ns per domain | core 0.541 / 0.322 / 0.245 ns at ss / tt / ff, AXI 0.250 / 0.151 / 0.105 ns, pixel 0.029 / 0.017 / 0.014 ns (placement estimates) | run 8s, `make check-skew` |
+| Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations (route lost in its antenna round, being repeated) | run 8s, `runs/routing.rst` |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency`, `runs/checks.rst` |
 | Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
-| Utilization | 46% at the floorplan | 46% at the floorplan, 50% after placement repair | run 8 |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, 50.4% placed, 51% after the tree | `make check-floorplan`, run 8 |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | run 8 floorplan |
-| Clock skew | 0.6 ns per domain | not measured on run 8 yet | `make check-skew` |
 | Static IR drop | 3% per rail | not measured (whole sign-off run pending) | |
 | Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants` |
-| ECO room | fetch region under 60% local density; prefetch slack recorded | prefetch of the next advance +4.576 ns placed | run 8 |
+| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 57.0% after the spread in run 8s (101.1% before it); prefetch of the next advance +4.576 ns placed | runs 8 and 8s |
 
 ## Open items
 
-- Run 8's back end (clock trees, routing, GDS) and the whole `signoff` run
-  are not in this revision, so timing with built trees, routed parasitics,
-  IR drop, DRC, LVS and antenna are not measured, and the block is not
-  signed off.
-- A global route of the run 7 layout and of the development layout in
-  `runs/routing.rst` overflowed in one gcell row along the top edges of the
-  south glyph banks, which lay 1.34 um off the routing grid offset. The
-  floorplan of run 8 moves them to 0.12 um; whether that routes clean is
-  open until run 8 reaches global route.
-- Detailed routing of the development layout converged slowly (19,600
-  violations after three iterations); the route is now bounded to 40
-  iterations, so a run that does not converge ends dirty with its count.
-- Placed timing of run 8 still misses by 0.317 ns on 27 endpoints (ld_valid
-  into glyph bank 0's chip select, the walker's advance copy, resampler and
-  core reset paths), within the 0.6 ns bar of the trial netlist.
+- The whole `signoff` run, IR drop, DRC, LVS, antenna and timing with routed
+  parasitics are not in this revision, so the block is not signed off.
+- Setup misses by 0.95 ns after the tree and 1.61 ns at global route in run
+  8s, where the spread before the tree undid part of the placement's timing
+  repair; no repair runs after global route yet.
+- Design repair still inserts about 10,000 buffers and packs them into the
+  descriptor list (101% in a 50 um window), which the clock tree stage now
+  spreads afterwards. The spread belongs before the placement's own timing
+  repair.
+- `make signoff` from a clean checkout stops at global route on any
+  overflow; run 8s allowed it (`ROUTE_ALLOW_CONGESTION=1`) and had none.
 - Timing-driven global placement takes about an hour when other runs share
-  the machine (62 minutes in run 8), nearly all of it in the placer's own
-  virtual repair, so CI runs well over its 20-minute aim.
-- The scan enable tree is a daisy chain of repair buffers (about 25 ns at
-  ss); sign-off holds scan_en constant in both modes, so only its slew and
-  load are judged. It is not yet built as a tree.
-- The u_field_sync synchronizer's two stages were placed 530 um apart in an
-  earlier layout; stages are not yet kept together by the flow.
+  the machine (62 minutes in run 8), nearly all in the placer's own virtual
+  repair, so CI took 75 minutes (run 9) against its 20-minute aim.
+- The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
+  constant in both modes, so only its slew and load are judged.
 - Cell count: 30,318 cells at the largest descriptor depth allowed, 10.8%
   under the planned 34,000. The count is reported as it is, and the design is
   neither padded nor cut (review finding DR-11).
