@@ -31,6 +31,8 @@ runs 2, 3 and 6 and after repair for run 5.
    7    d9d9a63     advance copies, west register region      detail place   -7.272    -25.716   0.170                         3,098,693
    7b   d9d9a63     stitch, tree, repair, global route        global route   -8.777    -6866.5   0.025      stopped            3,125,296
    8    d9d9a63     bus ports, 1 mm repair wires, aligned     detail place   -0.317    -1.510    0.125                         3,099,931
+   8g   d9d9a63     run 8 stitched, tree, global route        global route                                  40,799             
+   8s   d9d9a63     run 8 spread before the tree              global route   -1.61     -13.61    0.06       0                  3,161,472
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -44,6 +46,20 @@ which run 4 did not have. Run 6 is ``make ci`` from a clean clone of commit
 sign-off run and the floorplan check (fetch region 16% full, densest 50 um
 window 54%), in 42 minutes, 33 of them in global placement.
 
+Run 7 took the RTL with the advance copies and the west register region
+through placement; its worst paths were the copies' long nets, cut into 60
+small repeaters by design repair (``place_trial.rst``, section 6). Run 7b
+stitched its chains and built the trees with the test inputs timed at the
+core period, so every scan enable failed, and its global route overflowed
+along the south glyph tops; it was stopped. Run 8 carried the flow's fixes
+and met the trial netlist's placed bar at -0.317 ns (section 7 there). Run
+8g took its trees and overflowed in global routing, in the descriptor list
+that design repair had packed to 101%. Run 8s spreads that placement before
+the tree and routes globally with no overflow and in detail to no violation
+(``routing.rst``, sections 6 and 7). Its hold figure is at ff by estimate,
+after global route; its route was lost in the antenna round and is repeated
+without it.
+
 2 Records
 =========
 
@@ -53,3 +69,7 @@ window 54%), in 42 minutes, 33 of them in global placement.
 - ``place_trial.rst``: the placed timing of the trial netlist and the RTL
   changes that followed it.
 - ``floorplan_check.rst``: the floorplan check on a damaged layout.
+- ``checks.rst``: coverage, the latency check and the floorplan figures.
+- ``scan.rst``: the scan chains, the shift simulation and the reset check.
+- ``clock_tree.rst``: the clock trees, their skew and the repair around them.
+- ``routing.rst``: global and detailed routing, GDS and the sign-off run.
