@@ -89,13 +89,13 @@ used a margin of 0.05 ns.
 
 .. table:: Worst and total negative slack, ns
 
-   ====================  =============  ============  =============  =============
+   ====================  =============  =============  =============  =============
    Step                  Setup WNS, ss  Setup TNS, ss  Hold WNS, ss   Hold WNS, ff
-   ====================  =============  ============  =============  =============
-   Tree                  -1.605         -255.0        -0.157         -0.179
-   Setup repair          -0.192         -0.262        -0.157         -0.179
-   Hold repair, legal    -0.171         -0.280        0.409          0.043
-   ====================  =============  ============  =============  =============
+   ====================  =============  =============  =============  =============
+   Tree                  -1.605         -255.0         -0.157         -0.179
+   Setup repair          -0.192         -0.262         -0.157         -0.179
+   Hold repair, legal    -0.171         -0.280         0.409          0.043
+   ====================  =============  =============  =============  =============
 
 Setup repair resized 111 cells, inserted 44 buffers and removed 13, and
 stopped with ``RSZ-0062 Unable to repair all setup violations``. Hold repair

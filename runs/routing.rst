@@ -142,12 +142,12 @@ routing.
 
 .. table:: Global route overflow of run 8
 
-   ===  ==========  =====  =====  =====  =====  ======
-   Run  Iterations  met1   met2   met3   met4   Total
-   ===  ==========  =====  =====  =====  =====  ======
-   G8   5           4,925  2,485  2,754  357    10,521
-   G9   20          18,549 14,240 4,260  3,750  40,799
-   ===  ==========  =====  =====  =====  =====  ======
+   ===  ==========  ======  ======  =====  =====  ======
+   Run  Iterations  met1    met2    met3   met4   Total
+   ===  ==========  ======  ======  =====  =====  ======
+   G8   5           4,925   2,485   2,754  357    10,521
+   G9   20          18,549  14,240  4,260  3,750  40,799
+   ===  ==========  ======  ======  =====  =====  ======
 
 The overflowing gcells crowd between x = 1,450 and 1,850 um in the channel
 of the glyph cache, where the descriptor list sits, at capacities of 19 to 22
