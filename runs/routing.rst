@@ -224,3 +224,21 @@ in one iteration and legalizes the diodes before routing again. Run D3
 round left out, so that the whole sign-off run sees the antenna violations
 that the route leaves.
 
+Run D3 repeated the route with the same 14 threads and reached the same
+violation counts at every iteration, ending with none after iteration 13
+(28 minutes). The antenna round was left out (``ANTENNA_ROUNDS=0``). The
+final stage (127 s) placed 389,870 fill cells, found both supply nets
+connected, wrote the final database, DEF, netlist and SPEF, and read 114
+antenna violations. Its timing, with one extracted SPEF applied at both
+corners, is given below. The GDS took 61 s and holds 229 masters and 10 via
+cells, each master copied from the kit's GDS.
+
+.. table:: Timing of run 8s after detailed routing (flow extraction)
+
+   ==========================  ==========  ==========
+   Check                       WNS (ns)    TNS (ns)
+   ==========================  ==========  ==========
+   Setup, both corners         -1.36       -8.48
+   Hold, both corners          -0.04       -0.09
+   ==========================  ==========  ==========
+
