@@ -24,10 +24,10 @@ back end of the first full pass: scan stitching, the planned clock trees,
 routing, fill and a GDS with the kit's macros, the project's own checks of the
 final layout and netlist, and `make signoff`, which runs all of it and the
 `signoff` command whole. Run 8s (flow commit 26f28d5) takes the frozen RTL
-through that back end. It routed globally with no overflow and in detail to
-no violation, but lost that route in its antenna round; the route is being
-repeated, and the final database, GDS and whole sign-off run are not in this
-revision.
+through that back end: global route with no overflow, detailed route on met1
+to met4 to no violation, fill, the final database, DEF, netlist, SPEF and a
+GDS. It leaves 114 antenna violations and misses setup by 1.36 ns by the
+flow's own extraction. The whole sign-off run on it is not in this revision.
 
 The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
 that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
@@ -41,10 +41,10 @@ clean clone of commit bdfd0fd (run 9).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | with the tree: +0.054 ns at ff, +0.272 ns at ss; at global route +0.06 ns | run 8s |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); routed, flow extraction: -1.36 ns (TNS -8.48 ns); clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | with the tree: +0.054 ns at ff, +0.272 ns at ss; at global route +0.06 ns; routed, flow extraction: -0.04 ns (TNS -0.09 ns) | run 8s |
 | Clock skew | 0.6 ns per domain | core 0.541 / 0.322 / 0.245 ns at ss / tt / ff, AXI 0.250 / 0.151 / 0.105 ns, pixel 0.029 / 0.017 / 0.014 ns (placement estimates) | run 8s, `make check-skew` |
-| Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations (route lost in its antenna round, being repeated) | run 8s, `runs/routing.rst` |
+| Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations; 114 antenna violations left | run 8s, `runs/routing.rst` |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency`, `runs/checks.rst` |
 | Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
@@ -58,8 +58,11 @@ clean clone of commit bdfd0fd (run 9).
 
 ## Open items
 
-- The whole `signoff` run, IR drop, DRC, LVS, antenna and timing with routed
-  parasitics are not in this revision, so the block is not signed off.
+- The whole `signoff` run (IR drop, DRC, LVS, timing with its own
+  extraction) is not in this revision, so the block is not signed off.
+- 114 antenna violations remain after the route; the antenna round that
+  would repair them stopped on its diodes' placement check in run 8s and is
+  rewritten but not yet run.
 - Setup misses by 0.95 ns after the tree and 1.61 ns at global route in run
   8s, where the spread before the tree undid part of the placement's timing
   repair; no repair runs after global route yet.
