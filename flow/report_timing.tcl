@@ -12,8 +12,8 @@ read_constraints $::env(SDC_FILE)
 set_layers
 estimate_parasitics -placement
 
-set report_file $report_dir/${stage}_timing.rpt
-set summary_file $report_dir/${stage}_summary.rpt
+set report_file $report_dir/[file tail $stage]_timing.rpt
+set summary_file $report_dir/[file tail $stage]_summary.rpt
 
 # ------------------------------------------------------------------
 # Slack by capture clock

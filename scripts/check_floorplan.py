@@ -49,6 +49,11 @@ def inst_area(inst):
     return um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
 
 
+def is_fill(inst):
+    """Fill and decap cells, which take no room from a later change."""
+    return re.search(r"__(fill|decap)_", inst.getMaster().getName()) is not None
+
+
 def overlap(box, low_x, low_y, high_x, high_y):
     width = min(box.xMax(), high_x) - max(box.xMin(), low_x)
     height = min(box.yMax(), high_y) - max(box.yMin(), low_y)
@@ -74,7 +79,7 @@ floorplan = load(floorplan_path)
 floorplan_core = floorplan.getCoreArea()
 floorplan_utilization = sum(inst_area(inst) for inst in floorplan.getInsts()) / area(floorplan_core)
 check(abs(floorplan_utilization - 0.46) <= 0.005, f"utilization at the floorplan is {100 * floorplan_utilization:.2f}%, not 46%")
-placed_utilization = sum(inst_area(inst) for inst in block.getInsts()) / area(core)
+placed_utilization = sum(inst_area(inst) for inst in block.getInsts() if not is_fill(inst)) / area(core)
 notes.append(f"utilization {100 * floorplan_utilization:.2f}% at the floorplan, {100 * placed_utilization:.2f}% placed")
 notes.append(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {um(core.dx()):.2f} x {um(core.dy()):.2f} um,"
              f" aspect {um(die.dx()) / um(die.dy()):.2f}")
@@ -179,7 +184,7 @@ if check(region is not None, "there is no fetch region"):
     check(not outside, f"{len(outside)} walker and fetch cells lie outside the region, first {outside[:3]}")
     region_area = sum(area(boundary) for boundary in boundaries)
     used = sum(overlap(inst.getBBox(), boundary.xMin(), boundary.yMin(), boundary.xMax(), boundary.yMax())
-               for boundary in boundaries for inst in block.getInsts() if not inst.getMaster().isBlock())
+               for boundary in boundaries for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_fill(inst))
     density = used / region_area
     check(density < float(settings["REGION_DENSITY"]), f"the fetch region is {100 * density:.1f}% full")
 
@@ -189,7 +194,7 @@ if check(region is not None, "there is no fetch region"):
     bins = {}
     for inst in block.getInsts():
         box = inst.getBBox()
-        if inst.getMaster().isBlock() or not any(overlap(box, b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in boundaries):
+        if inst.getMaster().isBlock() or is_fill(inst) or not any(overlap(box, b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in boundaries):
             continue
         key = (box.xMin() // window, box.yMin() // window)
         bins[key] = bins.get(key, 0.0) + inst_area(inst)
@@ -268,7 +273,7 @@ def source_port(net, depth=0):
     for iterm in net.getITerms():
         if iterm.isOutputSignal() and depth < BUFFER_DEPTH:
             master = iterm.getInst().getMaster().getName()
-            if re.search(r"__(buf|clkbuf)_", master):
+            if re.search(r"__(buf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_", master):
                 upstream = iterm.getInst().findITerm("A").getNet()
                 return source_port(upstream, depth + 1) if upstream else None
     return None
@@ -281,7 +286,7 @@ def loads_through_buffers(net, depth=0):
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) and depth < BUFFER_DEPTH:
+        if re.search(r"__(buf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_", inst.getMaster().getName()) and depth < BUFFER_DEPTH:
             output = inst.findITerm("X").getNet()
             loads += loads_through_buffers(output, depth + 1) if output and not output.getBTerms() else [(inst, "A")]
         else:
@@ -300,7 +305,7 @@ def driver_through_buffers(net, depth=0):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             inst = iterm.getInst()
-            upstream = inst.findITerm("A").getNet() if re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()) else None
+            upstream = inst.findITerm("A").getNet() if re.search(r"__(buf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_", inst.getMaster().getName()) else None
             return driver_through_buffers(upstream, depth + 1) if upstream and depth < BUFFER_DEPTH else inst
     return None
 

@@ -64,7 +64,19 @@ def declarations(ports):
 
 
 def connections(ports):
-    return ",\n".join(f"    .{port} ({signal})" for _, port, signal in ports)
+    """Port connections, a bus port once by its name."""
+    lines = []
+    seen = set()
+    for _, port, signal in ports:
+        bus = re.fullmatch(r"(\w+)\[\d+\]", port)
+        if bus and bus.group(1) in seen:
+            continue
+        if bus:
+            seen.add(bus.group(1))
+            lines.append(f"    .{bus.group(1)} ({bus.group(1)})")
+        else:
+            lines.append(f"    .{port} ({signal})")
+    return ",\n".join(lines)
 
 
 def sram_models(sram_dir, text, work):
