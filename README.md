@@ -26,8 +26,17 @@ final layout and netlist, and `make signoff`, which runs all of it and the
 `signoff` command whole. Run 8s (flow commit 26f28d5) takes the frozen RTL
 through that back end: global route with no overflow, detailed route on met1
 to met4 to no violation, fill, the final database, DEF, netlist, SPEF and a
-GDS. It leaves 114 antenna violations and misses setup by 1.36 ns by the
-flow's own extraction. The whole sign-off run on it is not in this revision.
+GDS. The whole `signoff` run on it (configuration of commit 26f28d5, build
+folder `build/txc_p8s`) passes lock, design, size, structure, bench, equiv,
+crossings, placement, power, grid, coverage, gatesim, parasitics, corners,
+macros and routing, and fails antenna (114 nets), electrical (2,809 slew
+and 15 load misses at ss) and slack (setup -1.689 ns at ss on 32
+endpoints). Those misses stand in `signoff/pending` with their causes. The
+decks (DRC, LVS), IR drop and the timing checks that were still running are
+listed under open items. The project's own checks of the final layout and
+netlist pass (scan chains, scan shift simulation, reset check, skew) except
+the floorplan check, which fails on the fetch region's densest window (73.3%
+against 60%) and on 429 region cells placed outside it.
 
 The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
 that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
@@ -41,9 +50,9 @@ clean clone of commit bdfd0fd (run 9).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); routed, flow extraction: -1.36 ns (TNS -8.48 ns); clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); routed, flow extraction: -1.36 ns (TNS -8.48 ns); sign-off: -1.689 ns on 32 endpoints; clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
 | Hold | ss_100C_1v60 and ff_n40C_1v95 | with the tree: +0.054 ns at ff, +0.272 ns at ss; at global route +0.06 ns; routed, flow extraction: -0.04 ns (TNS -0.09 ns) | run 8s |
-| Clock skew | 0.6 ns per domain | core 0.541 / 0.322 / 0.245 ns at ss / tt / ff, AXI 0.250 / 0.151 / 0.105 ns, pixel 0.029 / 0.017 / 0.014 ns (placement estimates) | run 8s, `make check-skew` |
+| Clock skew | 0.6 ns per domain | final layout: core 0.537 / 0.321 / 0.245 ns at ss / tt / ff, AXI 0.252 / 0.152 / 0.106 ns, pixel 0.028 / 0.016 / 0.013 ns (placement estimates) | run 8s, `make check-skew` |
 | Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations; 114 antenna violations left | run 8s, `runs/routing.rst` |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency`, `runs/checks.rst` |
@@ -51,15 +60,18 @@ clean clone of commit bdfd0fd (run 9).
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
 | Utilization | 46% at the floorplan | 46.00% at the floorplan, 50.4% placed, 51% after the tree | `make check-floorplan`, run 8 |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | run 8 floorplan |
-| Static IR drop | 3% per rail | not measured (whole sign-off run pending) | |
+| Static IR drop | 3% per rail | not yet read (whole sign-off run of run 8s) | |
 | Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants` |
 | ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 57.0% after the spread in run 8s (101.1% before it); prefetch of the next advance +4.576 ns placed | runs 8 and 8s |
 
 ## Open items
 
-- The whole `signoff` run (IR drop, DRC, LVS, timing with its own
-  extraction) is not in this revision, so the block is not signed off.
+- The block is not signed off. The whole run of run 8s fails antenna,
+  electrical and slack (each in `signoff/pending`), and its DRC, LVS, IR,
+  RTL, clocks, SDC, constraint, exception, mutant and record checks had not
+  reported when this revision was written. It ran from a worktree without
+  the pending list, so its verdict there reads FAIL rather than OPEN.
 - 114 antenna violations remain after the route; the antenna round that
   would repair them stopped on its diodes' placement check in run 8s and is
   rewritten but not yet run.
