@@ -242,3 +242,29 @@ cells, each master copied from the kit's GDS.
    Hold, both corners          -0.04       -0.09
    ==========================  ==========  ==========
 
+8 Checks of the Final Layout
+============================
+
+The project's own checks read run 8s's final database and netlist with the
+scripts of commit 8eac3d8. The first attempt, with the scripts of commit
+26f28d5, stopped in both netlist simulations, whose bench named bus bits as
+ports, and the floorplan check counted fill cells and stopped its chain walk
+at the delay cells of hold repair. The results are listed below.
+
+.. table:: Own checks of run 8s's final layout
+
+   ========================  =======  ===============================================================
+   Check                     Result   Figures
+   ========================  =======  ===============================================================
+   ``make scan-check``       PASS     eight chains as listed (924 x 5, 923, 640, 70 flops)
+   ``make scan-sim``         PASS     988 bits through every chain at 50 ns, no error, 1,912 cycles
+   ``make reset-xcheck``     PASS     five resets, 11 control outputs known after each
+   ``make check-skew``       PASS     core 0.537 / 0.321 / 0.245 ns at ss / tt / ff
+   ``make check-floorplan``  FAIL     fetch region densest 50 um window 73.3% (limit 60%), 429
+                                      region cells outside it, chains complete, 51.4% placed
+   ========================  =======  ===============================================================
+
+The prefetch of the next advance, which the tracking change will join, reads
++4.216 ns on the final database with ideal clocks and placement estimates
+(``flow/report_timing.tcl``), against +4.576 ns after placement.
+
