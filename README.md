@@ -28,15 +28,16 @@ through that back end: global route with no overflow, detailed route on met1
 to met4 to no violation, fill, the final database, DEF, netlist, SPEF and a
 GDS. The whole `signoff` run on it (configuration of commit 26f28d5, build
 folder `build/txc_p8s`) passes lock, design, size, structure, bench, equiv,
-crossings, placement, power, grid, coverage, gatesim, parasitics, corners,
-macros and routing, and fails antenna (114 nets), electrical (2,809 slew
-and 15 load misses at ss) and slack (setup -1.689 ns at ss on 32
-endpoints). Those misses stand in `signoff/pending` with their causes. The
-decks (DRC, LVS), IR drop and the timing checks that were still running are
-listed under open items. The project's own checks of the final layout and
-netlist pass (scan chains, scan shift simulation, reset check, skew) except
-the floorplan check, which fails on the fetch region's densest window (73.3%
-against 60%) and on 429 region cells placed outside it.
+rtl, crossings, placement, power, ir, grid, coverage, mutants, gatesim,
+parasitics, corners, sdc, constrained, exceptions, macros and routing. It
+fails antenna (114 nets), electrical (2,809 slew and 15 load misses at ss),
+slack (setup -1.689 ns at ss on 32 endpoints) and clocks (clock slew 225.6
+ps at tt on 19 pins). Those misses stand in `signoff/pending` with their
+causes. DRC, LVS and record are listed under open items. The project's own
+checks of the final layout and netlist pass (scan chains, scan shift
+simulation, reset check, skew) except the floorplan check, which fails on the
+fetch region's densest window (73.3% against 60%) and on 429 region cells
+placed outside it.
 
 The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
 that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
@@ -60,7 +61,7 @@ clean clone of commit bdfd0fd (run 9).
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
 | Utilization | 46% at the floorplan | 46.00% at the floorplan, 50.4% placed, 51% after the tree | `make check-floorplan`, run 8 |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | run 8 floorplan |
-| Static IR drop | 3% per rail | not yet read (whole sign-off run of run 8s) | |
+| Static IR drop | 3% per rail | 0.04% on VPWR, 0.03% on VGND, fed at every met5 pin shape | run 8s, sign-off `ir` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants` |
 | ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 57.0% after the spread in run 8s (101.1% before it); prefetch of the next advance +4.576 ns placed | runs 8 and 8s |
@@ -68,10 +69,13 @@ clean clone of commit bdfd0fd (run 9).
 ## Open items
 
 - The block is not signed off. The whole run of run 8s fails antenna,
-  electrical and slack (each in `signoff/pending`), and its DRC, LVS, IR,
-  RTL, clocks, SDC, constraint, exception, mutant and record checks had not
-  reported when this revision was written. It ran from a worktree without
-  the pending list, so its verdict there reads FAIL rather than OPEN.
+  electrical, slack and clocks (each in `signoff/pending`), and its DRC and
+  LVS checks had not reported when this revision was written. The record
+  check has no `runs/signoff.csv` yet, since no whole run has been made with
+  `--record`. The run read a worktree without the pending list, so its
+  verdict there reads FAIL rather than OPEN.
+- IR drop is judged with ideal supplies at every met5 pin shape, and the
+  SRAM power is only what their Liberty states, so the 0.04% is an estimate.
 - 114 antenna violations remain after the route; the antenna round that
   would repair them stopped on its diodes' placement check in run 8s and is
   rewritten but not yet run.
