@@ -27,17 +27,17 @@ final layout and netlist, and `make signoff`, which runs all of it and the
 through that back end: global route with no overflow, detailed route on met1
 to met4 to no violation, fill, the final database, DEF, netlist, SPEF and a
 GDS. The whole `signoff` run on it (configuration of commit 26f28d5, build
-folder `build/txc_p8s`) passes lock, design, size, structure, bench, equiv,
-rtl, crossings, placement, power, ir, grid, coverage, mutants, gatesim,
-parasitics, corners, sdc, constrained, exceptions, macros and routing. It
-fails antenna (114 nets), electrical (2,809 slew and 15 load misses at ss),
-slack (setup -1.689 ns at ss on 32 endpoints) and clocks (clock slew 225.6
-ps at tt on 19 pins). Those misses stand in `signoff/pending` with their
-causes. DRC, LVS and record are listed under open items. The project's own
-checks of the final layout and netlist pass (scan chains, scan shift
-simulation, reset check, skew) except the floorplan check, which fails on the
-fetch region's densest window (73.3% against 60%) and on 429 region cells
-placed outside it.
+folder `build/txc_p8s`, 36 minutes) passes 25 checks: lock, design, size,
+structure, bench, equiv, rtl, crossings, placement, power, ir, grid,
+coverage, mutants, gatesim, parasitics, corners, sdc, constrained,
+exceptions, macros, routing, lvs, drc and goals. It fails antenna (114
+nets), electrical (2,809 slew and 15 load misses at ss), slack (setup -1.689
+ns at ss on 32 endpoints), clocks (clock slew 225.6 ps at tt on 19 pins) and
+record (no recorded run yet). Each miss stands in `signoff/pending` with its
+cause. The project's own checks of the final layout and netlist pass (scan
+chains, scan shift simulation, reset check, skew) except the floorplan check,
+which fails on the fetch region's densest window (73.3% against 60%) and on
+429 region cells placed outside it.
 
 The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
 that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
@@ -52,9 +52,10 @@ clean clone of commit bdfd0fd (run 9).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); routed, flow extraction: -1.36 ns (TNS -8.48 ns); sign-off: -1.689 ns on 32 endpoints; clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | with the tree: +0.054 ns at ff, +0.272 ns at ss; at global route +0.06 ns; routed, flow extraction: -0.04 ns (TNS -0.09 ns) | run 8s |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off: +0.045 ns (worst over modes and corners); flow extraction after routing: -0.04 ns | run 8s |
 | Clock skew | 0.6 ns per domain | final layout: core 0.537 / 0.321 / 0.245 ns at ss / tt / ff, AXI 0.252 / 0.152 / 0.106 ns, pixel 0.028 / 0.016 / 0.013 ns (placement estimates) | run 8s, `make check-skew` |
-| Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations; 114 antenna violations left | run 8s, `runs/routing.rst` |
+| Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations; sign-off routing, DRC and LVS pass; 114 antenna violations left | run 8s, `runs/routing.rst` |
+| Power | (workload) | 117.04 mW on the workload run, SRAMs by their Liberty only | run 8s, sign-off `power` |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency`, `runs/checks.rst` |
 | Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
@@ -69,11 +70,10 @@ clean clone of commit bdfd0fd (run 9).
 ## Open items
 
 - The block is not signed off. The whole run of run 8s fails antenna,
-  electrical, slack and clocks (each in `signoff/pending`), and its DRC and
-  LVS checks had not reported when this revision was written. The record
-  check has no `runs/signoff.csv` yet, since no whole run has been made with
-  `--record`. The run read a worktree without the pending list, so its
-  verdict there reads FAIL rather than OPEN.
+  electrical, slack, clocks and record (each in `signoff/pending`). It read a
+  worktree of commit 26f28d5, which had no pending list, so its verdict reads
+  SIGNOFF FAIL rather than OPEN. DRC passed with the SRAMs as black boxes
+  and without the density rules, which the command did not check.
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the 0.04% is an estimate.
 - 114 antenna violations remain after the route; the antenna round that
