@@ -32,7 +32,7 @@ runs 2, 3 and 6 and after repair for run 5.
    7b   d9d9a63     stitch, tree, repair, global route        global route   -8.777    -6866.5   0.025      stopped            3,125,296
    8    d9d9a63     bus ports, 1 mm repair wires, aligned     detail place   -0.317    -1.510    0.125                         3,099,931
    8g   d9d9a63     run 8 stitched, tree, global route        global route                                  40,799             
-   8s   d9d9a63     run 8 spread before the tree              global route   -1.61     -13.61    0.06       0                  3,161,472
+   8s   d9d9a63     run 8 spread before the tree              sign-off       -1.689    -16.12    0.045      0         0        3,161,472
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -56,9 +56,9 @@ and met the trial netlist's placed bar at -0.317 ns (section 7 there). Run
 8g took its trees and overflowed in global routing, in the descriptor list
 that design repair had packed to 101%. Run 8s spreads that placement before
 the tree and routes globally with no overflow and in detail to no violation
-(``routing.rst``, sections 6 and 7). Its hold figure is at ff by estimate,
-after global route; its route was lost in the antenna round and is repeated
-without it.
+(``routing.rst``, sections 6 to 9). Its slack and hold figures are the
+whole sign-off run's, and its DRC count is the kit deck's (DRC and LVS pass,
+114 antenna violations remain).
 
 2 Records
 =========

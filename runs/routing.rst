@@ -268,3 +268,47 @@ The prefetch of the next advance, which the tracking change will join, reads
 +4.216 ns on the final database with ideal clocks and placement estimates
 (``flow/report_timing.tcl``), against +4.576 ns after placement.
 
+9 Whole Sign-off Run
+====================
+
+``signoff run signoff/txc.toml -D build=build/txc_p8s --out
+build/signoff/whole_8s -j 10`` read run 8s's final layout from a worktree of
+commit 26f28d5 and took 36 minutes, most of it in the DRC deck. Its verdict
+and the lines of its misses follow.
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 136 s
+         fail nets: 114 nets break an antenna rule: _00203_ on met3 at u_align.cell_868/B1
+              (ratio 414.06, at most 400.00), _02293_ on met3 at wire47014/A (ratio 609.71) ...
+   FAIL  electrical   7 of 19 items passed, 463 s
+         fail slew/func/ss_100C_1v60: 2809 pins over; worst u_cache.g_bank[0].u_bank.u_sram/din0[9]
+              3.79 ns (at most 0.5)
+         fail capacitance/func/ss_100C_1v60: 15 pins over; worst wire56343/X 423.1 fF (at most 198.7)
+   FAIL  slack        44 of 45 items passed, 466 s
+         fail setup/func/ss_100C_1v60: -1.6894 ns (at least 0), ld_valid to
+              u_cache.g_bank[0].u_bank.u_sram/csb0; 32 of 12977 endpoints miss, by 16.12 ns in all
+   FAIL  clocks       20 of 22 items passed, 560 s
+         fail slew/func/tt_025C_1v80: 225.64 ps (at most 150), u_control.line_output_reg/CLK;
+              19 of 6253 pins over
+   PASS  lvs          11 of 11 items passed, 1217 s
+   PASS  drc          3 of 3 items passed, 2137 s
+         note: density was not checked
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_line_cycles=1935 synth_cells=30308 die_area_um2=6.4668e+06 core_area_um2=6.1512e+06
+            cell_area_um2=5.8053e+05 wire_length_um=3.0702e+06 power_mw=117.04 period_ns=12.121
+            setup_slack_ns=-1.6894 hold_slack_ns=0.045197
+   SIGNOFF FAIL txc (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, record
+
+Every other check passed: lock, design, size, structure, bench, equiv, rtl,
+crossings, placement, power, ir, grid, coverage, mutants, gatesim,
+parasitics, corners, sdc, constrained, exceptions, macros, routing and goals.
+The slew misses sit on long nets that were last repaired by placement
+estimates, chief among them the glyph banks' write data along the write
+strips; the setup misses are the load stream's valid into the banks' chip
+selects and the walker's advance copy. Both want a repair after global
+route. The clock slew misses are leaves of the local trees. The antenna
+violations wait for the antenna round that run 8s left out. Each miss stands
+in ``signoff/pending``; the run read a worktree without that list, so its
+verdict reads FAIL rather than OPEN.
+
