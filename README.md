@@ -11,8 +11,8 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 
 ![Placed txc](runs/txc_place.png)
 
-The picture shows the placed block of run 8 after detailed placement (5.0 by 1.28 mm): glyph
-banks in two rows of three, line buffers in two rows of two, the register file
+The picture shows the placed block of run 8 after detailed placement (5.0 by
+1.28 mm): glyph banks in two rows of three, line buffers in two rows of two, the register file
 at the west end, the walker and fetch region along the glyph cache channel and
 the keyer, FIFO and pixel side at the east end.
 
@@ -44,10 +44,12 @@ that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
 1,281.64 um (6.467 mm2) and a core of 5,025.50 by 1,224.00 um (6.151 mm2).
 
 The targets are listed against the measured results below. Placement figures
-come from run 8 (RTL d9d9a63, flow f1829ff through detailed placement), tree
-and global route figures from run 8s (flow 3cc68f3 for the tree, e36060d for
-the route), and the bench, coverage, latency and mutants from `make ci` on a
-clean clone of commit bdfd0fd (run 9).
+come from run 8 (RTL d9d9a63, flow f1829ff through detailed placement), the
+tree, route and sign-off figures from run 8s (flow 3cc68f3 for the tree,
+e36060d for global route, 26f28d5 for detailed route, the final stage and the
+whole sign-off run), and the bench, coverage, latency and mutants from
+`make ci` on a clean clone of commit bdfd0fd (run 9), which the whole run
+repeated.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -65,7 +67,7 @@ clean clone of commit bdfd0fd (run 9).
 | Static IR drop | 3% per rail | 0.04% on VPWR, 0.03% on VGND, fed at every met5 pin shape | run 8s, sign-off `ir` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants` |
-| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 57.0% after the spread in run 8s (101.1% before it); prefetch of the next advance +4.576 ns placed | runs 8 and 8s |
+| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 73.3% on the final layout (57.0% after the spread, 101.1% before it), not met; prefetch of the next advance +4.576 ns placed, +4.216 ns on the final database with ideal clocks | runs 8 and 8s |
 
 ## Open items
 
@@ -79,15 +81,22 @@ clean clone of commit bdfd0fd (run 9).
 - 114 antenna violations remain after the route; the antenna round that
   would repair them stopped on its diodes' placement check in run 8s and is
   rewritten but not yet run.
-- Setup misses by 0.95 ns after the tree and 1.61 ns at global route in run
-  8s, where the spread before the tree undid part of the placement's timing
-  repair; no repair runs after global route yet.
+- Setup misses by 1.689 ns at sign-off (0.95 ns after the tree, 1.61 ns at
+  global route) in run 8s, where the spread before the tree undid part of
+  the placement's timing repair; no repair runs after global route yet, which
+  also leaves the 2,809 slew misses.
+- The fetch region's densest 50 um window is 73.3% on the final layout, so
+  the room that the tracking change needs (under 60%) is not held, and 429
+  of its cells lie outside it after the spread.
 - Design repair still inserts about 10,000 buffers and packs them into the
   descriptor list (101% in a 50 um window), which the clock tree stage now
   spreads afterwards. The spread belongs before the placement's own timing
   repair.
-- `make signoff` from a clean checkout stops at global route on any
-  overflow; run 8s allowed it (`ROUTE_ALLOW_CONGESTION=1`) and had none.
+- `make signoff` has not run end to end from a clean checkout. Run 8s began
+  its back end from run 8's stitched database, allowed overflow
+  (`ROUTE_ALLOW_CONGESTION=1`, none arose), bounded detailed routing to 30
+  iterations and left the antenna round out; the committed defaults stop on
+  overflow and run one antenna round.
 - Timing-driven global placement takes about an hour when other runs share
   the machine (62 minutes in run 8), nearly all in the placer's own virtual
   repair, so CI took 75 minutes (run 9) against its 20-minute aim.
@@ -108,8 +117,8 @@ clean clone of commit bdfd0fd (run 9).
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS signs the block off), Yosys with `read_slang`,
-OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with numpy and
-pytest. The sky130A kit is read from `$PDK_ROOT`.
+OpenROAD, Verilator 5, Icarus Verilog, KLayout, Magic and Python 3.11 with
+numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 
 ## Use
 
