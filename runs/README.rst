@@ -60,6 +60,11 @@ the tree and routes globally with no overflow and in detail to no violation
 whole sign-off run's, and its DRC count is the kit deck's (DRC and LVS pass,
 114 antenna violations remain).
 
+Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
+run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
+at low priority beside run 8s's routing, in 106 minutes. Global placement
+took most of each.
+
 2 Records
 =========
 

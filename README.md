@@ -99,7 +99,9 @@ repeated.
   overflow and run one antenna round.
 - Timing-driven global placement takes about an hour when other runs share
   the machine (62 minutes in run 8), nearly all in the placer's own virtual
-  repair, so CI took 75 minutes (run 9) against its 20-minute aim.
+  repair, so CI took 75 minutes (run 9, commit bdfd0fd) and 106 minutes at
+  low priority beside the routing of run 8s (run 10, commit e36060d), both
+  passing, against its 20-minute aim.
 - The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
   constant in both modes, so only its slew and load are judged.
 - Cell count: 30,318 cells at the largest descriptor depth allowed, 10.8%
