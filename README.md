@@ -26,18 +26,19 @@ final layout and netlist, and `make signoff`, which runs all of it and the
 `signoff` command whole. Run 8s (flow commit 26f28d5) takes the frozen RTL
 through that back end: global route with no overflow, detailed route on met1
 to met4 to no violation, fill, the final database, DEF, netlist, SPEF and a
-GDS. The whole `signoff` run on it (configuration of commit 26f28d5, build
-folder `build/txc_p8s`, 36 minutes) passes 25 checks: lock, design, size,
-structure, bench, equiv, rtl, crossings, placement, power, ir, grid,
-coverage, mutants, gatesim, parasitics, corners, sdc, constrained,
-exceptions, macros, routing, lvs, drc and goals. It fails antenna (114
-nets), electrical (2,809 slew and 15 load misses at ss), slack (setup -1.689
-ns at ss on 32 endpoints), clocks (clock slew 225.6 ps at tt on 19 pins) and
-record (no recorded run yet). Each miss stands in `signoff/pending` with its
-cause. The project's own checks of the final layout and netlist pass (scan
-chains, scan shift simulation, reset check, skew) except the floorplan check,
-which fails on the fetch region's densest window (73.3% against 60%) and on
-429 region cells placed outside it.
+GDS. The whole `signoff` run on it (`signoff run signoff/txc.toml -D
+build=build/txc_p8s --record`, configuration of commit f1955a2 and the
+pending list of commit 5b50d7e, 36 minutes) ends **SIGNOFF OPEN**: 25 checks
+pass (lock, design, size, structure, bench, equiv, rtl, crossings,
+placement, power, ir, grid, coverage, mutants, gatesim, parasitics, corners,
+sdc, constrained, exceptions, macros, routing, lvs, drc and goals), and four
+stay open in `signoff/pending` with their causes: antenna (114 nets),
+electrical (2,809 slew and 15 load misses at ss), slack (setup -1.689 ns at
+ss on 32 endpoints) and clocks (clock slew 225.6 ps at tt on 19 pins). The
+run was recorded in `runs/signoff.csv`. The project's own checks of the final
+layout and netlist pass (scan chains, scan shift simulation, reset check,
+skew) except the floorplan check, which fails on the fetch region's densest
+window (73.3% against 60%) and on 429 region cells placed outside it.
 
 The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
 that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
@@ -71,11 +72,9 @@ repeated.
 
 ## Open items
 
-- The block is not signed off. The whole run of run 8s fails antenna,
-  electrical, slack, clocks and record (each in `signoff/pending`). It read a
-  worktree of commit 26f28d5, which had no pending list, so its verdict reads
-  SIGNOFF FAIL rather than OPEN. DRC passed with the SRAMs as black boxes
-  and without the density rules, which the command did not check.
+- The block is not signed off: antenna, electrical, slack and clocks stay
+  open in `signoff/pending`. DRC passed with the SRAMs as black boxes and
+  without the density rules, which the command did not check.
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the 0.04% is an estimate.
 - 114 antenna violations remain after the route; the antenna round that
