@@ -58,7 +58,8 @@ that design repair had packed to 101%. Run 8s spreads that placement before
 the tree and routes globally with no overflow and in detail to no violation
 (``routing.rst``, sections 6 to 9). Its slack and hold figures are the
 whole sign-off run's, and its DRC count is the kit deck's (DRC and LVS pass,
-114 antenna violations remain).
+114 antenna violations remain). The recorded whole run ends SIGNOFF OPEN
+with four checks open.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

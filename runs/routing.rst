@@ -312,3 +312,9 @@ violations wait for the antenna round that run 8s left out. Each miss stands
 in ``signoff/pending``; the run read a worktree without that list, so its
 verdict reads FAIL rather than OPEN.
 
+The run was repeated with ``--record`` from the main checkout, with the
+pending list of commit 5b50d7e, in 36 minutes. It gave the same figures and
+ended ``SIGNOFF OPEN txc (not signed off): 25 passed; open: antenna, slack,
+clocks, electrical``. Its figures stand in ``runs/signoff.csv``, and the
+record row left the pending list.
+
