@@ -13,15 +13,6 @@ set_layers
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
-# Design repair drops its buffers beside the nets that it repairs, and
-# legalization packed them into the descriptor list at 101% in a 50 um
-# window, where global routing overflowed. A global placement from the
-# present positions spreads them to the target density before the tree.
-global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY)
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-optimize_mirroring
-check_placement -verbose
-
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
