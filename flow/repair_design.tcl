@@ -21,15 +21,5 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER)
 # alone place the repeaters.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 
-# Design repair drops its buffers beside the nets that it repairs, and
-# legalization packed them into the descriptor list at 101% in a 50 um
-# window. A global placement from the present positions spreads them below
-# the fetch region's density limit, ahead of the timing repair, which then
-# sees the spread placement. The nets that the spread lengthened are
-# repaired again.
-global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
-
 report_design_area
 finish_stage $build_dir/repair_design.odb
