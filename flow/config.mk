@@ -97,6 +97,7 @@ export THREADS          = 8
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 export PLACE_DENSITY    = 0.50
 export SPREAD_DENSITY   = 0.40
+export SPREAD_ROUNDS    = 3
 export TIMING_REWEIGHT_OVERFLOW = 30 15
 export MAX_DISPLACEMENT_UM = 500
 export PLACE_MAX_UTILIZATION = 70
