@@ -111,10 +111,7 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/
 $(BUILD_DIR)/repair_design.odb: $(BUILD_DIR)/global_place.odb flow/repair_design.tcl
 	$(TIMED) $(OPENROAD) flow/repair_design.tcl 2>&1 | tee $(LOG_DIR)/repair_design.log
 
-$(BUILD_DIR)/spread.odb: $(BUILD_DIR)/repair_design.odb flow/spread.tcl
-	$(TIMED) $(OPENROAD) flow/spread.tcl 2>&1 | tee $(LOG_DIR)/spread.log
-
-$(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/spread.odb flow/detail_place.tcl
+$(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/repair_design.odb flow/detail_place.tcl
 	$(TIMED) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG_DIR)/detail_place.log
 
 reports: $(REPORT_DIR)/detail_place_timing.rpt

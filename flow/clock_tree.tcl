@@ -13,6 +13,16 @@ set_layers
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
+# Design repair drops its buffers beside the nets that it repairs, and
+# legalization packed them into the descriptor list at 101% in a 50 um
+# window, where global routing overflowed. A global placement from the
+# present positions spreads them before the tree, to a density below the
+# placement's that leaves room in the fetch region.
+global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+optimize_mirroring
+check_placement -verbose
+
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -657,6 +667,13 @@ foreach inst $clock_buffers {
     $inst setDoNotTouch 0
 }
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+
+# Room in the fetch region, after the last buffers of the stage
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    region_room fetch $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

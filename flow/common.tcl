@@ -202,3 +202,139 @@ proc finish_stage {odb} {
     write_db $odb
     puts "stage written: $odb"
 }
+
+# ------------------------------------------------------------------
+# Room in the fetch region
+# ------------------------------------------------------------------
+
+# Worst setup slack through any pin of a cell
+proc cell_slack {name} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# The fetch region keeps room for a later change to the walker, measured in
+# 50 um windows, with each cell counted in the window of its lower left
+# corner. Repair buffers of parallel buses stack in a few windows (73% in
+# run 8s against 27% on average), so cells of an overfull window move to the
+# nearest window inside the region that stays 5 points below the target,
+# and the legalizer places them there. Clock cells, fixed cells and cells on paths with less than the
+# given setup slack stay.
+proc region_room {region_name window_um target slack_floor} {
+    set block  [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set window [expr {round($window_um * $micron)}]
+    set boxes  [[$block findRegion $region_name] getBoundaries]
+    set limit  [expr {$target * double($window) * $window}]
+    set fill_limit [expr {($target - 0.05) * double($window) * $window}]
+
+    # Window contents
+    set load  [dict create]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match *__fill_* [$master getName]] || [string match *__decap_* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set inside 0
+        foreach boundary $boxes {
+            if {[$box xMax] > [$boundary xMin] && [$box xMin] < [$boundary xMax]
+                && [$box yMax] > [$boundary yMin] && [$box yMin] < [$boundary yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} continue
+        set key [list [expr {[$box xMin] / $window}] [expr {[$box yMin] / $window}]]
+        dict incr load $key [expr {[$master getWidth] * [$master getHeight]}]
+        dict lappend cells $key $inst
+    }
+
+    # Windows whose middle lies inside the region take the moved cells
+    set free {}
+    set columns [expr {[[$block getCoreArea] xMax] / $window}]
+    set rows    [expr {[[$block getCoreArea] yMax] / $window}]
+    for {set column 0} {$column <= $columns} {incr column} {
+        for {set row 0} {$row <= $rows} {incr row} {
+            set x [expr {$column * $window + $window / 2}]
+            set y [expr {$row * $window + $window / 2}]
+            foreach boundary $boxes {
+                if {$x > [$boundary xMin] && $x < [$boundary xMax] && $y > [$boundary yMin] && $y < [$boundary yMax]} {
+                    lappend free [list $column $row]
+                    break
+                }
+            }
+        }
+    }
+
+    expr {srand(1)}
+    set moved 0
+    dict for {key area} $load {
+        if {$area <= $limit} continue
+        lassign $key column row
+        set widest {}
+        foreach inst [dict get $cells $key] {
+            lappend widest [list [[$inst getMaster] getWidth] $inst]
+        }
+        foreach entry [lsort -integer -decreasing -index 0 $widest] {
+            set inst [lindex $entry 1]
+            if {[dict get $load $key] <= $limit} break
+            set master [$inst getMaster]
+            if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
+                || [regexp {clkbuf|clkinv|sdlclkp|dlclkp|tapvpwrvgnd|diode|conb} [$master getName]]
+                || [string match clock_* [$inst getName]]} {
+                continue
+            }
+            if {[cell_slack [$inst getName]] < $slack_floor} continue
+            set cell_area [expr {[$master getWidth] * [$master getHeight]}]
+
+            # Nearest window with room, the emptiest among equals
+            set best ""
+            foreach other $free {
+                lassign $other other_column other_row
+                set distance [expr {max(abs($other_column - $column), abs($other_row - $row))}]
+                if {$distance == 0 || $distance > $::env(ROOM_REACH_WINDOWS)} continue
+                set other_load [expr {[dict exists $load $other] ? [dict get $load $other] : 0}]
+                if {$other_load + $cell_area > $fill_limit} continue
+                if {$best eq "" || $distance < $best_distance || ($distance == $best_distance && $other_load < $best_load)} {
+                    set best $other
+                    set best_distance $distance
+                    set best_load $other_load
+                }
+            }
+            if {$best eq ""} continue
+
+            # Into the destination window and the region, clear of their edges
+            lassign $best other_column other_row
+            set margin [expr {round(5 * $micron)}]
+            set low_x  [expr {$other_column * $window + $margin}]
+            set low_y  [expr {$other_row * $window + $margin}]
+            set high_x [expr {($other_column + 1) * $window - $margin - [$master getWidth]}]
+            set high_y [expr {($other_row + 1) * $window - $margin - [$master getHeight]}]
+            foreach boundary $boxes {
+                if {$low_x < [$boundary xMax] && $high_x > [$boundary xMin] && $low_y < [$boundary yMax] && $high_y > [$boundary yMin]} {
+                    set low_x  [expr {max($low_x, [$boundary xMin] + $margin)}]
+                    set low_y  [expr {max($low_y, [$boundary yMin] + $margin)}]
+                    set high_x [expr {min($high_x, [$boundary xMax] - $margin - [$master getWidth])}]
+                    set high_y [expr {min($high_y, [$boundary yMax] - $margin - [$master getHeight])}]
+                    break
+                }
+            }
+            set x [expr {$low_x + int(rand() * max($high_x - $low_x, 0))}]
+            set y [expr {$low_y + int(rand() * max($high_y - $low_y, 0))}]
+            $inst setLocation $x $y
+            dict incr load $key [expr {-$cell_area}]
+            dict incr load $best $cell_area
+            incr moved
+        }
+    }
+    puts "region room: $moved cells moved out of windows over [expr {round(100 * $target)}]% in $region_name"
+    return $moved
+}

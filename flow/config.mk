@@ -97,11 +97,18 @@ export THREADS          = 8
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 export PLACE_DENSITY    = 0.50
 export SPREAD_DENSITY   = 0.40
-export SPREAD_ROUNDS    = 3
 export TIMING_REWEIGHT_OVERFLOW = 30 15
 export MAX_DISPLACEMENT_UM = 500
 export PLACE_MAX_UTILIZATION = 70
 export MAX_WIRE_LENGTH_UM = 1000
 export IMAGE_WIDTH_PX   = 1200
+
+# Room kept in the fetch region: window size, the density that each window
+# is brought under, the least setup slack of a moved cell, and how many
+# windows away a cell may move
+export ROOM_WINDOW_UM     = 50
+export ROOM_DENSITY       = 0.55
+export ROOM_SLACK_NS      = 0.5
+export ROOM_REACH_WINDOWS = 6
 export SIGNAL_LAYERS    = met1-met4
 export CLOCK_LAYERS     = met3-met4

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-read_db $build_dir/spread.odb
+read_db $build_dir/repair_design.odb
 read_corners
 apply_dont_use REPAIR_DONT_USE
 read_constraints $::env(SDC_FILE)
