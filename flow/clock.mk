@@ -17,6 +17,7 @@ export CLOCK_TREE_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__cl
 export CLOCK_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_PAD_STAGE_NS        = 0.3
 export CLOCK_LEAF_WINDOW_NS      = 0.40
+export CLOCK_TRIM_NS             = 0.50
 
 # ------------------------------------------------------------------
 # Timing repair

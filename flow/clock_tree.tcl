@@ -618,6 +618,81 @@ foreach roots [list $core_roots $axi_roots] {
     lift $leaves $::env(CLOCK_LEAF_WINDOW_NS)
 }
 
+# Pads ahead of a gate are counted by the gate's mean arrival, and a gated
+# branch with a wide tree below it ended 0.75 ns after the earliest register
+# in run 11's first tree. Such a branch loses the pad nearest to it while
+# the earliest register below that pad stays clear of the earliest overall.
+proc clock_pad_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match clock_pad_* [$driver getName]]} {
+            return $driver
+        } elseif {[string match *clkbuf* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match $::env(CLOCK_GATE_CELLS) $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc trim {clock limit} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {$clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+            lappend arrivals [list [get_property $pin arrival_max_rise] [sta::sta_to_db_pin $pin]]
+        }
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set earliest [lindex $arrivals 0 0]
+    set below {}
+    foreach entry $arrivals {
+        lassign $entry arrival iterm
+        set pad [clock_pad_above $iterm]
+        if {$pad ne ""} {
+            dict lappend below [$pad getName] $arrival
+        }
+    }
+    set removed 0
+    dict for {name values} $below {
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        if {$high <= $earliest + $limit || $low - $::stage_delay < $earliest} continue
+        set pad [$::block findInst $name]
+        set input_net  [[$pad findITerm A] getNet]
+        set output_net [[$pad findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        move_sinks $loads $input_net
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output_net
+        incr removed
+    }
+    puts [format "clock trim: %s, %d pads removed above registers later than %.3f ns" $clock $removed [expr {$earliest + $limit}]]
+    estimate_parasitics -placement
+    return $removed
+}
+
+foreach pass {1 2 3} {
+    if {![trim clk_core $::env(CLOCK_TRIM_NS)]} break
+}
+
 global_connect
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 check_placement -verbose
