@@ -622,6 +622,7 @@ foreach roots [list $core_roots $axi_roots] {
 # branch with a wide tree below it ended 0.75 ns after the earliest register
 # in run 11's first tree. Such a branch loses the pad nearest to it while
 # the earliest register below that pad stays clear of the earliest overall.
+# The trim runs at the end of the stage.
 proc clock_pad_above {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -689,9 +690,6 @@ proc trim {clock limit} {
     return $removed
 }
 
-foreach pass {1 2 3} {
-    if {![trim clk_core $::env(CLOCK_TRIM_NS)]} break
-}
 
 global_connect
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
@@ -748,6 +746,13 @@ foreach pass {1 2} {
     estimate_parasitics -placement
     region_room fetch $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
     detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+}
+
+# The late gated branches are trimmed on the legal placement, where they
+# arrive 0.4 ns later than at the balance
+estimate_parasitics -placement
+foreach pass {1 2 3} {
+    if {![trim clk_core $::env(CLOCK_TRIM_NS)]} break
 }
 optimize_mirroring
 check_placement -verbose

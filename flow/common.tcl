@@ -338,3 +338,63 @@ proc region_room {region_name window_um target slack_floor} {
     puts "region room: $moved cells moved out of windows over [expr {round(100 * $target)}]% in $region_name"
     return $moved
 }
+
+# ------------------------------------------------------------------
+# Repair cells over macros
+# ------------------------------------------------------------------
+
+proc instance_names {} {
+    return [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+}
+
+# Cells of the block that a list of names taken earlier does not hold
+proc new_instances {names} {
+    set known [dict create]
+    foreach name $names {
+        dict set known $name 1
+    }
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $known [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    return $added
+}
+
+# Repair buffers go on their Steiner points, which can lie on an SRAM, out
+# of the legalizer's reach (DPL-0036 after the repair on global routes in
+# run 11). Such a cell moves first to the nearest macro edge that faces the
+# core, since the macros sit flush with its long edges.
+proc move_off_macros {insts} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        foreach box $macros {
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+                continue
+            }
+            set width [[$inst getMaster] getWidth]
+            set choices [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] $y] \
+                              [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
+            if {[$box yMax] >= [$core yMax]} {
+                lappend choices [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]]
+            } else {
+                lappend choices [expr {[$box yMax] - $y}] [list $x [$box yMax]]
+            }
+            $inst setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $choices] 1]
+            incr moved
+            break
+        }
+    }
+    puts "cells moved off the macros: $moved"
+}

@@ -57,8 +57,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+set names [instance_names]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 global_route -start_incremental
+move_off_macros [new_instances $names]
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_design.rpt
 
@@ -66,6 +68,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
 global_route -start_incremental
+move_off_macros [new_instances $names]
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_timing.rpt
 
