@@ -363,8 +363,7 @@ proc new_instances {names} {
 }
 
 # Repair buffers go on their Steiner points, which can lie on an SRAM, out
-# of the legalizer's reach (DPL-0036 after the repair on global routes in
-# run 11). Such a cell moves first to the nearest macro edge that faces the
+# of the legalizer's reach (DPL-0036 in run 11). Such a cell moves first to the nearest macro edge that faces the
 # core, since the macros sit flush with its long edges.
 proc move_off_macros {insts} {
     set block [ord::get_db_block]

@@ -7,7 +7,7 @@ source flow/common.tcl
 
 read_db $build_dir/clock_tree.odb
 read_corners
-apply_dont_use CLOCK_REPAIR_DONT_USE
+apply_dont_use REPAIR_DONT_USE
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_layers
@@ -39,51 +39,6 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-
-# ------------------------------------------------------------------
-# Repair on routed wires
-# ------------------------------------------------------------------
-
-# Placement estimates left 2,809 pins over the slew limit and setup 1.7 ns
-# short once routed in run 8s. Slew, load and timing are repaired again on
-# the global routes, with the clock trees held, and the moved nets routed
-# again.
-free_test_inputs
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        lappend clock_cells $inst
-    }
-}
-
-set names [instance_names]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
-global_route -start_incremental
-move_off_macros [new_instances $names]
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
-global_route -start_incremental
-move_off_macros [new_instances $names]
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_timing.rpt
-
-foreach inst $clock_cells {
-    $inst setDoNotTouch 0
-}
-check_placement -verbose
-global_connect
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -violators > $report_dir/global_route_limits.rpt
 
 # ------------------------------------------------------------------
 # Antennas
