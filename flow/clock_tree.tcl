@@ -18,47 +18,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # window, where global routing overflowed. A global placement from the
 # present positions spreads them before the tree, to a density below the
 # placement's that leaves room in the fetch region.
-#
-# The region groups are formed again for the spread, since without them 282
-# walker and fetch cells left the fetch region in run 12. Each region's
-# placer keeps other cells out of its box, so a repair buffer inside a box
-# joins that region's group; left outside, such buffers diverged the placer
-# (GPL-0307).
-set groups {}
-foreach {region_name units} [list fetch $::env(FETCH_REGION_UNITS) registers $::env(REGISTER_REGION_UNITS) \
-                                 east $::env(EAST_REGION_UNITS)] {
-    set region [[ord::get_db_block] findRegion $region_name]
-    set group [odb::dbGroup_create $region $region_name]
-    lappend groups $group
-    set boxes [$region getBoundaries]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set member 0
-        foreach unit $units {
-            if {[string first $unit [$inst getName]] == 0} {
-                set member 1
-            }
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach boundary $boxes {
-            if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-                set member 1
-            }
-        }
-        if {$member} {
-            $group addInst $inst
-        }
-    }
-    puts "spread: $region_name group of [llength [$group getInsts]] cells"
-}
 global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
-foreach group $groups {
-    odb::dbGroup_destroy $group
-}
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose
