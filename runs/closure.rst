@@ -1,0 +1,142 @@
+.. ----------------------------------------------------------------------------
+.. closure.rst
+.. Closure runs of txc after run 8s
+.. ----------------------------------------------------------------------------
+
+==============
+Closure Runs
+==============
+
+1 Starting Point
+================
+
+Run 8s ended its whole sign-off run open on four checks (``routing.rst``,
+section 9). Setup missed by 1.689 ns at ss on 32 endpoints, 2,809 pins were
+over the SDC's slew limit of 0.5 ns, 19 clock pins were over 150 ps at tt,
+and 114 nets broke the antenna rule. The fetch region's densest 50 um window
+was 73.3% against the 60% that the ECO room needs, and 429 walker and fetch
+cells lay outside the region.
+
+Three causes were read from run 8s's databases.
+
+- The clock tree stage spread the placement after the placement's timing
+  repair, and nothing repaired timing or slew after global routing.
+- In the densest window, 31 of the 73 points were repeaters named ``wire``
+  and ``load_slew``, mostly buf_16 in columns on parallel buses. Of these,
+  19 points came from the design repair inside the clock tree stage, after
+  the spread, and 12 from the placement's repair.
+- The worst path, ``ld_valid`` into glyph bank 0's ``csb0``, crossed a chain
+  of 18 repeaters from the load port's logic at x = 1,700 um back to the
+  bank. The chain's buffers had been bunched together by the spread, each
+  driving a few microns, with one 308 fF wire left to carry the distance.
+
+Every run below starts from run 8's design repair. ``flow/repair_design.tcl``
+of the present flow rebuilt that database exactly: all 89,113 instances of
+``build/txc_r11/repair_design.odb`` match run 8's in master, location and
+connection. Run 8's detailed placement and run 8s's stitched database
+therefore stand for the present flow's, whose placement and stitching
+scripts are unchanged since commit f1829ff.
+
+2 Spread Before the Timing Repair
+=================================
+
+The first remedy moved the spread ahead of the placement's timing repair.
+Its trials are listed below. Densities are the fetch region's densest 50 um
+window after legalization, and slack is the placed setup slack at ss with
+ideal clocks.
+
+.. table:: Spread trials on run 8's design repair
+
+   =====  ==================================  ========  =========  ===========  ===========
+   Trial  Change                              Buffers   WNS (ns)   Density (%)  Area (um2)
+   =====  ==================================  ========  =========  ===========  ===========
+   S1     spread inside the repair stage      10,189    stopped
+   S2     spread stage, one round             +2,764    -0.278     68.3         3,171,162
+   S3     spread stage, three rounds          +6,591    -2.874     58.8         3,264,646
+   =====  ==================================  ========  =========  ===========  ===========
+
+Trial S1 diverged (``GPL-0307``). The top level's overflow stayed at 0.78
+while its wire length grew from 4.5 m to 26 m over 1,500 iterations. Each
+region's placer keeps other cells out of its box, and the repair buffers in
+the fetch box belonged to no group. Trials S2 and S3 ran the spread as a
+stage of its own, each repair buffer joining the group of the box that held
+it, and converged in 330 to 400 iterations.
+
+After one spread the repair of the lengthened nets added 2,764 buffers, and
+30 of the 35 buffer points in the densest window came from that repair. Three
+rounds of spread and repair brought the window under 60% but each round added
+about 1,900 buffers, 877 of them in round 3 for wires that the spread had
+stretched past the 1 mm limit. Each spread also bunched the repeater chains
+again, and the ``ld_valid`` path lost 2.6 ns. The spread went back to the
+clock tree stage.
+
+3 Room in the Fetch Region
+==========================
+
+The clock tree stage now spreads at 40% density instead of the placement's
+50%, and ends with a step that keeps room in the fetch region
+(``region_room`` in ``flow/common.tcl``). Any 50 um window over 55% gives
+up cells to the nearest window of the region that stays 5 points below that,
+up to six windows away. Clock cells, fixed cells and cells with less than
+0.5 ns of setup slack stay. The legalizer then places the moved cells, and a
+second pass follows.
+
+On run 8s's clock tree database the step took the densest window from 73.3%
+to 61.1% in 12 s, with setup from -0.95 to -1.03 ns, when cells could move
+two windows. With the 5 point margin and four windows the result was 66.9%:
+the descriptor list fills every window within 200 um to about 55%, so the
+step alone cannot make the room, and the lower spread density was added.
+
+4 Clock Tree Runs
+=================
+
+Runs 11 to 13 build the trees on run 8s's stitched database with the flow of
+the commit named. Setup and hold are the stage's own figures after its
+repair, by placement estimates, both corners loaded. Skew is the project's
+check on the stage's database at ss.
+
+.. table:: Clock tree runs
+
+   ===  =======  ========================================  ========  ========  =========  =========  =======
+   Run  Commit   Change                                    WNS (ns)  TNS (ns)  Hold (ns)  Skew (ns)  Window
+   ===  =======  ========================================  ========  ========  =========  =========  =======
+   8s   3cc68f3  spread at 50%                             -0.951    -6.21     +0.054     0.541      73.3%
+   11   2b94d28  spread at 40%, room step                  -0.129    -0.13     +0.030     0.752      54.9%
+   12   90413b6  trim of late gated branches               -0.129    -0.13     +0.016     0.468      55.7%
+   13   0bfb9a8  region groups kept in the spread          -2.434    -37.31    +0.022
+   ===  =======  ========================================  ========  ========  =========  =========  =======
+
+Run 11's setup repair took 50 s against 314 s in run 8s. Its core skew at ss
+was 0.752 ns, over the 0.6 ns limit. The latest registers were five output
+FIFO entries, each behind a clock gate with nine pads ahead of it. They
+arrived at 8.115 ns, 0.4 ns later than the balance's own latest arrival
+(7.717 ns) once the stage had legalized and repaired. Run 12 ends the stage
+with a trim that removes the pad nearest to a branch ending more than 0.5 ns
+after the earliest register, as long as the earliest register below that pad
+stays clear of the earliest overall. It removed 8 pads, and the skew at the
+three corners became 0.468, 0.234 and 0.167 ns.
+
+Run 12 still spreads without the region groups, and 282 walker and fetch
+cells ended outside the fetch region's box by more than the check's 20 um
+(226 of the descriptor list, 42 of the glyph cache, 14 of the walker; median
+144 um, largest 367 um). Run 13 formed the groups again for the spread and
+kept the cells in, but its setup after repair fell to -2.434 ns, worst on the
+glyph banks' chip selects, and it was stopped after the tree. Run 12's flow
+stands, and the cells outside the region stay open.
+
+5 Global Route
+==============
+
+Run 11 added a design and timing repair on global route parasitics to the
+global route stage. Design repair in that mode legalizes its own buffers, and
+it stopped on repeaters that it had put over SRAMs::
+
+   [INFO DPL-0034] Detailed placement failed on the following 6 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run 12 stopped the same way on eight repeaters, before any step of the stage
+could move them, and the repair moved to the stage after detailed routing.
+Run 12's global route (commit 762dbdf, 8 threads, 114 s) then ended with no
+overflow and 4.04 m of wire, at a setup slack of -0.55 ns (TNS -3.87 ns)
+before diodes and -0.67 ns (TNS -5.68 ns) after them, and hold +0.03 ns. Antenna repair found 1,090
+violations, inserted 1,516 diodes and 1,046 jumpers, and left 4.
