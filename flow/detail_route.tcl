@@ -30,26 +30,8 @@ set route_options [list -output_drc $report_dir/detail_route_drc.rpt -drc_report
                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_options
 
-# ------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------
-
-# The routed database is saved before any antenna round, which in run 8s
-# stopped on the legality of its diodes (DPL-0036) and lost a 30 minute
-# route
-write_db $build_dir/detail_route.odb
-
-# Detours of the detailed router can break nets that passed at global
-# route. Each round adds diodes, legalizes them and routes again.
-set round 0
-while {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {
-    incr round
-    puts "antenna repair round $round"
-    repair_antennas $::env(DIODE_CELL) -iterations 1
-    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-    check_placement -verbose
-    detailed_route {*}$route_options
-}
+# The antennas that the route leaves are repaired by the repair stage after
+# it, whose global route puts in the diodes before its own detailed route
 check_antennas -report_file $report_dir/detail_route_antennas.rpt
 
 # ------------------------------------------------------------------

@@ -16,8 +16,20 @@ export ROUTE_ALLOW_CONGESTION  = 0
 export ROUTE_CONGESTION_ITERATIONS = 50
 
 # Detailed route
-export ANTENNA_ROUNDS          = 1
 export DETAIL_ROUTE_ITERATIONS = 40
+
+# Repair after routing: margins on slew and load for sign-off's extraction,
+# setup and hold margins, the distance beyond which a macro clock pin or a
+# clock port gets its own clock buffer, diodes put beside a pin that
+# repair_antennas cannot serve, and antenna rounds after the route
+export ECO_SLEW_MARGIN         = 20
+export ECO_CAP_MARGIN          = 20
+export ECO_SETUP_MARGIN_NS     = 0.10
+export ECO_HOLD_MARGIN_NS      = 0.05
+export ECO_CLOCK_SPLIT_UM      = 150
+export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
+export ECO_PIN_DIODES          = 4
+export ECO_ANTENNA_ROUNDS      = 0
 
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -34,11 +46,13 @@ export SRAM_GDS                = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: global-route detail-route final gds
+.PHONY: global-route detail-route route-repair final gds
 
 global-route: $(BUILD_DIR)/global_route.odb
 
 detail-route: $(BUILD_DIR)/detail_route.odb
+
+route-repair: $(BUILD_DIR)/route_repair.odb
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
@@ -50,7 +64,10 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/clock_tree.odb flow/global_route.tcl
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
 
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(BUILD_DIR)/detail_route.odb flow/finish.tcl
+$(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/detail_route.odb flow/route_repair.tcl flow/common.tcl $(SDC_FILE)
+	$(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/route_repair.log
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(BUILD_DIR)/route_repair.odb flow/finish.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
 
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/write_gds.py

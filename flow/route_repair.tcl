@@ -1,0 +1,538 @@
+# ------------------------------------------------------------------
+# route_repair.tcl
+# Scripted repair of the routed txc database
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $build_dir/detail_route.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_layers
+free_test_inputs
+
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)]
+
+set block      [ord::get_db_block]
+set dbu        [$block getDefUnits]
+set core       [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# ------------------------------------------------------------------
+# Change tracking
+# ------------------------------------------------------------------
+
+proc instance_state {inst} {
+    return "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+}
+
+proc net_signature {net states} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        lappend pins "$name/[[$iterm getMTerm] getName] [dict get $states $name]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc take_snapshot {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [instance_state $inst]
+    }
+    set signatures {}
+    foreach net [signal_nets] {
+        dict set signatures [$net getName] [net_signature $net $states]
+    }
+    return [dict create states $states signatures $signatures]
+}
+
+# The detailed router keeps the wires of every net that has some, so a
+# net whose pins changed or moved loses its wires and is routed again
+# from its new guides
+proc destroy_changed_wires {snapshot} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [instance_state $inst]
+    }
+    set old [dict get $snapshot signatures]
+    set count 0
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {[dict exists $old $name] && [dict get $old $name] eq [net_signature $net $states]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "wires destroyed on $count changed nets"
+}
+
+# Only new and resized cells move: the cells left as they were are locked
+# around the legalization, so that their nets keep their wires
+proc legalize {snapshot} {
+    set states [dict get $snapshot states]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name]
+            && [dict get $states $name] eq [instance_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# Repair buffers and diodes are put on their Steiner points or pins, which
+# can lie on an SRAM. The macros sit flush with the core's long edges, so
+# such a cell is first moved to the nearest row beside or below the macro,
+# within the legalizer's reach.
+proc move_off_macros {insts} {
+    global macros core row_height
+    set moved 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+                continue
+            }
+            set width [[$inst getMaster] getWidth]
+            set choices [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] $y] \
+                              [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
+            if {[$box yMax] >= [$core yMax]} {
+                lappend choices [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]]
+            } else {
+                lappend choices [expr {[$box yMax] - $y}] [list $x [$box yMax]]
+            }
+            set nearest [lindex [lsort -integer -stride 2 -index 0 $choices] 1]
+            $inst setLocation {*}$nearest
+            incr moved
+            break
+        }
+    }
+    puts "cells moved off the macros: $moved"
+}
+
+proc new_instances {snapshot} {
+    set states [dict get $snapshot states]
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $states [$inst getName]]} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# The incremental global router left 995 changed nets without guides, so
+# every net is routed globally again. The route may overflow a little
+# where the write buses run along the macros, which detailed routing
+# resolves.
+proc route_globally {label} {
+    global_route -congestion_report_file $::report_dir/route_repair_${label}_congestion.rpt \
+        -allow_congestion {*}$::congestion_options
+}
+
+proc report_figures {label} {
+    puts "figures $label"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set file $::report_dir/route_repair_${label}_limits_$corner.rpt
+        report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
+        set slew 0
+        set capacitance 0
+        set kind ""
+        set stream [open $file]
+        while {[gets $stream line] >= 0} {
+            if {[string match "max slew*" $line]} {
+                set kind slew
+            } elseif {[string match "max capacitance*" $line]} {
+                set kind capacitance
+            } elseif {[string match "*VIOLATED*" $line] && $kind ne ""} {
+                incr $kind
+            }
+        }
+        close $stream
+        puts "limits $label $corner: $slew slew violators, $capacitance capacitance violators"
+    }
+}
+
+# ------------------------------------------------------------------
+# Clock nets
+# ------------------------------------------------------------------
+
+# The netlist is edited here ahead of any parasitics: an instance made
+# through the database once parasitics were loaded stopped the next
+# buffer insertion (EST-0104). The global router's incremental mode is
+# opened only after the repairs, since repair_timing inside it stopped on
+# GRT-0703.
+remove_fillers
+set snapshot [take_snapshot]
+set split_cell $::env(ECO_CLOCK_SPLIT_CELL)
+set split_distance [expr {$::env(ECO_CLOCK_SPLIT_UM) * $dbu}]
+
+# The local trees hang the SRAMs' clock pins on the same leaf nets as the
+# nearby flip-flops, and the wire to a far macro pin slowed the leaf past
+# the clock slew limit. Each macro clock pin far from its clock buffer gets
+# a copy of that buffer beside it, on the same input, so that the pin
+# keeps its latency. A clock gate is not copied: its far pins get a buffer
+# behind it instead.
+set split 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![string match clk* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            } elseif {[[[$other getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads < 2} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+        if {$distance <= $split_distance} {
+            continue
+        }
+        incr split
+        set name clock_split_$split
+        set pin_name [string map {\\ {}} "[$macro getName]/[[$iterm getMTerm] getName]"]
+        set driver_cell [[$driver getMaster] getName]
+        if {[string match *clkbuf* $driver_cell]} {
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set copy_net [odb::dbNet_create $block $name]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$driver findITerm A] getNet]
+            [$copy findITerm X] connect $copy_net
+            $iterm disconnect
+            $iterm connect $copy_net
+            $copy setLocation $driver_x $driver_y
+            $copy setPlacementStatus PLACED
+        } else {
+            insert_buffer -buffer_cell $split_cell -load_pins [get_pins $pin_name] \
+                -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+                -buffer_name $name -net_name $name
+        }
+        puts "clock split $split: $pin_name, [expr {$distance / $dbu}] um from [$driver getName] ($driver_cell)"
+    }
+}
+
+# A clock port far from its first buffer sees the port's weak driver on
+# the whole wire (clk_pix: 0.56 ns at the root buffer at ss). A buffer at
+# the port drives that wire instead.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {![$source is_top_level_port]} {
+            continue
+        }
+        set port [$block findBTerm [get_full_name $source]]
+        set box [$port getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
+        foreach iterm [[$port getNet] getITerms] {
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set far [expr {max($far, abs($pin_x - $port_x) + abs($pin_y - $port_y))}]
+        }
+        if {$far <= $split_distance} {
+            continue
+        }
+        set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+        set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - $row_height)}]
+        set name clock_port_[get_full_name $source]
+        insert_buffer -buffer_cell $split_cell -net [get_nets [$port getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name $name
+        puts "clock port buffer: [get_full_name $source], farthest load [expr {$far / $dbu}] um"
+    }
+}
+
+destroy_changed_wires $snapshot
+
+# ------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------
+
+# Placement estimates are made first, so that the nets that the repair
+# changes are estimated again, and the extracted values then replace them
+# on every routed net. The clock nets that lost their wires keep the
+# estimates.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/route_repair.spef
+read_spef $build_dir/route_repair.spef
+report_figures clock
+
+# ------------------------------------------------------------------
+# Slew, load and timing repair
+# ------------------------------------------------------------------
+
+# The clock trees stay as built, the new clock buffers with them
+apply_dont_use CLOCK_REPAIR_DONT_USE
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+    }
+}
+
+# Sign-off extracts with the kit's worst-case rules, about a tenth above
+# the flow's, so slew and load are repaired with a margin
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+    -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+move_off_macros [new_instances $snapshot]
+legalize $snapshot
+report_figures repair_design
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+move_off_macros [new_instances $snapshot]
+legalize $snapshot
+
+# Room in the fetch region, after the repair's buffers
+foreach pass {1 2} {
+    region_room fetch $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+    legalize $snapshot
+}
+
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
+report_figures repair_timing
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diode_count 0
+
+proc antenna_violations {file} {
+    check_antennas -report_file $file
+    set violations {}
+    set net ""
+    set pin ""
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[string match "*VIOLATED*" $line]
+            && (![dict exists $violations $net] || $pin ni [dict get $violations $net])} {
+            dict lappend violations $net $pin
+        }
+    }
+    close $stream
+    return $violations
+}
+
+proc net_diodes {net} {
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
+            lappend diodes [$iterm getInst]
+        }
+    }
+    return $diodes
+}
+
+# repair_antennas legalizes its own diodes and stops (DPL-0036) when a
+# violating pin lies on an SRAM edge that is flush with the core edge, far
+# from any row, and it skips every net that already has diodes
+# (GRT-0243). Those nets get their diodes here, beside the pin or, on a
+# macro, beside the macro. Diodes are only added before repair_antennas:
+# it crashed on a net whose diodes had just been removed.
+proc prepare_antenna_nets {violations} {
+    global block diode_master diode_count
+    set served 0
+    dict for {net_name pin_names} $violations {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            puts "antenna net $net_name not found"
+            continue
+        }
+        set iterms {}
+        set on_macro 0
+        foreach pin_name $pin_names {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm ne "NULL"} {
+                lappend iterms $iterm
+                set on_macro [expr {$on_macro || [[[$iterm getInst] getMaster] isBlock]}]
+            }
+        }
+        if {!$on_macro && ![llength [net_diodes $net]]} {
+            continue
+        }
+        incr served
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set added {}
+            for {set count 0} {$count < $::env(ECO_PIN_DIODES)} {incr count} {
+                incr diode_count
+                set diode [odb::dbInst_create $block $diode_master route_repair_diode_$diode_count]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm DIODE] connect $net
+                lappend added $diode
+            }
+            move_off_macros $added
+        }
+        puts "antenna net $net_name: diodes beside [llength $iterms] pins, on a macro $on_macro"
+    }
+    puts "antenna nets given diodes ahead of repair_antennas: $served"
+}
+
+# A round after detailed routing keeps the wires of the nets that it
+# leaves as they were. If repair_antennas still fails to legalize its
+# diodes, they are moved off the macros and legalized here with the wider
+# displacement.
+proc antenna_round {label} {
+    set snapshot [take_snapshot]
+    prepare_antenna_nets [antenna_violations $::report_dir/route_repair_${label}_antennas.rpt]
+    global_connect
+    legalize $snapshot
+    if {[catch {repair_antennas $::env(DIODE_CELL) -iterations 1} message]} {
+        puts "repair_antennas stopped: $message"
+    }
+    move_off_macros [new_instances $snapshot]
+    legalize $snapshot
+    global_connect
+    check_placement -verbose
+    destroy_changed_wires $snapshot
+    route_globally $label
+}
+
+# Every signal net is routed again. Kept wires left 9,782 changed nets to
+# the detailed router, which then stopped on wires that the repair had
+# joined across removed buffers (DRT-1010, non-orthogonal segments) and on
+# new cells whose pins the kept wires covered (DRT-1231).
+global_connect
+check_placement -verbose
+foreach net [signal_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+route_globally repair
+
+# Antennas on the global routes, as in the global routing stage, with the
+# nets that repair_antennas cannot serve given their diodes first
+set snapshot [take_snapshot]
+prepare_antenna_nets [antenna_violations $report_dir/route_repair_global_antennas.rpt]
+global_connect
+legalize $snapshot
+route_globally antenna_diodes
+if {[catch {repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
+    puts "repair_antennas stopped: $message"
+    move_off_macros [new_instances $snapshot]
+    legalize $snapshot
+    route_globally antenna_legal
+}
+global_connect
+check_placement -verbose
+check_antennas -report_file $report_dir/route_repair_global_antennas_repaired.rpt
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+# The same layers and bounded iterations as the first detailed route
+set route_options [list -output_drc $report_dir/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+                       -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+detailed_route {*}$route_options
+
+# The routed database is saved ahead of the antenna rounds, each of which
+# runs the detailed router over the whole block again
+global_connect
+write_db $build_dir/route_repair.odb
+
+set round 0
+while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
+    incr round
+    puts "antenna repair round $round"
+    if {[catch {antenna_round round_$round} message]} {
+        puts "antenna repair round $round stopped: $message"
+        break
+    }
+    detailed_route {*}$route_options
+}
+
+# ------------------------------------------------------------------
+# Checks and figures
+# ------------------------------------------------------------------
+
+global_connect
+if {![design_is_routed -verbose]} {
+    error "design has unrouted nets"
+}
+check_placement -verbose
+puts "antenna violations: [check_antennas -report_file $report_dir/route_repair_antennas.rpt]"
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/route_repair.spef
+read_spef $build_dir/route_repair.spef
+report_figures final
+
+report_design_area
+finish_stage $build_dir/route_repair.odb
