@@ -340,7 +340,12 @@ registers beside it and reach the aligner in the next cycle.
 
 The walker and fetch region holds u_desc, u_walker, the capture registers and
 u_align. It is kept below 60% local density, so that the tracking ECO can place
-up to 150 cells there without moving anything outside it.
+up to 150 cells there without moving anything outside it. Local density is
+the cell area in a 50 um window, each cell counted in the window of its lower
+left corner. The flow spreads the repaired placement to 40% before the clock
+trees, and after the tree's repair and again after the repair of the routed
+design it moves cells with at least 0.5 ns of setup slack out of any window
+over 55%.
 
 7.3 Pins
 --------
