@@ -31,14 +31,15 @@ set diode_prefix route_close_${round}_diode
 
 # A full route of the repaired design moved the wires that the repair had
 # been judged on: setup went from -0.03 to -0.51 ns and slew misses at ss
-# from 49 to 742 in run 12. Each round repairs on the new extraction and
+# from 49 to 742 in run 12. Each round repairs on the last extraction and
 # routes again only the nets that it changed, each in a session of its own.
+# The round reads the SPEF that the stage before it extracted after
+# writing its database: extraction in this session would rewrite the wires
+# in a form that the detailed router misreads (DRT-1010, non-orthogonal
+# wires). Nets that the repair changes are estimated.
 set snapshot [take_snapshot]
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/route_close_$round.spef
-read_spef $build_dir/route_close_$round.spef
+read_spef [expr {$round == 1 ? "$build_dir/route_repair.spef" : "$build_dir/route_close_[expr {$round - 1}].spef"}]
 report_figures close_${round}_routed
 
 # ------------------------------------------------------------------
@@ -101,10 +102,11 @@ if {![design_is_routed -verbose]} {
 check_placement -verbose
 puts "antenna violations: [check_antennas -report_file $report_dir/route_close_${round}_final_antennas.rpt]"
 
+report_design_area
+finish_stage $build_dir/route_close_$round.odb
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/route_close_$round.spef
 read_spef $build_dir/route_close_$round.spef
 report_figures close_${round}_final
-
-report_design_area
-finish_stage $build_dir/route_close_$round.odb

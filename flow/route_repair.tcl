@@ -252,10 +252,13 @@ if {![design_is_routed -verbose]} {
 check_placement -verbose
 puts "antenna violations: [check_antennas -report_file $report_dir/route_repair_antennas.rpt]"
 
+# The database is written ahead of extraction, which rewrites the wires
+# in a form that the detailed router of the next stage misreads (DRT-1010,
+# non-orthogonal wires, in run 12). The closing rounds read this SPEF.
+report_design_area
+finish_stage $build_dir/route_repair.odb
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/route_repair.spef
 read_spef $build_dir/route_repair.spef
 report_figures final
-
-report_design_area
-finish_stage $build_dir/route_repair.odb
