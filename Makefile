@@ -196,8 +196,8 @@ ci:
 
 # The whole sign-off from a clean checkout: every stage to GDS, the project's
 # own checks of the final layout and netlist, then the sign-off command in
-# both modes at every corner. Every check runs, and the target fails at the
-# end if any of them failed.
+# both modes at every corner, whose figures are recorded in runs/signoff.csv.
+# Every check runs, and the target fails at the end if any of them failed.
 FINAL_CHECKS = check-latency scan-sim reset-xcheck
 FINAL_ODB    = $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 
@@ -209,7 +209,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-check CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-skew SKEW_DATABASE=$(FINAL_ODB) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/whole || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/whole --record || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
