@@ -21,8 +21,10 @@ export DETAIL_ROUTE_ITERATIONS = 40
 # Repair after routing: margins on slew and load for sign-off's extraction,
 # setup and hold margins, the distance beyond which a macro clock pin or a
 # clock port gets its own clock buffer, diodes put beside a pin that
-# repair_antennas cannot serve, antenna rounds after the route, and the
-# closing rounds of repair and partial rerouting that follow
+# repair_antennas cannot serve, antenna rounds after the route, the
+# closing rounds of repair and partial rerouting that follow, the reach
+# around a changed cell within which wires are routed again, and the
+# detailed route attempts of a round
 export ECO_SLEW_MARGIN         = 20
 export ECO_CAP_MARGIN          = 20
 export ECO_SETUP_MARGIN_NS     = 0.10
@@ -32,6 +34,8 @@ export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export ECO_PIN_DIODES          = 4
 export ECO_ANTENNA_ROUNDS      = 0
 export ECO_CLOSE_ROUNDS        = 2
+export ECO_NEIGHBOUR_UM        = 3
+export ECO_ROUTE_TRIES         = 4
 
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -87,9 +87,11 @@ global_connect
 check_placement -verbose
 
 destroy_changed_wires $snapshot
+destroy_neighbour_wires $snapshot $::env(ECO_NEIGHBOUR_UM)
 route_globally close_$round
-detailed_route -output_drc $report_dir/route_close_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+route_with_retries [list -output_drc $report_dir/route_close_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)] \
+    $build_dir/logs/route_close_$round.log $::env(ECO_ROUTE_TRIES)
 
 # ------------------------------------------------------------------
 # Checks and figures
