@@ -197,6 +197,8 @@ ci:
 # The whole sign-off from a clean checkout: every stage to GDS, the project's
 # own checks of the final layout and netlist, then the sign-off command in
 # both modes at every corner, whose figures are recorded in runs/signoff.csv.
+# The skew check reads sign-off's extracted parasitics: placement estimates
+# read run 8s's core skew at ss as 0.537 ns, its extraction as 0.764 ns.
 # Every check runs, and the target fails at the end if any of them failed.
 FINAL_CHECKS = check-latency scan-sim reset-xcheck
 FINAL_ODB    = $(BUILD_DIR)/final/$(DESIGN_NAME).odb
@@ -207,9 +209,9 @@ signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FINAL_ODB) SCAN_STITCHED=1 || status=1; \
 	$(MAKE) --no-print-directory scan-check CHECK_DB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory check-skew SKEW_DATABASE=$(FINAL_ODB) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/whole --record || status=1; \
+	$(MAKE) --no-print-directory check-skew SKEW_DATABASE=$(FINAL_ODB) SKEW_SPEF_DIR=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
