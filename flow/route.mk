@@ -21,10 +21,7 @@ export DETAIL_ROUTE_ITERATIONS = 40
 # Repair after routing: margins on slew and load for sign-off's extraction,
 # setup and hold margins, the distance beyond which a macro clock pin or a
 # clock port gets its own clock buffer, diodes put beside a pin that
-# repair_antennas cannot serve, antenna rounds after the route, the
-# closing rounds of repair and partial rerouting that follow, the reach
-# around a changed cell within which wires are routed again, and the
-# detailed route attempts of a round
+# repair_antennas cannot serve, and antenna rounds after the route
 export ECO_SLEW_MARGIN         = 20
 export ECO_CAP_MARGIN          = 20
 export ECO_SETUP_MARGIN_NS     = 0.10
@@ -33,9 +30,6 @@ export ECO_CLOCK_SPLIT_UM      = 150
 export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export ECO_PIN_DIODES          = 4
 export ECO_ANTENNA_ROUNDS      = 0
-export ECO_CLOSE_ROUNDS        = 2
-export ECO_NEIGHBOUR_UM        = 3
-export ECO_ROUTE_TRIES         = 4
 
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -52,15 +46,13 @@ export SRAM_GDS                = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: global-route detail-route route-repair route-close final gds
+.PHONY: global-route detail-route route-repair final gds
 
 global-route: $(BUILD_DIR)/global_route.odb
 
 detail-route: $(BUILD_DIR)/detail_route.odb
 
 route-repair: $(BUILD_DIR)/route_repair.odb
-
-route-close: $(BUILD_DIR)/route_close.odb
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
@@ -75,14 +67,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 $(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/detail_route.odb flow/route_repair.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
 	$(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/route_repair.log
 
-# Each closing round runs in a session of its own
-$(BUILD_DIR)/route_close.odb: $(BUILD_DIR)/route_repair.odb flow/route_close.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
-	for round in $$(seq 1 $(ECO_CLOSE_ROUNDS)); do \
-	    CLOSE_ROUND=$$round $(TIMED) $(OPENROAD) flow/route_close.tcl 2>&1 | tee $(LOG_DIR)/route_close_$$round.log || exit 1; \
-	done
-	cp $(BUILD_DIR)/route_close_$(ECO_CLOSE_ROUNDS).odb $@
-
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(BUILD_DIR)/route_close.odb flow/finish.tcl
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(BUILD_DIR)/route_repair.odb flow/finish.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
 
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/write_gds.py

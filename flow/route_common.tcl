@@ -225,9 +225,8 @@ proc net_diodes {net} {
 # from any row, and it skips every net that already has diodes
 # (GRT-0243). Those nets get their diodes here, beside the pin or, on a
 # macro, beside the macro. Diodes are only added before repair_antennas:
-# it crashed on a net whose diodes had just been removed. With every set,
-# each violating net gets them, for a round without repair_antennas.
-proc prepare_antenna_nets {violations {every 0}} {
+# it crashed on a net whose diodes had just been removed.
+proc prepare_antenna_nets {violations} {
     global block diode_master diode_count diode_prefix
     set served 0
     dict for {net_name pin_names} $violations {
@@ -245,7 +244,7 @@ proc prepare_antenna_nets {violations {every 0}} {
                 set on_macro [expr {$on_macro || [[[$iterm getInst] getMaster] isBlock]}]
             }
         }
-        if {!$every && !$on_macro && ![llength [net_diodes $net]]} {
+        if {!$on_macro && ![llength [net_diodes $net]]} {
             continue
         }
         incr served
@@ -287,96 +286,4 @@ proc antenna_round {label} {
     check_placement -verbose
     destroy_changed_wires $snapshot
     route_globally $label
-}
-
-# ------------------------------------------------------------------
-# Kept wires
-# ------------------------------------------------------------------
-
-# A new or moved cell can take the access points of its neighbours' pins,
-# whose kept wires then stop the router (DRT-1231, a pin without access
-# point, in run 12). The nets of every cell within reach of a changed cell
-# lose their wires as well.
-proc destroy_neighbour_wires {snapshot reach_um} {
-    set block  [ord::get_db_block]
-    set reach  [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-    set states [dict get $snapshot states]
-    set bin    [expr {20 * $reach}]
-    set bins   [dict create]
-    set changed {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-        set name [$inst getName]
-        if {![dict exists $states $name] || [dict get $states $name] ne [instance_state $inst]} {
-            lappend changed $inst
-        }
-    }
-    set nets [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set low_x  [expr {[$box xMin] - $reach}]
-        set high_x [expr {[$box xMax] + $reach}]
-        set low_y  [expr {[$box yMin] - $reach}]
-        set high_y [expr {[$box yMax] + $reach}]
-        for {set column [expr {$low_x / $bin - 1}]} {$column <= $high_x / $bin} {incr column} {
-            for {set row [expr {$low_y / $bin - 1}]} {$row <= $high_y / $bin} {incr row} {
-                if {![dict exists $bins [list $column $row]]} continue
-                foreach other [dict get $bins [list $column $row]] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $low_x || [$other_box xMin] > $high_x
-                        || [$other_box yMax] < $low_y || [$other_box yMin] > $high_y} {
-                        continue
-                    }
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                            dict set nets [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    dict for {name net} $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "wires destroyed on [dict size $nets] nets beside [llength $changed] changed cells"
-}
-
-# A pin that still has no access point stops the router, which names it in
-# the log; that pin's net and its cell's other nets lose their wires and the
-# route is tried again
-proc route_with_retries {options log tries} {
-    for {set attempt 1} {$attempt <= $tries} {incr attempt} {
-        if {![catch {detailed_route {*}$options} message]} {
-            return
-        }
-        set pin ""
-        if {[file exists $log]} {
-            set stream [open $log]
-            foreach line [split [read $stream] \n] {
-                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-            }
-            close $stream
-        }
-        if {$pin eq ""} {
-            error "detailed_route: $message"
-        }
-        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "detailed_route: $message on $pin, whose cell was not found"
-        }
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr count
-            }
-        }
-        puts "detailed route attempt $attempt stopped on $pin, wires destroyed on $count nets of [$inst getName]"
-    }
-    error "detailed_route: no route after $tries attempts"
 }

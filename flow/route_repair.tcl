@@ -253,8 +253,8 @@ check_placement -verbose
 puts "antenna violations: [check_antennas -report_file $report_dir/route_repair_antennas.rpt]"
 
 # The database is written ahead of extraction, which rewrites the wires
-# in a form that the detailed router of the next stage misreads (DRT-1010,
-# non-orthogonal wires, in run 12). The closing rounds read this SPEF.
+# in a form that a later detailed route misreads (DRT-1010, non-orthogonal
+# wires, in run 12)
 report_design_area
 finish_stage $build_dir/route_repair.odb
 
