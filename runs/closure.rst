@@ -140,3 +140,56 @@ Run 12's global route (commit 762dbdf, 8 threads, 114 s) then ended with no
 overflow and 4.04 m of wire, at a setup slack of -0.55 ns (TNS -3.87 ns)
 before diodes and -0.67 ns (TNS -5.68 ns) after them, and hold +0.03 ns. Antenna repair found 1,090
 violations, inserted 1,516 diodes and 1,046 jumpers, and left 4.
+
+6 Repair After Routing
+======================
+
+The stage ``flow/route_repair.tcl`` was developed on run 8s's route
+(``route_repair.rst``) and runs after detailed routing. It buffers SRAM
+clock pins far from their clock buffer and a far clock port, repairs slew,
+load, setup and hold on extracted parasitics with the clock trees held,
+keeps room in the fetch region, then routes every signal net again, with
+antenna diodes put in on the new global routes. Its figures on run 12,
+with the platform's extraction and both corners loaded, are listed below.
+
+.. table:: Repair stage on run 12 (commit 57dfc79, 8 threads)
+
+   ========================  ========  ========  =========  ============  ============
+   Step                      WNS (ns)  TNS (ns)  Hold (ns)  Slew ss / ff  Load ss / ff
+   ========================  ========  ========  =========  ============  ============
+   Routed, clocks buffered   -0.992    -5.877    -0.033     2,145 / 196   10 / 7
+   After design repair       -1.418    -20.261   -0.030     44 / 6        1 / 1
+   After timing repair       -0.032    -0.032    +0.050     49 / 7        1 / 1
+   Routed again              -0.505    -2.848    +0.035     742 / 156     4 / 2
+   ========================  ========  ========  =========  ============  ============
+
+Sixteen SRAM clock pins were 196 to 824 um from their clock buffer and got
+a buffer of their own, and the ``clk_pix`` port one at the port. Design
+repair and the room step moved 53 cells in the fetch region. The route
+again ended with no violation after 13 iterations, and 112 nets broke the
+antenna rule: repair on the global routes had left one, and the detailed
+router's detours made the rest. Most slew misses after the route lie on
+diode pins added after the repair and on the write pins of the north glyph
+banks, which sit flush with the core's top edge with no row between them
+and the edge for a repeater.
+
+Closing rounds were tried next. Each read the SPEF of the stage before it,
+repaired again and routed only the nets that it changed, keeping every other
+wire. The repair took run 12 to +0.102 ns of setup, +0.055 ns of hold and
+236 slew misses, but the route with kept wires never ran. First it stopped on
+wires that extraction had rewritten in the same session::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.46, 491.3) end=(934.26, 491.98), layer met3 on net scan_out[1]
+
+The repair stage's database had been written after its final extraction,
+whose wire order the router misreads. The stage now writes the database
+first. The round then stopped on a pin without access point, a new
+``RESET_B`` pin on the rebuffered reset tree in each attempt, although the
+nets of every cell within 3 um of a changed cell (9,612 nets) had lost their
+wires as well::
+
+   [ERROR DRT-1231] Pin u_axi.style_color\[449\]_reg/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_walker.prime_done_reg/RESET_B does not have access point
+
+The rounds were taken out of the flow (commit 753ac1a), and the final stage
+reads the repair stage's database.
