@@ -20,16 +20,16 @@ export DETAIL_ROUTE_ITERATIONS = 40
 
 # Repair after routing: margins on slew and load for sign-off's extraction,
 # setup and hold margins, the distance beyond which a macro clock pin or a
-# clock port gets its own clock buffer, diodes put beside a pin that
-# repair_antennas cannot serve, and antenna rounds after the route
-export ECO_SLEW_MARGIN         = 20
-export ECO_CAP_MARGIN          = 20
-export ECO_SETUP_MARGIN_NS     = 0.10
+# clock port gets its own clock buffer, and the diodes put beside a pin that
+# repair_antennas cannot serve. The route after the repair cost run 12
+# 0.47 ns of setup, and 49 slew misses at ss became 742 with margins of 20%.
+export ECO_SLEW_MARGIN         = 40
+export ECO_CAP_MARGIN          = 40
+export ECO_SETUP_MARGIN_NS     = 0.50
 export ECO_HOLD_MARGIN_NS      = 0.05
 export ECO_CLOCK_SPLIT_UM      = 150
 export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export ECO_PIN_DIODES          = 4
-export ECO_ANTENNA_ROUNDS      = 0
 
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

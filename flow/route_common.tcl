@@ -267,23 +267,3 @@ proc prepare_antenna_nets {violations} {
     }
     puts "antenna nets given diodes ahead of repair_antennas: $served"
 }
-
-# A round after detailed routing keeps the wires of the nets that it
-# leaves as they were. If repair_antennas still fails to legalize its
-# diodes, they are moved off the macros and legalized here with the wider
-# displacement.
-proc antenna_round {label} {
-    set snapshot [take_snapshot]
-    prepare_antenna_nets [antenna_violations $::report_dir/route_repair_${label}_antennas.rpt]
-    global_connect
-    legalize $snapshot
-    if {[catch {repair_antennas $::env(DIODE_CELL) -iterations 1} message]} {
-        puts "repair_antennas stopped: $message"
-    }
-    move_off_macros [new_instances $snapshot]
-    legalize $snapshot
-    global_connect
-    check_placement -verbose
-    destroy_changed_wires $snapshot
-    route_globally $label
-}

@@ -39,8 +39,9 @@ set split_distance [expr {$::env(ECO_CLOCK_SPLIT_UM) * $dbu}]
 # nearby flip-flops, and the wire to a far macro pin slowed the leaf past
 # the clock slew limit. Each macro clock pin far from its clock buffer gets
 # a copy of that buffer beside it, on the same input, so that the pin
-# keeps its latency. A clock gate is not copied: its far pins get a buffer
-# behind it instead.
+# keeps its latency. The line buffers' clock gates are left as they are: a
+# buffer behind a gate moved its macro pins by up to 0.7 ns at ss and
+# broke the skew limit.
 set split 0
 foreach macro $macros {
     foreach iterm [$macro getITerms] {
@@ -60,7 +61,7 @@ foreach macro $macros {
                 incr loads
             }
         }
-        if {$driver eq "" || $loads < 2} {
+        if {$driver eq "" || $loads < 2 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
             continue
         }
         lassign [$driver getLocation] driver_x driver_y
@@ -75,21 +76,15 @@ foreach macro $macros {
         set name clock_split_$split
         set pin_name [string map {\\ {}} "[$macro getName]/[[$iterm getMTerm] getName]"]
         set driver_cell [[$driver getMaster] getName]
-        if {[string match *clkbuf* $driver_cell]} {
-            set copy [odb::dbInst_create $block [$driver getMaster] $name]
-            set copy_net [odb::dbNet_create $block $name]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect [[$driver findITerm A] getNet]
-            [$copy findITerm X] connect $copy_net
-            $iterm disconnect
-            $iterm connect $copy_net
-            $copy setLocation $driver_x $driver_y
-            $copy setPlacementStatus PLACED
-        } else {
-            insert_buffer -buffer_cell $split_cell -load_pins [get_pins $pin_name] \
-                -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
-                -buffer_name $name -net_name $name
-        }
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block $name]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        $copy setLocation $driver_x $driver_y
+        $copy setPlacementStatus PLACED
         puts "clock split $split: $pin_name, [expr {$distance / $dbu}] um from [$driver getName] ($driver_cell)"
     }
 }
@@ -224,22 +219,6 @@ check_antennas -report_file $report_dir/route_repair_global_antennas_repaired.rp
 set route_options [list -output_drc $report_dir/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1 \
                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_options
-
-# The routed database is saved ahead of the antenna rounds, each of which
-# runs the detailed router over the whole block again
-global_connect
-write_db $build_dir/route_repair.odb
-
-set round 0
-while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
-    incr round
-    puts "antenna repair round $round"
-    if {[catch {antenna_round round_$round} message]} {
-        puts "antenna repair round $round stopped: $message"
-        break
-    }
-    detailed_route {*}$route_options
-}
 
 # ------------------------------------------------------------------
 # Checks and figures
