@@ -77,7 +77,7 @@ foreach macro $macros {
         set pin_name [string map {\\ {}} "[$macro getName]/[[$iterm getMTerm] getName]"]
         set driver_cell [[$driver getMaster] getName]
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        set copy_net [odb::dbNet_create $block $name]
+        set copy_net [odb::dbNet_create $block ${name}_out]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm X] connect $copy_net
@@ -116,7 +116,7 @@ foreach clock [all_clocks] {
         set name clock_port_[get_full_name $source]
         insert_buffer -buffer_cell $split_cell -net [get_nets [$port getName]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name $name -net_name $name
+            -buffer_name $name -net_name ${name}_out
         puts "clock port buffer: [get_full_name $source], farthest load [expr {$far / $dbu}] um"
     }
 }
