@@ -33,6 +33,14 @@ runs 2, 3 and 6 and after repair for run 5.
    8    d9d9a63     bus ports, 1 mm repair wires, aligned     detail place   -0.317    -1.510    0.125                         3,099,931
    8g   d9d9a63     run 8 stitched, tree, global route        global route                                  40,799             
    8s   d9d9a63     run 8 spread before the tree              sign-off       -1.689    -16.12    0.045      0         0        3,161,472
+   S1   d9d9a63     spread inside the repair stage            repair         stopped
+   S2   d9d9a63     spread stage, one round                   detail place   -0.278    -0.5                                         3,171,162
+   S3   d9d9a63     spread stage, three rounds                detail place   -2.874    -26.5                                        3,264,646
+   11   d9d9a63     tree spread at 40%, room step             global route   -0.55     -3.87     0.03       0                   3,165,425
+   12   d9d9a63     trimmed tree, repair after routing        sign-off       -0.900    -6.27                0                  
+   13   d9d9a63     region groups kept in the spread          clock tree     -2.434    -37.31    0.022                          
+   14   d9d9a63     run 12's route, repair stage as committed  WHOLE14
+   15   f8f797e     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -61,6 +69,19 @@ whole sign-off run's, and its DRC count is the kit deck's (DRC and LVS pass,
 114 antenna violations remain). The recorded whole run ends SIGNOFF OPEN
 with four checks open.
 
+Trials S1 to S3 and runs 11 to 14 are described in ``closure.rst``. They
+start from run 8's design repair, which the present flow rebuilds exactly.
+Trials S1 to S3 moved the spread ahead of the placement's timing repair and
+were given up. Run 11 builds the trees after a spread at 40% density with
+the room step, and its global route is given; its repair on global routes
+stopped. Run 12 adds the clock trim and the repair stage after routing; its
+figures are the stopped sign-off run's (section 7 there), whose netlist
+checks could not read the netlist. Run 13 kept the region groups in the
+spread and was stopped after the tree. Run 14 runs the committed repair
+stage on run 12's detailed route and goes through ``make signoff``. Run 15
+is ``make ci`` from a clean clone of commit f8f797e with an empty home
+folder; it passed in 64 minutes.
+
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
 at low priority beside run 8s's routing, in 106 minutes. Global placement
@@ -78,4 +99,7 @@ took most of each.
 - ``checks.rst``: coverage, the latency check and the floorplan figures.
 - ``scan.rst``: the scan chains, the shift simulation and the reset check.
 - ``clock_tree.rst``: the clock trees, their skew and the repair around them.
+- ``closure.rst``: the spread trials, the room step, runs 11 to 14 and the
+  repair after routing.
+- ``route_repair.rst``: the repair stage's development on run 8s's route.
 - ``routing.rst``: global and detailed routing, GDS and the sign-off run.

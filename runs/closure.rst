@@ -193,3 +193,35 @@ wires as well::
 
 The rounds were taken out of the flow (commit 753ac1a), and the final stage
 reads the repair stage's database.
+
+7 Sign-off Run of Run 12
+========================
+
+``make signoff`` on run 12 (commit 753ac1a, the repair stage of commit
+57dfc79) was stopped once its netlist checks had failed. Its floorplan check
+read the fetch region's densest window at 55.1% and failed on the 282 cells
+outside the region. The scan chain check and the latency check passed. The
+sign-off command's Yosys could not read the final netlist, in which the
+``clk_pix`` port buffer of the repair stage and its net had the same name::
+
+   ERROR: Cannot add cell `\clock_port_clk_pix58411' because a signal with the same name was already created
+
+so rtl, structure, crossings, equiv, power, ir and the gate-level bench
+stopped, and so did the project's scan shift and reset simulations. The
+parasitics check found the 17 new clock nets without parasitics. The checks
+that ran gave the figures below.
+
+.. table:: Sign-off figures of run 12
+
+   ============================  ======================================
+   Check                         Run 12
+   ============================  ======================================
+   Setup, ss                     -0.900 ns on 20 endpoints, 6.27 ns in all
+   Slew over, ss / tt / ff       835 / 198 / 69
+   Load over, ss                 2
+   Antenna nets                  112
+   ============================  ======================================
+
+The worst setup path runs from ``ld_data[22]`` to ``din0[22]`` of glyph bank
+2, a north bank, and the worst slew is 3.36 ns on ``din0[6]`` of glyph bank 0.
+The repair stage now names each new clock net apart from its buffer.
