@@ -122,9 +122,11 @@ $(REPORT_DIR)/detail_place_timing.rpt: $(BUILD_DIR)/detail_place.odb flow/report
 
 image: runs/txc_place.png
 
-export IMAGE_DEF = $(BUILD_DIR)/image/detail_place.def
+# Any later database may be pictured, e.g. IMAGE_ODB=build/txc/final/txc.odb
+export IMAGE_ODB ?= $(BUILD_DIR)/detail_place.odb
+export IMAGE_DEF  = $(BUILD_DIR)/image/picture.def
 
-runs/txc_place.png: $(BUILD_DIR)/detail_place.odb flow/image_def.tcl flow/save_image.py
+runs/txc_place.png: $(IMAGE_ODB) flow/image_def.tcl flow/save_image.py
 	mkdir -p $(dir $(IMAGE_DEF))
 	$(OPENROAD) flow/image_def.tcl > $(LOG_DIR)/image.log 2>&1
 	$(PYTHON_EXE) flow/save_image.py $(IMAGE_DEF) $@ | tee -a $(LOG_DIR)/image.log
