@@ -21,11 +21,12 @@ export DETAIL_ROUTE_ITERATIONS = 40
 # Repair after routing: margins on slew and load for sign-off's extraction,
 # setup and hold margins, the distance beyond which a macro clock pin or a
 # clock port gets its own clock buffer, and the diodes put beside a pin that
-# repair_antennas cannot serve. The route after the repair cost run 12
-# 0.47 ns of setup, and 49 slew misses at ss became 742 with margins of 20%.
-export ECO_SLEW_MARGIN         = 40
-export ECO_CAP_MARGIN          = 40
-export ECO_SETUP_MARGIN_NS     = 0.50
+# repair_antennas cannot serve. Larger margins did not serve: with 40% on
+# slew and load the repair crashed, and with 0.5 ns of setup margin the
+# setup repair stopped at -1.007 ns where 0.1 ns had reached -0.032 ns.
+export ECO_SLEW_MARGIN         = 20
+export ECO_CAP_MARGIN          = 20
+export ECO_SETUP_MARGIN_NS     = 0.10
 export ECO_HOLD_MARGIN_NS      = 0.05
 export ECO_CLOCK_SPLIT_UM      = 150
 export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16

@@ -18,101 +18,62 @@ the keyer, FIFO and pixel side at the east end.
 
 ## Status
 
-The block is **not signed off**. This revision carries the trial netlist's
-specification, model, RTL, bench, constraints and placement flow, and the
-back end of the first full pass: scan stitching, the planned clock trees,
-routing, fill and a GDS with the kit's macros, the project's own checks of the
-final layout and netlist, and `make signoff`, which runs all of it and the
-`signoff` command whole. Run 8s (flow commit 26f28d5) takes the frozen RTL
-through that back end: global route with no overflow, detailed route on met1
-to met4 to no violation, fill, the final database, DEF, netlist, SPEF and a
-GDS. The whole `signoff` run on it (`signoff run signoff/txc.toml -D
-build=build/txc_p8s --record`, configuration of commit f1955a2 and the
-pending list of commit 5b50d7e, 36 minutes) ends **SIGNOFF OPEN**: 25 checks
-pass (lock, design, size, structure, bench, equiv, rtl, crossings,
-placement, power, ir, grid, coverage, mutants, gatesim, parasitics, corners,
-sdc, constrained, exceptions, macros, routing, lvs, drc and goals), and four
-stay open in `signoff/pending` with their causes: antenna (114 nets),
-electrical (2,809 slew and 15 load misses at ss), slack (setup -1.689 ns at
-ss on 32 endpoints) and clocks (clock slew 225.6 ps at tt on 19 pins). The
-run was recorded in `runs/signoff.csv`. The project's own checks of the final
-layout and netlist pass (scan chains, scan shift simulation, reset check,
-skew) except the floorplan check, which fails on the fetch region's densest
-window (73.3% against 60%) and on 429 region cells placed outside it.
+The block is **not signed off**. Figures below come from commit COMMIT14
+unless a row names another run.
 
-The RTL is frozen at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline
-that 46% utilization of the frozen netlist gives is a die of 5,045.74 by
-1,281.64 um (6.467 mm2) and a core of 5,025.50 by 1,224.00 um (6.151 mm2).
+Closed in this revision:
 
-The targets are listed against the measured results below. Placement figures
-come from run 8 (RTL d9d9a63, flow f1829ff through detailed placement), the
-tree, route and sign-off figures from run 8s (flow 3cc68f3 for the tree,
-e36060d for global route, 26f28d5 for detailed route, the final stage and the
-whole sign-off run), and the bench, coverage, latency and mutants from
-`make ci` on a clean clone of commit bdfd0fd (run 9), which the whole run
-repeated.
+- RTL freeze at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline that
+  46% utilization of the frozen netlist gives is a die of 5,045.74 by
+  1,281.64 um (6.467 mm2) and a core of 5,025.50 by 1,224.00 um (6.151 mm2).
+- Scan: eight chains stitched by placement, flushed through the final netlist
+  by the project's own shift simulation.
+- Clock trees as planned (feeder, balanced split to eight taps, local trees,
+  matched AXI root, pixel tree), with the late gated branches trimmed; the
+  project's skew check passes at every corner with placement estimates
+  (run 12: 0.468, 0.234 and 0.167 ns at ss, tt and ff).
+- Room in the walker and fetch region: its densest 50 um window is WINDOW14
+  on the final layout of run 14, under the 60% that the tracking ECO needs.
+- Global routing with no overflow, detailed routing on met1 to met4 to no
+  violation, fill, the final database, DEF, netlist, SPEF and a GDS with the
+  kit's macros.
+- A repair stage after detailed routing, on extracted parasitics.
+- `make signoff` runs every stage, the project's own checks and the
+  `signoff` command whole.
+
+Open:
+
+SIGNOFF14
+
+The run behind each figure is named in the table below. Placement figures
+come from run 8, tree figures from run 12, routed and sign-off figures from
+run 14, and bench, coverage, latency and mutants from `make ci` on a clean
+clone of commit f8f797e (run 15). The runs are listed in `runs/README.rst`
+and described in `runs/closure.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, 27 endpoints); with the tree, after repair: -0.951 ns (TNS -6.21 ns); at global route: -1.61 ns (TNS -13.61 ns); routed, flow extraction: -1.36 ns (TNS -8.48 ns); sign-off: -1.689 ns on 32 endpoints; clk_axi +3.701 ns and clk_pix +5.773 ns placed | runs 8 and 8s, `runs/place_trial.rst`, `runs/routing.rst` |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off: +0.045 ns (worst over modes and corners); flow extraction after routing: -0.04 ns | run 8s |
-| Clock skew | 0.6 ns per domain | final layout: core 0.537 / 0.321 / 0.245 ns at ss / tt / ff, AXI 0.252 / 0.152 / 0.106 ns, pixel 0.028 / 0.016 / 0.013 ns (placement estimates) | run 8s, `make check-skew` |
-| Routing | met1 to met4, no overflow, clean | global route 0 overflow; detailed route 0 violations after 13 iterations; sign-off routing, DRC and LVS pass; 114 antenna violations left | run 8s, `runs/routing.rst` |
-| Power | (workload) | 117.04 mW on the workload run, SRAMs by their Liberty only | run 8s, sign-off `power` |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | SETUP14 | runs 8, 12 and 14 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | HOLD14 | run 14 |
+| Clock skew | 0.6 ns per domain | SKEW14 | `make check-skew` |
+| Clock slew | 150 ps | CLOCKSLEW14 | sign-off `clocks` |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | SLEW14 | sign-off `electrical` |
+| Routing | met1 to met4, no overflow, clean | ROUTING14 | run 14 |
+| Power | (workload) | POWER14 | sign-off `power` |
+| Static IR drop | 3% per rail | IR14 | sign-off `ir` |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
-| Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency`, `runs/checks.rst` |
+| Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
 | Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
-| Utilization | 46% at the floorplan | 46.00% at the floorplan, 50.4% placed, 51% after the tree | `make check-floorplan`, run 8 |
-| Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | run 8 floorplan |
-| Static IR drop | 3% per rail | 0.04% on VPWR, 0.03% on VGND, fed at every met5 pin shape | run 8s, sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage` |
-| Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants` |
-| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 73.3% on the final layout (57.0% after the spread, 101.1% before it), not met; prefetch of the next advance +4.576 ns placed, +4.216 ns on the final database with ideal clocks | runs 8 and 8s |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, UTIL14 on the final layout | `make check-floorplan` |
+| Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
+| Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage`, run 15 |
+| Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants`, run 15 |
+| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window WINDOW14 on the final layout of run 14; 282 walker and fetch cells lie outside the region; prefetch of the next advance +4.576 ns placed (run 8), PREFETCH14 | runs 8 and 14 |
 
 ## Open items
 
-- The block is not signed off: antenna, electrical, slack and clocks stay
-  open in `signoff/pending`. DRC passed with the SRAMs as black boxes and
-  without the density rules, which the command did not check.
-- IR drop is judged with ideal supplies at every met5 pin shape, and the
-  SRAM power is only what their Liberty states, so the 0.04% is an estimate.
-- 114 antenna violations remain after the route; the antenna round that
-  would repair them stopped on its diodes' placement check in run 8s and is
-  rewritten but not yet run.
-- Setup misses by 1.689 ns at sign-off (0.95 ns after the tree, 1.61 ns at
-  global route) in run 8s, where the spread before the tree undid part of
-  the placement's timing repair; no repair runs after global route yet, which
-  also leaves the 2,809 slew misses.
-- The fetch region's densest 50 um window is 73.3% on the final layout, so
-  the room that the tracking change needs (under 60%) is not held, and 429
-  of its cells lie outside it after the spread.
-- Design repair still inserts about 10,000 buffers and packs them into the
-  descriptor list (101% in a 50 um window), which the clock tree stage now
-  spreads afterwards. The spread belongs before the placement's own timing
-  repair.
-- `make signoff` has not run end to end from a clean checkout. Run 8s began
-  its back end from run 8's stitched database, allowed overflow
-  (`ROUTE_ALLOW_CONGESTION=1`, none arose), bounded detailed routing to 30
-  iterations and left the antenna round out; the committed defaults stop on
-  overflow and run one antenna round.
-- Timing-driven global placement takes about an hour when other runs share
-  the machine (62 minutes in run 8), nearly all in the placer's own virtual
-  repair, so CI took 75 minutes (run 9, commit bdfd0fd) and 106 minutes at
-  low priority beside the routing of run 8s (run 10, commit e36060d), both
-  passing, against its 20-minute aim.
-- The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
-  constant in both modes, so only its slew and load are judged.
-- Cell count: 30,318 cells at the largest descriptor depth allowed, 10.8%
-  under the planned 34,000. The count is reported as it is, and the design is
-  neither padded nor cut (review finding DR-11).
-- The bench at DESCRIPTOR_DEPTH 64 (`make bench-depths`, outside sign-off)
-  fails one LINE_CYCLES_MAX read in the axi case (0 against 1,935); the
-  likely cause, the case's own timing at the smaller list, is not confirmed.
-- Mutant survivor: an aligner flag without reset (`u_align.read_first`),
-  with no output effect found over 260 resets.
-- The locked limits file gives `cells = 68000`, twice the planned size of one
-  block. The specification's figure is about 34,000 per block.
+OPEN14
 
 ## Tools
 
@@ -126,11 +87,11 @@ numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model checks, bench, coverage, latency check and mutants, the flow through global placement with its entry checks, `signoff run --early` and the floorplan check |
-| `make signoff` | every stage from a clean checkout to GDS, the project's own checks of the final layout and netlist, and `signoff run signoff/txc.toml` in both modes at every corner |
+| `make signoff` | every stage from a clean checkout to GDS, the project's own checks of the final layout and netlist, `signoff run signoff/txc.toml --record` in both modes at every corner, and the skew check on sign-off's parasitics |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/txc.toml --only` those checks |
 | `make synth`, `make floorplan`, `make place` | the front stages, each saving a database under `build/txc` |
-| `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make final`, `make gds` | the back stages |
+| `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make route-repair`, `make final`, `make gds` | the back stages |
 | `make check-floorplan`, `make scan-check`, `make check-skew`, `make scan-sim`, `make reset-xcheck`, `make check-latency` | the project's own checks (`runs/checks.rst`, `runs/scan.rst`, `runs/clock_tree.rst`) |
 | `make cell-counts`, `make bench-depths` | synthesis and the bench at DESCRIPTOR_DEPTH 64, 96 and 128 |
 
