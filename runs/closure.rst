@@ -225,3 +225,39 @@ that ran gave the figures below.
 The worst setup path runs from ``ld_data[22]`` to ``din0[22]`` of glyph bank
 2, a north bank, and the worst slew is 3.36 ns on ``din0[6]`` of glyph bank 0.
 The repair stage now names each new clock net apart from its buffer.
+
+8 Run 14
+========
+
+Run 14 runs the repair stage as committed (commit 65474d8, 12 threads,
+1,319 s) on run 12's detailed route, and then ``make signoff``. Two trials of
+larger margins came first on the same route. Run 14a, with 40% slew and load
+margins, crashed in design repair (make's error 139, a segmentation fault).
+Run 14b, with a setup margin of 0.5 ns, left setup at -1.007 ns after its
+timing repair: the repair spent its 512 iterations on 182 endpoints and
+stopped on ``din0[24]`` of glyph bank 2, where the margin of 0.1 ns had
+reached -0.032 ns. It was stopped, and the margins of run 12 stand.
+
+The stage buffered eleven glyph bank clock pins 196 to 635 um from their
+clock buffer and the ``clk_pix`` port, and left the line buffers' gates as
+they are. Its figures, with the platform's extraction and both corners
+loaded, are listed below.
+
+.. table:: Repair stage on run 14
+
+   ========================  ========  ========  =========  ============  ============
+   Step                      WNS (ns)  TNS (ns)  Hold (ns)  Slew ss / ff  Load ss / ff
+   ========================  ========  ========  =========  ============  ============
+   Routed, clocks buffered   -0.992    -5.878    -0.033     2,246 / 258   10 / 7
+   After design repair       -1.418    -20.262   -0.030     144 / 68      1 / 1
+   After timing repair       -0.032    -0.032    +0.050     149 / 69      1 / 1
+   Routed again              -0.758    -3.047    +0.018     767 / 254     6 / 3
+   ========================  ========  ========  =========  ============  ============
+
+Design repair resized 3,834 cells and inserted 1,045 buffers, timing repair
+inserted 9 buffers and 31 hold buffers, and the room step moved 53 cells.
+Antenna repair on the new global routes ended with no violation, and the
+detailed route ended with none after 13 iterations, leaving 114 nets over
+the antenna ratio. The route after the repair cost 0.73 ns of setup here
+against 0.47 ns in run 12, from the same database and settings but another
+route.

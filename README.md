@@ -73,7 +73,49 @@ and described in `runs/closure.rst`.
 
 ## Open items
 
-OPEN14
+- The block is not signed off: OPENCHECKS14 stay open in `signoff/pending`,
+  each with its figure and cause. DRC passed with the SRAMs as black boxes
+  and without the density rules, which the command did not check.
+- The glyph banks sit flush with the core's long edges, and their write
+  buses (`din0`, `addr0`, `wmask0`) run in the write strips between the core
+  and the die edge, which hold no rows, so a long write bus cannot be
+  repeated near its pins. The worst setup and slew misses lie on these pins
+  of the north banks. Rows between the banks and the core edge would be a
+  floorplan change, which this revision does not make.
+- The detailed router's detours break the antenna rule again after the
+  repair stage's route (ANT14 nets in run 14). Rounds that route only the
+  changed nets with the other wires kept stopped on pins without access
+  points (DRT-1231), so no antenna round runs after the final route.
+- The core clock skew with sign-off's extracted parasitics is SKEWSS14 at ss;
+  the tree's trim balances the branches on placement estimates, which read
+  0.468 ns on run 12's tree.
+- 282 walker and fetch cells end outside the fetch region after the spread
+  before the clock tree (226 of the descriptor list, median 144 um out).
+  Keeping the region groups in the spread held them in but cost 2.3 ns of
+  setup (run 13).
+- `make signoff` has not run end to end from a clean checkout. Run 14 began
+  from run 8's design repair, which the present flow rebuilds exactly (every
+  instance compared equal), and from run 8s's stitched database; its clock
+  tree, routes and repair ran with the committed scripts of commits 90413b6
+  to 65474d8, whose later changes to those stages are comments and proc
+  moves only. Global placement ran from a clean clone in run 15 (`make ci`).
+- Timing-driven global placement takes about an hour, nearly all in the
+  placer's own virtual repair, so CI took 64 minutes (run 15, commit
+  f8f797e) against its 20-minute aim.
+- IR drop is judged with ideal supplies at every met5 pin shape, and the
+  SRAM power is only what their Liberty states, so the figure is an estimate.
+- The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
+  constant in both modes, so only its slew and load are judged.
+- Cell count: 30,318 cells at the largest descriptor depth allowed, 10.8%
+  under the planned 34,000. The count is reported as it is, and the design is
+  neither padded nor cut (review finding DR-11).
+- The bench at DESCRIPTOR_DEPTH 64 (`make bench-depths`, outside sign-off)
+  fails one LINE_CYCLES_MAX read in the axi case (0 against 1,935); the
+  likely cause, the case's own timing at the smaller list, is not confirmed.
+- Mutant survivor: an aligner flag without reset (`u_align.read_first`),
+  with no output effect found over 260 resets.
+- The locked limits file gives `cells = 68000`, twice the planned size of one
+  block. The specification's figure is about 34,000 per block.
 
 ## Tools
 
