@@ -259,5 +259,5 @@ inserted 9 buffers and 31 hold buffers, and the room step moved 53 cells.
 Antenna repair on the new global routes ended with no violation, and the
 detailed route ended with none after 13 iterations, leaving 114 nets over
 the antenna ratio. The route after the repair cost 0.73 ns of setup here
-against 0.47 ns in run 12, from the same database and settings but another
-route.
+against 0.47 ns in run 12, whose stage also buffered the line buffers' far
+clock pins behind their gates.
