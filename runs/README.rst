@@ -39,7 +39,9 @@ runs 2, 3 and 6 and after repair for run 5.
    11   d9d9a63     tree spread at 40%, room step             global route   -0.55     -3.87     0.03       0                   3,165,425
    12   d9d9a63     trimmed tree, repair after routing        sign-off       -0.900    -6.27                0                  
    13   d9d9a63     region groups kept in the spread          clock tree     -2.434    -37.31    0.022                          
-   14   d9d9a63     run 12's route, repair stage as committed  WHOLE14
+   14a  d9d9a63     repair margins of 40%                     repair         stopped
+   14b  d9d9a63     repair setup margin 0.5 ns                repair         -1.007
+   14   d9d9a63     run 12's route, committed repair stage    sign-off       -1.358    -6.489    0.022      0         0        3,208,141
    15   f8f797e     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
@@ -78,7 +80,8 @@ stopped. Run 12 adds the clock trim and the repair stage after routing; its
 figures are the stopped sign-off run's (section 7 there), whose netlist
 checks could not read the netlist. Run 13 kept the region groups in the
 spread and was stopped after the tree. Run 14 runs the committed repair
-stage on run 12's detailed route and goes through ``make signoff``. Run 15
+stage on run 12's detailed route and goes through ``make signoff``; runs 14a
+and 14b tried larger repair margins first. Run 15
 is ``make ci`` from a clean clone of commit f8f797e with an empty home
 folder; it passed in 64 minutes.
 

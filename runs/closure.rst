@@ -261,3 +261,61 @@ detailed route ended with none after 13 iterations, leaving 114 nets over
 the antenna ratio. The route after the repair cost 0.73 ns of setup here
 against 0.47 ns in run 12, whose stage also buffered the line buffers' far
 clock pins behind their gates.
+
+9 Sign-off Run of Run 14
+========================
+
+``make signoff`` on run 14 (commit 65474d8, 12 threads) built the final
+database (115 s, with fill), the GDS (49 s), ran the project's own checks
+and the whole sign-off run (33 minutes), and then the skew check on the
+sign-off run's parasitics. The own checks are listed below.
+
+.. table:: Own checks of run 14's final layout and netlist
+
+   ========================  ======  ==================================================================
+   Check                     Result  Figures
+   ========================  ======  ==================================================================
+   Floorplan and pin sides   fail    46.00% at the floorplan, 52.15% placed; densest fetch window 55.1%;
+                                     282 walker and fetch cells outside the region
+   Scan chains               pass    8 chains of 924, 924, 924, 924, 924, 923, 640 and 70 flops
+   Latency                   pass    16 advancing cycles for every pixel
+   Scan shift simulation     pass    8 chains, 988 bits each, at 50 ns
+   Reset four-state check    pass    5 resets, 11 control outputs known after each
+   Skew, ss                  fail    core 0.855 ns, AXI 0.276 ns, pixel 0.034 ns
+   Skew, tt                  pass    core 0.421 ns, AXI 0.160 ns, pixel 0.021 ns
+   Skew, ff                  pass    core 0.251 ns, AXI 0.106 ns, pixel 0.017 ns
+   ========================  ======  ==================================================================
+
+The sign-off run ended as follows::
+
+   OPEN  antenna      0 of 1 items passed, 245 s
+         fail nets: 114 nets break an antenna rule: _00033_ on met4 at u_cache.g_bank[1].u_bank.u_sram/wmask0[3] (ratio 404.13, at most 400.00), ...
+   OPEN  electrical   11 of 19 items passed, 316 s
+         fail slew/func/ss_100C_1v60: 779 pins over; worst u_cache.g_bank[0].u_bank.u_sram/addr0[0] 3.471 ns (at most 0.5), ...
+   OPEN  slack        44 of 45 items passed, 316 s
+         fail setup/func/ss_100C_1v60: -1.3577 ns (at least 0), ld_data[27] to u_cache.g_bank[2].u_bank.u_sram/din0[27]; 20 of 12978 endpoints miss, by 6.489 ns in all
+   OPEN  clocks       20 of 22 items passed, 406 s
+         fail slew/func/tt_025C_1v80: 188.87 ps (at most 150), u_cache.g_bank[0].u_bank.read_data[30]_reg/CLK; 7 of 6253 pins over
+   PASS  drc          3 of 3 items passed, 1959 s
+   PASS  lvs          11 of 11 items passed, 1054 s
+   figures: ... cell_area_um2=6.272e+05 wire_length_um=3.3285e+06 power_mw=120.21 period_ns=12.121 setup_slack_ns=-1.3577 hold_slack_ns=0.021549 ...
+   SIGNOFF OPEN txc (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The pending list of that run still carried run 8s's texts; it now carries
+run 14's figures. Against run 8s, setup improved from -1.689 to -1.358 ns,
+slew misses at ss from 2,809 to 779, load misses from 15 to 3, and clock
+slew misses from 19 pins to 7; antennas stayed at 114 nets. Hold fell from
++0.045 to +0.022 ns. IR drop was 0.041% on VPWR and 0.028% on VGND, and
+power 120.2 mW on the workload.
+
+The worst setup paths and slews lie on the write pins of the north glyph
+banks (``din0`` and ``addr0`` of banks 0 and 2). Sign-off's extraction read
+setup 0.6 ns worse than the flow's (-1.358 against -0.758 ns). The latest
+clock pins at ss, and the worst clock slews at tt, are the capture registers
+of glyph bank 0, which the placement estimates of the tree stage did not
+show.
+
+The prefetch of the next advance, the path that the tracking add will join,
+had +4.11 ns of setup slack at ss on the final layout with sign-off's
+parasitics (``u_walker.walking_reg`` to ``u_walker.second_extra[6]_reg``),
+read in a separate timing session of the final database.

@@ -9,17 +9,18 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 4:2:2 fill for the mixer. The block is hardened flat as `txc` in sky130
 (sky130_fd_sc_hd) at 82.5 MHz, and the chip carries two copies of it.
 
-![Placed txc](runs/txc_place.png)
+![Final txc layout](runs/txc_place.png)
 
-The picture shows the placed block of run 8 after detailed placement (5.0 by
-1.28 mm): glyph banks in two rows of three, line buffers in two rows of two, the register file
-at the west end, the walker and fetch region along the glyph cache channel and
-the keyer, FIFO and pixel side at the east end.
+The picture shows the final layout of run 14 without fill, taps or wires
+(5.0 by 1.28 mm): glyph banks in two rows of three, line buffers in two rows
+of two, the register file at the west end, the walker and fetch region along
+the glyph cache channel and the keyer, FIFO and pixel side at the east end.
+The regions are outlined in orange.
 
 ## Status
 
-The block is **not signed off**. Figures below come from commit COMMIT14
-unless a row names another run.
+The block is **not signed off**. Figures come from run 14 (RTL d9d9a63, flow
+of commits 90413b6 to 65474d8) unless a row names another run.
 
 Closed in this revision:
 
@@ -29,21 +30,33 @@ Closed in this revision:
 - Scan: eight chains stitched by placement, flushed through the final netlist
   by the project's own shift simulation.
 - Clock trees as planned (feeder, balanced split to eight taps, local trees,
-  matched AXI root, pixel tree), with the late gated branches trimmed; the
-  project's skew check passes at every corner with placement estimates
-  (run 12: 0.468, 0.234 and 0.167 ns at ss, tt and ff).
-- Room in the walker and fetch region: its densest 50 um window is WINDOW14
+  matched AXI root, pixel tree), with the late gated branches trimmed.
+- Room in the walker and fetch region: its densest 50 um window is 55.1%
   on the final layout of run 14, under the 60% that the tracking ECO needs.
 - Global routing with no overflow, detailed routing on met1 to met4 to no
   violation, fill, the final database, DEF, netlist, SPEF and a GDS with the
   kit's macros.
 - A repair stage after detailed routing, on extracted parasitics.
 - `make signoff` runs every stage, the project's own checks and the
-  `signoff` command whole.
+  `signoff` command whole, and records the figures in `runs/signoff.csv`.
+- The project's own checks of the final layout and netlist: scan chains,
+  scan shift simulation (8 chains, 988 bits each), four-state reset check
+  (5 resets, 11 control outputs known after each), latency (16 cycles)
+  and pin sides all pass on run 14.
 
 Open:
 
-SIGNOFF14
+- The whole `signoff` run on run 14 (`make signoff`, commit 65474d8, 33
+  minutes) ends **SIGNOFF OPEN**. 25 checks pass (lock, design, size,
+  structure, equiv, rtl, crossings, placement, macros, grid, routing, power,
+  ir, drc, lvs, parasitics, corners, sdc, constrained, exceptions, bench,
+  gatesim, coverage, mutants and goals), and four stay open in
+  `signoff/pending` with their figures and causes: slack (setup -1.358 ns at
+  ss on 20 endpoints), electrical (779 slew misses and 3 load misses at ss),
+  clocks (clock slew 188.9 ps at tt on 7 pins) and antenna (114 nets).
+- The project's skew check on sign-off's parasitics fails at ss (core
+  0.855 ns against 0.6 ns), and its floorplan check fails on the 282 walker
+  and fetch cells outside the fetch region. `make signoff` therefore fails.
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
@@ -53,27 +66,27 @@ and described in `runs/closure.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | SETUP14 | runs 8, 12 and 14 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | HOLD14 | run 14 |
-| Clock skew | 0.6 ns per domain | SKEW14 | `make check-skew` |
-| Clock slew | 150 ps | CLOCKSLEW14 | sign-off `clocks` |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | SLEW14 | sign-off `electrical` |
-| Routing | met1 to met4, no overflow, clean | ROUTING14 | run 14 |
-| Power | (workload) | POWER14 | sign-off `power` |
-| Static IR drop | 3% per rail | IR14 | sign-off `ir` |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, run 8); after the tree and its repair: -0.129 ns (run 12, estimates); repair stage: -0.032 ns before its route, -0.758 ns (TNS -3.05 ns) after it (flow extraction); sign-off: -1.358 ns on 20 of 12,978 endpoints, worst `ld_data[27]` into glyph bank 2's `din0[27]`; clk_axi +3.70 ns and clk_pix +5.77 ns placed (run 8) | runs 8, 12 and 14 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off: +0.022 ns (worst over modes and corners); flow extraction after the repair stage: +0.018 ns | run 14 |
+| Clock skew | 0.6 ns per domain | with sign-off's parasitics: core 0.855 / 0.421 / 0.251 ns at ss / tt / ff, over the limit at ss (latest a capture register of glyph bank 0); AXI 0.276 / 0.160 / 0.106 ns; pixel 0.034 / 0.021 / 0.017 ns. Placement estimates read run 12's tree at 0.468 / 0.234 / 0.167 ns | `make check-skew` |
+| Clock slew | 150 ps | 188.9 ps at tt on 7 of 6,253 clock pins (worst a capture register of glyph bank 0), not met | sign-off `clocks` |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | 779, 290 and 114 pins over 0.5 ns at ss, tt and ff (worst 3.47 ns on glyph bank 0's `addr0[0]`); 3 pins over their load limit at ss; not met | sign-off `electrical` |
+| Routing | met1 to met4, no overflow, clean | global route with no overflow (run 12); detailed route and the repair stage's route with no violation; sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 114 nets over the antenna ratio | run 14 |
+| Power | (workload) | 120.2 mW on the workload at tt, 69.5 mW of it the SRAMs by their Liberty and the specification's macro figures | sign-off `power` |
+| Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir` |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
 | Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
-| Utilization | 46% at the floorplan | 46.00% at the floorplan, UTIL14 on the final layout | `make check-floorplan` |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, 52.15% on the final layout | `make check-floorplan` |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage`, run 15 |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants`, run 15 |
-| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window WINDOW14 on the final layout of run 14; 282 walker and fetch cells lie outside the region; prefetch of the next advance +4.576 ns placed (run 8), PREFETCH14 | runs 8 and 14 |
+| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 55.1% on the final layout of run 14; 282 walker and fetch cells lie outside the region; prefetch of the next advance +4.576 ns placed (run 8), +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 8 and 14 |
 
 ## Open items
 
-- The block is not signed off: OPENCHECKS14 stay open in `signoff/pending`,
+- The block is not signed off: antenna, electrical, slack and clocks stay open in `signoff/pending`,
   each with its figure and cause. DRC passed with the SRAMs as black boxes
   and without the density rules, which the command did not check.
 - The glyph banks sit flush with the core's long edges, and their write
@@ -83,10 +96,10 @@ and described in `runs/closure.rst`.
   of the north banks. Rows between the banks and the core edge would be a
   floorplan change, which this revision does not make.
 - The detailed router's detours break the antenna rule again after the
-  repair stage's route (ANT14 nets in run 14). Rounds that route only the
+  repair stage's route (114 nets in run 14). Rounds that route only the
   changed nets with the other wires kept stopped on pins without access
   points (DRT-1231), so no antenna round runs after the final route.
-- The core clock skew with sign-off's extracted parasitics is SKEWSS14 at ss;
+- The core clock skew with sign-off's extracted parasitics is 0.855 ns at ss;
   the tree's trim balances the branches on placement estimates, which read
   0.468 ns on run 12's tree.
 - 282 walker and fetch cells end outside the fetch region after the spread
