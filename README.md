@@ -39,10 +39,11 @@ Closed in this revision:
 - A repair stage after detailed routing, on extracted parasitics.
 - `make signoff` runs every stage, the project's own checks and the
   `signoff` command whole, and records the figures in `runs/signoff.csv`.
-- The project's own checks of the final layout and netlist: scan chains,
-  scan shift simulation (8 chains, 988 bits each), four-state reset check
-  (5 resets, 11 control outputs known after each), latency (16 cycles)
-  and pin sides all pass on run 14.
+- The project's own checks of the final layout and netlist pass on run 14
+  for the scan chains, the scan shift simulation (8 chains, 988 bits each),
+  the four-state reset check (5 resets, 11 control outputs known after
+  each), latency (16 cycles), utilization and pin sides, and the fetch
+  region's density; the skew and region membership checks fail (below).
 
 Open:
 
