@@ -712,13 +712,7 @@ proc report_slack {label} {
 # Clock cells stay for the tree; delay cells are left free for hold. The
 # tree's buffers are held, since gate cloning otherwise splits a tap.
 apply_dont_use CLOCK_REPAIR_DONT_USE
-set clock_buffers {}
-foreach inst [$block getInsts] {
-    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        lappend clock_buffers $inst
-    }
-}
+set clock_buffers [hold_clock_buffers]
 estimate_parasitics -placement
 report_slack tree
 

@@ -338,3 +338,19 @@ proc region_room {region_name window_um target slack_floor} {
     puts "region room: $moved cells moved out of windows over [expr {round(100 * $target)}]% in $region_name"
     return $moved
 }
+
+# ------------------------------------------------------------------
+# Clock buffers
+# ------------------------------------------------------------------
+
+# The clock tree's buffers, held against data repair
+proc hold_clock_buffers {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    return $held
+}

@@ -144,13 +144,7 @@ report_figures clock
 
 # The clock trees stay as built, the new clock buffers with them
 apply_dont_use CLOCK_REPAIR_DONT_USE
-set clock_cells {}
-foreach inst [$block getInsts] {
-    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        lappend clock_cells $inst
-    }
-}
+set clock_cells [hold_clock_buffers]
 
 # Sign-off extracts with the kit's worst-case rules, about a tenth above
 # the flow's, so slew and load are repaired with a margin
