@@ -43,6 +43,7 @@ runs 2, 3 and 6 and after repair for run 5.
    14b  d9d9a63     repair setup margin 0.5 ns                repair         -1.007
    14   d9d9a63     run 12's route, committed repair stage    sign-off       -1.358    -6.489    0.022      0         0        3,208,141
    15   f8f797e     make ci from a clean clone                global place                                                  
+   16   4ec2bd5     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -83,7 +84,8 @@ spread and was stopped after the tree. Run 14 runs the committed repair
 stage on run 12's detailed route and goes through ``make signoff``; runs 14a
 and 14b tried larger repair margins first. Run 15
 is ``make ci`` from a clean clone of commit f8f797e with an empty home
-folder; it passed in 64 minutes.
+folder; it passed in 64 minutes. Run 16 repeated it on commit 4ec2bd5,
+beside run 14's sign-off run, and passed in 73 minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

@@ -114,8 +114,8 @@ and described in `runs/closure.rst`.
   to 65474d8, whose later changes to those stages are comments and proc
   moves only. Global placement ran from a clean clone in run 15 (`make ci`).
 - Timing-driven global placement takes about an hour, nearly all in the
-  placer's own virtual repair, so CI took 64 minutes (run 15, commit
-  f8f797e) against its 20-minute aim.
+  placer's own virtual repair, so CI took 64 and 73 minutes (runs 15 and
+  16, commits f8f797e and 4ec2bd5, both passing) against its 20-minute aim.
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the figure is an estimate.
 - The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
