@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-read_db $build_dir/route_repair.odb
+read_db $::env(ROUTED_ODB)
 read_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -32,6 +32,21 @@ export ECO_CLOCK_SPLIT_UM      = 150
 export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export ECO_PIN_DIODES          = 4
 
+# ECO rounds on the routed database. Each round splits long clock
+# leaves, gives far macro clock pins a copy of their driver and puts
+# diodes on the antenna violations, by geometry; extracts that with the kit's rules at three corners (the
+# kit's max, nom and min rules for ss, tt and ff, and the kit's resistance
+# of each cut); repairs slew, load, setup and hold on that extraction;
+# and routes every net again along its guides.
+ECO_ROUNDS                     = 2
+export ECO_CORNERS             = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_RULES                      = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+export EXTRACT_RULES_DIR       = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export EXTRACT_CUT_OHMS        = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+export ECO_CLOCK_LEAF_UM       = 500
+export ECO_ANTENNA_DIODES      = 2
+export ECO_ROUTE_TRIES         = 4
+
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
@@ -47,13 +62,20 @@ export SRAM_GDS                = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: global-route detail-route route-repair final gds
+.PHONY: global-route detail-route route-repair eco final gds
 
 global-route: $(BUILD_DIR)/global_route.odb
 
 detail-route: $(BUILD_DIR)/detail_route.odb
 
 route-repair: $(BUILD_DIR)/route_repair.odb
+
+# The routed database that the final stage reads: the last ECO round's
+ECO_ODBS   = $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(BUILD_DIR)/route_eco_$(round).odb)
+ROUTED_ODB = $(if $(ECO_ODBS),$(lastword $(ECO_ODBS)),$(BUILD_DIR)/route_repair.odb)
+export ROUTED_ODB
+
+eco: $(ROUTED_ODB)
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
@@ -68,7 +90,37 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 $(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/detail_route.odb flow/route_repair.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
 	$(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/route_repair.log
 
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(BUILD_DIR)/route_repair.odb flow/finish.tcl
+# An ECO round: the edit step on the round's input, the extraction of its
+# result at each corner (one process a corner), then the repair step. The
+# rules are written out for each round, since make uses a pattern rule
+# only once in a chain.
+ECO_SCRIPTS = flow/eco_common.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
+
+define eco_round
+$(BUILD_DIR)/route_eco_$(1)_edit.odb: $(2) flow/eco_edit.tcl $(ECO_SCRIPTS)
+	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$$@ $$(TIMED) $$(OPENROAD) flow/eco_edit.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1)_edit.log
+
+$(BUILD_DIR)/eco_$(1)/extracted: $(BUILD_DIR)/route_eco_$(1)_edit.odb flow/eco_extract.tcl
+	mkdir -p $$(@D)
+	pids=""; \
+	for item in $$(ECO_RULES); do \
+	    corner=$$$${item%%:*}; \
+	    ECO_INPUT=$$< ECO_RULES=$$$${item##*:} ECO_SPEF=$$(@D)/$$$$corner.spef \
+	        $$(TIMED) openroad -no_init -no_splash -threads 1 -exit flow/eco_extract.tcl \
+	        > $$(LOG_DIR)/eco_$(1)_extract_$$$$corner.log 2>&1 & \
+	    pids="$$$$pids $$$$!"; \
+	done; \
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	test $$$$status = 0
+	touch $$@
+
+$(BUILD_DIR)/route_eco_$(1).odb: $(BUILD_DIR)/route_eco_$(1)_edit.odb $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
+	ECO_ROUND=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log
+endef
+
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(BUILD_DIR)/route_repair.odb,$(BUILD_DIR)/route_eco_$(shell expr $(round) - 1).odb))))
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(ROUTED_ODB) flow/finish.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
 
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/write_gds.py

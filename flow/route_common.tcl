@@ -64,18 +64,25 @@ proc take_snapshot {} {
 # The detailed router keeps the wires of every net that has some, so a
 # net whose pins changed or moved loses its wires and is routed again
 # from its new guides
-proc destroy_changed_wires {snapshot} {
+proc changed_nets {snapshot} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set states [$inst getName] [instance_state $inst]
     }
     set old [dict get $snapshot signatures]
-    set count 0
+    set changed {}
     foreach net [signal_nets] {
         set name [$net getName]
-        if {[dict exists $old $name] && [dict get $old $name] eq [net_signature $net $states]} {
-            continue
+        if {![dict exists $old $name] || [dict get $old $name] ne [net_signature $net $states]} {
+            lappend changed $net
         }
+    }
+    return $changed
+}
+
+proc destroy_changed_wires {snapshot} {
+    set count 0
+    foreach net [changed_nets $snapshot] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr count

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# eco_repair.tcl
+# Second step of an ECO round on the routed txc: slew, load, setup and
+# hold repair on the kit's extraction at three corners, then a detailed
+# route of every net along its guides
+# ------------------------------------------------------------------
+
+source flow/eco_common.tcl
+
+open_eco_round $::env(ECO_INPUT)
+set round $::env(ECO_ROUND)
+
+# Placement estimates stand for the nets that the edit step left without
+# wires, and the extraction of the routed nets replaces them on the rest
+estimate_parasitics -placement
+foreach corner $::env(ECO_CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+report_figures eco_${round}_start
+
+# The nets routed in the input, whose guides led to a clean route
+set routed {}
+foreach net [signal_nets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set routed [$net getName] 1
+    }
+}
+set snapshot [take_snapshot]
+
+# ------------------------------------------------------------------
+# Slew, load and timing repair
+# ------------------------------------------------------------------
+
+# The clock trees stay as built
+apply_dont_use CLOCK_REPAIR_DONT_USE
+set clock_cells [hold_clock_buffers]
+
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+    -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+move_off_macros [new_instances $snapshot]
+legalize $snapshot
+report_figures eco_${round}_design
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+move_off_macros [new_instances $snapshot]
+legalize $snapshot
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
+report_figures eco_${round}_timing
+
+# ------------------------------------------------------------------
+# Guides and detailed routing
+# ------------------------------------------------------------------
+
+# The repairs run without the incremental global router, which stopped
+# repair_timing on a route that missed a moved pin (GRT-0703), and whose
+# routes for the edit step's new nets crossed an SRAM where the write
+# strip was full (30 shorts in run 18's first round). Every net is routed
+# globally after the repairs, and the routed nets that the round left as
+# they were get their former guides back. Every wire is then destroyed
+# and each net routed again along its guides: routing only the changed
+# nets beside kept wires stopped on pins without access points (DRT-1231)
+# in run 12.
+global_connect
+check_placement -verbose
+set changed {}
+foreach net [changed_nets $snapshot] {
+    dict set changed [$net getName] 1
+}
+set kept {}
+foreach net [signal_nets] {
+    if {[dict exists $routed [$net getName]] && ![dict exists $changed [$net getName]]} {
+        lappend kept $net
+    }
+}
+puts "nets changed by the repair: [dict size $changed], routed nets kept: [llength $kept]"
+set saved [save_guides $kept]
+destroy_signal_wires
+route_globally eco_$round
+restore_guides $saved
+set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+                       -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+detailed_route {*}$route_options
+write_db [file rootname $::env(ECO_OUTPUT)]_routed.odb
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# A route of every net breaks the antenna rule on nets that it had not
+# broken before (run 18's first round: the diodes served 104 of 114 nets,
+# and 102 others broke it). Each violating pin now gets diodes beside it,
+# and only those nets are routed again, beside the kept wires.
+set violations [antenna_violations $report_dir/eco_${round}_routed_antennas.rpt]
+puts "antenna nets after the route: [dict size $violations]"
+if {[dict size $violations]} {
+    global_route -start_incremental
+    set snapshot [take_snapshot]
+    add_antenna_diodes $violations
+    global_connect
+    legalize $snapshot
+    destroy_changed_wires $snapshot
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/eco_${round}_antenna_congestion.rpt
+    if {![route_with_retries $route_options $build_dir/logs/eco_$round.log $::env(ECO_ROUTE_TRIES)]} {
+        puts "the antenna route stopped $::env(ECO_ROUTE_TRIES) times; every net is routed again"
+        destroy_signal_wires
+        detailed_route {*}$route_options
+    }
+}
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+global_connect
+if {![design_is_routed -verbose]} {
+    error "design has unrouted nets"
+}
+check_placement -verbose
+puts "antenna violations: [check_antennas -report_file $report_dir/eco_${round}_antennas.rpt]"
+report_design_area
+finish_stage $::env(ECO_OUTPUT)
