@@ -22,7 +22,7 @@ proc read_eco_corners {} {
     }
 }
 
-proc open_eco_round {odb} {
+proc open_eco_round {odb step} {
     read_db $odb
     read_eco_corners
     set ::clock_tree_built 1
@@ -36,8 +36,10 @@ proc open_eco_round {odb} {
     uplevel #0 {
         set congestion_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)]
         source flow/route_common.tcl
-        set diode_prefix eco_$::env(ECO_ROUND)_diode
     }
+    # Each step names its diodes apart, since the count restarts in each
+    # session (a repeated name made no instance)
+    set ::diode_prefix eco_$::env(ECO_ROUND)_${step}_diode
 }
 
 # The guides of the routed nets that a round left as they were, kept
@@ -73,41 +75,6 @@ proc restore_guides {saved} {
         incr count
     }
     puts "guides restored on $count unchanged nets"
-}
-
-# A detailed route beside kept wires can stop on a pin that has no access
-# point (DRT-1231), on a net that the round did not touch. That cell's
-# nets lose their wires and the route runs again, up to the given number
-# of attempts; the caller then routes every net again.
-proc route_with_retries {options log tries} {
-    for {set attempt 1} {$attempt <= $tries} {incr attempt} {
-        if {![catch {detailed_route {*}$options} message]} {
-            return 1
-        }
-        set pin ""
-        set stream [open $log]
-        foreach line [split [read $stream] \n] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-        }
-        close $stream
-        if {$pin eq ""} {
-            error "detailed_route: $message"
-        }
-        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "detailed_route: $message on $pin, whose cell was not found"
-        }
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr count
-            }
-        }
-        puts "detailed route attempt $attempt stopped on $pin, wires destroyed on $count nets of [$inst getName]"
-    }
-    return 0
 }
 
 proc destroy_signal_wires {} {
@@ -154,6 +121,9 @@ proc add_antenna_diodes {violations} {
             for {set count 0} {$count < $::env(ECO_ANTENNA_DIODES)} {incr count} {
                 incr diode_count
                 set diode [odb::dbInst_create $block $diode_master ${diode_prefix}_$diode_count]
+                if {$diode eq "NULL"} {
+                    error "diode ${diode_prefix}_$diode_count could not be made"
+                }
                 $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
                 $diode setPlacementStatus PLACED
                 [$diode findITerm DIODE] connect $net

@@ -1,17 +1,14 @@
 # ------------------------------------------------------------------
 # eco_edit.tcl
-# First step of an ECO round on the routed txc: clock leaves, copies of
-# far macro clock drivers and antenna diodes, placed by geometry ahead of
-# the round's extraction
+# First step of an ECO round on the routed txc: clock leaves and copies
+# of far macro clock drivers, placed by geometry ahead of the round's
+# extraction
 # ------------------------------------------------------------------
 
 source flow/eco_common.tcl
 
-open_eco_round $::env(ECO_INPUT)
+open_eco_round $::env(ECO_INPUT) edit
 set round $::env(ECO_ROUND)
-
-# The antenna violations of the routed input, read before any edit
-set violations [antenna_violations $report_dir/eco_${round}_input_antennas.rpt]
 
 set snapshot [take_snapshot]
 
@@ -209,15 +206,6 @@ foreach macro $macros {
     }
 }
 puts "macro clock pins given a copy of their driver: $cloned"
-
-# ------------------------------------------------------------------
-# Antenna diodes
-# ------------------------------------------------------------------
-
-# Every pin that broke the antenna rule on the input's wires gets diodes
-# beside it. The net is routed again in this round, and the diodes then
-# carry the charge of whatever route it takes.
-add_antenna_diodes $violations
 
 # ------------------------------------------------------------------
 # Legalization

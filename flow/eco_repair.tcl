@@ -7,7 +7,7 @@
 
 source flow/eco_common.tcl
 
-open_eco_round $::env(ECO_INPUT)
+open_eco_round $::env(ECO_INPUT) repair
 set round $::env(ECO_ROUND)
 
 # Placement estimates stand for the nets that the edit step left without
@@ -17,6 +17,9 @@ foreach corner $::env(ECO_CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 report_figures eco_${round}_start
+
+# The antenna violations of the routed input, served after the repairs
+set violations [antenna_violations $report_dir/eco_${round}_input_antennas.rpt]
 
 # The nets routed in the input, whose guides led to a clean route
 set routed {}
@@ -49,6 +52,14 @@ foreach inst $clock_cells {
     $inst setDoNotTouch 0
 }
 report_figures eco_${round}_timing
+
+# Every pin that broke the antenna rule on the input's wires gets diodes
+# beside it, once the repairs have read the extraction of those wires: put
+# in by the edit step, they took the wires of the longest write buses out
+# of the extraction, and the repair judged them on estimates (run 19's
+# second round read -0.633 ns where sign-off read -1.232 ns).
+add_antenna_diodes $violations
+legalize $snapshot
 
 # ------------------------------------------------------------------
 # Guides and detailed routing
@@ -83,43 +94,11 @@ restore_guides $saved
 set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \
                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_options
-write_db [file rootname $::env(ECO_OUTPUT)]_routed.odb
-
-# ------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------
-
-# A route of every net breaks the antenna rule on nets that it had not
-# broken before (run 18's first round: the diodes served 104 of 114 nets,
-# and 102 others broke it). Each violating pin now gets diodes beside it,
-# and only those nets are routed again, beside the kept wires.
-set violations [antenna_violations $report_dir/eco_${round}_routed_antennas.rpt]
-puts "antenna nets after the route: [dict size $violations]"
-if {[dict size $violations]} {
-    global_route -start_incremental
-    set snapshot [take_snapshot]
-    add_antenna_diodes $violations
-    global_connect
-    legalize $snapshot
-    destroy_changed_wires $snapshot
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $report_dir/eco_${round}_antenna_congestion.rpt
-    if {![route_with_retries $route_options $build_dir/logs/eco_$round.log $::env(ECO_ROUTE_TRIES)]} {
-        puts "the antenna route stopped $::env(ECO_ROUTE_TRIES) times; every net is routed again"
-        destroy_signal_wires
-        detailed_route {*}$route_options
-    }
-}
-
-# ------------------------------------------------------------------
-# Checks
-# ------------------------------------------------------------------
 
 global_connect
 if {![design_is_routed -verbose]} {
     error "design has unrouted nets"
 }
 check_placement -verbose
-puts "antenna violations: [check_antennas -report_file $report_dir/eco_${round}_antennas.rpt]"
 report_design_area
 finish_stage $::env(ECO_OUTPUT)

@@ -32,12 +32,14 @@ export ECO_CLOCK_SPLIT_UM      = 150
 export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export ECO_PIN_DIODES          = 4
 
-# ECO rounds on the routed database. Each round splits long clock
-# leaves, gives far macro clock pins a copy of their driver and puts
-# diodes on the antenna violations, by geometry; extracts that with the kit's rules at three corners (the
-# kit's max, nom and min rules for ss, tt and ff, and the kit's resistance
-# of each cut); repairs slew, load, setup and hold on that extraction;
-# and routes every net again along its guides.
+# ECO rounds on the routed database. Each round splits long clock leaves
+# and gives far macro clock pins a copy of their driver, by geometry;
+# extracts the result at three corners with the kit's rules (max, nom and
+# min for ss, tt and ff) and the kit's resistance of each cut; repairs
+# slew, load, setup and hold on that extraction; puts diodes beside the
+# input's antenna violations; routes every net again, the unchanged ones
+# along their former guides; and then tries a route of only the nets that
+# still break the antenna rule, with diodes beside their pins.
 ECO_ROUNDS                     = 2
 export ECO_CORNERS             = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_RULES                      = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -45,7 +47,6 @@ export EXTRACT_RULES_DIR       = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export EXTRACT_CUT_OHMS        = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_CLOCK_LEAF_UM       = 500
 export ECO_ANTENNA_DIODES      = 2
-export ECO_ROUTE_TRIES         = 4
 
 # Final
 export FILL_CELLS              = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -91,7 +92,8 @@ $(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/detail_route.odb flow/route_repair.t
 	$(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/route_repair.log
 
 # An ECO round: the edit step on the round's input, the extraction of its
-# result at each corner (one process a corner), then the repair step. The
+# result at each corner (one process a corner), the repair step with its
+# route of every net, then the antenna step. The
 # rules are written out for each round, since make uses a pattern rule
 # only once in a chain.
 ECO_SCRIPTS = flow/eco_common.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
@@ -114,8 +116,11 @@ $(BUILD_DIR)/eco_$(1)/extracted: $(BUILD_DIR)/route_eco_$(1)_edit.odb flow/eco_e
 	test $$$$status = 0
 	touch $$@
 
-$(BUILD_DIR)/route_eco_$(1).odb: $(BUILD_DIR)/route_eco_$(1)_edit.odb $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/route_eco_$(1)_routed.odb: $(BUILD_DIR)/route_eco_$(1)_edit.odb $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
 	ECO_ROUND=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log
+
+$(BUILD_DIR)/route_eco_$(1).odb: $(BUILD_DIR)/route_eco_$(1)_routed.odb flow/eco_antenna.tcl $(ECO_SCRIPTS)
+	ECO_ROUND=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@ $$(TIMED) $$(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1)_antenna.log
 endef
 
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(BUILD_DIR)/route_repair.odb,$(BUILD_DIR)/route_eco_$(shell expr $(round) - 1).odb))))
