@@ -100,5 +100,6 @@ if {![design_is_routed -verbose]} {
     error "design has unrouted nets"
 }
 check_placement -verbose
+puts "antenna violations: [check_antennas -report_file $report_dir/eco_${round}_antennas.rpt]"
 report_design_area
 finish_stage $::env(ECO_OUTPUT)

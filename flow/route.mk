@@ -37,9 +37,10 @@ export ECO_PIN_DIODES          = 4
 # extracts the result at three corners with the kit's rules (max, nom and
 # min for ss, tt and ff) and the kit's resistance of each cut; repairs
 # slew, load, setup and hold on that extraction; puts diodes beside the
-# input's antenna violations; routes every net again, the unchanged ones
-# along their former guides; and then tries a route of only the nets that
-# still break the antenna rule, with diodes beside their pins.
+# input's antenna violations; and routes every net again, the unchanged
+# ones along their former guides. A later route of only the nets that
+# still broke the antenna rule took run 19 from 75 antenna nets to 7, but
+# its detours made slews of up to 6.2 ns at ss, and it was taken out.
 ECO_ROUNDS                     = 2
 export ECO_CORNERS             = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_RULES                      = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -92,8 +93,8 @@ $(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/detail_route.odb flow/route_repair.t
 	$(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/route_repair.log
 
 # An ECO round: the edit step on the round's input, the extraction of its
-# result at each corner (one process a corner), the repair step with its
-# route of every net, then the antenna step. The
+# result at each corner (one process a corner), then the repair step with
+# its route of every net. The
 # rules are written out for each round, since make uses a pattern rule
 # only once in a chain.
 ECO_SCRIPTS = flow/eco_common.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
@@ -116,11 +117,8 @@ $(BUILD_DIR)/eco_$(1)/extracted: $(BUILD_DIR)/route_eco_$(1)_edit.odb flow/eco_e
 	test $$$$status = 0
 	touch $$@
 
-$(BUILD_DIR)/route_eco_$(1)_routed.odb: $(BUILD_DIR)/route_eco_$(1)_edit.odb $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/route_eco_$(1).odb: $(BUILD_DIR)/route_eco_$(1)_edit.odb $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
 	ECO_ROUND=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log
-
-$(BUILD_DIR)/route_eco_$(1).odb: $(BUILD_DIR)/route_eco_$(1)_routed.odb flow/eco_antenna.tcl $(ECO_SCRIPTS)
-	ECO_ROUND=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@ $$(TIMED) $$(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1)_antenna.log
 endef
 
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(BUILD_DIR)/route_repair.odb,$(BUILD_DIR)/route_eco_$(shell expr $(round) - 1).odb))))

@@ -44,6 +44,10 @@ runs 2, 3 and 6 and after repair for run 5.
    14   d9d9a63     run 12's route, committed repair stage    sign-off       -1.358    -6.489    0.022      0         0        3,208,141
    15   f8f797e     make ci from a clean clone                global place                                                  
    16   4ec2bd5     make ci from a clean clone                global place                                                  
+   17   46bd488     make signoff from a clean clone           sign-off       -1.358    -6.489    0.022      0         0        3,208,141
+   18   d9d9a63     ECO round with SRAM data pin buffers      ECO round      -5.255    -78.95    -2.194     412       30
+   19   d9d9a63     ECO rounds on run 14's route              sign-off       RUN19WNS  RUN19TNS  RUN19HOLD  0         0        RUN19AREA
+   20   d2c7c97     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -87,6 +91,18 @@ is ``make ci`` from a clean clone of commit f8f797e with an empty home
 folder; it passed in 64 minutes. Run 16 repeated it on commit 4ec2bd5,
 beside run 14's sign-off run, and passed in 73 minutes.
 
+Run 17 is ``make signoff`` from a clean clone of commit 46bd488, every
+stage from synthesis on; its routed databases are byte-for-byte run 14's,
+and so are its sign-off figures. Runs 18 and 19 are ECO rounds on run 14's
+route (``closure.rst``, section 11). Run 18 also buffered far SRAM data
+pins; its figures are sign-off's timing of its first round, whose route
+kept 30 shorts, and the buffers were taken out. Run 19's first round ran
+with the diodes in the edit step (flow of commit d2c7c97, with its antenna
+step as in commit 65c98b9), its second round with the committed
+order (commit 65c98b9), and ``make signoff`` then ran on it. Run 20 is
+``make ci`` from a clean clone of commit d2c7c97 with an empty home folder,
+beside runs 17 and 19; it passed in 76 minutes.
+
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
 at low priority beside run 8s's routing, in 106 minutes. Global placement
@@ -105,6 +121,7 @@ took most of each.
 - ``scan.rst``: the scan chains, the shift simulation and the reset check.
 - ``clock_tree.rst``: the clock trees, their skew and the repair around them.
 - ``closure.rst``: the spread trials, the room step, runs 11 to 14 and the
-  repair after routing.
+  repair after routing, run 17 from a clean clone and the ECO rounds
+  (runs 18 and 19).
 - ``route_repair.rst``: the repair stage's development on run 8s's route.
 - ``routing.rst``: global and detailed routing, GDS and the sign-off run.

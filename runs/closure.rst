@@ -319,3 +319,146 @@ The prefetch of the next advance, the path that the tracking add will join,
 had +4.11 ns of setup slack at ss on the final layout with sign-off's
 parasitics (``u_walker.walking_reg`` to ``u_walker.second_extra[6]_reg``),
 read in a separate timing session of the final database.
+
+10 Run 17: make signoff from a Clean Clone
+==========================================
+
+Run 17 is ``make signoff`` from a clean clone of commit 46bd488 with 8
+threads, every stage from synthesis on. It took 10,284 s (2 h 51 min):
+global placement 3,203 s, design repair 1,159 s, the tree stage 201 s,
+global route 139 s, detailed route 1,280 s, the repair stage 1,577 s, the
+final stage 114 s and the GDS 57 s, then the project's own checks and the
+sign-off run. Its detailed route and repair stage databases are
+byte-for-byte those of run 14, which had begun from run 8's design repair
+and run 8s's stitched database, and its sign-off run wrote the same figures
+to ``signoff.csv``: SIGNOFF OPEN with the same 25 checks passed and the
+same four open. The floorplan check failed on the same 282 cells outside
+the fetch region and the skew check at ss (0.855 ns), so ``make signoff``
+ended with an error, as it should.
+
+11 ECO Rounds
+=============
+
+The repair stage judges its repair on the flow's extraction and then routes
+every net again; sign-off read run 14 0.6 ns worse than the flow had. ECO
+rounds now follow the repair stage. Each round has three steps:
+
+- ``flow/eco_edit.tcl`` splits a clock leaf whose six or more sinks spread
+  over 500 um, giving the half away from the buffer a copy of it, and gives
+  a macro clock pin more than 150 um from its clock buffer or gate a copy of
+  that driver on the same inputs, beside the macro. The line buffers' gates
+  drive both SRAM clock pins, at opposite corners, and their registers.
+- ``flow/eco_extract.tcl`` extracts the result with the kit's OpenRCX rules
+  (max, nom and min for ss, tt and ff) and the kit's resistance of each cut,
+  one process a corner (17 to 27 s each).
+- ``flow/eco_repair.tcl`` reads the three extractions, repairs slew and load
+  with margins of 20%, setup with 0.1 ns and hold with 0.05 ns, puts two
+  diodes beside every pin of the input that broke the antenna rule, routes
+  every net globally, gives the routed nets that the round left as they were
+  their former guides back, and routes every net in detail.
+A fourth step, taken out after run 19 (below), put diodes beside the pins
+that the new route broke and routed only those nets again beside the kept
+wires (``flow/eco_antenna.tcl`` of commit 65c98b9).
+
+Incremental global routing around the repairs stopped repair_timing on a
+route that missed a moved pin (GRT-0703), so the round routes every net
+globally and restores the guides. Extraction in the same session had
+already been ruled out (DRT-1010, section 6).
+
+Run 18 was the first round on run 14's route, and it also buffered every
+SRAM data pin whose driver lay more than 200 um farther than the nearest
+row beside or below its macro: 154 buffers, 105 of them at the north glyph
+banks. The repair took setup from -0.915 to -0.122 ns, but the buffers
+filled the top rows of the channels between the north banks, global routing
+overflowed at 412 points on 77 nets by routing them over the SRAMs, and the
+detailed route left 30 shorts on one net across glyph bank 1. Sign-off's
+timing of that route read setup -5.255 ns, hold -2.194 ns and a clock slew
+of 2,437 ps, on nets of 0.8 to 1.0 pF, and the buffers were taken out. A
+trial of the antenna step on run 18's route took its 112 antenna nets to 17
+in 7 minutes with no pin without access point.
+
+Run 19 is one round on run 14's route without those buffers, with the
+diodes for the input's antenna violations put in by the edit step. The
+edit step split two clock leaves (7 sinks over 628 and 618 um) and copied
+the four line buffer gates for their far clock pins (350 to 818 um). The
+repair step took 2,299 s, most of it in the route of every net, which
+ended with no violation after 11 iterations.
+
+.. table:: Repair step of run 19, kit extraction, three corners
+
+   ======================  ========  =========  ==============
+   Step                    WNS (ns)  Hold (ns)  Slew ss / ff
+   ======================  ========  =========  ==============
+   Start                   -0.992    -0.060     642 / 103
+   After design repair     -1.079    -0.057     156 / 43
+   After timing repair     +0.033    +0.050     181 / 42
+   ======================  ========  =========  ==============
+
+Design repair resized 839 cells and inserted 350 buffers, and timing repair
+inserted 41 buffers. The route of every net then broke the antenna rule on
+108 nets. The antenna step stopped on a pin without access point::
+
+   [ERROR DRT-1231] Pin u_control.style_color\[210\]_reg/RESET_B does not have access point
+
+and a second try in the same session, with that cell's nets unrouted, left
+1,500 shorts, so the step now keeps the full route when its route stops or
+leaves a violation. Sign-off's timing, antenna, equivalence and structure
+checks on run 19's route, against run 14:
+
+.. table:: Sign-off checks of run 19's first round against run 14
+
+   ============================  ==========================  ==========================
+   Figure                        Run 14                      Run 19, round 1
+   ============================  ==========================  ==========================
+   Setup, ss                     -1.358 ns, 20 endpoints     -1.232 ns, 21 endpoints
+   Setup TNS, ss                 -6.489 ns                   -4.874 ns
+   Hold                          +0.022 ns                   +0.049 ns
+   Slew over 0.5 ns, ss/tt/ff    779 / 290 / 114             630 / 250 / 95
+   Worst slew, ss                3.471 ns, bank 0 addr0[0]   4.198 ns, bank 0 addr0[1]
+   Load over, ss                 3                           1 (bank 4 dout1[31])
+   Clock slew over 150 ps, tt    7 pins, 188.9 ps            7 pins, 176.3 ps
+   Antenna nets                  114                         108
+   Equivalence, structure        pass                        pass
+   ============================  ==========================  ==========================
+
+The flow's timing of that route, at the start of a second round, read
+-0.633 ns where sign-off read -1.232 ns. The edit step's diodes had taken
+the 108 violating nets, among them the longest write buses, out of the
+extraction, and the repair had judged them on placement estimates. The
+diodes now go in after the repairs.
+
+Run 19's second round ran with the committed order (commit 65c98b9). Its
+edit step changed nothing: no leaf was left with six sinks over 500 um, and
+every macro clock pin had its driver near.
+
+.. table:: Repair step of run 19's second round, kit extraction, three corners
+
+   ======================  ========  ========  =========  ==============
+   Step                    WNS (ns)  TNS (ns)  Hold (ns)  Slew ss / ff
+   ======================  ========  ========  =========  ==============
+   Start                   -1.075    -2.988    +0.049     630 / 95
+   After design repair     -0.956    -3.422    +0.049     263 / 53
+   After timing repair     +0.077    0         +0.054     267 / 53
+   ======================  ========  ========  =========  ==============
+
+Design repair resized 179 cells and inserted 218 buffers, timing repair
+inserted 18 buffers and one hold buffer, and 108 antenna nets got diodes.
+The round changed 1,125 nets and kept the guides of 44,963. Its route of
+every net ended with no violation after 12 iterations (2,808 s for the
+step), with 75 antenna nets. The antenna step routed those 75 nets again
+beside the kept wires, with no pin without access point this time, and
+ended with no violation after 4 iterations and 7 antenna nets by the
+flow's check (518 s). Sign-off's run on that route (stopped once its
+timing was read) found 7 antenna nets, but the rerouted nets had detoured:
+848 slew misses at ss, the worst 6.191 ns on ``wire47523/A`` beside one of
+the step's diodes, 5 load misses, setup -3.636 ns on 32 endpoints and a
+recovery miss of -0.779 ns on the reset of ``u_control.cycle_count``. The
+antenna step was taken out, and the round ends with its route of every net.
+
+The 267 slew misses left at ss after design repair lie on nets whose
+extracted wire is far longer than their pins' spread: the write buses of
+the north banks in the write strip, and nets through the channels between
+the north banks, such as ``_08928_`` into ``u_desc.cell_3329/S`` (325 um
+between its pins, 441 fF of wire at ss). Design repair buffers a net by its
+Steiner estimate, which sees no detour, so it leaves them; the route of
+every net then detours again in the same crowded strip and channel mouths.
