@@ -46,7 +46,7 @@ runs 2, 3 and 6 and after repair for run 5.
    16   4ec2bd5     make ci from a clean clone                global place                                                  
    17   46bd488     make signoff from a clean clone           sign-off       -1.358    -6.489    0.022      0         0        3,208,141
    18   d9d9a63     ECO round with SRAM data pin buffers      ECO round      -5.255    -78.95    -2.194     412       30
-   19   d9d9a63     ECO rounds on run 14's route              sign-off       RUN19WNS  RUN19TNS  RUN19HOLD  0         0        RUN19AREA
+   19   d9d9a63     ECO rounds on run 14's route              sign-off       -0.937    -5.645    0.053      0         0        3,222,900
    20   d2c7c97     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 

@@ -462,3 +462,70 @@ the north banks, such as ``_08928_`` into ``u_desc.cell_3329/S`` (325 um
 between its pins, 441 fF of wire at ss). Design repair buffers a net by its
 Steiner estimate, which sees no detour, so it leaves them; the route of
 every net then detours again in the same crowded strip and channel mouths.
+
+12 Sign-off Run of Run 19
+=========================
+
+``make signoff`` on run 19 (commit 4a38698, 8 threads, 2,523 s) built the
+final database and the GDS from the second round's route of every net, ran
+the project's own checks and the whole sign-off run, and then the skew
+check on the sign-off run's parasitics.
+
+.. table:: Own checks of run 19's final layout and netlist
+
+   ========================  ======  ==================================================================
+   Check                     Result  Figures
+   ========================  ======  ==================================================================
+   Floorplan and pin sides   fail    46.00% at the floorplan, 52.40% placed; densest fetch window 59.2%;
+                                     282 walker and fetch cells outside the region
+   Scan chains               pass    8 chains of 924, 924, 924, 924, 924, 923, 640 and 70 flops
+   Latency                   pass    16 advancing cycles for every pixel
+   Scan shift simulation     pass    8 chains, 988 bits each, at 50 ns
+   Reset four-state check    pass    5 resets, 11 control outputs known after each
+   Skew, ss                  fail    core 1.028 ns, AXI 0.281 ns, pixel 0.034 ns
+   Skew, tt                  pass    core 0.536 ns, AXI 0.163 ns, pixel 0.021 ns
+   Skew, ff                  pass    core 0.339 ns, AXI 0.108 ns, pixel 0.016 ns
+   ========================  ======  ==================================================================
+
+.. table:: Sign-off figures of run 19 against run 14
+
+   ============================  ==========================  ==========================
+   Figure                        Run 14                      Run 19
+   ============================  ==========================  ==========================
+   Verdict                       OPEN, 25 passed             OPEN, 25 passed
+   Setup, ss                     -1.358 ns, 20 endpoints     -0.937 ns, 27 endpoints
+   Setup TNS, ss                 -6.489 ns                   -5.645 ns
+   Hold                          +0.022 ns                   +0.053 ns
+   Slew over 0.5 ns, ss/tt/ff    779 / 290 / 114             608 / 190 / 70
+   Worst slew, ss                3.471 ns, bank 0 addr0[0]   2.663 ns, bank 0 din0[3]
+   Load over, ss                 3                           1 (bank 4 dout1[30])
+   Clock slew over 150 ps, tt    7 pins, 188.9 ps            7 pins, 172.5 ps
+   Antenna nets                  114                         75
+   Power, tt workload            120.2 mW                    120.7 mW
+   IR drop, VPWR / VGND          0.041% / 0.028%             0.041% / 0.028%
+   Core skew at ss (own check)   0.855 ns                    1.028 ns
+   ============================  ==========================  ==========================
+
+The sign-off run ended::
+
+   OPEN  antenna      0 of 1 items passed, 203 s
+         fail nets: 75 nets break an antenna rule: _00018_ on met4 at u_cache.g_bank[0].u_bank.u_sram/wmask0[0] (ratio 476.13, at most 400.00), ...
+   OPEN  electrical   11 of 19 items passed, 319 s
+         fail slew/func/ss_100C_1v60: 608 pins over; worst u_cache.g_bank[0].u_bank.u_sram/din0[3] 2.663 ns (at most 0.5), ...
+   OPEN  slack        44 of 45 items passed, 321 s
+         fail setup/func/ss_100C_1v60: -0.93739 ns (at least 0), ld_data[3] to u_cache.g_bank[0].u_bank.u_sram/din0[3]; 27 of 12982 endpoints miss, by 5.645 ns in all
+   OPEN  clocks       20 of 22 items passed, 421 s
+         fail slew/func/tt_025C_1v80: 172.48 ps (at most 150), u_cache.g_bank[0].u_bank.read_data[1]_reg/CLK; 7 of 6253 pins over
+   PASS  drc          3 of 3 items passed, 1969 s
+   PASS  lvs          11 of 11 items passed, 1135 s
+   figures: ... cell_area_um2=6.4196e+05 wire_length_um=3.3361e+06 power_mw=120.65 period_ns=12.121 setup_slack_ns=-0.93739 hold_slack_ns=0.052949 ...
+   SIGNOFF OPEN txc (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every open figure moved the right way, and none closed: the worst setup
+path, the worst slews and the worst antenna ratio (20,137 on the net into
+glyph bank 0's ``din0[3]``) are still the north banks' write buses. The
+core skew at ss grew: the latest pin is now line buffer 3's ``clk1``
+(8.171 ns), which stayed on its gate when the gate's copy took ``clk0``,
+and the copied pins are the earliest at tt and ff. The fetch region's
+densest window rose from 55.1% to 59.2%, under the 60% bar, since the
+rounds' buffers and diodes go in without the room step.

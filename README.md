@@ -11,7 +11,7 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 
 ![Final txc layout](runs/txc_place.png)
 
-The picture shows the final layout of run 14 without fill, taps or wires
+The picture shows the final layout of run 19 without fill, taps or wires
 (5.0 by 1.28 mm): glyph banks in two rows of three, line buffers in two rows
 of two, the register file at the west end, the walker and fetch region along
 the glyph cache channel and the keyer, FIFO and pixel side at the east end.
@@ -19,8 +19,10 @@ The regions are outlined in orange.
 
 ## Status
 
-The block is **not signed off**. Figures come from run 14 (RTL d9d9a63, flow
-of commits 90413b6 to 65474d8) unless a row names another run.
+The block is **not signed off**. Figures come from run 19 (RTL d9d9a63; run
+14's route, which run 17 rebuilt byte for byte from a clean clone, then two
+ECO rounds of commits d2c7c97 and 65c98b9, and `make signoff` at commit
+4a38698) unless a row names another run.
 
 Closed in this revision:
 
@@ -31,15 +33,18 @@ Closed in this revision:
   by the project's own shift simulation.
 - Clock trees as planned (feeder, balanced split to eight taps, local trees,
   matched AXI root, pixel tree), with the late gated branches trimmed.
-- Room in the walker and fetch region: its densest 50 um window is 55.1%
-  on the final layout of run 14, under the 60% that the tracking ECO needs.
+- Room in the walker and fetch region: its densest 50 um window is 59.2%
+  on the final layout of run 19, under the 60% that the tracking ECO needs.
 - Global routing with no overflow, detailed routing on met1 to met4 to no
   violation, fill, the final database, DEF, netlist, SPEF and a GDS with the
   kit's macros.
-- A repair stage after detailed routing, on extracted parasitics.
-- `make signoff` runs every stage, the project's own checks and the
-  `signoff` command whole, and records the figures in `runs/signoff.csv`.
-- The project's own checks of the final layout and netlist pass on run 14
+- A repair stage after detailed routing, and ECO rounds after it that
+  repair on the kit's extraction at three corners and route again.
+- `make signoff` runs every stage from a clean checkout, the project's own
+  checks and the `signoff` command whole, and records the figures in
+  `runs/signoff.csv`: run 17 did so from a clean clone of commit 46bd488
+  in 2 h 51 min, and its routed databases are byte for byte run 14's.
+- The project's own checks of the final layout and netlist pass on run 19
   for the scan chains, the scan shift simulation (8 chains, 988 bits each),
   the four-state reset check (5 resets, 11 control outputs known after
   each), latency (16 cycles), utilization and pin sides, and the fetch
@@ -47,43 +52,44 @@ Closed in this revision:
 
 Open:
 
-- The whole `signoff` run on run 14 (`make signoff`, commit 65474d8, 33
-  minutes) ends **SIGNOFF OPEN**. 25 checks pass (lock, design, size,
-  structure, equiv, rtl, crossings, placement, macros, grid, routing, power,
-  ir, drc, lvs, parasitics, corners, sdc, constrained, exceptions, bench,
-  gatesim, coverage, mutants and goals), and four stay open in
-  `signoff/pending` with their figures and causes: slack (setup -1.358 ns at
-  ss on 20 endpoints), electrical (779 slew misses and 3 load misses at ss),
-  clocks (clock slew 188.9 ps at tt on 7 pins) and antenna (114 nets).
+- The whole `signoff` run on run 19 (`make signoff`) ends **SIGNOFF OPEN**.
+  25 checks pass (lock, design, size, structure, equiv, rtl,
+  crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+  parasitics, corners, sdc, constrained, exceptions, bench, gatesim,
+  coverage, mutants and goals), and four stay open in `signoff/pending`
+  with their figures and causes: slack (setup -0.937 ns at ss on 27
+  endpoints), electrical (608 slew misses and 1 load miss at ss), clocks
+  (clock slew 172.5 ps at tt on 7 pins) and antenna (75 nets).
 - The project's skew check on sign-off's parasitics fails at ss (core
-  0.855 ns against 0.6 ns), and its floorplan check fails on the 282 walker
-  and fetch cells outside the fetch region. `make signoff` therefore fails.
+  1.028 ns against 0.6 ns; 0.855 ns in run 14), and its floorplan check fails on the 282
+  walker and fetch cells outside the fetch region. `make signoff` therefore
+  fails.
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
-run 14, and bench, coverage, latency and mutants from `make ci` on a clean
-clone of commit f8f797e (run 15). The runs are listed in `runs/README.rst`
-and described in `runs/closure.rst`.
+run 19 (run 14 for comparison), and bench, coverage, latency and mutants
+from `make ci` on a clean clone of commit f8f797e (run 15). The runs are
+listed in `runs/README.rst` and described in `runs/closure.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, run 8); after the tree and its repair: -0.129 ns (run 12, estimates); repair stage: -0.032 ns before its route, -0.758 ns (TNS -3.05 ns) after it (flow extraction); sign-off: -1.358 ns on 20 of 12,978 endpoints, worst `ld_data[27]` into glyph bank 2's `din0[27]`; clk_axi +3.70 ns and clk_pix +5.77 ns placed (run 8) | runs 8, 12 and 14 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off: +0.022 ns (worst over modes and corners); flow extraction after the repair stage: +0.018 ns | run 14 |
-| Clock skew | 0.6 ns per domain | with sign-off's parasitics: core 0.855 / 0.421 / 0.251 ns at ss / tt / ff, over the limit at ss (latest a capture register of glyph bank 0); AXI 0.276 / 0.160 / 0.106 ns; pixel 0.034 / 0.021 / 0.017 ns. Placement estimates read run 12's tree at 0.468 / 0.234 / 0.167 ns | `make check-skew` |
-| Clock slew | 150 ps | 188.9 ps at tt on 7 of 6,253 clock pins (worst a capture register of glyph bank 0), not met | sign-off `clocks` |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | 779, 290 and 114 pins over 0.5 ns at ss, tt and ff (worst 3.47 ns on glyph bank 0's `addr0[0]`); 3 pins over their load limit at ss; not met | sign-off `electrical` |
-| Routing | met1 to met4, no overflow, clean | global route with no overflow (run 12); detailed route and the repair stage's route with no violation; sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 114 nets over the antenna ratio | run 14 |
-| Power | (workload) | 120.2 mW on the workload at tt, 69.5 mW of it the SRAMs by their Liberty and the specification's macro figures | sign-off `power` |
-| Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir` |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, run 8); after the tree and its repair: -0.129 ns (run 12, estimates); sign-off: -1.358 ns after the repair stage (run 14), -0.937 ns on 27 of 12,982 endpoints (TNS -5.645 ns) after two ECO rounds (run 19), worst `ld_data[3]` into glyph bank 0's `din0[3]`; the second round's repair had reached +0.077 ns on the kit's extraction before its route; clk_axi +3.70 ns and clk_pix +5.77 ns placed (run 8) | runs 8, 12, 14 and 19 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off: +0.053 ns (worst over modes and corners) | run 19 |
+| Clock skew | 0.6 ns per domain | with sign-off's parasitics: core 1.028 / 0.536 / 0.339 ns at ss / tt / ff, over the limit at ss (0.855 / 0.421 / 0.251 ns in run 14); AXI 0.281 / 0.163 / 0.108 ns; pixel 0.034 / 0.021 / 0.016 ns. Placement estimates read run 12's tree at 0.468 / 0.234 / 0.167 ns | `make check-skew`, run 19 |
+| Clock slew | 150 ps | 172.5 ps at tt on 7 of 6,253 clock pins (worst a capture register of glyph bank 0; 188.9 ps in run 14), not met | sign-off `clocks`, run 19 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | 608, 190 and 70 pins over 0.5 ns at ss, tt and ff (worst 2.663 ns on glyph bank 0's `din0[3]`; run 14: 779, 290 and 114, worst 3.47 ns); 1 pin over its load limit at ss (glyph bank 4's `dout1[30]`, 27.93 fF against 27.56 fF); not met | sign-off `electrical`, run 19 |
+| Routing | met1 to met4, no overflow, clean | global routes with no overflow; every detailed route with no violation; sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 75 nets over the antenna ratio (114 in run 14) | run 19 |
+| Power | (workload) | 120.7 mW on the workload at tt | sign-off `power`, run 19 |
+| Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
 | Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
-| Utilization | 46% at the floorplan | 46.00% at the floorplan, 52.15% on the final layout | `make check-floorplan` |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, 52.40% on the final layout | `make check-floorplan`, run 19 |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage`, run 15 |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants`, run 15 |
-| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 55.1% on the final layout of run 14; 282 walker and fetch cells lie outside the region; prefetch of the next advance +4.576 ns placed (run 8), +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 8 and 14 |
+| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 59.2% on the final layout of run 19 (55.1% in run 14; the ECO rounds have no room step); 282 walker and fetch cells lie outside the region; prefetch of the next advance +4.576 ns placed (run 8), +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 8, 14 and 19 |
 
 ## Open items
 
@@ -94,28 +100,42 @@ and described in `runs/closure.rst`.
   buses (`din0`, `addr0`, `wmask0`) run in the write strips between the core
   and the die edge, which hold no rows, so a long write bus cannot be
   repeated near its pins. The worst setup and slew misses lie on these pins
-  of the north banks. Rows between the banks and the core edge would be a
-  floorplan change, which this revision does not make.
-- The detailed router's detours break the antenna rule again after the
-  repair stage's route (114 nets in run 14). Rounds that route only the
-  changed nets with the other wires kept stopped on pins without access
-  points (DRT-1231), so no antenna round runs after the final route.
-- The core clock skew with sign-off's extracted parasitics is 0.855 ns at ss;
-  the tree's trim balances the branches on placement estimates, which read
-  0.468 ns on run 12's tree.
+  of the north banks, and on nets through the channels between them, whose
+  routes detour: design repair buffers by Steiner estimates that see no
+  detour, and each route of every net detours again. Buffers at the far
+  SRAM pins, in the rows beside the banks, overflowed global routing (run
+  18). Rows between the banks and the core edge, or a wider strip, would be
+  a floorplan change, which this revision does not make.
+- 75 nets break the antenna rule after run 19's last route (114 in run 14).
+  Each ECO round puts diodes beside the pins that broke it on its input and
+  routes every net again, which breaks it on others. A step that routed only
+  the violating nets again, beside the kept wires, took the count to 7 but
+  detoured those nets (slews of up to 6.2 ns at ss, setup -3.6 ns) and was
+  taken out; a first try of it had stopped on a pin without access point
+  (DRT-1231).
+- The core clock skew with sign-off's extracted parasitics is 1.028 ns at
+  ss in run 19, against 0.855 ns in run 14: the ECO rounds' copies of the
+  line buffers' clock gates made the copied SRAM clock pins the earliest
+  at tt and ff, and line buffer 3's `clk1`, left on its gate, is the latest
+  at ss (8.171 ns, against 7.142 ns at a keyer register). The tree's trim
+  balances the branches on placement estimates, which read 0.468 ns on run
+  12's tree.
 - 282 walker and fetch cells end outside the fetch region after the spread
   before the clock tree (226 of the descriptor list, median 144 um out).
   Keeping the region groups in the spread held them in but cost 2.3 ns of
   setup (run 13).
-- `make signoff` has not run end to end from a clean checkout. Run 14 began
-  from run 8's design repair, which the present flow rebuilds exactly (every
-  instance compared equal), and from run 8s's stitched database; its clock
-  tree, routes and repair ran with the committed scripts of commits 90413b6
-  to 65474d8, whose later changes to those stages are comments and proc
-  moves only. Global placement ran from a clean clone in run 15 (`make ci`).
+- `make signoff` from a clean checkout ran end to end at commit 46bd488
+  (run 17), before the ECO rounds were added. At the present commit the
+  stages up to the repair stage are unchanged (one procedure of
+  `flow/route_common.tcl` was split in two), and the ECO rounds, final
+  stage and sign-off ran on run 14's route in run 19, not from a clean
+  clone; its first round ran with the diodes in the edit step, which the
+  committed flow puts in after the repairs.
 - Timing-driven global placement takes about an hour, nearly all in the
-  placer's own virtual repair, so CI took 64 and 73 minutes (runs 15 and
-  16, commits f8f797e and 4ec2bd5, both passing) against its 20-minute aim.
+  placer's own virtual repair, so CI took 64, 73 and 76 minutes (runs 15,
+  16 and 20, commits f8f797e, 4ec2bd5 and d2c7c97, all passing) against
+  its 20-minute aim. Later commits change the ECO rounds, which CI does not
+  run, and records.
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the figure is an estimate.
 - The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
@@ -147,7 +167,7 @@ numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/txc.toml --only` those checks |
 | `make synth`, `make floorplan`, `make place` | the front stages, each saving a database under `build/txc` |
-| `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make route-repair`, `make final`, `make gds` | the back stages |
+| `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make route-repair`, `make eco`, `make final`, `make gds` | the back stages (`make eco`: the ECO rounds after the repair stage, `ECO_ROUNDS` of them) |
 | `make check-floorplan`, `make scan-check`, `make check-skew`, `make scan-sim`, `make reset-xcheck`, `make check-latency` | the project's own checks (`runs/checks.rst`, `runs/scan.rst`, `runs/clock_tree.rst`) |
 | `make cell-counts`, `make bench-depths` | synthesis and the bench at DESCRIPTOR_DEPTH 64, 96 and 128 |
 
