@@ -49,21 +49,6 @@ proc pin_point {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The nearest row location beside or below a macro (above it for the
-# south row) for a cell of the given width at a point on the macro
-proc off_macro_point {macro x y width} {
-    global core row_height
-    set box [$macro getBBox]
-    set choices [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] $y] \
-                      [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
-    if {[$box yMax] >= [$core yMax]} {
-        lappend choices [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]]
-    } else {
-        lappend choices [expr {[$box yMax] - $y}] [list $x [$box yMax]]
-    }
-    return [lindex [lsort -integer -stride 2 -index 0 $choices] 1]
-}
-
 set leaf_limit [expr {$::env(ECO_CLOCK_LEAF_UM) * $dbu}]
 set split 0
 foreach net [signal_nets] {

@@ -95,11 +95,6 @@ set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report
                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_options
 
-global_connect
-if {![design_is_routed -verbose]} {
-    error "design has unrouted nets"
-}
-check_placement -verbose
-puts "antenna violations: [check_antennas -report_file $report_dir/eco_${round}_antennas.rpt]"
+check_routed $report_dir/eco_${round}_antennas.rpt
 report_design_area
 finish_stage $::env(ECO_OUTPUT)

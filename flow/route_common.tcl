@@ -118,7 +118,7 @@ proc legalize {snapshot} {
 # such a cell is first moved to the nearest row beside or below the macro,
 # within the legalizer's reach.
 proc move_off_macros {insts} {
-    global macros core row_height
+    global macros
     set moved 0
     foreach inst $insts {
         lassign [$inst getLocation] x y
@@ -127,21 +127,27 @@ proc move_off_macros {insts} {
             if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
                 continue
             }
-            set width [[$inst getMaster] getWidth]
-            set choices [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] $y] \
-                              [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
-            if {[$box yMax] >= [$core yMax]} {
-                lappend choices [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]]
-            } else {
-                lappend choices [expr {[$box yMax] - $y}] [list $x [$box yMax]]
-            }
-            set nearest [lindex [lsort -integer -stride 2 -index 0 $choices] 1]
-            $inst setLocation {*}$nearest
+            $inst setLocation {*}[off_macro_point $macro $x $y [[$inst getMaster] getWidth]]
             incr moved
             break
         }
     }
     puts "cells moved off the macros: $moved"
+}
+
+# The nearest row location beside or below a macro (above it for the
+# south row) for a cell of the given width at a point on the macro
+proc off_macro_point {macro x y width} {
+    global core row_height
+    set box [$macro getBBox]
+    set choices [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] $y] \
+                      [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
+    if {[$box yMax] >= [$core yMax]} {
+        lappend choices [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]]
+    } else {
+        lappend choices [expr {[$box yMax] - $y}] [list $x [$box yMax]]
+    }
+    return [lindex [lsort -integer -stride 2 -index 0 $choices] 1]
 }
 
 proc new_instances {snapshot} {
@@ -162,6 +168,17 @@ proc new_instances {snapshot} {
 proc route_globally {label} {
     global_route -congestion_report_file $::report_dir/route_repair_${label}_congestion.rpt \
         -allow_congestion {*}$::congestion_options
+}
+
+# The checks after a detailed route: supplies joined, every net routed,
+# the placement legal, and the antenna violations counted
+proc check_routed {antenna_report} {
+    global_connect
+    if {![design_is_routed -verbose]} {
+        error "design has unrouted nets"
+    }
+    check_placement -verbose
+    puts "antenna violations: [check_antennas -report_file $antenna_report]"
 }
 
 proc report_figures {label} {

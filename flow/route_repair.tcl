@@ -218,12 +218,7 @@ detailed_route {*}$route_options
 # Checks and figures
 # ------------------------------------------------------------------
 
-global_connect
-if {![design_is_routed -verbose]} {
-    error "design has unrouted nets"
-}
-check_placement -verbose
-puts "antenna violations: [check_antennas -report_file $report_dir/route_repair_antennas.rpt]"
+check_routed $report_dir/route_repair_antennas.rpt
 
 # The database is written ahead of extraction, which rewrites the wires
 # in a form that a later detailed route misreads (DRT-1010, non-orthogonal
