@@ -126,11 +126,11 @@ listed in `runs/README.rst` and described in `runs/closure.rst`.
   setup (run 13).
 - `make signoff` from a clean checkout ran end to end at commit 46bd488
   (run 17), before the ECO rounds were added. At the present commit the
-  stages up to the repair stage are unchanged (one procedure of
-  `flow/route_common.tcl` was split in two), and the ECO rounds, final
-  stage and sign-off ran on run 14's route in run 19, not from a clean
-  clone; its first round ran with the diodes in the edit step, which the
-  committed flow puts in after the repairs.
+  stages up to the repair stage differ from it only in procedures moved
+  into `flow/route_common.tcl` (run on run 19's route, not in a new full
+  run), and the ECO rounds, final stage and sign-off ran on run 14's route
+  in run 19, not from a clean clone; its first round ran with the diodes
+  in the edit step, which the committed flow puts in after the repairs.
 - Timing-driven global placement takes about an hour, nearly all in the
   placer's own virtual repair, so CI took 64, 73 and 76 minutes (runs 15,
   16 and 20, commits f8f797e, 4ec2bd5 and d2c7c97, all passing) against
