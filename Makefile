@@ -202,6 +202,8 @@ ci:
 # The skew check reads sign-off's extracted parasitics: placement estimates
 # read run 8s's core skew at ss as 0.537 ns, its extraction as 0.764 ns.
 # Every check runs, and the target fails at the end if any of them failed.
+# The recipe is one shell line that calls $(MAKE), so 'make -n signoff'
+# runs it too, sign-off run included: read it here instead.
 FINAL_CHECKS = check-latency scan-sim reset-xcheck
 FINAL_ODB    = $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 
