@@ -48,6 +48,7 @@ runs 2, 3 and 6 and after repair for run 5.
    18   d9d9a63     ECO round with SRAM data pin buffers      ECO round      -5.255    -78.95    -2.194     412       30
    19   d9d9a63     ECO rounds on run 14's route              sign-off       -0.937    -5.645    0.053      0         0        3,222,900
    20   d2c7c97     make ci from a clean clone                global place                                                  
+   21   b3a5824     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -101,7 +102,8 @@ with the diodes in the edit step (flow of commit d2c7c97, with its antenna
 step as in commit 65c98b9), its second round with the committed
 order (commit 65c98b9), and ``make signoff`` then ran on it. Run 20 is
 ``make ci`` from a clean clone of commit d2c7c97 with an empty home folder,
-beside runs 17 and 19; it passed in 76 minutes.
+beside runs 17 and 19; it passed in 76 minutes. Run 21 repeated it on
+commit b3a5824, with the ECO rounds in the flow, and passed in 72 minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

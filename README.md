@@ -132,10 +132,9 @@ listed in `runs/README.rst` and described in `runs/closure.rst`.
   in run 19, not from a clean clone; its first round ran with the diodes
   in the edit step, which the committed flow puts in after the repairs.
 - Timing-driven global placement takes about an hour, nearly all in the
-  placer's own virtual repair, so CI took 64, 73 and 76 minutes (runs 15,
-  16 and 20, commits f8f797e, 4ec2bd5 and d2c7c97, all passing) against
-  its 20-minute aim. Later commits change the ECO rounds, which CI does not
-  run, and records.
+  placer's own virtual repair, so CI took 64, 73, 76 and 72 minutes (runs
+  15, 16, 20 and 21, commits f8f797e, 4ec2bd5, d2c7c97 and b3a5824, all
+  passing) against its 20-minute aim.
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the figure is an estimate.
 - The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
