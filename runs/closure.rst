@@ -466,7 +466,7 @@ every net then detours again in the same crowded strip and channel mouths.
 12 Sign-off Run of Run 19
 =========================
 
-``make signoff`` on run 19 (commit 4a38698, 8 threads, 2,523 s) built the
+``make signoff`` on run 19 (commit e7fd67d, 8 threads, 2,523 s) built the
 final database and the GDS from the second round's route of every net, ran
 the project's own checks and the whole sign-off run, and then the skew
 check on the sign-off run's parasitics.

@@ -22,7 +22,7 @@ The regions are outlined in orange.
 The block is **not signed off**. Figures come from run 19 (RTL d9d9a63; run
 14's route, which run 17 rebuilt byte for byte from a clean clone, then two
 ECO rounds of commits d2c7c97 and 65c98b9, and `make signoff` at commit
-4a38698) unless a row names another run.
+e7fd67d) unless a row names another run.
 
 Closed in this revision:
 
