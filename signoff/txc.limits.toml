@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 68000                      # twice the planned 34,000 cells
+cells = 61000                      # twice the planned 30,500 cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -94,3 +94,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_max_line_cycles"
 max = 1940
+
+# Outline fixed at RTL freeze: die 5,045.74 x 1,281.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 6466700
+max = 6466900
