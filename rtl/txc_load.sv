@@ -94,12 +94,21 @@ module txc_load (
   logic       take;
   logic       take_data;
 
-  // a data word waits while the walker reads its tile row
+  // A tile word waits in the write register while the walker reads its
+  // tile row, and a data word waits in the parser while the write
+  // register is held.
+  logic       write_valid;
+  logic [4:0] write_tile;
+  logic [4:0] write_row;
+  logic [2:0] write_bank;
+  logic       write_hold;
+
   assign read_row_below = read_row + 5'd1;
-  assign row_match      = (data_row == read_row) || ((data_row == read_row_below) && (read_row != 5'd31));
-  assign tile_match     = (read_current_valid && (tile_number == read_tile_current))
-                        || (read_next_valid && (tile_number == read_tile_next));
-  assign glyph_hold     = line_drawing && row_match && tile_match;
+  assign row_match      = (write_row == read_row) || ((write_row == read_row_below) && (read_row != 5'd31));
+  assign tile_match     = (read_current_valid && (write_tile == read_tile_current))
+                        || (read_next_valid && (write_tile == read_tile_next));
+  assign write_hold     = line_drawing && row_match && tile_match;
+  assign glyph_hold     = write_valid && write_hold;
 
   // a marked load waits until the queued lists are drawn
   assign drained   = walker_idle && list_empty && !descriptor_valid;
@@ -192,14 +201,36 @@ module txc_load (
   assign glyph_write = data_phase && take_data;
   assign bank        = data_row[0] ? {1'b0, data_word} + 3'd3 : {1'b0, data_word};
 
-  always_comb begin
-    for (int index = 0; index < 6; index++) begin
-      glyph_write_enable[index] = glyph_write && (bank == 3'(index));
+  // Write register beside the load pins: the word, its address and its
+  // bank leave a flop before they fan out to the six banks, and the word
+  // is written in the cycle after the stream gave it, or later while the
+  // walker reads its tile row.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_valid <= 1'b0;
+    end else if (glyph_write) begin
+      write_valid <= 1'b1;
+    end else if (!write_hold) begin
+      write_valid <= 1'b0;
     end
   end
 
-  assign glyph_write_address = {tile_number, data_row[4:1]};
-  assign glyph_write_data    = word;
+  always_ff @(posedge clk) begin
+    if (glyph_write) begin
+      write_tile       <= tile_number;
+      write_row        <= data_row;
+      write_bank       <= bank;
+      glyph_write_data <= word;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      glyph_write_enable[index] = write_valid && !write_hold && (write_bank == 3'(index));
+    end
+  end
+
+  assign glyph_write_address = {write_tile, write_row[4:1]};
 
   // ------------------------------------------------------------------
   // Advance table write
