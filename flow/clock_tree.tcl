@@ -17,8 +17,12 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # legalization packed them into the descriptor list at 101% in a 50 um
 # window, where global routing overflowed. A global placement from the
 # present positions spreads them before the tree, to a density below the
-# placement's that leaves room in the fetch region.
+# placement's that leaves room in the fetch region. The region groups fence
+# it, since without them 282 walker and fetch cells drifted into the gaps
+# between the north banks (run 14).
+make_region_groups
 global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
+destroy_region_groups
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose

@@ -153,8 +153,8 @@ proc check_supplies {} {
 }
 
 # Macros are fixed, inside the core and apart from each other. Each sits on
-# the site grid, except that a macro flush with the top of the core may end
-# off the row grid at its bottom
+# the site grid, except that a macro of the north row may have its top edge
+# on the row grid instead of its bottom
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -178,7 +178,7 @@ proc check_macros {} {
             lappend faults "$name leaves the core"
         }
         if {([$box xMin] - [$core xMin]) % $step_x
-            || (([$box yMin] - [$core yMin]) % $step_y && [$box yMax] != [$core yMax])} {
+            || (([$box yMin] - [$core yMin]) % $step_y && ([$box yMax] - [$core yMin]) % $step_y)} {
             lappend faults "$name is off the site grid"
         }
         foreach other $macros {
@@ -195,6 +195,45 @@ proc check_macros {} {
     }
     if {[llength $faults]} {
         error "illegal macro placement: [join $faults {; }]"
+    }
+}
+
+# ------------------------------------------------------------------
+# Region groups
+# ------------------------------------------------------------------
+
+# The groups fence global placement. The legalizer runs without them, so a
+# later spread makes them again from the units of each region.
+proc make_region_groups {} {
+    set block [ord::get_db_block]
+    set units {fetch FETCH_REGION_UNITS descriptors DESCRIPTOR_REGION_UNITS
+               registers REGISTER_REGION_UNITS east EAST_REGION_UNITS}
+    foreach region [$block getRegions] {
+        set name [$region getName]
+        set prefixes $::env([dict get $units $name])
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach prefix $prefixes {
+                if {[string first $prefix [$inst getName]] == 0} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        puts "region groups: $name $members cells"
+    }
+}
+
+proc destroy_region_groups {} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
     }
 }
 

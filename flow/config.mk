@@ -47,8 +47,16 @@ export CORE_UTILIZATION   = 0.46
 # columns and the length from 46% utilization of the frozen netlist
 export CORE_HEIGHT_UM     = 1224.00
 export CORE_WIDTH_UM      = 5025.50
+export CORE_BOTTOM_UM     = 32.64
+export DIE_HEIGHT_UM      = 1281.64
 export PLACE_SITE         = unithd
+# Margin of the die beyond the core's top edge
 export WRITE_STRIP_UM     = 25
+# Least height of the rows between a macro row and the long edge: about
+# 30 um beside the glyph banks, whose 116 write pins a bank take repeaters,
+# and as much beside the line buffers as leaves their channel 280 um
+export GLYPH_STRIP_UM     = 27
+export LINE_STRIP_UM      = 20
 export LINE_CHANNEL_UM    = 280
 export GLYPH_CHANNEL_UM   = 280
 export MACRO_GAP_UM       = 60
@@ -58,8 +66,11 @@ export EAST_ZONE_MIN_UM   = 600
 export SIDE_MARGIN_UM     = 10
 export GCELL_PITCH_UM     = 6.9
 export MACRO_TOP_OFFSET_UM = 0.8
-export FETCH_REGION_UNITS = u_desc. u_walker. u_align. u_cache.
-export FETCH_REGION_WEST_UM = 150
+export FETCH_REGION_UNITS = u_walker. u_align. u_cache.
+export FETCH_REGION_WEST_UM = 40
+export DESCRIPTOR_REGION_UNITS = u_desc.
+export DESCRIPTOR_REGION_WEST_UM = 450
+export DESCRIPTOR_REGION_HEIGHT_UM = 540
 export REGION_DENSITY = 0.60
 export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
 export REGISTER_REGION_UNITS = u_axi.
@@ -98,6 +109,11 @@ export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 export PLACE_DENSITY    = 0.50
 export SPREAD_DENSITY   = 0.40
 export TIMING_REWEIGHT_OVERFLOW = 30 15
+
+# CI's placement (0) leaves out timing-driven mode, whose virtual repair
+# takes most of an hour. Its database gets a name that no later stage reads.
+export PLACE_TIMING_DRIVEN = 1
+
 export MAX_DISPLACEMENT_UM = 500
 export PLACE_MAX_UTILIZATION = 70
 export MAX_WIRE_LENGTH_UM = 1000

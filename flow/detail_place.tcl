@@ -18,11 +18,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # force the legalizer moved its cells 66 um on average and lengthened the
 # wiring by 80%, without it by 3 um and 3%. The regions stay, the fetch
 # region as the area that later changes to the walker may use.
-foreach region [[ord::get_db_block] getRegions] {
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-    }
-}
+destroy_region_groups
 
 # Cells drawn to the write pins on the far side of a macro can end up over
 # it, hundreds of microns from the nearest free row

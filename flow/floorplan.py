@@ -84,23 +84,23 @@ macro_area = sum(to_um(inst.getMaster().getWidth()) * to_um(inst.getMaster().get
 core_area = (cell_area + macro_area) / float(settings["CORE_UTILIZATION"])
 
 # The core is as tall as the line-store column: two macros, a write strip
-# beside each and the smallest channel between them. The macros sit flush
-# with the core edges, since a sliver of rows under 14 um gets no tap, and
-# the write strips lie between the core and the long edges of the die.
+# of standard-cell rows between each macro and the long edge of the core,
+# and the smallest channel between them. The die adds a margin above and
+# below the core.
 strip = float(settings["WRITE_STRIP_UM"])
+glyph_strip = float(settings["GLYPH_STRIP_UM"])
+line_strip = float(settings["LINE_STRIP_UM"])
 columns = {
-    "line store": 2 * line_height + 2 * strip + float(settings["LINE_CHANNEL_UM"]),
-    "glyph cache": 2 * glyph_height + 2 * strip + float(settings["GLYPH_CHANNEL_UM"]),
+    "line store": 2 * line_height + 2 * line_strip + float(settings["LINE_CHANNEL_UM"]),
+    "glyph cache": 2 * glyph_height + 2 * glyph_strip + float(settings["GLYPH_CHANNEL_UM"]),
 }
 least_height = max(columns.values())
 
 # The routed SRAM rows had their top edges 0.8 um above the 6.9 um global
-# routing grid. The north row meets it at the top of the core and the south
-# glyph row through the core's bottom edge. Both edges lie on the row grid
-# of the die, so the bottom margin (at least one write strip) and the row
-# count are chosen among a few rows to bring both close. With the south glyph
-# tops 1.34 um off, global routing overflowed along them, where the read
-# data pins of the south banks leave the macros on met4.
+# routing grid; with the south glyph tops 1.34 um off, global routing
+# overflowed along them, where the read data pins of the south banks leave
+# the macros on met4. The bottom margin, the row count and the insets of
+# the macro rows are chosen among a few rows to bring the tops close.
 gcell = float(settings["GCELL_PITCH_UM"])
 offset = float(settings["MACRO_TOP_OFFSET_UM"])
 
@@ -118,17 +118,38 @@ bottom_rows, core_rows = min(
     key=lambda choice: (round(grid_miss((choice[0] + choice[1]) * row_height)
                               + grid_miss(choice[0] * row_height + glyph_height), 2), choice[1]))
 
-# Once the outline is fixed, its size is given and only checked
+# Once the outline is fixed, its place and size are given and only checked
 if settings.get("CORE_HEIGHT_UM"):
     core_rows = int(round(float(settings["CORE_HEIGHT_UM"]) / row_height))
+    bottom_rows = int(round(float(settings["CORE_BOTTOM_UM"]) / row_height))
 core_height = core_rows * row_height
 core_y = bottom_rows * row_height
 core_x = snap_up(float(settings["SIDE_MARGIN_UM"]), site_width)
 core_width = snap_up(float(settings.get("CORE_WIDTH_UM") or core_area / core_height), site_width)
+core_top = core_y + core_height
 
 for name, height in columns.items():
     if height > core_height + 1e-6:
         fail(f"the {name} column needs {height:.2f} um and the core is {core_height:.2f} um high (DR-09)")
+
+# Each macro row stands a whole number of rows in from the long edge of the
+# core, so that rows with taps lie between its write pins and the edge and
+# repeaters can stand beside every write pin. Among the insets of at least
+# the write strip that leave the channel its least height, the one whose
+# macro tops lie nearest the routing grid offset is taken.
+def inset_rows(height, least_um, channel, north_only):
+    least = int(math.ceil(least_um / row_height - 1e-9))
+    choices = [rows for rows in range(least, least + 4)
+               if core_height - 2 * height - 2 * rows * row_height >= channel - 1e-6]
+    if not choices:
+        fail(f"no inset of at least {least_um} um leaves a channel of {channel} um")
+    return min(choices, key=lambda rows: (round(grid_miss(core_top - rows * row_height)
+                                                + (0 if north_only else grid_miss(core_y + rows * row_height + height)), 2), rows))
+
+
+glyph_inset = inset_rows(glyph_height, glyph_strip, float(settings["GLYPH_CHANNEL_UM"]), False) * row_height
+line_inset = inset_rows(line_height, line_strip, float(settings["LINE_CHANNEL_UM"]), True) * row_height
+glyph_channel = (core_y + glyph_inset + glyph_height, core_top - glyph_inset - glyph_height)
 
 # ------------------------------------------------------------------
 # Zones along the block
@@ -147,8 +168,7 @@ if east_zone < float(settings["EAST_ZONE_MIN_UM"]):
     fail(f"the east zone is {east_zone:.1f} um, under {settings['EAST_ZONE_MIN_UM']} um")
 
 die_width = core_x + core_width + core_x
-die_height = core_y + core_height + strip
-core_top = core_y + core_height
+die_height = float(settings.get("DIE_HEIGHT_UM") or core_top + strip)
 
 design.evalTclString(
     f"initialize_floorplan -site {settings['PLACE_SITE']}"
@@ -170,11 +190,11 @@ if (core.xMin(), core.yMin(), core.yMax()) != (to_dbu(core_x), to_dbu(core_y), t
 placements = []
 for bank, inst in glyph_banks.items():
     north = bank < 3
-    y = core_top - glyph_height if north else core_y
+    y = core_top - glyph_inset - glyph_height if north else core_y + glyph_inset
     placements.append((inst, glyph_columns[bank % 3], y, "R180" if north else "MY"))
 for bank, inst in line_banks.items():
     north = bank < 2
-    y = core_top - line_height if north else core_y
+    y = core_top - line_inset - line_height if north else core_y + line_inset
     placements.append((inst, line_columns[bank % 2], y, "R180" if north else "MY"))
 
 for inst, x, y, orient in placements:
@@ -186,10 +206,11 @@ for inst, x, y, orient in placements:
 # the write controls: soft blockages over their mouths keep the placer from
 # filling them from the channel.
 mouth = float(settings["GAP_MOUTH_UM"])
+middle = (core_y + core_top) / 2
 north_edges = sorted((x, x + width, y) for inst, x, y, _ in placements
-                     for width in [to_um(inst.getMaster().getWidth())] if y > core_y)
+                     for width in [to_um(inst.getMaster().getWidth())] if y > middle)
 south_edges = sorted((x, x + width, y + to_um(inst.getMaster().getHeight())) for inst, x, y, _ in placements
-                     for width in [to_um(inst.getMaster().getWidth())] if y == core_y)
+                     for width in [to_um(inst.getMaster().getWidth())] if y < middle)
 for edges, north in ((north_edges, True), (south_edges, False)):
     for (_, west_end, west_face), (east_start, _, east_face) in zip(edges, edges[1:]):
         face = max(west_face, east_face) if north else min(west_face, east_face)
@@ -227,19 +248,29 @@ def make_region(name, prefixes, boxes):
           f" {len(cells)} cells, {100 * density:.1f}% density")
 
 
-# The walker, the descriptor list, the aligner and the bank capture
-# registers share the glyph-cache channel from a little west of column 0.
-# The region stays under its density limit, so that a later change can add
+# The walker and fetch region is two boxes side by side: the descriptor
+# list's storage in the west zone beside the walker, centred on the glyph
+# channel and taller than it, since the list is about a third of the
+# region's cells, and the walker, the aligner and the bank capture
+# registers in the channel from a little west of column 0. The gaps between
+# the banks keep their tracks for the read addresses and the write buses.
+# Each box stays under its density limit, so that a later change can add
 # cells there without moving anything outside it. Global placement fences a
-# region by its bounding box, so the region is one box.
+# region by its bounding box, so each region is one box.
+fetch_west = glyph_x - float(settings["FETCH_REGION_WEST_UM"])
+descriptor_west = glyph_x - float(settings["DESCRIPTOR_REGION_WEST_UM"])
+channel_middle = (glyph_channel[0] + glyph_channel[1]) / 2
+descriptor_half = float(settings["DESCRIPTOR_REGION_HEIGHT_UM"]) / 2
+make_region("descriptors", settings["DESCRIPTOR_REGION_UNITS"], [
+    (descriptor_west, channel_middle - descriptor_half, fetch_west, channel_middle + descriptor_half)])
 make_region("fetch", settings["FETCH_REGION_UNITS"], [
-    (glyph_x - float(settings["FETCH_REGION_WEST_UM"]), core_y + glyph_height, glyph_end, core_top - glyph_height)])
+    (fetch_west, glyph_channel[0], glyph_end, glyph_channel[1])])
 
 # The register file stays in the west zone beside its AXI pins. Left free,
 # its 512 style-color flops followed their shadow copies east, and every
 # write crossed the block within half a clk_axi period of the port.
 make_region("registers", settings["REGISTER_REGION_UNITS"], [
-    (core_x, core_y, glyph_x - float(settings["FETCH_REGION_WEST_UM"]), core_top)])
+    (core_x, core_y, descriptor_west, core_top)])
 
 # The keyer, the output FIFO and the pixel side fill the east zone. The
 # shadow style colors go with them: they feed the keyer's and the
@@ -319,12 +350,14 @@ print(f"floorplan: die {die_width:.2f} x {die_height:.2f} um, core {core_width:.
       f" at ({core_x:.2f}, {core_y:.2f}), {core_rows} rows")
 print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target utilization"
       f" {settings['CORE_UTILIZATION']}")
-print(f"floorplan: channel {core_height - 2 * glyph_height:.2f} um in the glyph cache,"
-      f" {core_height - 2 * line_height:.2f} um in the line store")
+print(f"floorplan: glyph banks {glyph_inset:.2f} um and line buffers {line_inset:.2f} um in from the core's long edges")
+print(f"floorplan: channel {glyph_channel[1] - glyph_channel[0]:.2f} um in the glyph cache,"
+      f" {core_height - 2 * line_height - 2 * line_inset:.2f} um in the line store")
 print(f"floorplan: zones west {glyph_x - core_x:.1f}, glyph cache {glyph_end - glyph_x:.1f},"
       f" line store {line_end - line_x:.1f}, east {east_zone:.1f} um")
-print(f"floorplan: north tops {grid_miss(core_top):.2f} um and south glyph tops"
-      f" {grid_miss(core_y + glyph_height):.2f} um off the routing grid offset")
+print(f"floorplan: north glyph tops {grid_miss(core_top - glyph_inset):.2f} um, south glyph tops"
+      f" {grid_miss(core_y + glyph_inset + glyph_height):.2f} um and north line tops"
+      f" {grid_miss(core_top - line_inset):.2f} um off the routing grid offset")
 for inst, x, y, orient in placements:
     print(f"floorplan: {inst.getName():36s} {orient:5s} at ({x:.2f}, {y:.2f})")
 print(design.evalTclString("report_design_area"))

@@ -109,6 +109,8 @@ def pins_center(inst, prefix):
     return (sum(map(middle_x, boxes)) / len(boxes), sum(map(middle_y, boxes)) / len(boxes))
 
 
+taps = [inst for inst in block.getInsts() if inst.getMaster().getName() == settings["TAP_CELL"]]
+row_height = um(block.getRows()[0].getSite().getHeight())
 rows = {}
 for inst in macros:
     name = inst.getName()
@@ -125,10 +127,25 @@ for inst in macros:
     expected = "R180" if north else "MY"
     check(inst.getOrient() == expected, f"{name} is {inst.getOrient()}, not {expected}")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{name} is not fixed")
-    if north:
-        check(box.yMax() == core.yMax(), f"{name} is not flush with the top of the core")
-    else:
-        check(box.yMin() == core.yMin(), f"{name} is not flush with the bottom of the core")
+    # rows with taps between the write pins and the long edge
+    strip_low, strip_high = (box.yMax(), core.yMax()) if north else (core.yMin(), box.yMin())
+    least = float(settings["GLYPH_STRIP_UM" if master == glyph_master else "LINE_STRIP_UM"])
+    if check(um(strip_high - strip_low) >= least - 0.005,
+             f"{name} stands {um(strip_high - strip_low):.2f} um from the long edge, under {least} um"):
+        strip_rows = [row for row in block.getRows()
+                      if strip_low <= row.getBBox().yMin() and row.getBBox().yMax() <= strip_high
+                      and row.getBBox().xMin() <= box.xMin() and box.xMax() <= row.getBBox().xMax()]
+        # the row beside the macro may be cut by its halo
+        check(len(strip_rows) * row_height >= least - row_height - 0.005,
+              f"{name} has {len(strip_rows)} whole rows between it and the long edge")
+        row_taps = {}
+        for tap in taps:
+            tap_box = tap.getBBox()
+            if strip_low <= tap_box.yMin() and tap_box.yMax() <= strip_high and box.xMin() <= tap_box.xMin() <= box.xMax():
+                row_taps[tap_box.yMin()] = row_taps.get(tap_box.yMin(), 0) + 1
+        least_taps = int(um(box.xMax() - box.xMin()) / (2 * float(settings["TAP_DISTANCE_UM"])))
+        check(len(row_taps) == len(strip_rows) and min(row_taps.values(), default=0) >= least_taps,
+              f"{name} has taps in {len(row_taps)} of its {len(strip_rows)} strip rows")
     rows.setdefault((master, north), []).append((box.xMin(), bank, name))
 
     # read port to the channel, read address to the west
@@ -158,8 +175,9 @@ check(glyph_east < line_west, "the line store does not lie east of the glyph cac
 # ------------------------------------------------------------------
 
 soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+middle = (core.yMin() + core.yMax()) / 2
 gaps = sum(len(members) - 1 for members in
-           [[box for box in all_boxes if (box.yMax() == core.yMax()) == north] for north in (True, False)])
+           [[box for box in all_boxes if (box.yMin() > middle) == north] for north in (True, False)])
 check(len(soft) >= gaps, f"{len(soft)} soft blockages for {gaps} gaps between macros")
 for blockage in soft:
     box = blockage.getBBox()
@@ -169,24 +187,36 @@ for blockage in soft:
 # The legalizer may push a fetch cell a little past the region's edge
 edge_margin = 20 * dbu
 
-region = block.findRegion("fetch")
-if check(region is not None, "there is no fetch region"):
+def inside(inst, boundaries):
+    box = inst.getBBox()
+    return any(boundary.xMin() - edge_margin <= box.xMin() and box.xMax() <= boundary.xMax() + edge_margin
+               and boundary.yMin() - edge_margin <= box.yMin() and box.yMax() <= boundary.yMax() + edge_margin
+               for boundary in boundaries)
+
+
+# every cell of a region's units inside its region
+region_units = {"fetch": "FETCH_REGION_UNITS", "descriptors": "DESCRIPTOR_REGION_UNITS",
+                "registers": "REGISTER_REGION_UNITS", "east": "EAST_REGION_UNITS"}
+for region_name, variable in region_units.items():
+    region = block.findRegion(region_name)
+    if not check(region is not None, f"there is no {region_name} region"):
+        continue
     boundaries = list(region.getBoundaries())
-    prefixes = tuple(settings["FETCH_REGION_UNITS"].split())
-    fetch_cells = [inst for inst in block.getInsts() if inst.getName().startswith(prefixes) and not inst.getMaster().isBlock()]
-    outside = [inst.getName() for inst in fetch_cells
-               if not any(boundary.xMin() - edge_margin <= inst.getBBox().xMin()
-                          and inst.getBBox().xMax() <= boundary.xMax() + edge_margin
-                          and boundary.yMin() - edge_margin <= inst.getBBox().yMin()
-                          and inst.getBBox().yMax() <= boundary.yMax() + edge_margin
-                          for boundary in boundaries)]
-    check(fetch_cells, "no walker or fetch cell found")
-    check(not outside, f"{len(outside)} walker and fetch cells lie outside the region, first {outside[:3]}")
+    prefixes = tuple(settings[variable].split())
+    members = [inst for inst in block.getInsts() if inst.getName().startswith(prefixes) and not inst.getMaster().isBlock()]
+    outside = [inst.getName() for inst in members if not inside(inst, boundaries)]
+    check(members, f"no cell of the {region_name} region found")
+    check(not outside, f"{len(outside)} of {len(members)} {region_name} cells lie outside the region, first {outside[:3]}")
+
+# The walker and fetch region is the fetch and descriptor boxes together
+fetch_regions = [block.findRegion(name) for name in ("fetch", "descriptors")]
+if all(fetch_regions):
+    boundaries = [boundary for region in fetch_regions for boundary in region.getBoundaries()]
     region_area = sum(area(boundary) for boundary in boundaries)
     used = sum(overlap(inst.getBBox(), boundary.xMin(), boundary.yMin(), boundary.xMax(), boundary.yMax())
                for boundary in boundaries for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_fill(inst))
     density = used / region_area
-    check(density < float(settings["REGION_DENSITY"]), f"the fetch region is {100 * density:.1f}% full")
+    check(density < float(settings["REGION_DENSITY"]), f"the walker and fetch region is {100 * density:.1f}% full")
 
     # densest 50 um window, which the ECO room needs under the same limit;
     # each cell counts in the window of its lower left corner
@@ -199,10 +229,10 @@ if check(region is not None, "there is no fetch region"):
         key = (box.xMin() // window, box.yMin() // window)
         bins[key] = bins.get(key, 0.0) + inst_area(inst)
     densest = max(bins.values(), default=0.0) / (um(window) ** 2)
-    notes.append(f"fetch region {len(fetch_cells)} walker and fetch cells, {100 * density:.1f}% full,"
-                 f" densest 50 um window {100 * densest:.1f}%")
+    notes.append(f"walker and fetch region {100 * density:.1f}% full, densest 50 um window {100 * densest:.1f}%")
     check(densest < float(settings["REGION_DENSITY"]),
-          f"the fetch region's densest 50 um window is {100 * densest:.1f}% full, over {100 * float(settings['REGION_DENSITY']):.0f}%")
+          f"the walker and fetch region's densest 50 um window is {100 * densest:.1f}% full,"
+          f" over {100 * float(settings['REGION_DENSITY']):.0f}%")
 
 # ------------------------------------------------------------------
 # Pins
