@@ -18,6 +18,14 @@ export CLOCK_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_PAD_STAGE_NS        = 0.3
 export CLOCK_LEAF_WINDOW_NS      = 0.40
 export CLOCK_TRIM_NS             = 0.50
+export CLOCK_MACRO_BUFFER_UM     = 150
+export CLOCK_MACRO_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_8
+
+# Scan enable and reset trees: pins and span of a leaf buffer, and the cells
+export FANOUT_TREE_SINKS         = 32
+export FANOUT_TREE_SPAN_UM       = 300
+export FANOUT_LEAF_CELL          = sky130_fd_sc_hd__buf_6
+export FANOUT_BRANCH_CELL        = sky130_fd_sc_hd__buf_8
 
 # ------------------------------------------------------------------
 # Timing repair

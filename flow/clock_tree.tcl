@@ -27,6 +27,171 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose
 
+# ------------------------------------------------------------------
+# Scan enable and reset trees
+# ------------------------------------------------------------------
+
+# Design repair strings the scan enable and the synchronized resets
+# through chains of small buffers, which reach the far flops late and
+# leave recovery to repair. Their buffers are taken out and each net is
+# built again as a tree: the sinks are halved along the longer side of
+# their box into four groups at each level, with a buffer at the middle
+# of each group, until a group has few enough pins within a small enough
+# span for one buffer. A group of few pins spread wide adds no level: its
+# leaf buffers hang on the net above it.
+proc is_plain_buffer {inst} {
+    return [regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# The pins below a net, through buffers
+proc buffered_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_plain_buffer $inst] && ![llength [[[$inst findITerm X] getNet] getBTerms]]} {
+            lappend sinks {*}[buffered_sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# The buffers below a net are destroyed; returns the pins that they drove
+proc unbuffer {net} {
+    set sinks {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_plain_buffer $inst] && ![llength [[[$inst findITerm X] getNet] getBTerms]]} {
+            lappend buffers $inst
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm X] getNet]
+        lappend sinks {*}[unbuffer $output]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    return $sinks
+}
+
+proc iterm_point {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+# Halves a group of pins at the median along the longer side of its box
+proc halve {group} {
+    set xs [lmap iterm $group {lindex [iterm_point $iterm] 0}]
+    set ys [lmap iterm $group {lindex [iterm_point $iterm] 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $group {list [lindex [iterm_point $iterm] $index] $iterm}]]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lmap item [lrange $sorted 0 [expr {$middle - 1}]] {lindex $item 1}] \
+                 [lmap item [lrange $sorted $middle end] {lindex $item 1}]]
+}
+
+# A group fits one buffer when it has few pins and spans little
+proc fits_leaf {group} {
+    set xs [lmap iterm $group {lindex [iterm_point $iterm] 0}]
+    set ys [lmap iterm $group {lindex [iterm_point $iterm] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {[llength $group] <= $::env(FANOUT_TREE_SINKS) && $span <= $::env(FANOUT_TREE_SPAN_UM) * $::micron}]
+}
+
+proc build_tree {net sinks name} {
+    global block fanout_count
+    if {[llength $sinks] < 2 || [fits_leaf $sinks]} {
+        foreach iterm $sinks {
+            $iterm connect $net
+        }
+        return
+    }
+    set halves [halve $sinks]
+    foreach group [concat [halve [lindex $halves 0]] [halve [lindex $halves 1]]] {
+        if {![llength $group]} continue
+        set leaf [expr {[llength $group] < 2 || [fits_leaf $group]}]
+        # a few pins spread wide hang their leaves on this net
+        if {!$leaf && [llength $group] <= $::env(FANOUT_TREE_SINKS)} {
+            build_tree $net $group $name
+            continue
+        }
+        set master [[ord::get_db] findMaster [expr {$leaf ? $::env(FANOUT_LEAF_CELL) : $::env(FANOUT_BRANCH_CELL)}]]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [iterm_point $iterm] point_x point_y
+            incr x $point_x
+            incr y $point_y
+        }
+        set buffer [odb::dbInst_create $block $master ${name}_[incr fanout_count]]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block ${name}_${fanout_count}_out]
+        [$buffer findITerm X] connect $output
+        build_tree $output $group $name
+    }
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set fanout_count 0
+
+# The scan enable tree starts below the port buffer
+set roots {}
+set scan_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+set port_loads {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend port_loads $iterm
+    }
+}
+if {[llength $port_loads] == 1 && [is_plain_buffer [[lindex $port_loads 0] getInst]]} {
+    set scan_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+lappend roots $scan_net scan_enable_tree
+
+# A reset tree starts at the first cell ahead of the flops' reset pins that
+# is not a buffer. Resets from a port or a tie keep their buffers.
+set root_names [list [$scan_net getName]]
+foreach inst [$block getInsts] {
+    foreach pin_name {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_plain_buffer [$driver getInst]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $::env(TIE_CELL)} continue
+        if {[$net getName] ni $root_names} {
+            lappend roots $net reset_tree
+            lappend root_names [$net getName]
+        }
+    }
+}
+
+foreach {net label} $roots {
+    set count [llength [buffered_sinks $net]]
+    if {$count <= $::env(FANOUT_TREE_SINKS)} continue
+    build_tree $net [unbuffer $net] $label
+    puts "fanout tree: [$net getName], $count sinks, $fanout_count buffers so far"
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+check_placement -verbose
+
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -360,7 +525,21 @@ puts [format "clock trunk: AXI chain of %d stages ends at x %.0f um, registers c
 # Local trees
 # ------------------------------------------------------------------
 
-set tree_nets [list $axi_tap_net [$block findNet clk_pix]]
+# The pixel clock's port drives one buffer beside it, which drives the
+# wire to the tree's root: on the port's own weak driver that wire took
+# 0.56 ns at ss (run 14)
+lassign [port_location clk_pix] pix_x pix_y
+set pix_net [$block findNet clk_pix]
+set pix_sinks {}
+foreach iterm [$pix_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend pix_sinks $iterm
+    }
+}
+set pix_root [trunk_buffer clock_pix_port $pix_net [expr {min($pix_x - $::env(CLOCK_PIN_BUFFER_UM), $core_high - 5)}] $pix_y]
+move_sinks $pix_sinks $pix_root
+
+set tree_nets [list $axi_tap_net $pix_root]
 foreach name $register_names {
     if {$name ne "" && [llength [[$block findNet $name] getITerms]] > 1} {
         lappend tree_nets [$block findNet $name]
@@ -383,6 +562,53 @@ foreach {iterm net_name} $held_sinks {
     set leaf [nearest_net $iterm [leaf_nets $root]]
     $iterm connect $leaf
     puts "clock trunk: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# A macro clock pin far from its driver gets a clock buffer of its own
+# beside it, on the root of its tree: the tap for the write clocks, the
+# gate for the read and line buffer clocks. The balance below pads that
+# branch like any other. Copies made after the tree (runs 14 to 19) moved
+# the SRAM arrivals by up to 0.7 ns after the balance.
+set macro_buffers 0
+set macro_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER_CELL)]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $::env(CLOCK_MACRO_BUFFER_UM) * $micron} continue
+        set root [$iterm getNet]
+        set gate [string match $::env(CLOCK_GATE_CELLS) [[$driver_inst getMaster] getName]]
+        while {!$gate} {
+            set input [[[$root getFirstOutput] getInst] findITerm A]
+            set upstream [[$input getNet] getFirstOutput]
+            if {[[$input getNet] getName] in $tap_names || $upstream eq "NULL"
+                || [string match clock_core_tap_* [[$upstream getInst] getName]]
+                || [string match $::env(CLOCK_GATE_CELLS) [[[$upstream getInst] getMaster] getName]]} {
+                set root [$input getNet]
+                break
+            }
+            set root [$input getNet]
+        }
+        set name clock_macro_[incr macro_buffers]
+        set buffer [odb::dbInst_create $block $macro_master $name]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $root
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        puts [format "clock macro buffer: %s/%s, %.0f um from %s, on %s" [$macro getName] [[$iterm getMTerm] getName] \
+                  [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($micron)}] [$driver_inst getName] [$root getName]]
+    }
 }
 
 # ------------------------------------------------------------------

@@ -1,8 +1,6 @@
 # ------------------------------------------------------------------
 # eco_repair.tcl
-# Second step of an ECO round on the routed txc: slew, load, setup and
-# hold repair on the kit's extraction at three corners, then a detailed
-# route of every net along its guides
+# ECO round on the routed txc: repair on extraction, incremental route
 # ------------------------------------------------------------------
 
 source flow/eco_common.tcl
@@ -20,6 +18,7 @@ report_figures eco_${round}_start
 
 # The antenna violations of the routed input, served after the repairs
 set violations [antenna_violations $report_dir/eco_${round}_input_antennas.rpt]
+puts "antenna nets of the input: [dict size $violations]"
 
 # The nets routed in the input, whose guides led to a clean route
 set routed {}
@@ -62,18 +61,15 @@ add_antenna_diodes $violations
 legalize $snapshot
 
 # ------------------------------------------------------------------
-# Guides and detailed routing
+# Incremental routing
 # ------------------------------------------------------------------
 
+# Only the nets that the round changed lose their wires and are routed
+# again, so every other net keeps the wires that the extraction measured.
 # The repairs run without the incremental global router, which stopped
-# repair_timing on a route that missed a moved pin (GRT-0703), and whose
-# routes for the edit step's new nets crossed an SRAM where the write
-# strip was full (30 shorts in run 18's first round). Every net is routed
-# globally after the repairs, and the routed nets that the round left as
-# they were get their former guides back. Every wire is then destroyed
-# and each net routed again along its guides: routing only the changed
-# nets beside kept wires stopped on pins without access points (DRT-1231)
-# in run 12.
+# repair_timing on a route that missed a moved pin (GRT-0703): every net is
+# routed globally after them, and the unchanged nets get their former
+# guides back.
 global_connect
 check_placement -verbose
 set changed {}
@@ -88,7 +84,7 @@ foreach net [signal_nets] {
 }
 puts "nets changed by the repair: [dict size $changed], routed nets kept: [llength $kept]"
 set saved [save_guides $kept]
-destroy_signal_wires
+destroy_changed_wires $snapshot
 route_globally eco_$round
 restore_guides $saved
 set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \

@@ -11,6 +11,7 @@ apply_dont_use REPAIR_DONT_USE
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_layers
+free_test_inputs
 
 # A tie cell that abuts some cells breaks the kit's npc.2 rule, and the
 # antenna diodes are legalized around it
@@ -39,6 +40,39 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# ------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------
+
+# Slew, load, setup and hold are repaired on the routes' parasitics, ahead
+# of detailed routing, so that the routed database needs only a few
+# changes. Design repair on Steiner estimates left the detoured write buses
+# at 3.5 ns of slew in run 14. Sign-off extracts with the kit's worst-case
+# rules, about a tenth above these estimates, hence the margins. The clock
+# trees stay as built.
+apply_dont_use CLOCK_REPAIR_DONT_USE
+set clock_cells [hold_clock_buffers]
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+    -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+check_placement -verbose
+
+# The repaired netlist is routed again from scratch: the incremental
+# router stopped repair_timing on a route that missed a moved pin
+# (GRT-0703)
+global_route -congestion_report_file $report_dir/global_route_repaired_congestion.rpt -verbose {*}$congestion_options
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators > $report_dir/global_route_limits.rpt
 
 # ------------------------------------------------------------------
 # Antennas

@@ -14,39 +14,32 @@ export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
 export ROUTE_ALLOW_CONGESTION  = 0
 export ROUTE_CONGESTION_ITERATIONS = 50
+export ROUTE_SLEW_MARGIN       = 20
+export ROUTE_CAP_MARGIN        = 20
+export ROUTE_SETUP_MARGIN_NS   = 0.10
+export ROUTE_HOLD_MARGIN_NS    = 0.05
 
 # Detailed route
 export DETAIL_ROUTE_ITERATIONS = 40
 
-# Repair after routing: margins on slew and load for sign-off's extraction,
-# setup and hold margins, the distance beyond which a macro clock pin or a
-# clock port gets its own clock buffer, and the diodes put beside a pin that
-# repair_antennas cannot serve. Larger margins did not serve: with 40% on
-# slew and load the repair crashed, and with 0.5 ns of setup margin the
-# setup repair stopped at -1.007 ns where 0.1 ns had reached -0.032 ns.
+# ECO rounds on the routed database. Each round extracts its input at
+# three corners with the kit's rules (max, nom and min for ss, tt and ff)
+# and the kit's resistance of each cut; repairs slew, load, setup and hold
+# on that extraction with margins for the rules' spread and the clock
+# trees held; puts diodes beside the input's antenna violations; and
+# routes again only the nets that it changed, beside the kept wires of
+# every other net. Larger margins did not serve: with 40% on slew and load
+# the repair crashed, and with 0.5 ns of setup margin the setup repair
+# stopped at -1.007 ns where 0.1 ns had reached -0.032 ns.
+ECO_ROUNDS                     = 2
 export ECO_SLEW_MARGIN         = 20
 export ECO_CAP_MARGIN          = 20
 export ECO_SETUP_MARGIN_NS     = 0.10
 export ECO_HOLD_MARGIN_NS      = 0.05
-export ECO_CLOCK_SPLIT_UM      = 150
-export ECO_CLOCK_SPLIT_CELL    = sky130_fd_sc_hd__clkbuf_16
-export ECO_PIN_DIODES          = 4
-
-# ECO rounds on the routed database. Each round splits long clock leaves
-# and gives far macro clock pins a copy of their driver, by geometry;
-# extracts the result at three corners with the kit's rules (max, nom and
-# min for ss, tt and ff) and the kit's resistance of each cut; repairs
-# slew, load, setup and hold on that extraction; puts diodes beside the
-# input's antenna violations; and routes every net again, the unchanged
-# ones along their former guides. A later route of only the nets that
-# still broke the antenna rule took run 19 from 75 antenna nets to 7, but
-# its detours made slews of up to 6.2 ns at ss, and it was taken out.
-ECO_ROUNDS                     = 2
 export ECO_CORNERS             = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_RULES                      = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 export EXTRACT_RULES_DIR       = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export EXTRACT_CUT_OHMS        = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
-export ECO_CLOCK_LEAF_UM       = 500
 export ECO_ANTENNA_DIODES      = 2
 
 # Final
@@ -64,17 +57,15 @@ export SRAM_GDS                = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: global-route detail-route route-repair eco final gds
+.PHONY: global-route detail-route eco final gds
 
 global-route: $(BUILD_DIR)/global_route.odb
 
 detail-route: $(BUILD_DIR)/detail_route.odb
 
-route-repair: $(BUILD_DIR)/route_repair.odb
-
 # The routed database that the final stage reads: the last ECO round's
 ECO_ODBS   = $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(BUILD_DIR)/route_eco_$(round).odb)
-ROUTED_ODB = $(if $(ECO_ODBS),$(lastword $(ECO_ODBS)),$(BUILD_DIR)/route_repair.odb)
+ROUTED_ODB = $(if $(ECO_ODBS),$(lastword $(ECO_ODBS)),$(BUILD_DIR)/detail_route.odb)
 export ROUTED_ODB
 
 eco: $(ROUTED_ODB)
@@ -89,21 +80,14 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/clock_tree.odb flow/global_route.tcl
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
 
-$(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/detail_route.odb flow/route_repair.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
-	$(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/route_repair.log
-
-# An ECO round: the edit step on the round's input, the extraction of its
-# result at each corner (one process a corner), then the repair step with
-# its route of every net. The
-# rules are written out for each round, since make uses a pattern rule
-# only once in a chain.
+# An ECO round: the extraction of its input at each corner (one process a
+# corner), then the repair and the route of the changed nets. The rules
+# are written out for each round, since make uses a pattern rule only once
+# in a chain.
 ECO_SCRIPTS = flow/eco_common.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
 
 define eco_round
-$(BUILD_DIR)/route_eco_$(1)_edit.odb: $(2) flow/eco_edit.tcl $(ECO_SCRIPTS)
-	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$$@ $$(TIMED) $$(OPENROAD) flow/eco_edit.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1)_edit.log
-
-$(BUILD_DIR)/eco_$(1)/extracted: $(BUILD_DIR)/route_eco_$(1)_edit.odb flow/eco_extract.tcl
+$(BUILD_DIR)/eco_$(1)/extracted: $(2) flow/eco_extract.tcl
 	mkdir -p $$(@D)
 	pids=""; \
 	for item in $$(ECO_RULES); do \
@@ -117,11 +101,11 @@ $(BUILD_DIR)/eco_$(1)/extracted: $(BUILD_DIR)/route_eco_$(1)_edit.odb flow/eco_e
 	test $$$$status = 0
 	touch $$@
 
-$(BUILD_DIR)/route_eco_$(1).odb: $(BUILD_DIR)/route_eco_$(1)_edit.odb $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
-	ECO_ROUND=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log
+$(BUILD_DIR)/route_eco_$(1).odb: $(2) $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
+	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log
 endef
 
-$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(BUILD_DIR)/route_repair.odb,$(BUILD_DIR)/route_eco_$(shell expr $(round) - 1).odb))))
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(BUILD_DIR)/detail_route.odb,$(BUILD_DIR)/route_eco_$(shell expr $(round) - 1).odb))))
 
 $(FINAL_DIR)/$(DESIGN_NAME).odb: $(ROUTED_ODB) flow/finish.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log

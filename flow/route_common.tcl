@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set diode_count  0
-set diode_prefix route_repair_diode
+set diode_prefix route_diode
 
 # ------------------------------------------------------------------
 # Change tracking
@@ -114,9 +114,8 @@ proc legalize {snapshot} {
 }
 
 # Repair buffers and diodes are put on their Steiner points or pins, which
-# can lie on an SRAM. The macros sit flush with the core's long edges, so
-# such a cell is first moved to the nearest row beside or below the macro,
-# within the legalizer's reach.
+# can lie on an SRAM. Such a cell is first moved to the nearest row around
+# the macro, within the legalizer's reach.
 proc move_off_macros {insts} {
     global macros
     set moved 0
@@ -135,18 +134,15 @@ proc move_off_macros {insts} {
     puts "cells moved off the macros: $moved"
 }
 
-# The nearest row location beside or below a macro (above it for the
-# south row) for a cell of the given width at a point on the macro
+# The nearest row location around a macro for a cell of the given width at
+# a point on the macro
 proc off_macro_point {macro x y width} {
-    global core row_height
+    global row_height
     set box [$macro getBBox]
     set choices [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] $y] \
-                      [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
-    if {[$box yMax] >= [$core yMax]} {
-        lappend choices [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]]
-    } else {
-        lappend choices [expr {[$box yMax] - $y}] [list $x [$box yMax]]
-    }
+                      [expr {[$box xMax] - $x}] [list [$box xMax] $y] \
+                      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]] \
+                      [expr {[$box yMax] - $y}] [list $x [$box yMax]]]
     return [lindex [lsort -integer -stride 2 -index 0 $choices] 1]
 }
 
@@ -166,7 +162,7 @@ proc new_instances {snapshot} {
 # where the write buses run along the macros, which detailed routing
 # resolves.
 proc route_globally {label} {
-    global_route -congestion_report_file $::report_dir/route_repair_${label}_congestion.rpt \
+    global_route -congestion_report_file $::report_dir/route_${label}_congestion.rpt \
         -allow_congestion {*}$::congestion_options
 }
 
@@ -188,7 +184,7 @@ proc report_figures {label} {
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
     foreach corner [list $::slow_corner $::fast_corner] {
-        set file $::report_dir/route_repair_${label}_limits_$corner.rpt
+        set file $::report_dir/route_${label}_limits_$corner.rpt
         report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
         set slew 0
         set capacitance 0
@@ -232,62 +228,4 @@ proc antenna_violations {file} {
     }
     close $stream
     return $violations
-}
-
-proc net_diodes {net} {
-    set diodes {}
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
-            lappend diodes [$iterm getInst]
-        }
-    }
-    return $diodes
-}
-
-# repair_antennas legalizes its own diodes and stops (DPL-0036) when a
-# violating pin lies on an SRAM edge that is flush with the core edge, far
-# from any row, and it skips every net that already has diodes
-# (GRT-0243). Those nets get their diodes here, beside the pin or, on a
-# macro, beside the macro. Diodes are only added before repair_antennas:
-# it crashed on a net whose diodes had just been removed.
-proc prepare_antenna_nets {violations} {
-    global block diode_master diode_count diode_prefix
-    set served 0
-    dict for {net_name pin_names} $violations {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            puts "antenna net $net_name not found"
-            continue
-        }
-        set iterms {}
-        set on_macro 0
-        foreach pin_name $pin_names {
-            set iterm [$block findITerm $pin_name]
-            if {$iterm ne "NULL"} {
-                lappend iterms $iterm
-                set on_macro [expr {$on_macro || [[[$iterm getInst] getMaster] isBlock]}]
-            }
-        }
-        if {!$on_macro && ![llength [net_diodes $net]]} {
-            continue
-        }
-        incr served
-        foreach iterm $iterms {
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set added {}
-            for {set count 0} {$count < $::env(ECO_PIN_DIODES)} {incr count} {
-                incr diode_count
-                set diode [odb::dbInst_create $block $diode_master ${diode_prefix}_$diode_count]
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm DIODE] connect $net
-                lappend added $diode
-            }
-            move_off_macros $added
-        }
-        puts "antenna net $net_name: diodes beside [llength $iterms] pins, on a macro $on_macro"
-    }
-    puts "antenna nets given diodes ahead of repair_antennas: $served"
 }
