@@ -21,7 +21,7 @@ from txc_model import (  # noqa: E402
     LINE_CYCLES, LINE_CYCLES_MAX, LINE_PIXELS, NOT_CHECKED, NOT_OUTPUT, OUTPUT, PIXEL,
     RATED_CORE_PS, RATED_PIXEL_PS, STATUS, STATUS_RUNNING, STATUS_SYNCED, STATUS_UNDERRUN,
     STYLE_COLOR, TRACKING, V_OFFSET, RegisterFile, TxcModel, advance_word, axi_read, axi_write,
-    clocks, descriptor_word, end, end_of_line_word, figure, load, mask, reset, tile_data_words,
+    clocks, descriptor_word, end, end_of_line_word, figure, idle, load, mask, reset, tile_data_words,
     tile_header, video, wait,
 )
 
@@ -362,6 +362,9 @@ class Case:
         return self
 
     # Control
+    def idle(self, cycles):
+        return self.add(idle(cycles))
+
     def reset(self, domains, length_ns, delay_ps=0):
         return self.add(reset(domains, length_ns, delay_ps))
 
@@ -830,10 +833,25 @@ def resets():
     return case, summary
 
 
+# Upper tile row of the sweep line in the loads case, the line period of that line, and the
+# cycles from the end of the line's read of a tile to the take of that row's word 0
+SWEEP_ROW = 30
+SWEEP_STROBE = 13
+SWEEP_STEPS = range(-7, 3)
+
+# A sweep tile's load that starts at a WAIT 60 clk_pix cycles before the walker pixel at which the
+# sweep line's read of the tile ends has the tile's row 30 word 0 taken 15 clk_core cycles before
+# that read ends, as measured on the RTL at rated clocks. The sweep line's blocks are 144 pixels,
+# or 160.0 clk_core cycles, apart, so the offset is the same for every tile. IDLE cycles after the
+# WAIT move the take to each step.
+SWEEP_WAIT = 60
+SWEEP_LEAD_CYCLES = 15
+
+
 def loads():
-    """Zero advance, loads in lines, a marked tile replacement and a write to the word being read."""
+    """Zero advance, loads in lines, a marked tile replacement and writes to the words being read."""
     per_field, active_lines = 6, 4
-    case = Case("loads", per_field, 2 * per_field)
+    case = Case("loads", per_field, 4 * per_field)
     block, ring, zero, small_n, capital_o = (TILE_OF[c] for c in ("#", "o", "zero", "n", "O"))
     h_offset = 24
     early = "HOT -#o"
@@ -898,13 +916,93 @@ def loads():
     case.at(9, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING).read(FIELD_COUNT, 2)
     case.at(9, 1100).glyphs(lists[10])
     case.at(10, 1100).glyphs(lists[11])
-    case.at(11, 1500).figure()
+
+    # Third field: ten tiles of 8 pixel glyphs in runs of six, each behind the glyph that makes it
+    # the next glyph. Each tile is loaded solid in the second field and rewritten in stripes while
+    # the sweep line reads its rows 30 and 31, so that row 30 word 0, which the last pixels of the
+    # run read, is taken from seven cycles before the end of the line's read of the tile to two
+    # cycles after it. The sweep line shows the solid rows, the next line and the fourth field the
+    # stripes.
+    sweep_tiles = [TILE_OF[c] for c in ".il|IteamE"]
+    filler = block
+    solid = np.full((32, 24), 15, dtype=np.int64)
+    rows, columns = np.mgrid[0:32, 0:24]
+    stripes = np.where((columns + 2 * rows) % 3 == 0, 15, 0).astype(np.int64)
+    third_v_offset = (SWEEP_ROW - SWEEP_STROBE % per_field) * 16 + 8
+
+    def third_list(text, shift):
+        styles = word_styles(text, (shift % 4, (shift + 1) % 4, (shift + 2) % 4, (shift + 3) % 4))
+        return row_list(text, styles, 0)
+
+    sweep_list = [(filler, 0)] * 4
+    read_ends = []
+    for index, tile in enumerate(sweep_tiles):
+        sweep_list += [(filler, index % 4)] + [(tile, (index + run) % 4) for run in range(6)]
+        read_ends.append(sum(24 if glyph == filler else 8 for glyph, _ in sweep_list))
+        sweep_list += [(filler, 2)] * 3
+    sweep_list += [(filler, 3)] * 16
+    third_lists = {
+        0: third_list("HOT o - no TOO HOT # ", 2),
+        1: sweep_list,
+        2: sweep_list,
+        3: third_list("oooo HOT # oooo ", 1),
+        4: third_list("Oo oO oOo HOT ", 0),
+        5: third_list("HOT o - no TOO HOT # ", 3),
+    }
+    case.at(9, 700).write(V_OFFSET, third_v_offset).write(H_OFFSET, 0)
+    case.at(11, 600)
+    for tile in sweep_tiles:
+        case.tile(tile, solid).advance(tile, 128)
+    case.glyphs(third_lists[0])
+    case.at(12, 1100).glyphs(third_lists[1])
+    for tile, read_end, step in zip(sweep_tiles, read_ends, SWEEP_STEPS):
+        case.at(SWEEP_STROBE, read_end - SWEEP_WAIT).idle(SWEEP_LEAD_CYCLES + step)
+        case.tile(tile, stripes)
+    case.at(13, 1700).glyphs(third_lists[2])
+
+    # The line after the sweep reads row 31 alone. The last sweep tile is rewritten solid up to row
+    # 31 word 1 before that line reaches it. Its last word follows 80 clk_pix cycles after the line
+    # strobe plus the pixel of the glyph before the tile's run, later than the walker can reach that
+    # glyph. It waits in the write register while the next line's list passes behind it, and is
+    # written as the line's read of the tile ends.
+    last_tile = sweep_tiles[-1]
+    last_begin = read_ends[-1] - 72
+    case.at(14, 1100).load(tile_header(last_tile))
+    for word in tile_data_words(solid)[:-1]:
+        case.load(word)
+    case.at(14, last_begin + 80).load(tile_data_words(solid)[-1])
+    case.glyphs(third_lists[3])
+    for line in range(4, per_field):
+        case.at(12 + line - 1, 1100).glyphs(third_lists[line])
+
+    # A core reset asserted right after the last word of the first sweep tile's solid reload,
+    # before the edge that would write it, drops that word. The fourth field reads rows 28 to 31
+    # of every sweep tile at a 24 pixel advance, where the first one keeps stripes in row 31 word 2.
+    dropped_tile = sweep_tiles[0]
+    fourth_lists = {line: text_list("HOT o - no TOO HOT # ", line) for line in (0, 4, 5)}
+    for line in (1, 2, 3):
+        fourth_lists[line] = ([(dropped_tile, index % 4) for index in range(10)]
+                              + [(sweep_tiles[1 + index % 9], (index + line) % 4) for index in range(70)])
+    case.at(15, 700).write(V_OFFSET, 28 * 16 + 8).write(H_OFFSET, h_offset)
+    case.at(17, 500).tile(dropped_tile, solid).reset(CORE, 80)
+    for character in early:
+        case.advance(TILE_OF[character])
+    for tile in sweep_tiles:
+        case.advance(tile, 384)
+    case.glyphs(fourth_lists[0], field_mark=True)
+    for line in range(1, per_field):
+        case.at(17 + line, 1100).glyphs(fourth_lists[line])
+    case.at(23, 1500).figure()
 
     def summary(result, measured):
         assert measured["held_tile_words"] > 0
+        assert measured["tile_words_at_read_end"] == len(sweep_tiles) + 1
+        assert measured["tile_words_dropped"] == 1
         assert measured["marked_loads"] == 2
         assert 16 in measured["advances"] and measured["underrun_lines"] == 0
         return (f"held tile writes {measured['held_tile_words']}, "
+                f"{measured['tile_words_at_read_end']} written as the line's read of the tile ends, "
+                f"{measured['tile_words_dropped']} dropped by a core reset, "
                 f"{measured['marked_loads']} marked loads, {measured['tiles_loaded']} tile loads, "
                 f"zero advance drawn {measured['zero_advance_glyphs']} times")
 

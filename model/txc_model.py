@@ -8,7 +8,7 @@ from __future__ import annotations
 import itertools
 import math
 from collections import Counter, deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from enum import IntEnum
 
 import numpy as np
@@ -81,6 +81,9 @@ AXI   = 2
 PIXEL = 4
 
 MINIMUM_RESET_NS = {CORE: 80, PIXEL: 80, AXI: 150}
+
+# A core reset this close to the edge that writes a tile word races with it
+WRITE_EDGE_MARGIN_PS = 500
 
 # Load stream opcodes
 OPCODE_TILE       = 0x1
@@ -308,6 +311,7 @@ class Configuration:
     h_offset: int
     v_offset: int
     colors: tuple
+    tracking: int = 0
 
     def color_table(self):
         table = np.zeros((16, 4), dtype=np.int64)
@@ -500,6 +504,14 @@ class FontWrite:
     visibility: dict = field(default_factory=dict)
 
 
+@dataclass
+class PendingWrite:
+    record: FontWrite
+    time: tuple
+    position: int
+    exact: bool
+
+
 class GlyphCache:
     def __init__(self):
         self.samples = np.zeros((TILE_COUNT, TILE_ROWS, TILE_COLUMNS), dtype=np.int64)
@@ -514,6 +526,13 @@ class GlyphCache:
         self.loaded[tile, row, word_index] = True
         self.writes.append(record)
         return record
+
+    # A word that a core reset drops from the write register never reaches its bank
+    def drop(self, record):
+        columns = slice(8 * record.word, 8 * record.word + 8)
+        self.samples[record.tile, record.row, columns] = record.old_samples
+        self.loaded[record.tile, record.row, record.word] = record.old_loaded
+        self.writes.remove(record)
 
     def view(self, reverted):
         samples = self.samples.copy()
@@ -815,6 +834,8 @@ class Result:
 # ------------------------------------------------------------------------------
 
 class TxcModel:
+    REGISTER_FILE = RegisterFile
+
     def __init__(self, commands):
         self.commands = list(commands)
         if not self.commands or self.commands[0].code != Code.VIDEO:
@@ -839,6 +860,7 @@ class TxcModel:
         self.load_free = (0.0, 3 * self.timing.core)
         self.axi_ready = (0.0, 3 * self.timing.axi)
         self.hold = None
+        self.write_register = None
         self.paused = False
         self.sequence = 0
         self.read_mask = 0xFFFF_FFFF
@@ -846,7 +868,7 @@ class TxcModel:
         self.read_records = []
 
         # Core state
-        self.registers = RegisterFile()
+        self.registers = self.REGISTER_FILE()
         self.status = StatusLog()
         self.cache = GlyphCache()
         self.advances = AdvanceTable()
@@ -1091,23 +1113,40 @@ class TxcModel:
         self.load_free = (release[0] + core, release[1] + core)
 
     def write_tile_word(self, tile, row, word_index, word, effect):
+        """Time at which the parser takes the data word, or None while the walk is still open."""
+        core = self.timing.core
+
+        # The word waits in the parser while the write register holds the one before it
+        taken = effect
+        if self.write_register is not None:
+            release = self.write_register.time
+            taken = (max(effect[0], release[0]), max(effect[1], release[1]))
+
+        # The write register writes the word in the next cycle unless the walker reads its tile row
+        when = (taken[0] + core, taken[1] + core)
+        written = when
         walk = self.walk
         visible_to = None
-        if walk is not None and not walk.killed and overlaps(effect, walk.window) and row in walk.rows:
+        if walk is not None and not walk.killed and overlaps(when, walk.window) and row in walk.rows:
             if self.walking:
                 return None
             if tile in walk.tiles:
-                visible_to, effect = self.classify_write(walk, tile, effect)
-        record = self.cache.write(effect, tile, row, word_index, word)
+                visible_to, written = self.classify_write(walk, tile, when)
+        record = self.cache.write(written, tile, row, word_index, word)
         if visible_to is not None:
             record.visibility[walk.strobe] = visible_to
-        return effect
+        if taken != effect:
+            self.statistics["tile_words_behind_a_held_write"] += 1
+        self.write_register = PendingWrite(record, written, self.position, taken == effect and written == when)
+        return taken
 
-    def classify_write(self, walk, tile, effect):
-        # Hold while the current or next glyph uses the tile
+    def classify_write(self, walk, tile, when):
+        """Whether the line sees a write evaluated at `when`, and the time of the write."""
         timing = self.timing
         segments = walk.segments
         reading = [s for s in segments if s.tile == tile]
+
+        # The write waits while the current or next glyph uses the tile
         held = []
         for index, segment in enumerate(segments):
             following = segments[index + 1].tile if index + 1 < len(segments) else walk.next_tile
@@ -1118,21 +1157,28 @@ class TxcModel:
                 else:
                     held.append([segment.first_pixel, end])
         first = timing.walker(walk.strobe, held[0][0])
-        if effect[1] < first[0] - MARGIN:
-            return True, effect
-        for begin, finish in held:
+        if when[1] < first[0] - MARGIN:
+            return True, when
+        for index, (begin, finish) in enumerate(held):
             opened = timing.walker(walk.strobe, begin)
             closed = timing.walker(walk.strobe, finish)
-            if effect[0] > opened[1] + MARGIN and effect[1] < closed[0] - MARGIN:
+            if when[0] > opened[1] + MARGIN and when[1] < closed[0] - MARGIN:
                 if any(s.first_pixel >= finish for s in reading):
                     raise CaseError(f"tile {tile} word held in mid-line with later glyphs of that tile")
                 self.statistics["held_tile_words"] += 1
                 return False, closed
-        # A word that follows a released word in the stream comes after the release, although
-        # both times carry the same uncertainty of the walker's position.
-        last = timing.walker(walk.strobe, max(finish for _, finish in held))
-        if effect[0] > last[1] + MARGIN or (effect[0] >= last[0] and effect[1] >= last[1]):
-            return False, effect
+            if index < len(held) - 1:
+                continue
+
+            # Once the line's last read of the tile has begun, the word is written when that read
+            # ends or in the cycle after it is taken, whichever is later, and the line never sees
+            # it. A word that follows a released word in the stream comes after the release,
+            # although both times carry the same uncertainty of the walker's position.
+            after_release = when[0] >= closed[0] and when[1] >= closed[1]
+            if when[0] > opened[1] + MARGIN or after_release:
+                if not after_release and when[0] <= closed[1] + MARGIN:
+                    self.statistics["tile_words_at_read_end"] += 1
+                return False, (max(when[0], closed[0]), max(when[1], closed[1]))
         raise CaseError(f"tile {tile} data word races with the walker")
 
     # --------------------------------------------------------------------------
@@ -1145,7 +1191,7 @@ class TxcModel:
                 raise CaseError(f"{what} races with field strobe {strobe}")
 
     def axi_write(self, address, data, time, strobes=0xF):
-        if address in RegisterFile.SHADOWED:
+        if address in self.registers.SHADOWED:
             self.shadow_race(time, f"write of 0x{address:02X}")
         self.registers.write(address, data, strobes)
         if address == STATUS:
@@ -1178,6 +1224,7 @@ class TxcModel:
             first = math.floor((asserted[0] - MARGIN - FIRST_STROBE_EDGE) / timing.period)
             last = math.floor((released[1] + sync + MARGIN - FIRST_STROBE_EDGE) / timing.period)
             self.touched.update(range(max(first, -1), last + 1))
+            self.reset_write(asserted, command.delay_ps, bool(domains & CORE))
             self.reset_core_state(asserted, bool(domains & CORE))
             self.load_free = (released[0] + 2 * timing.core, released[1] + 5 * timing.core)
         if domains & AXI:
@@ -1187,6 +1234,36 @@ class TxcModel:
             self.axi_ready = (released[0] + 2 * timing.axi, released[1] + 4 * timing.axi)
         self.time = released
         self.interface = None
+
+    def reset_write(self, asserted, delay_ps, core_domain):
+        """A core reset drops the tile word that the write register has not yet written."""
+        pending = self.write_register
+        if pending is None:
+            return
+
+        # A pixel reset leaves the register alone, but it stops the walker and so ends a hold at a
+        # time that the model does not place
+        if not core_domain:
+            if not pending.exact and pending.time[1] >= asserted[0] - MARGIN:
+                raise CaseError("pixel reset while a tile word waits in the write register")
+            return
+        self.write_register = None
+
+        # A reset that follows the word's transfer is placed against the write edge to the picosecond
+        if pending.exact and pending.position == self.position - 1:
+            margin = self.timing.core_ps - delay_ps
+            if abs(margin) <= WRITE_EDGE_MARGIN_PS:
+                raise CaseError("core reset at the edge that writes a tile word")
+            in_flight = margin > 0
+        elif pending.time[1] < asserted[0] - MARGIN:
+            in_flight = False
+        elif pending.time[0] > asserted[1] + MARGIN:
+            in_flight = True
+        else:
+            raise CaseError("core reset races with the write of a tile word")
+        if in_flight:
+            self.cache.drop(pending.record)
+            self.statistics["tile_words_dropped"] += 1
 
     def reset_core_state(self, asserted, core_domain):
         # A core reset drops a descriptor held for a full list. Other held words are not allowed here.
@@ -1406,6 +1483,7 @@ class TxcModel:
                 fetched = current.arrival[0]
             advance_value = self.advances.fetch((fetched, timing.walker(strobe, pixel)[1]), current.tile,
                                                 current.sequence)
+            advance_value = tracked_advance(advance_value, configuration.tracking)
             walk.advances.append(advance_value)
             count = max(1, -(-(advance_value - position) // 16))
             walk.segments.append(Segment(pixel, min(count, WALK_PIXELS - pixel), current.tile,
@@ -1460,6 +1538,32 @@ class TxcModel:
         self.discard_clock = when
         self.walker_busy = (when[0], timing.line_end(strobe)[1])
         self.statistics["underrun_lines"] += 1
+
+
+# ------------------------------------------------------------------------------
+# Tracking revision
+# ------------------------------------------------------------------------------
+
+MAXIMUM_ADVANCE = 511
+
+
+# Whole pixels of tracking on a table advance, held within 9 bits and one pixel a glyph
+def tracked_advance(advance, tracking):
+    return min(max(advance + 16 * tracking, MINIMUM_ADVANCE), MAXIMUM_ADVANCE)
+
+
+class TrackingRegisterFile(RegisterFile):
+    FIELD_MASKS = {**RegisterFile.FIELD_MASKS, TRACKING: 0xF}
+    RESET_VALUES = {**RegisterFile.RESET_VALUES, TRACKING: 0}
+    SHADOWED = RegisterFile.SHADOWED | {TRACKING}
+
+    def configuration(self):
+        field_value = self.values[TRACKING]
+        return replace(super().configuration(), tracking=field_value - 16 if field_value & 8 else field_value)
+
+
+class TrackingModel(TxcModel):
+    REGISTER_FILE = TrackingRegisterFile
 
 
 # ------------------------------------------------------------------------------

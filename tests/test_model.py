@@ -14,11 +14,11 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 
 import make_cases  # noqa: E402
 from txc_model import (  # noqa: E402
-    CONTROL, HORIZONTAL_TAPS, LAGGING, LINE_PIXELS, OUTPUT, STATUS, STATUS_UNDERRUN, STYLE_COLOR,
-    TRANSPARENT_WORD, CaseError, Compositor, Configuration, OutputWord, RegisterFile, Resampler,
-    Segment, TxcModel, advance_word, axi_read, axi_write, clocks, compare_expect, descriptor_word,
-    end, end_of_line_word, load, mix, read_expect, read_stimulus, tile_data_words, tile_header,
-    video, wait,
+    CONTROL, CORE, HORIZONTAL_TAPS, LAGGING, LINE_PIXELS, OUTPUT, PIXEL, RATED_CORE_PS, STATUS,
+    STATUS_UNDERRUN, STYLE_COLOR, TRANSPARENT_WORD, CaseError, Compositor, Configuration, OutputWord,
+    RegisterFile, Resampler, Segment, TxcModel, advance_word, axi_read, axi_write, clocks,
+    compare_expect, descriptor_word, end, end_of_line_word, load, mix, read_expect, read_stimulus,
+    reset, tile_data_words, tile_header, video, wait,
 )
 
 
@@ -269,6 +269,44 @@ def test_status_clear_needs_lane_zero():
     # Line 1's list arrives in its own line period, so that line underruns
     assert status_after_clear(0xE) & STATUS_UNDERRUN
     assert not status_after_clear(0x1) & STATUS_UNDERRUN
+
+
+# ------------------------------------------------------------------------------
+# Tile writes
+# ------------------------------------------------------------------------------
+
+def tile_load(tile, value):
+    samples = np.full((32, 24), value, dtype=np.int64)
+    return [load(tile_header(tile))] + [load(word) for word in tile_data_words(samples)]
+
+
+def test_tile_word_is_written_one_cycle_after_it_is_taken():
+    model = TxcModel([video(2200, 4, 2)] + tile_load(5, 15) + [end()])
+    model.advance(900)
+    core = model.timing.core
+    last = model.cache.writes[-1]
+    assert (last.tile, last.row, last.word) == (5, 31, 2)
+    assert model.write_register.exact
+    assert model.write_register.time == pytest.approx((model.time[0] + core, model.time[1] + core))
+    assert model.load_free == model.time
+
+
+def cache_after_reset(domains, delay_ps):
+    commands = [video(2200, 4, 2)] + tile_load(5, 15) + tile_load(5, 6)
+    model = TxcModel(commands + [reset(domains, 80, delay_ps), end()])
+    model.run()
+    return model.cache.samples[5, 31]
+
+
+def test_core_reset_right_after_a_tile_drops_its_last_word():
+    # The reset is asserted before the edge that writes row 31 word 2, or after it
+    dropped = cache_after_reset(CORE, 0)
+    assert list(dropped[:16]) == [6] * 16 and list(dropped[16:]) == [15] * 8
+    assert list(cache_after_reset(CORE, RATED_CORE_PS - 600)[16:]) == [15] * 8
+    assert list(cache_after_reset(CORE, RATED_CORE_PS + 600)) == [6] * 24
+    assert list(cache_after_reset(PIXEL, 0)) == [6] * 24
+    with pytest.raises(CaseError):
+        cache_after_reset(CORE, RATED_CORE_PS)
 
 
 # ------------------------------------------------------------------------------
