@@ -1,0 +1,261 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. TXC hard macro data for chip integration
+.. ----------------------------------------------------------------------------
+
+===========================
+TXC Integration Notes
+===========================
+
+1 Description
+=============
+
+TXC is delivered as a hard macro, cell ``txc``, in sky130 (sky130_fd_sc_hd)
+with ten of the kit's SRAM macros inside. The chip carries two instances, one
+for each program output. Both are placed from the same views, and the
+ports of each instance are connected separately.
+
+The block is not signed off. Its present sign-off run is run 19 (``make
+signoff`` at commit e7fd67d), which ended SIGNOFF OPEN with the slack,
+electrical, clocks and antenna checks open. Every figure below names the run
+that made it, and every figure will be replaced by the final sign-off run's.
+Figures that rest on the SRAMs' typical-only Liberty views are estimates
+(section 9).
+
+2 Views
+=======
+
+``make handoff`` builds the views of one revision from its final database
+into ``build/handoff/<revision>/``. The base revision is the default. The
+tracking revision is built by the same target with ``HANDOFF_REVISION`` and
+``HANDOFF_ODB`` set to its name and database. A missing input stops the
+target. The views are listed below.
+
+.. table:: Hand-off views
+
+   ============================  ==================================================
+   File                          Contents
+   ============================  ==================================================
+   txc.gds                       layout, with the kit's cells and SRAM layouts
+   txc.lef                       abstract, pins and obstructions
+   txc_<corner>.lib              timing model at ss_100C_1v60, tt_025C_1v80 and
+                                 ff_n40C_1v95, functional mode
+   txc.v                         netlist of the final database
+   txc_<corner>.spef             parasitics extracted with the kit's rules (max,
+                                 nom and min) at the three corners
+   txc_func.sdc, txc_shift.sdc   constraints of the functional and scan shift modes
+   pin_order.txt                 edge, order, layer and centre of every signal pin,
+                                 read from the database
+   ============================  ==================================================
+
+The abstract obstructs met1 to met5 over the whole block, so the chip routes
+nothing across it. Each timing model is written in a run of its own and
+carries the clock insertion delays as clock tree paths. The models hold no
+scan shift timing, and the constant outputs (``mix_fill[0]``, ``[1]``,
+``[10]``, ``[11]``, ``s_axi_bresp``, ``s_axi_rresp``) and the unread address
+bits (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) have no arcs. The models
+list VPWR and VGND as plain input pins. The netlist keeps the filler, tap and
+diode instances and has no supply connections. Both SDC files take their port
+budgets' reference register from the SDC procedures of the sign-off command,
+which must be present where they are read.
+
+3 Outline and Pins
+==================
+
+The die is 5,045.74 by 1,281.64 um. Every signal pin is a met3 shape of
+0.30 by 1.00 um at the west or east edge of the die, on a pitch of 2.72 um
+within a group and with 8.16 um between groups. No pin lies on the north or
+south edge. The groups are listed below, each edge counted from its north
+end, as built in run 19.
+
+.. table:: Pin groups, run 19
+
+   ============  ====  =====  ====  ================
+   Group         Edge  Order  Pins  y (um)
+   ============  ====  =====  ====  ================
+   s_axi_*       west  0      98    929.22 to 665.38
+   clk_axi       west  98     1     654.50
+   rst_axi_n     west  99     1     651.78
+   clk_core      west  100    1     640.90
+   rst_core_n    west  101    1     630.02
+   ld_*          west  102    34    619.14 to 529.38
+   scan_en       west  136    1     518.50
+   scan_in       west  137    8     515.78 to 496.74
+   scan_out      west  145    8     494.02 to 474.98
+   test_mode     west  153    1     472.26
+   mix_key       east  0      10    738.82 to 714.34
+   mix_fill      east  10     20    703.46 to 651.78
+   clk_pix       east  30     1     640.90
+   rst_pix_n     east  31     1     630.02
+   vid_*         east  32     2     619.14 to 616.42
+   ============  ====  =====  ====  ================
+
+The order of every pin is in ``pin_order.txt``. An instance placed R0 or MX
+keeps the load stream and AXI4-Lite on the west.
+
+4 Clocks
+========
+
+The clocks are listed below. Each clock pin is timed as driven by
+sky130_fd_sc_hd__clkbuf_4.
+
+.. table:: Clocks
+
+   ========  =========  =========  ====  =================================
+   Clock     Frequency  Period     Edge  Relation
+   ========  =========  =========  ====  =================================
+   clk_core  82.5 MHz   12.121 ns  west
+   clk_axi   41.25 MHz  24.242 ns  west  clk_core divided by 2, synchronous
+   clk_pix   74.25 MHz  13.468 ns  east  asynchronous to both
+   shift     20 MHz     50 ns            on all three clock pins, aligned
+   ========  =========  =========  ====  =================================
+
+``clk_axi`` is divided from ``clk_core`` outside the block, and its rising
+edges must arrive at the block's pin aligned with those of ``clk_core``. The
+block times every path between the two as synchronous, with no offset
+between the pins beyond the 3% setup uncertainty, so the chip should declare
+``clk_axi`` as a generated clock of ``clk_core`` and hold the two pins to
+that alignment. Every path between ``clk_pix`` and the other clocks passes a
+synchronizer inside the block.
+
+The insertion delays from each clock pin to the block's registers are listed
+below, from the timing models of run 19's final database. The AXI tree's root
+is delayed so that its insertion delay tracks the core tree's. The core
+tree's spread at ss is over the specification's skew of 0.6 ns (1.028 ns in
+run 19's skew check).
+
+.. table:: Clock insertion delay, run 19 (ns, least to greatest)
+
+   ========  ==============  ==============  ==============
+   Clock     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+   ========  ==============  ==============  ==============
+   clk_core  6.802 to 7.782  3.809 to 4.319  2.476 to 2.798
+   clk_axi   6.998 to 7.266  3.901 to 4.057  2.579 to 2.682
+   clk_pix   1.022 to 1.054  0.581 to 0.600  0.393 to 0.408
+   ========  ==============  ==============  ==============
+
+5 Port Budgets
+==============
+
+A budget is the part of the clock period that the chip may use outside the
+block. It is counted from the mean arrival of the clock at the block's
+registers, so the block's insertion delay belongs to neither side. Every
+input is timed as driven by sky130_fd_sc_hd__buf_4 and every output as
+loading 20 fF, so a port's far driver or load should sit close to its pin.
+The functional budgets are listed below. The minimum input and output
+delay is 0 ns on every port.
+
+.. table:: Port budgets, functional mode
+
+   ==================================  ========  ===============  ================
+   Ports                               Clock     Input delay      Output delay
+   ==================================  ========  ===============  ================
+   ld_data, ld_valid, ld_ready         clk_core  45% (5.454 ns)   45% (5.454 ns)
+   s_axi_*                             clk_axi   50% (12.121 ns)  50% (12.121 ns)
+   vid_line_strobe, vid_field_strobe   clk_pix   40% (5.387 ns)
+   mix_key, mix_fill                   clk_pix                    40% (5.387 ns)
+   scan_in[0:5], scan_out[0:5]         clk_core  40% (4.848 ns)   40% (4.848 ns)
+   scan_en, test_mode                  clk_core  40% (4.848 ns)
+   scan_in[6], scan_out[6]             clk_axi   40% (9.697 ns)   40% (9.697 ns)
+   scan_in[7], scan_out[7]             clk_pix   40% (5.387 ns)   40% (5.387 ns)
+   ==================================  ========  ===============  ================
+
+In scan shift every port has 40% of the 50 ns period (20 ns) against its
+chain's clock. The resets have no input delay. Each is bounded inside the
+block by one period of its own clock from its pin, 50 ns in shift.
+
+Run 19 misses the load stream's budget. Its worst setup path at ss is
+``ld_data[3]`` into glyph bank 0's ``din0[3]``, at -0.937 ns, and 27 of
+12,982 endpoints miss. The worst hold slack over both modes and corners is
++0.053 ns.
+
+6 Resets
+========
+
+Each domain has its own active-low reset. Each is asserted asynchronously and
+released inside the block through a two-stage synchronizer, so the chip need
+not time its release. The clocks must run while a reset is asserted. The
+minimum lengths are listed below.
+
+.. table:: Minimum reset lengths
+
+   ==========  ===================  ==============
+   Reset       Slowest clock        Minimum length
+   ==========  ===================  ==============
+   rst_core_n  clk_pix (13.468 ns)  80 ns
+   rst_pix_n   clk_pix (13.468 ns)  80 ns
+   rst_axi_n   clk_axi (24.242 ns)  150 ns
+   ==========  ===================  ==============
+
+The resets need no order among themselves, and each may be asserted alone
+at any time. A core reset restarts the load stream parser, so the font DMA
+must be reset with the core and resume at a word boundary. After
+``rst_core_n`` rises, the load stream accepts no word at the first three
+rising edges of clk_core, and after ``rst_axi_n`` rises the AXI4-Lite port
+accepts no transfer at the first two rising edges of clk_axi. After a core or
+pixel reset the outputs carry the transparent pixel until the first field
+that starts after a descriptor with the field mark. The full effect of each
+reset is given in the TXC Interface Specification, section 3.2. In scan
+shift the tester holds every reset inactive, and ``test_mode`` bypasses the
+synchronizers.
+
+7 Supplies
+==========
+
+The block has one supply, VPWR and VGND at the corner's voltage (1.80 V at
+tt), which also feeds the SRAMs. Its supply pins are its met5 straps, which
+run east to west over the core from x = 10.12 to 5,035.62 um. The grid's
+layers are listed below.
+
+.. table:: Power grid
+
+   =====  =========  ==========  =========  ============================================
+   Layer  Direction  Width (um)  Pitch      Use
+   =====  =========  ==========  =========  ============================================
+   met1   level      0.48        2.72 um    cell rails
+   met4   upright    1.60        27.14 um   straps, stopped at the macros
+   met5   level      1.60        27.20 um   straps over the whole core, joined to each
+                                            macro's met4 ring; the supply pins
+                                            (45 VPWR, 45 VGND)
+   =====  =========  ==========  =========  ============================================
+
+Since met5 is the kit's top metal, the chip's grid joins the straps on met5.
+The block draws 120.7 mW at tt on the workload of run 19. The second
+instance draws as much from the chip's grid.
+
+8 Sign-off Coverage
+===================
+
+The checks of run 19 on the layout are listed below with what they left out.
+
+.. table:: Layout checks, run 19
+
+   =============  ======  ==================================================  =============================================
+   Check          Result  Covered                                             Left out
+   =============  ======  ==================================================  =============================================
+   DRC            pass    the kit's KLayout deck (front end, back end,        the SRAMs' insides, checked as abstracts
+                          grid) on the GDS                                    (pins, spacing and shorts to their metal);
+                                                                              the density rules, left to the chip after
+                                                                              its fill; Magic's rules
+   LVS            pass    extraction compared with the database               the SRAMs' insides (abstracts)
+   Antenna        open    the technology LEF's rules                          75 nets over the ratio
+   IR drop        pass    0.041% on VPWR and 0.028% on VGND at tt, workload   dynamic drop; current density; the SRAMs'
+                          activity plus 4 mW a glyph bank and 2 mW a line     inner grids; the chip's drop to the met5
+                          buffer, every met5 strap held at the supply         straps
+   =============  ======  ==================================================  =============================================
+
+The block's drop and the chip's drop to its met5 straps add, and together
+must stay within the specification's 3% on each rail.
+
+9 Estimates
+===========
+
+The SRAMs have a typical Liberty view only. It stands for ss and ff with a
+10% derate of the SRAM arcs, late and early, so the following figures rest
+on it and are estimates:
+
+- setup and hold at ss and ff of every path through an SRAM, including the
+  load stream's worst setup path of section 5
+- the arcs of the ss and ff timing models that pass through an SRAM
+- slew and load at the SRAM pins
+- the power of section 7 and the IR drop of section 8
