@@ -18,6 +18,11 @@ resamples each glyph at its subpixel offset, derives edge, outline and shadow
 coverage, and sends premultiplied key and 4:2:2 fill to the mixer at a fixed
 delay from the line strobe.
 
+The block is delivered in two revisions. The tracking revision adds a signed
+tracking value to the advance of every glyph (section 10). Sections 2 to 9
+define the base revision, and they hold for the tracking revision wherever
+section 10 does not change them.
+
 Everything that can be observed at the ports is defined here. The reference
 model (``model/txc_model.py``) follows this document exactly, and the testbench
 compares the block against the model.
@@ -96,14 +101,14 @@ listed below.
    Reset         Cleared                                                        Kept
    ============  =============================================================  ==============================
    rst_core_n    descriptor list, walker, prefetch, discard count, load parser  glyph cache contents,
-                 and held word, field sync, advance table (every entry 16),     AXI registers
-                 status and counters, FIFO write side, line sequencing.
-                 The pixel side clears its FIFO read side and sends the
-                 transparent pixel.
-   rst_pix_n     strobe capture, FIFO read side, output registers (transparent  load parser, advance table,
-                 pixel). In the core: descriptor list, walker, prefetch,        other status and counters,
-                 discard count, field sync, FIFO write side, line sequencing,   glyph cache, AXI registers
-                 RUNNING.
+                 and held word, tile write register (section 4.3), field sync,  AXI registers
+                 advance table (every entry 16), status and counters, FIFO
+                 write side, line sequencing. The pixel side clears its FIFO
+                 read side and sends the transparent pixel.
+   rst_pix_n     strobe capture, FIFO read side, output registers (transparent  load parser, tile write
+                 pixel). In the core: descriptor list, walker, prefetch,        register, advance table,
+                 discard count, field sync, FIFO write side, line sequencing,   other status and counters,
+                 RUNNING.                                                       glyph cache, AXI registers
    rst_axi_n     every AXI register to its reset value, AXI handshake state.    everything in the core and
                                                                                 pixel domains
    ============  =============================================================  ==============================
@@ -185,11 +190,39 @@ ignored. A descriptor with FIELD set is the first descriptor of a field.
 ----------------------
 
 Tile data word ``w`` of row ``r`` of tile ``t`` is written to glyph bank
-``3 * (r mod 2) + w`` at address ``16 * t + r / 2``. A data word is held
-while the walker is drawing a line whose two source rows (section 6.2) include
-``r`` and whose current glyph or next glyph uses tile ``t``. It is written in the
-first cycle in which that no longer holds. The walker's reads in those cycles
-return the old word, so a word being read is never corrupted.
+``3 * (r mod 2) + w`` at address ``16 * t + r / 2``. The word is taken in the
+cycle it transfers and enters a write register, which writes it to the bank in
+the next cycle. The walker conflicts with the word in any cycle in which it is
+drawing a line whose two source rows (section 6.2) include ``r`` and whose
+current glyph or next glyph uses tile ``t``, and the write waits while the
+conflict lasts. The outcomes for a word that transfers at rising edge ``E`` of
+clk_core are listed below.
+
+.. table:: Tile data word against the walker's reads
+
+   ==============================  ======================================================
+   Cycle ending at edge ``E + 1``  Outcome
+   ==============================  ======================================================
+   No conflict                     Written at ``E + 1``. A glyph of tile ``t`` that
+                                   becomes current after that edge reads the new word.
+   Conflict                        Written at the first later edge whose cycle has no
+                                   conflict. Every read up to that edge, including those
+                                   in the cycle of the transfer and in the cycle that
+                                   ends at ``E + 1``, returns the old word.
+   ==============================  ======================================================
+
+A word being read is therefore never corrupted. While the write waits, the
+next tile data word is held in the load unit and ``ld_ready`` falls, so the
+stream stops one word after the waiting one. The held word is taken in the
+cycle of the write, and its own write follows one cycle later at the earliest.
+Words that are not tile data words are not held by a waiting write.
+
+A core reset clears the write register. A word whose write edge comes after
+``rst_core_n`` is asserted is dropped, and the bank keeps its old word. This
+holds for the last data word of a tile too, although the tile's transfer has
+completed, so a tile whose last word may be in flight at a core reset must be
+sent again. A pixel reset leaves the register alone, and a waiting write is
+made once the reset has stopped the walker.
 
 An ADVANCE word without WAIT is written in the cycle it is taken. A glyph whose
 advance was fetched before the write keeps the old advance.
@@ -302,7 +335,8 @@ glyph's cell, in 1/16 pixel. The first entry of the list is ``g(0)`` and
 Because every advance is at least 16, one step passes at most one glyph end.
 When ``g(x)`` is the EOL entry, pixel ``x`` and every later pixel of the line
 are transparent and the walk stops. ``H_OFFSET`` should be less than the first
-glyph's advance. Larger values still follow the rule above.
+glyph's advance. Larger values still follow the rule above. In the tracking
+revision the walk uses the tracked advance of section 10.3 as ``advance(g)``.
 
 6.3 Sample window
 -----------------
@@ -504,7 +538,8 @@ or mid-field therefore changes nothing until the next field.
    0x08     ACTIVE_LINES       RW      0x0000_021C     [9:0] output lines per field (540); shadowed
    0x0C     H_OFFSET           RW      0x0000_0000     [8:0] crawl position, 1/16 pixel; shadowed
    0x10     V_OFFSET           RW      0x0000_0000     [8:0] roll position, 1/16 line; shadowed
-   0x14     TRACKING           RO      0x0000_0000     reserved for tracking, reads 0
+   0x14     TRACKING           RO      0x0000_0000     reserved in the base revision, reads 0. RW in
+                                                       the tracking revision (section 10.1)
    0x18     STATUS             mixed   0x0000_0000     [0] UNDERRUN (W1C), [1] LATE_LINE (W1C),
                                                        [8] SYNCED (RO), [9] RUNNING (RO)
    0x1C     LINE_CYCLES        RO      0x0000_0000     [11:0] count of the last completed line
@@ -542,8 +577,11 @@ listed below.
    ==========================================  ==========================================================
    AXI read and write of one register at one   The read returns the value from before the write.
    edge
-   Tile data write to a word that the walker   The write is held while the conflict lasts (section 4.3).
-   reads                                       The read returns the old word.
+   Tile data write to a word that the walker   The write waits while the conflict lasts, and the next
+   reads                                       data word waits behind it (section 4.3). The read returns
+                                               the old word.
+   Core reset before a tile word is written    The word is dropped, and the bank keeps the old word
+                                               (section 4.3).
    ADVANCE write and prefetch of that tile's   The prefetch takes the old advance.
    advance in one cycle
    Descriptor refill and walker fetch          Independent. The list frees an entry in the cycle the
@@ -564,3 +602,96 @@ listed below.
                                                drawn field after the reset (section 3.2).
    AXI reset during a transfer                 The transfer is dropped with no response.
    ==========================================  ==========================================================
+
+10 Tracking Revision
+====================
+
+The tracking revision adds a signed tracking value, in whole pixels, to the
+advance of every glyph in the glyph walk. It differs from the base revision in
+register 0x14 and in the advance that the walk uses, both given in this
+section. With ``TRACKING`` at 0 every output of the tracking revision equals
+that of the base revision.
+
+10.1 Register
+-------------
+
+In the tracking revision register 0x14 holds the field listed below.
+
+.. table:: Tracking register
+
+   =======  ========  ======  ===========  ==============================================
+   Offset   Name      Access  Reset        Fields
+   =======  ========  ======  ===========  ==============================================
+   0x14     TRACKING  RW      0x0000_0000  [3:0] tracking in whole pixels, two's
+                                           complement (-8 to +7); shadowed
+   =======  ========  ======  ===========  ==============================================
+
+The field lies in byte lane 0, so only a write with ``s_axi_wstrb[0]`` high
+changes it. A read returns the field in bits [3:0] and 0 in bits [31:4], so a
+tracking of -1 reads back as 0x0000_000F. ``ID`` is the same in both revisions.
+A non-zero value written to 0x14 reads back in the tracking revision and reads
+as 0 in the base revision.
+
+10.2 Shadowing
+--------------
+
+``TRACKING`` is shadowed (section 8.2). The core copies the register at each
+field strobe, and the walk uses that copy for every glyph of the field. A write
+in mid-line or mid-field therefore changes nothing until the next field strobe.
+For a write in the same cycle as a field strobe the order is free, and the
+value takes effect in this field or the next (section 9). The copy also applies
+to glyphs that the walker fetched before the strobe. This happens to the first
+glyphs of a field's first line whenever that list arrives before the strobe.
+
+10.3 Tracked advance
+--------------------
+
+The walk of section 6.2 uses the tracked advance in place of ``advance(g)``.
+``A`` is the stored advance of the glyph's tile, which is at least 16
+(section 4.2), and ``T`` is the core's copy of the tracking in whole pixels.
+Both advances are in 1/16 pixel::
+
+   tracked(g) = min(max(A + 16 * T, 16), 511)
+
+A sum at or below 16, zero and negative sums included, gives 16, so every glyph
+is still at least one pixel wide and one step of the walk passes at most one
+glyph end. The upper limit keeps the tracked advance within nine bits. It acts
+only on stored advances of 400 and above, since 399 with +7 gives 511 exactly.
+``H_OFFSET`` should be less than the first glyph's tracked advance.
+
+Some tracked advances are listed below.
+
+.. table:: Tracked advances
+
+   ====================  ===============  ========  ===============
+   ADVANCE word          Stored advance   Tracking  Tracked advance
+   ====================  ===============  ========  ===============
+   0                     16               +7        128
+   16                    16               -8        16 (sum -112)
+   80                    80               -4        16
+   104                   104              -5        24
+   399                   399              +7        511
+   400                   400              +7        511 (sum 512)
+   496                   496              +1        511 (sum 512)
+   ====================  ===============  ========  ===============
+
+10.4 Resets
+-----------
+
+The effect of each reset on ``TRACKING`` and on the core's copy is listed
+below.
+
+.. table:: Tracking resets
+
+   ============  ==================  =====================================================
+   Reset         TRACKING            Core's copy
+   ============  ==================  =====================================================
+   rst_axi_n     cleared to 0        Kept. The field in progress keeps its tracking, and
+                                     the next field strobe copies the register.
+   rst_core_n    kept                Cleared, and copied again at the next field strobe.
+   rst_pix_n     kept                Cleared, and copied again at the next field strobe.
+   ============  ==================  =====================================================
+
+The cleared copy of a core or pixel reset is never used, because no field is
+drawn until the next field strobe after the reset (section 3.2), and that strobe
+copies the register again.

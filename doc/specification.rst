@@ -134,6 +134,27 @@ far ahead the font DMA must run. At 1,920 pixels a line of 8-pixel glyphs needs
 the list refills. An entry has 8 bits, since tile and style use all 128 codes of
 seven bits and the end-of-line flag needs its own.
 
+4.4 Glyph cache writes
+----------------------
+
+Tile data reach the banks through a write register beside the load pins in the
+west zone. It holds the data word with its tile, row and bank, so the six
+write buses to the banks start at flip-flops. A port with a 45% input budget
+(section 7.3) cannot also cross the glyph cache zone to a bank's ``din0`` pins.
+A word enters the register in the cycle it is taken from the stream and is
+written to its bank in the next cycle, one cycle later than the stream
+transfer.
+
+The conflict test of the TXC Interface Specification, section 4.3, compares
+the registered tile and row with the walker's current and next glyph tiles and
+its rows ``r`` and ``r + 1``. While the test holds, the bank enables stay low
+and the register keeps its word, so the walker's read returns the old word,
+including a read in the cycle of the transfer or in the cycle after it. The
+next data word then waits in the parser's held-word register with ``ld_ready``
+low, and is taken in the cycle in which the waiting word is written. The core
+reset clears the register's valid flag, like the parser state, so a word not
+yet written is dropped.
+
 5 Pipeline
 ==========
 
@@ -288,16 +309,31 @@ counts utilization. The macro area is derived below.
    Total                                10                        2.520
    ===================================  =====  =================  ============
 
-The core height is set by the macro columns, each of which holds two macros, two
-write strips of at least 25 um and a central channel of at least 280 um. The
-line store needs 2 x 446.46 + 2 x 25 + 280 = 1,222.92 um and the glyph cache
-2 x 416.54 + 2 x 25 + 280 = 1,163.08 um, so the core is at least 1,222.92 um
-high, or 450 rows of 2.72 um. The bottom margin is chosen among four row
-counts so that the top edges of the north macros and of the south glyph
-banks lie within 0.12 um of 0.8 um above the 6.9 um global routing grid.
-With 0.31 mm2 of cells after synthesis the core is (2.52 + 0.31) / 0.46 =
-6.15 mm2, or 5.0 mm long, close to 4:1. The floorplan script fails when a
-macro column does not fit.
+The core height is set by the macro columns, each of which holds two macros,
+two write strips and a central channel of at least 280 um. At RTL freeze the
+write strips lay outside the core, 25 um each, and the line store needed
+2 x 446.46 + 2 x 25 + 280 = 1,222.92 um, so the core is 1,224.00 um high, or
+450 rows of 2.72 um. With 0.31 mm2 of cells after synthesis the core is
+(2.52 + 0.31) / 0.46 = 6.15 mm2, or 5.0 mm long, close to 4:1.
+
+The outline did not change when the write strips moved into the core (section
+7.2). Each strip is now a whole number of standard-cell rows with taps, at
+least 27 um beside the glyph banks and at least 20 um beside the line buffers,
+as much as leaves the line store its 280 um channel. Among the row counts that
+meet these, the flow takes the one that brings the macro tops nearest 0.8 um
+above the 6.9 um global routing grid.
+
+.. table:: Macro rows inside the frozen core
+
+   ============  ===========  ===========  ============
+   Column        Strip (um)   Rows         Channel (um)
+   ============  ===========  ===========  ============
+   Glyph cache   27.20        10           336.52
+   Line store    21.76        8            287.56
+   ============  ===========  ===========  ============
+
+The row beside each macro is cut by the macro's halo, so 9 and 7 whole rows
+remain. The floorplan script fails when a macro column does not fit.
 
 .. table:: Outline at RTL freeze
 
@@ -334,18 +370,42 @@ Each macro is turned so that its read port (``dout1``, on the top edge in R0)
 faces the central channel and its read address pins (``addr1``, on the east
 side in R0) face west, toward the walker. The north row is therefore turned
 R180 and the south row mirrored about its vertical axis (MY). The write port
-then faces the long edge, and a strip of about 25 um between each macro row and
-the long edge carries the write buses. Each bank's read data are captured in
-registers beside it and reach the aligner in the next cycle.
+then faces the long edge. The strip between each macro row and the long edge
+holds standard-cell rows with taps, so that repeaters of the write buses can
+stand beside every write pin. At RTL freeze the macros sat flush with the core
+edge and the strips held no rows, and the north banks' unrepeated write buses
+gave the worst setup, slew and antenna figures of the first full pass. Each
+bank's read data are captured in registers beside it and reach the aligner in
+the next cycle.
 
-The walker and fetch region holds u_desc, u_walker, the capture registers and
-u_align. It is kept below 60% local density, so that the tracking ECO can place
-up to 150 cells there without moving anything outside it. Local density is
-the cell area in a 50 um window, each cell counted in the window of its lower
-left corner. The flow spreads the repaired placement to 40% before the clock
-trees, and after the tree's repair and again after the repair of the routed
-design it moves cells with at least 0.5 ns of setup slack out of any window
+The walker and fetch region is two boxes side by side, listed below. The
+descriptor list's storage sits in the west zone beside the walker, and the
+gaps between the banks keep their tracks for the read addresses and the write
+buses. The region is kept below 60% local density, so that the tracking ECO
+can place up to 150 cells there without moving anything outside it. Local
+density is the cell area in a 50 um window, each cell counted in the window of
+its lower left corner. The flow spreads the repaired placement to 40% before
+the clock trees, with every region fencing its cells, and after the tree's
+repair it moves cells with at least 0.5 ns of setup slack out of any window
 over 55%.
+
+.. table:: Placement regions
+
+   ============  ===================================  ===============================
+   Region        Box                                  Cells
+   ============  ===================================  ===============================
+   descriptors   450 to 40 um west of glyph column    u_desc
+                 0, 540 um high, centred on the
+                 channel
+   fetch         40 um west of glyph column 0 to the  u_walker, u_align, the capture
+                 east end of column 2, the channel    registers
+   registers     the west zone west of descriptors    u_axi
+   east          east of the line store               u_keyer, u_fifo, u_pixel, the
+                                                      shadow style colors
+   ============  ===================================  ===============================
+
+At the floorplan the descriptor list's 7,857 cells fill 43% of its box, and the
+fetch box holds 1,732 cells.
 
 7.3 Pins
 --------
@@ -389,7 +449,21 @@ meet this, because each 500 um segment adds about 0.4 ns at the slow corner.
 The AXI tree is small and sits at the west end. Its root is delayed by clock
 buffers and wire of the same kind as the core feeder, not by delay cells, so
 that it tracks the core tree's insertion delay at every corner. The pixel tree
-sits at the east end.
+sits at the east end, behind a buffer at its port.
+
+The trees are built and balanced once, in the clock tree stage, and no later
+stage copies or moves a clock cell. A clock gate hangs on its tap, and the
+registers of a tap on a buffer beside it, so that gated and ungated branches
+stand level. Each SRAM clock pin that lies more than 150 um from its driver
+gets a clock buffer of its own beside it, on the tap for the write clocks and
+on the gate for the read and line buffer clocks, and the balance pads that
+branch like any other. Skew is checked on the extracted parasitics of the
+routed block at ss, tt and ff.
+
+The scan enable and the synchronized resets are built as buffered trees in
+the same stage: the sinks are divided into four groups at each level, with a
+buffer at the middle of each group, down to leaves of at most 32 pins within
+a 300 um span.
 
 8 Scan
 ======
@@ -408,3 +482,119 @@ The RTL is frozen at commit d9d9a63 with ``DESCRIPTOR_DEPTH`` 128, which gives
 outline is the one of section 7.1. From the freeze on, a change to the RTL
 needs a reason from a report, a review finding or a failing test.
 
+One change has been made since the freeze. The write register of section 4.4
+was added because run 19's sign-off report put the path from ``ld_data`` to the
+banks' ``din0`` pins at the top of three lists: worst setup path (``ld_data[3]``
+to glyph bank 0's ``din0[3]``, -0.937 ns at ss), worst slew (2.663 ns) and worst
+antenna ratio (20,137 against 400).
+
+10 Tracking Revision
+====================
+
+The tracking revision adds a signed tracking value, in whole pixels, to the
+advance of every glyph in the glyph walk. The font package that uses it
+arrives after the freeze, so the base revision ships without tracking and both
+revisions are delivered. The base RTL stays frozen, and the revision is that
+RTL with the patches in ``eco/`` applied to a copy (``make eco-rtl``). With
+``TRACKING`` at 0 the revision behaves exactly as the base revision.
+
+10.1 Register
+-------------
+
+The revision turns the register reserved at 0x14 (TXC Interface
+Specification, section 8.2) into the field listed below.
+
+.. table:: Tracking register
+
+   =======  ========  ======  ===========  ==============================================
+   Offset   Name      Access  Reset        Fields
+   =======  ========  ======  ===========  ==============================================
+   0x14     TRACKING  RW      0x0000_0000  [3:0] tracking in whole pixels, two's
+                                           complement (-8 to +7); shadowed
+   =======  ========  ======  ===========  ==============================================
+
+Byte lane 0 carries the field. Bits [31:4] read as 0 and ignore writes, so
+tracking -1 reads back as 0x0000_000F. ``ID`` is the same in both revisions.
+Software tells them apart by writing a non-zero value to ``TRACKING`` and
+reading it back, which returns 0 in the base revision.
+
+``TRACKING`` is shadowed like the other configuration fields. The core copies
+it at each field strobe, and the copy applies to every glyph drawn in that
+field. A write in mid-line or mid-field therefore changes nothing until the
+next field strobe, and a write in the same cycle as a field strobe takes
+effect in this field or the next. The copy is taken at the strobe even for
+glyphs that the walker prefetched before it, which happens to the first
+glyphs of a field's first line whenever that list arrives before the strobe.
+
+An AXI reset clears ``TRACKING``, and the field in progress keeps the tracking
+that its strobe copied. A core or pixel reset keeps ``TRACKING`` and clears the
+shadow copy, and since no field is drawn until the next field strobe, which
+copies the register again, the clear is never seen in the output.
+
+10.2 Glyph walk
+---------------
+
+The walk of TXC Interface Specification, section 6.2, uses the tracked
+advance in place of each glyph's advance. Here ``advance(g)`` is the stored
+advance, at least 16, so an ADVANCE word of 0 counts as 16. ``T`` is the
+shadowed tracking in whole pixels, and both advances are in 1/16 pixel::
+
+   tracked(g) = min(max(advance(g) + 16 * T, 16), 511)
+
+An advance plus tracking at or below 16, zero and negative sums included,
+gives 16, so every glyph is still at least one pixel wide and one step passes
+at most one glyph end. The upper limit of 511 keeps the tracked advance within
+the nine bits of the advance table, which holds stored advances up to 511.
+A stored advance of 399 with +7 reaches 511 exactly, so the clamp acts only on
+stored advances of 400 and above, which are wider than a tile. A narrower cell
+cuts the glyph at its tracked advance, and a wider one adds columns that read
+as zero. ``H_OFFSET`` should be less than the first glyph's tracked advance.
+
+Some tracked advances are listed below.
+
+.. table:: Tracked advances
+
+   =========================  ==============  ========  ===============
+   Glyph                      Stored advance  Tracking  Tracked advance
+   =========================  ==============  ========  ===============
+   full stop, 5 pixels        80              -6        16 (sum -16)
+   hairline, 1 pixel          16              -8        16 (sum -112)
+   hairline, 1 pixel          16              +7        128
+   ADVANCE word of 0          16              +7        128
+   probe, 24 pixels           384             -8        256
+   probe, 24 pixels           384             +7        496
+   cell at the clamp edge     399             +7        511
+   cell at the clamp edge     400             +7        511 (sum 512)
+   test font's widest glyph   499             +7        511 (sum 611)
+   =========================  ==============  ========  ===============
+
+10.3 Implementation
+-------------------
+
+The walker loop of section 5.2 is unchanged. Its remaining count still takes,
+at each glyph end, the next glyph's advance less 16 from a register, and that
+register now holds the tracked value. The prefetch chain keeps each glyph's
+untracked advance less 16, and in every cycle the walker forms the next
+glyph's tracked value from it and the shadowed tracking, with a 7-bit add and
+a clamp to 0 and 495. The tracked value is formed again in every cycle, not
+once as the glyph enters the chain, because the chain takes the first glyphs
+of a field's first line as soon as the previous field's last line ends, before
+the field strobe that copies the new tracking.
+
+The added registers are listed below.
+
+.. table:: Added registers
+
+   ==========  =====  ========  ===================================================
+   Unit        Flops  Clock     Function
+   ==========  =====  ========  ===================================================
+   u_axi       4      clk_axi   ``TRACKING``, with its write decode and read-back
+   u_control   4      clk_core  shadow copy at the field strobe
+   u_walker    9      clk_core  tracked advance less 16 of the next glyph
+   ==========  =====  ========  ===================================================
+
+The walker's added cells are placed in the walker and fetch region. With the
+base synthesis flow the revision has 30,552 cells, 88 more than the base RTL,
+of which 17 are flops. The mapping of units that the patches leave unchanged
+moves by up to 30 cells between the two runs, so the difference is
+approximate.
