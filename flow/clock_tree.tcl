@@ -968,7 +968,9 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 # Room in the fetch region, after the last buffers of the stage
 foreach pass {1 2} {
     estimate_parasitics -placement
-    region_room fetch $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+    foreach region {fetch descriptors} {
+        region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+    }
     detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 }
 

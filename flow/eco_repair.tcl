@@ -66,6 +66,9 @@ legalize $snapshot
 
 # Only the nets that the round changed lose their wires and are routed
 # again, so every other net keeps the wires that the extraction measured.
+# With ECO_ROUTE_ALL every net is routed again along its guides instead:
+# on run 19's congested channel the changed nets, routed beside kept
+# wires, detoured to slews of 12.6 ns and a setup miss of -9.3 ns.
 # The repairs run without the incremental global router, which stopped
 # repair_timing on a route that missed a moved pin (GRT-0703): every net is
 # routed globally after them, and the unchanged nets get their former
@@ -84,7 +87,11 @@ foreach net [signal_nets] {
 }
 puts "nets changed by the repair: [dict size $changed], routed nets kept: [llength $kept]"
 set saved [save_guides $kept]
-destroy_changed_wires $snapshot
+if {$::env(ECO_ROUTE_ALL)} {
+    destroy_signal_wires
+} else {
+    destroy_changed_wires $snapshot
+}
 route_globally eco_$round
 restore_guides $saved
 set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \
