@@ -101,11 +101,15 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb flow/scan_replace.py
 # Placement
 # ------------------------------------------------------------------
 
-global-place: $(BUILD_DIR)/global_place.odb
+# An untimed placement (PLACE_TIMING_DRIVEN=0) is saved under a name of its
+# own, so that design repair and every later stage can never read it
+export GLOBAL_PLACE_ODB = $(BUILD_DIR)/global_place$(if $(filter 0,$(PLACE_TIMING_DRIVEN)),_untimed).odb
+
+global-place: $(GLOBAL_PLACE_ODB)
 
 place: $(BUILD_DIR)/detail_place.odb
 
-$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/common.tcl $(SDC_FILE)
+$(GLOBAL_PLACE_ODB): $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/common.tcl $(SDC_FILE)
 	$(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/global_place.log
 
 $(BUILD_DIR)/repair_design.odb: $(BUILD_DIR)/global_place.odb flow/repair_design.tcl
@@ -177,11 +181,15 @@ mutants:
 
 # The early run holds the placed design's constraints and taps to the
 # specification's limits in every mode and corner
-early: $(BUILD_DIR)/global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.odb
+early: $(GLOBAL_PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(GLOBAL_PLACE_ODB)
 
-check-global-place: $(BUILD_DIR)/global_place.odb
-	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/global_place.odb
+check-global-place: $(GLOBAL_PLACE_ODB)
+	$(ODB_PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACE_ODB)
+
+# CI places in a folder of its own and without timing-driven mode, since its
+# checks read constraints, taps and the floorplan, not slack
+CI_FLOW = BUILD_DIR=build/txc_ci PLACE_TIMING_DRIVEN=0
 
 # The test command of the project: model checks, bench, coverage and mutants, then
 # the flow through global placement with its entry checks, the early
@@ -192,9 +200,9 @@ ci:
 	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory check-latency
 	$(MAKE) --no-print-directory mutants
-	$(MAKE) --no-print-directory global-place
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-global-place
+	$(MAKE) --no-print-directory global-place $(CI_FLOW)
+	$(MAKE) --no-print-directory early $(CI_FLOW)
+	$(MAKE) --no-print-directory check-global-place $(CI_FLOW)
 
 # The whole sign-off from a clean checkout: every stage to GDS, the project's
 # own checks of the final layout and netlist, then the sign-off command in
@@ -226,3 +234,5 @@ include flow/scan.mk
 include flow/clock.mk
 include flow/route.mk
 include flow/checks.mk
+include eco/eco.mk
+include flow/handoff.mk

@@ -394,8 +394,8 @@ over 55%.
    ============  ===================================  ===============================
    Region        Box                                  Cells
    ============  ===================================  ===============================
-   descriptors   450 to 40 um west of glyph column    u_desc
-                 0, 540 um high, centred on the
+   descriptors   490 to 40 um west of glyph column    u_desc
+                 0, 700 um high, centred on the
                  channel
    fetch         40 um west of glyph column 0 to the  u_walker, u_align, the capture
                  east end of column 2, the channel    registers

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # global_place.tcl
-# Entry checks and timing-driven global placement of txc
+# Entry checks and global placement of txc
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -27,8 +27,12 @@ check_supplies
 # the cells have spread. A kept repair at the stock first point (63%
 # overflow) buffered 11,800 nets of a clumped placement, and the step took
 # 16 minutes.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-    -timing_driven_net_reweight_overflow $::env(TIMING_REWEIGHT_OVERFLOW) -keep_resize_below_overflow 0
+if {$::env(PLACE_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+        -timing_driven_net_reweight_overflow $::env(TIMING_REWEIGHT_OVERFLOW) -keep_resize_below_overflow 0
+} else {
+    global_placement -density $::env(PLACE_DENSITY)
+}
 
 report_design_area
-finish_stage $build_dir/global_place.odb
+finish_stage $::env(GLOBAL_PLACE_ODB)

@@ -134,7 +134,9 @@ listed in `runs/README.rst` and described in `runs/closure.rst`.
 - Timing-driven global placement takes about an hour, nearly all in the
   placer's own virtual repair, so CI took 64, 73, 76 and 72 minutes (runs
   15, 16, 20 and 21, commits f8f797e, 4ec2bd5, d2c7c97 and b3a5824, all
-  passing) against its 20-minute aim.
+  passing) against its 20-minute aim. CI now places without timing-driven
+  mode (below), in 93 s on 4 threads; a whole `make ci` has not been timed
+  since.
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the figure is an estimate.
 - The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
@@ -143,10 +145,13 @@ listed in `runs/README.rst` and described in `runs/closure.rst`.
   under the planned 34,000. The count is reported as it is, and the design is
   neither padded nor cut (review finding DR-11).
 - The bench at DESCRIPTOR_DEPTH 64 (`make bench-depths`, outside sign-off)
-  fails one LINE_CYCLES_MAX read in the axi case (0 against 1,935); the
-  likely cause, the case's own timing at the smaller list, is not confirmed.
+  fails one LINE_CYCLES_MAX read in the axi case (0 against 1,935). The
+  walker keeps an underrun line's late list until the line ends instead of
+  discarding it, which holds the load stream once the list is full (TXC
+  Verification Plan, section 5.1).
 - Mutant survivor: an aligner flag without reset (`u_align.read_first`),
-  with no output effect found over 260 resets.
+  with no output effect found over 260 resets. No output can show it in
+  functional operation (TXC Verification Plan, section 5.2).
 - The locked limits file gives `cells = 68000`, twice the planned size of one
   block. The specification's figure is about 34,000 per block.
 
@@ -169,6 +174,12 @@ numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make route-repair`, `make eco`, `make final`, `make gds` | the back stages (`make eco`: the ECO rounds after the repair stage, `ECO_ROUNDS` of them) |
 | `make check-floorplan`, `make scan-check`, `make check-skew`, `make scan-sim`, `make reset-xcheck`, `make check-latency` | the project's own checks (`runs/checks.rst`, `runs/scan.rst`, `runs/clock_tree.rst`) |
 | `make cell-counts`, `make bench-depths` | synthesis and the bench at DESCRIPTOR_DEPTH 64, 96 and 128 |
+
+CI places the design without timing-driven mode (`PLACE_TIMING_DRIVEN=0`), in
+a folder of its own (`build/txc_ci`), since its checks read constraints, taps
+and the floorplan but not slack. Its database, `global_place_untimed.odb`, is
+read by no later stage, and `make place` and `make signoff` keep the
+timing-driven placement.
 
 `build/` is the output folder. It may be a link to a cache folder.
 
