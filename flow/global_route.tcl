@@ -51,6 +51,8 @@ report_tns -min
 # at 3.5 ns of slew in run 14. Sign-off extracts with the kit's worst-case
 # rules, about a tenth above these estimates, hence the margins. The clock
 # trees stay as built.
+source flow/route_common.tcl
+set snapshot [take_snapshot]
 apply_dont_use CLOCK_REPAIR_DONT_USE
 set clock_cells [hold_clock_buffers]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
@@ -60,6 +62,7 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -max_utilization $
 foreach inst $clock_cells {
     $inst setDoNotTouch 0
 }
+move_off_macros [new_instances $snapshot]
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 check_placement -verbose
 

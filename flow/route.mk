@@ -75,7 +75,7 @@ final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/common.tcl $(SDC_FILE)
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
 	$(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/global_route.log
 
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
