@@ -51,20 +51,27 @@ report_tns -min
 # at 3.5 ns of slew in run 14. Sign-off extracts with the kit's worst-case
 # rules, about a tenth above these estimates, hence the margins. The clock
 # trees stay as built.
+# The repairs legalize their buffers as they go, within the legalizer's
+# default reach of 100 rows. That reach serves only a floorplan with rows on
+# every side of each macro: on run 17's, whose macros meet the core edge,
+# buffers put on an SRAM stayed there (DPL-0036). ROUTE_REPAIR=0 leaves the
+# repairs to the ECO rounds.
 source flow/route_common.tcl
-set snapshot [take_snapshot]
-apply_dont_use CLOCK_REPAIR_DONT_USE
-set clock_cells [hold_clock_buffers]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
-    -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
-foreach inst $clock_cells {
-    $inst setDoNotTouch 0
+if {$::env(ROUTE_REPAIR)} {
+    set snapshot [take_snapshot]
+    apply_dont_use CLOCK_REPAIR_DONT_USE
+    set clock_cells [hold_clock_buffers]
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+        -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
+    foreach inst $clock_cells {
+        $inst setDoNotTouch 0
+    }
+    move_off_macros [new_instances $snapshot]
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+    check_placement -verbose
 }
-move_off_macros [new_instances $snapshot]
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-check_placement -verbose
 
 # The repaired netlist is routed again from scratch: the incremental
 # router stopped repair_timing on a route that missed a moved pin

@@ -14,6 +14,7 @@ export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
 export ROUTE_ALLOW_CONGESTION  = 0
 export ROUTE_CONGESTION_ITERATIONS = 50
+export ROUTE_REPAIR            = 1
 export ROUTE_SLEW_MARGIN       = 20
 export ROUTE_CAP_MARGIN        = 20
 export ROUTE_SETUP_MARGIN_NS   = 0.10
