@@ -27,6 +27,18 @@ case had no test, the tracking bench run was extended, and a copy of the
 patched RTL with the matching fault was run to show that the case now fails
 it. Where a row shows no fault, its fix column gives the outcome.
 
+Two architecture changes after the freeze were reviewed in the same way, from
+the requirements, the plan and the specification: the load unit's tile write
+register (row RF-1) and the floorplan with standard-cell rows beside every
+macro row, the descriptor list in a region of its own in the west zone and the
+narrower glyph channel. Each case in rows R3-1 to R3-7 was worked by hand
+through the specification and the change. The RTL cases were then run with a
+probe on the six glyph banks that compares every read with the last word
+written and flags a read and a write of one address at one edge, and the
+floorplan cases were measured on the flow's databases with the flow's own
+density definition. Where a case had no test, the loads bench run was extended
+and a copy of the RTL with the matching fault was run against it.
+
 2 Findings
 ==========
 
@@ -207,6 +219,41 @@ that covers it.
      - low
      - Fixed in section 4.1 of the TXC Verification Plan, which lists the four runs of the tracking revision with what each covers and the rows that each covers.
      - TXC Verification Plan, section 4.1
+   * - R3-1
+     - A tile data word that transfers at edge E against a walker read of the same word at E (the cycle of the transfer), at E + 1 (the cycle of the write) and at E + 2 (the cycle after), for an unmarked and a marked tile.
+     - none
+     - A read at E always makes the write wait, because the glyph read at E is still the current or next glyph in the following cycle, and it returns the old word. A read at E + 1 makes it wait until the tile is neither the current nor the next glyph's, and returns the old word. A word written at E + 1 is read new at E + 2. A marked tile's words meet no read, since its header is taken only with the walker idle and the list empty. In the eleven bench runs the probe saw 15,743 writes and 1,909,335 reads, with no read and write of one address at one edge and no read other than the last word written.
+     - Bench run loads (reads at E and at E + 1 in the sweep and the fifth field, nine waiting writes). A read at E + 2 occurs in no bench run. A directed run of the RTL with two one-pixel glyphs before the rewritten tile shows it, and a read at E + 1 through the next glyph, with the probe's checks clean.
+   * - R3-2
+     - The write hold's lower-row term (row r + 1) and its next-glyph term were not exercised. A copy of the RTL without the lower-row term and one without the next-glyph term each passed all eleven bench runs with no mismatch.
+     - low (test gap)
+     - The loads run gains a fifth field, in which a line reads rows 12 and 13 of a 480-pixel run of one tile and the tile's rewrite reaches row 13 in mid-run, so that row 13 word 0 waits 307 cycles. The copy without the lower-row term now fails it with 776 mismatches. A write can meet the next-glyph term only within one glyph of the tile's run, under 32 cycles, which is inside the model's timing uncertainty, so no bench case can place it. In the directed run the copy without that term writes six words at the edge that reads them, which the kit's SRAM model also reports. An assertion in the glyph bank wrapper that port 0 never writes the address that port 1 reads at the same edge would cover it in every run.
+     - Bench run loads (fifth field). The next-glyph term has only the directed run and stays open.
+   * - R3-3
+     - Core reset with a tile word in the write register, one to be written at the next edge and one waiting for the walker. Pixel reset with a waiting word.
+     - none
+     - A core reset clears the register's valid flag at once, and neither word reaches its bank, as section 4.3 of the TXC Interface Specification states. A pixel reset keeps the register, stops the walker two cycles later through its synchronizer, and the waiting word is written in the next cycle (three cycles after its transfer, not thirty). The line is lost to the reset, so no read returns the new word early. The model refuses a pixel reset while a word waits, since it does not place the end of the hold.
+     - Bench run loads (core reset right after a tile's last word, shown in the next field). The waiting-word resets have only directed runs of the loads stimulus.
+   * - R3-4
+     - The wait mark's release with the write register's added cycle. A marked tile header waits until the queued lists are drawn, and its last word is written one cycle after it transfers.
+     - none
+     - The header is taken in the first cycle with the walker idle, the list empty and no descriptor in hand, and each of its 96 words is written one cycle after it transfers. In the loads run the old tile's last read is 13 cycles before the first write and the next read 182 cycles after the last write. The first descriptor behind the tile transfers one cycle after the last data word at the earliest and enters the list a cycle later, so no line can read the tile before its last word is written. The stream is not slowed, so the 250-cycle limit on marked loads in section 4.5 of the TXC Interface Specification stands.
+     - Bench run loads (marked tile replacement with queued lists)
+   * - R3-5
+     - Density of the glyph channel, now 336.52 um high, against the 60% room bar. The fetch box is 2,209.38 x 331.84 um (733,161 um2), with the walker, the aligner and the capture registers (20,585 um2 after scan replacement) and taps (1.7%).
+     - none
+     - On CI's untimed placement of this floorplan the box is 4.6% full and its densest 50 um window is 44.8%, the walker's at its west end (x 600 to 650 um, y 750 to 800 um). On a timing-driven placement with the larger descriptor box (row R3-7) the walker's densest window is 48.2% (x 650 to 700 um) and the aligner's 40.9%. The bar holds at placement, with about 300 um2 free in the walker's densest window and more in its neighbours for the ECO's cells.
+     - Floorplan check on CI's placement (check-global-place), and on each run's later databases
+   * - R3-6
+     - The density check lays its 50 um windows from the die's origin and divides each by 2,500 um2. The fetch box runs from y 478.72 to 810.56 um, so its bottom and top windows hold only 1,064 and 528 um2 of it and can never read over 42.6% and 21.1%, however full. That is where the capture registers sit, beside the banks' read ports. On CI's placement the top windows at x 1,650 to 1,750 um read 9.9% while their part of the box is 46.7% full. On the timing-driven placement one at x 1,350 to 1,400 um reads 11.1% while its part of the box is 52.6% full. The descriptor box's edge windows are cut the same way.
+     - low (check gap)
+     - Each window should be measured against its area inside the region, or the windows laid from the region's corner. Open, in the floorplan check.
+     - Floorplan check
+   * - R3-7
+     - The descriptor list's area against its box and the west zone. At this change the box is 409.86 x 538.56 um (220,734 um2). The floorplan reports 43.1% from the netlist before scan replacement. The scan flops make u_desc 110,186 um2 (49.9%) and taps add 1.7%. On CI's untimed placement the box is 51.9% full and its densest window 60.7% (x 500 to 550 um, y 400 to 450 um), so the floorplan check that CI runs fails. In run 19 u_desc grew 12.7% from scan replacement to the final database, which projects about 58% on average at the end and no room under the bar.
+     - high
+     - Fixed after this change in the flow settings. The box is now 449.88 x 696.32 um (313,260 um2), 35.2% after scan replacement with 1.7% of taps and about 41% projected at the end, and the room step after the clock trees covers it. With the register region (134,567 um2) it takes 61% of the west zone (734,767 um2). A timing-driven placement of it passes the floorplan check, but the placer packs the list to its 50% target density rather than to the box's average, so the densest descriptor window is already 55.6% (x 350 to 400 um, y 350 to 400 um) before repair and the clock tree, and only the room step keeps it under the bar. The floorplan script still checks the bar on the areas before scan replacement (30.3%), and section 7.2 of the specification still gives 43%. Both should count the scan flops. Open.
+     - Floorplan check on CI's placement of the new floorplan (check-global-place), and on the clock tree stage's database of the next run
 
 3 Deviations
 ============

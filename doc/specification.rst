@@ -383,8 +383,9 @@ descriptor list's storage sits in the west zone beside the walker, and the
 gaps between the banks keep their tracks for the read addresses and the write
 buses. The region is kept below 60% local density, so that the tracking ECO
 can place up to 150 cells there without moving anything outside it. Local
-density is the cell area in a 50 um window, each cell counted in the window of
-its lower left corner. The flow spreads the repaired placement to 40% before
+density is the cell area in a window, with each region box divided into equal
+windows of 50 um or a little more and each cell counted by its overlap with
+each window. The flow spreads the repaired placement to 40% before
 the clock trees, with every region fencing its cells, and after the tree's
 repair it moves cells with at least 0.5 ns of setup slack out of any window
 over 55%.
@@ -404,8 +405,9 @@ over 55%.
                                                       shadow style colors
    ============  ===================================  ===============================
 
-At the floorplan the descriptor list's 7,857 cells fill 43% of its box, and the
-fetch box holds 1,732 cells.
+At the floorplan, counting each flop at the area of its scan twin, the
+descriptor list's 7,857 cells fill 35% of its box, and the fetch box holds
+1,732 cells.
 
 7.3 Pins
 --------

@@ -302,10 +302,10 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
                         at start offsets 1.7 ns apart, eight of them in the FIFO
                         transfer of a keyed line and the others during the recovery
                         that follows.
-   loads         24     A zero advance drawn as one pixel, tile and advance loads       DR-08, tile loads
+   loads         30     A zero advance drawn as one pixel, tile and advance loads       DR-08, tile loads
                         during lines to tiles not in use, a marked replacement of a     overtaking descriptors,
-                        tile and its advance used by queued lists, and a tile that      RF-1
-                        every glyph of a line uses rewritten while that line reads it.
+                        tile and its advance used by queued lists, and a tile that      RF-1,
+                        every glyph of a line uses rewritten while that line reads it.  R3-1 to R3-4
                         After a line has reached its EOL early, the rows that it
                         reads of the first tile of the waiting next list are
                         rewritten, which must not be held. FIELD_COUNT, read behind
@@ -317,7 +317,9 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
                         A tile's last word that waits in the write register while
                         the next list passes behind it. A core reset asserted right
                         after the last word of a tile drops that word, which the next
-                        field shows.
+                        field shows. In a fifth field a line reads rows 12 and 13 of a
+                        480-pixel run of one tile, which is rewritten from row 13 on
+                        in mid-run, so that the write waits for the lower row alone.
    axi           10     Reset values, read-back of every RW register, bits outside the
                         fields, read-only and unmapped addresses, address bits [1:0],
                         W1C on STATUS, LINE_CYCLES_MAX clear, TRACKING, and

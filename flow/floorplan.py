@@ -222,6 +222,17 @@ for edges, north in ((north_edges, True), (south_edges, False)):
 # Placement regions
 # ------------------------------------------------------------------
 
+# A flop counts at the area of its scan twin, which the scan step puts in
+# its place before placement
+def scan_area(master):
+    name = master.getName()
+    if re.search(r"__df[a-z]+_\d+$", name):
+        twin = design.getDb().findMaster(name.replace("__df", "__sdf"))
+        if twin:
+            master = twin
+    return to_um(master.getWidth()) * to_um(master.getHeight())
+
+
 def make_region(name, prefixes, boxes):
     """A region of boxes on the site and row grid, grouping the cells whose names start with a prefix."""
     snapped = []
@@ -233,8 +244,7 @@ def make_region(name, prefixes, boxes):
     cells = [inst for inst in block.getInsts()
              if inst.getName().startswith(tuple(prefixes.split())) and not inst.getMaster().isBlock()]
     region_area = sum((high_x - low_x) * (high_y - low_y) for low_x, low_y, high_x, high_y in snapped)
-    density = sum(to_um(inst.getMaster().getWidth()) * to_um(inst.getMaster().getHeight())
-                  for inst in cells) / region_area
+    density = sum(scan_area(inst.getMaster()) for inst in cells) / region_area
     if not cells or density > float(settings["REGION_DENSITY"]):
         fail(f"the {name} region holds {len(cells)} cells at {100 * density:.1f}% density")
     region = odb.dbRegion_create(block, name)

@@ -851,7 +851,7 @@ SWEEP_LEAD_CYCLES = 15
 def loads():
     """Zero advance, loads in lines, a marked tile replacement and writes to the words being read."""
     per_field, active_lines = 6, 4
-    case = Case("loads", per_field, 4 * per_field)
+    case = Case("loads", per_field, 5 * per_field)
     block, ring, zero, small_n, capital_o = (TILE_OF[c] for c in ("#", "o", "zero", "n", "O"))
     h_offset = 24
     early = "HOT -#o"
@@ -992,10 +992,34 @@ def loads():
     case.glyphs(fourth_lists[0], field_mark=True)
     for line in range(1, per_field):
         case.at(17 + line, 1100).glyphs(fourth_lists[line])
-    case.at(23, 1500).figure()
+
+    # Fifth field: line 1 reads rows 12 and 13 and draws a run of one 16 pixel tile from pixel 382
+    # to 862. The tile is loaded solid before the field and rewritten in stripes, rows 0 to 12
+    # before the line reaches the run and the rest from the middle of the run on. Row 13 word 0
+    # lies in the line's lower row alone and waits in the write register until the run ends, so
+    # the line shows the new row 12 over the old row 13.
+    run_tile = TILE_OF["e"]
+    run_row = 12
+    prefix = [(block, index % 4) for index in range(16)]
+    run_begin = (sum(effective(ADVANCE_OF[tile]) for tile, _ in prefix) - h_offset) // 16
+    fifth_lists = {line: text_list("HOT o - no TOO HOT # ", line) for line in range(per_field)}
+    fifth_lists[1] = prefix + [(run_tile, index % 4) for index in range(30)] + [(block, 1)] * 44
+    case.at(21, 700).write(V_OFFSET, (run_row - 1) * 16 + 8)
+    case.at(22, 600).tile(run_tile, solid).advance(run_tile, 256)
+    case.at(23, 1100).glyphs(fifth_lists[0])
+    for line in range(1, per_field):
+        case.at(23 + line, 1100).glyphs(fifth_lists[line])
+    run_words = tile_data_words(stripes)
+    case.at(25, 200).load(tile_header(run_tile))
+    for word in run_words[:3 * run_row + 3]:
+        case.load(word)
+    case.at(25, run_begin + 240)
+    for word in run_words[3 * run_row + 3:]:
+        case.load(word)
+    case.at(29, 1500).figure()
 
     def summary(result, measured):
-        assert measured["held_tile_words"] > 0
+        assert measured["held_tile_words"] == 2
         assert measured["tile_words_at_read_end"] == len(sweep_tiles) + 1
         assert measured["tile_words_dropped"] == 1
         assert measured["marked_loads"] == 2

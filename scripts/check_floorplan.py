@@ -218,20 +218,44 @@ if all(fetch_regions):
     density = used / region_area
     check(density < float(settings["REGION_DENSITY"]), f"the walker and fetch region is {100 * density:.1f}% full")
 
-    # densest 50 um window, which the ECO room needs under the same limit;
-    # each cell counts in the window of its lower left corner
+    # Densest window, which the ECO room needs under the same limit. Each
+    # region box is divided into equal windows of 50 um or a little more,
+    # so that no window reaches past the box, and a cell counts by its
+    # overlap with each window.
     window = 50 * dbu
-    bins = {}
-    for inst in block.getInsts():
-        box = inst.getBBox()
-        if inst.getMaster().isBlock() or is_fill(inst) or not any(overlap(box, b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in boundaries):
-            continue
-        key = (box.xMin() // window, box.yMin() // window)
-        bins[key] = bins.get(key, 0.0) + inst_area(inst)
-    densest = max(bins.values(), default=0.0) / (um(window) ** 2)
-    notes.append(f"walker and fetch region {100 * density:.1f}% full, densest 50 um window {100 * densest:.1f}%")
+    densest = 0.0
+    densest_at = None
+    for boundary in boundaries:
+        columns = max(1, (boundary.xMax() - boundary.xMin()) // window)
+        rows = max(1, (boundary.yMax() - boundary.yMin()) // window)
+        step_x = (boundary.xMax() - boundary.xMin()) / columns
+        step_y = (boundary.yMax() - boundary.yMin()) / rows
+        filled = {}
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or is_fill(inst):
+                continue
+            box = inst.getBBox()
+            if not overlap(box, boundary.xMin(), boundary.yMin(), boundary.xMax(), boundary.yMax()):
+                continue
+            first_column = max(0, int((box.xMin() - boundary.xMin()) // step_x))
+            last_column = min(columns - 1, int((box.xMax() - boundary.xMin()) // step_x))
+            first_row = max(0, int((box.yMin() - boundary.yMin()) // step_y))
+            last_row = min(rows - 1, int((box.yMax() - boundary.yMin()) // step_y))
+            for column in range(first_column, last_column + 1):
+                for row in range(first_row, last_row + 1):
+                    low_x = boundary.xMin() + column * step_x
+                    low_y = boundary.yMin() + row * step_y
+                    share = overlap(box, low_x, low_y, low_x + step_x, low_y + step_y)
+                    filled[(column, row)] = filled.get((column, row), 0.0) + share
+        for (column, row), used_area in filled.items():
+            window_density = used_area / (um(step_x) * um(step_y))
+            if window_density > densest:
+                densest = window_density
+                densest_at = (um(boundary.xMin() + column * step_x), um(boundary.yMin() + row * step_y))
+    where = f" at ({densest_at[0]:.0f}, {densest_at[1]:.0f}) um" if densest_at else ""
+    notes.append(f"walker and fetch region {100 * density:.1f}% full, densest window {100 * densest:.1f}%{where}")
     check(densest < float(settings["REGION_DENSITY"]),
-          f"the walker and fetch region's densest 50 um window is {100 * densest:.1f}% full,"
+          f"the walker and fetch region's densest window is {100 * densest:.1f}% full{where},"
           f" over {100 * float(settings['REGION_DENSITY']):.0f}%")
 
 # ------------------------------------------------------------------
