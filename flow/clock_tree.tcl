@@ -611,6 +611,24 @@ foreach macro [$block getInsts] {
     }
 }
 
+# A register buffer whose only loads were macro pins that moved to buffers
+# of their own is left without a load, and goes
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        set output_net [[$inst findITerm X] getNet]
+        if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} continue
+        puts "clock trunk: [$inst getName] removed, it has no load"
+        odb::dbInst_destroy $inst
+        if {$output_net ne "NULL"} {
+            odb::dbNet_destroy $output_net
+        }
+        set removed 1
+    }
+}
+
 # ------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------
