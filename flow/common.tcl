@@ -258,22 +258,31 @@ proc cell_slack {name} {
     return $worst
 }
 
-# The fetch region keeps room for a later change to the walker, measured in
-# 50 um windows, with each cell counted in the window of its lower left
-# corner. Repair buffers of parallel buses stack in a few windows (73% in
-# run 8s against 27% on average), so cells of an overfull window move to the
-# nearest window inside the region that stays 5 points below the target,
-# and the legalizer places them there. Clock cells, fixed cells and cells on paths with less than the
-# given setup slack stay.
+# The walker and fetch region keeps room for a later change to the walker,
+# measured in windows of 50 um or a little more laid over each region box.
+# Repair buffers of parallel buses stack in a few windows (73% in run 8s
+# against 27% on average), so cells of an overfull window move to the
+# nearest window of the box that stays 5 points below the target, and the
+# legalizer places them there. Clock cells, fixed cells and cells on paths
+# with less than the given setup slack stay.
 proc region_room {region_name window_um target slack_floor} {
     set block  [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set window [expr {round($window_um * $micron)}]
     set boxes  [[$block findRegion $region_name] getBoundaries]
-    set limit  [expr {$target * double($window) * $window}]
-    set fill_limit [expr {($target - 0.05) * double($window) * $window}]
 
-    # Window contents
+    # Each box is divided into equal windows of the given size or a little
+    # more, as the floorplan check divides it
+    set grids {}
+    foreach boundary $boxes {
+        set columns [expr {max(1, ([$boundary xMax] - [$boundary xMin]) / $window)}]
+        set rows    [expr {max(1, ([$boundary yMax] - [$boundary yMin]) / $window)}]
+        lappend grids [list [$boundary xMin] [$boundary yMin] $columns $rows \
+                           [expr {double([$boundary xMax] - [$boundary xMin]) / $columns}] \
+                           [expr {double([$boundary yMax] - [$boundary yMin]) / $rows}]]
+    }
+
+    # Window contents, each cell in the window of its centre
     set load  [dict create]
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -282,49 +291,37 @@ proc region_room {region_name window_um target slack_floor} {
             continue
         }
         set box [$inst getBBox]
-        set inside 0
-        foreach boundary $boxes {
-            if {[$box xMax] > [$boundary xMin] && [$box xMin] < [$boundary xMax]
-                && [$box yMax] > [$boundary yMin] && [$box yMin] < [$boundary yMax]} {
-                set inside 1
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set index 0
+        foreach grid $grids {
+            lassign $grid grid_x grid_y columns rows step_x step_y
+            set column [expr {int(floor(($x - $grid_x) / $step_x))}]
+            set row    [expr {int(floor(($y - $grid_y) / $step_y))}]
+            if {$column >= 0 && $column < $columns && $row >= 0 && $row < $rows} {
+                set key [list $index $column $row]
+                dict incr load $key [expr {[$master getWidth] * [$master getHeight]}]
+                dict lappend cells $key $inst
                 break
             }
-        }
-        if {!$inside} continue
-        set key [list [expr {[$box xMin] / $window}] [expr {[$box yMin] / $window}]]
-        dict incr load $key [expr {[$master getWidth] * [$master getHeight]}]
-        dict lappend cells $key $inst
-    }
-
-    # Windows whose middle lies inside the region take the moved cells
-    set free {}
-    set columns [expr {[[$block getCoreArea] xMax] / $window}]
-    set rows    [expr {[[$block getCoreArea] yMax] / $window}]
-    for {set column 0} {$column <= $columns} {incr column} {
-        for {set row 0} {$row <= $rows} {incr row} {
-            set x [expr {$column * $window + $window / 2}]
-            set y [expr {$row * $window + $window / 2}]
-            foreach boundary $boxes {
-                if {$x > [$boundary xMin] && $x < [$boundary xMax] && $y > [$boundary yMin] && $y < [$boundary yMax]} {
-                    lappend free [list $column $row]
-                    break
-                }
-            }
+            incr index
         }
     }
 
     expr {srand(1)}
     set moved 0
     dict for {key area} $load {
-        if {$area <= $limit} continue
-        lassign $key column row
+        lassign $key index column row
+        lassign [lindex $grids $index] grid_x grid_y columns rows step_x step_y
+        set window_area [expr {$step_x * $step_y}]
+        if {$area <= $target * $window_area} continue
         set widest {}
         foreach inst [dict get $cells $key] {
             lappend widest [list [[$inst getMaster] getWidth] $inst]
         }
         foreach entry [lsort -integer -decreasing -index 0 $widest] {
             set inst [lindex $entry 1]
-            if {[dict get $load $key] <= $limit} break
+            if {[dict get $load $key] <= $target * $window_area} break
             set master [$inst getMaster]
             if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
                 || [regexp {clkbuf|clkinv|sdlclkp|dlclkp|tapvpwrvgnd|diode|conb} [$master getName]]
@@ -334,38 +331,33 @@ proc region_room {region_name window_um target slack_floor} {
             if {[cell_slack [$inst getName]] < $slack_floor} continue
             set cell_area [expr {[$master getWidth] * [$master getHeight]}]
 
-            # Nearest window with room, the emptiest among equals
+            # Nearest window of the same box with room, the emptiest among equals
             set best ""
-            foreach other $free {
-                lassign $other other_column other_row
-                set distance [expr {max(abs($other_column - $column), abs($other_row - $row))}]
-                if {$distance == 0 || $distance > $::env(ROOM_REACH_WINDOWS)} continue
-                set other_load [expr {[dict exists $load $other] ? [dict get $load $other] : 0}]
-                if {$other_load + $cell_area > $fill_limit} continue
-                if {$best eq "" || $distance < $best_distance || ($distance == $best_distance && $other_load < $best_load)} {
-                    set best $other
-                    set best_distance $distance
-                    set best_load $other_load
+            for {set other_column [expr {max(0, $column - $::env(ROOM_REACH_WINDOWS))}]} \
+                {$other_column <= min($columns - 1, $column + $::env(ROOM_REACH_WINDOWS))} {incr other_column} {
+                for {set other_row [expr {max(0, $row - $::env(ROOM_REACH_WINDOWS))}]} \
+                    {$other_row <= min($rows - 1, $row + $::env(ROOM_REACH_WINDOWS))} {incr other_row} {
+                    set distance [expr {max(abs($other_column - $column), abs($other_row - $row))}]
+                    if {$distance == 0} continue
+                    set other [list $index $other_column $other_row]
+                    set other_load [expr {[dict exists $load $other] ? [dict get $load $other] : 0}]
+                    if {$other_load + $cell_area > ($target - 0.05) * $window_area} continue
+                    if {$best eq "" || $distance < $best_distance || ($distance == $best_distance && $other_load < $best_load)} {
+                        set best $other
+                        set best_distance $distance
+                        set best_load $other_load
+                    }
                 }
             }
             if {$best eq ""} continue
 
-            # Into the destination window and the region, clear of their edges
-            lassign $best other_column other_row
+            # Into the destination window, clear of its edges
+            lassign $best index other_column other_row
             set margin [expr {round(5 * $micron)}]
-            set low_x  [expr {$other_column * $window + $margin}]
-            set low_y  [expr {$other_row * $window + $margin}]
-            set high_x [expr {($other_column + 1) * $window - $margin - [$master getWidth]}]
-            set high_y [expr {($other_row + 1) * $window - $margin - [$master getHeight]}]
-            foreach boundary $boxes {
-                if {$low_x < [$boundary xMax] && $high_x > [$boundary xMin] && $low_y < [$boundary yMax] && $high_y > [$boundary yMin]} {
-                    set low_x  [expr {max($low_x, [$boundary xMin] + $margin)}]
-                    set low_y  [expr {max($low_y, [$boundary yMin] + $margin)}]
-                    set high_x [expr {min($high_x, [$boundary xMax] - $margin - [$master getWidth])}]
-                    set high_y [expr {min($high_y, [$boundary yMax] - $margin - [$master getHeight])}]
-                    break
-                }
-            }
+            set low_x  [expr {round($grid_x + $other_column * $step_x) + $margin}]
+            set low_y  [expr {round($grid_y + $other_row * $step_y) + $margin}]
+            set high_x [expr {round($grid_x + ($other_column + 1) * $step_x) - $margin - [$master getWidth]}]
+            set high_y [expr {round($grid_y + ($other_row + 1) * $step_y) - $margin - [$master getHeight]}]
             set x [expr {$low_x + int(rand() * max($high_x - $low_x, 0))}]
             set y [expr {$low_y + int(rand() * max($high_y - $low_y, 0))}]
             $inst setLocation $x $y

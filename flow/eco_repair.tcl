@@ -47,6 +47,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_utilization 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
 move_off_macros [new_instances $snapshot]
 legalize $snapshot
+
+# Room in the walker and fetch region, after the round's buffers
+foreach region {fetch descriptors} {
+    region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+}
+legalize $snapshot
 foreach inst $clock_cells {
     $inst setDoNotTouch 0
 }

@@ -318,6 +318,7 @@ check(not plain, f"{len(plain)} flops have no scan mux, first {plain[:3]}")
 # Design repair strings the scan enable through a daisy chain of about 60
 # buffers, so a search through buffers goes that deep and further
 BUFFER_DEPTH = 400
+BUFFER_CELLS = r"__(buf|bufbuf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_"
 
 
 def source_port(net, depth=0):
@@ -327,7 +328,7 @@ def source_port(net, depth=0):
     for iterm in net.getITerms():
         if iterm.isOutputSignal() and depth < BUFFER_DEPTH:
             master = iterm.getInst().getMaster().getName()
-            if re.search(r"__(buf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_", master):
+            if re.search(BUFFER_CELLS, master):
                 upstream = iterm.getInst().findITerm("A").getNet()
                 return source_port(upstream, depth + 1) if upstream else None
     return None
@@ -340,7 +341,7 @@ def loads_through_buffers(net, depth=0):
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if re.search(r"__(buf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_", inst.getMaster().getName()) and depth < BUFFER_DEPTH:
+        if re.search(BUFFER_CELLS, inst.getMaster().getName()) and depth < BUFFER_DEPTH:
             output = inst.findITerm("X").getNet()
             loads += loads_through_buffers(output, depth + 1) if output and not output.getBTerms() else [(inst, "A")]
         else:
@@ -359,7 +360,7 @@ def driver_through_buffers(net, depth=0):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             inst = iterm.getInst()
-            upstream = inst.findITerm("A").getNet() if re.search(r"__(buf|clkbuf|dlygate\d+sd\d+|dlymetal\d+s\d+s|clkdlybuf\d+s)_", inst.getMaster().getName()) else None
+            upstream = inst.findITerm("A").getNet() if re.search(BUFFER_CELLS, inst.getMaster().getName()) else None
             return driver_through_buffers(upstream, depth + 1) if upstream and depth < BUFFER_DEPTH else inst
     return None
 
