@@ -202,20 +202,6 @@ for inst, x, y, orient in placements:
     inst.setLocation(to_dbu(x), to_dbu(y))
     inst.setPlacementStatus("FIRM")
 
-# The rows between each macro and the long edge are for the write buses'
-# repeaters: a soft blockage keeps the placer's logic out of them, while
-# repair buffers may still be legalized there. Left open, they filled with
-# 1,700 cells of the resampler, the load unit and long-wire repeaters in
-# run 22b, whose nets detoured around the macros (7.0 m of global routing
-# against 4.0 m, and 18,846 overflow).
-core_low, core_high = core_y, core_top
-for inst, x, y, _ in placements:
-    width = to_um(inst.getMaster().getWidth())
-    height = to_um(inst.getMaster().getHeight())
-    low, high = (y + height, core_high) if y > (core_low + core_high) / 2 else (core_low, y)
-    blockage = odb.dbBlockage_create(block, to_dbu(x), to_dbu(low), to_dbu(x + width), to_dbu(high))
-    blockage.setSoft()
-
 # The gaps between macros of a row keep tracks for the read addresses and
 # the write controls: soft blockages over their mouths keep the placer from
 # filling them from the channel.
@@ -290,9 +276,13 @@ make_region("descriptors", settings["DESCRIPTOR_REGION_UNITS"], [
 make_region("fetch", settings["FETCH_REGION_UNITS"], [
     (fetch_west, glyph_channel[0], glyph_end, glyph_channel[1])])
 
-# The register file stays in the west zone beside its AXI pins. Left free,
-# its 512 style-color flops followed their shadow copies east, and every
-# write crossed the block within half a clk_axi period of the port.
+# The register file and the load unit stay in the west zone beside their
+# pins. Left free, the register file's 512 style-color flops followed their
+# shadow copies east, and every write crossed the block within half a
+# clk_axi period of the port. The load unit's write register, left free,
+# stood in the rows above glyph bank 0 beside its write pins, and its nets
+# to the south banks crossed the north bank (run 22b: 14,128 of 18,846
+# global routing overflow over the north banks).
 make_region("registers", settings["REGISTER_REGION_UNITS"], [
     (core_x, core_y, descriptor_west, core_top)])
 
