@@ -258,6 +258,13 @@ def make_region(name, prefixes, boxes):
           f" {len(cells)} cells, {100 * density:.1f}% density")
 
 
+# The load unit shares the descriptor box. Left free, its write register
+# stood in the rows above glyph bank 0 beside its write pins, and its nets
+# to the south banks crossed the north bank (run 22b: 14,128 of 18,846
+# global routing overflow over the north banks). Fenced at the west edge
+# with the register file, its write hold put 2.7 mm between the walker and
+# the banks' write enables (-6.8 ns at ss).
+#
 # The walker and fetch region is two boxes side by side: the descriptor
 # list's storage in the west zone beside the walker, centred on the glyph
 # channel and taller than it, since the list is about a third of the
@@ -276,13 +283,9 @@ make_region("descriptors", settings["DESCRIPTOR_REGION_UNITS"], [
 make_region("fetch", settings["FETCH_REGION_UNITS"], [
     (fetch_west, glyph_channel[0], glyph_end, glyph_channel[1])])
 
-# The register file and the load unit stay in the west zone beside their
-# pins. Left free, the register file's 512 style-color flops followed their
-# shadow copies east, and every write crossed the block within half a
-# clk_axi period of the port. The load unit's write register, left free,
-# stood in the rows above glyph bank 0 beside its write pins, and its nets
-# to the south banks crossed the north bank (run 22b: 14,128 of 18,846
-# global routing overflow over the north banks).
+# The register file stays in the west zone beside its AXI pins. Left free,
+# its 512 style-color flops followed their shadow copies east, and every
+# write crossed the block within half a clk_axi period of the port.
 make_region("registers", settings["REGISTER_REGION_UNITS"], [
     (core_x, core_y, descriptor_west, core_top)])
 
