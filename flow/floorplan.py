@@ -258,12 +258,13 @@ def make_region(name, prefixes, boxes):
           f" {len(cells)} cells, {100 * density:.1f}% density")
 
 
-# The load unit shares the descriptor box. Left free, its write register
-# stood in the rows above glyph bank 0 beside its write pins, and its nets
-# to the south banks crossed the north bank (run 22b: 14,128 of 18,846
-# global routing overflow over the north banks). Fenced at the west edge
-# with the register file, its write hold put 2.7 mm between the walker and
-# the banks' write enables (-6.8 ns at ss).
+# The load unit shares the fetch box with the walker. Left free, its write
+# register stood in the rows above glyph bank 0 beside its write pins, and
+# its nets to the south banks crossed the north bank (run 22b: 14,128 of
+# 18,846 global routing overflow over the north banks). Fenced in the west
+# zone, its write hold, which compares the walker's read row and tiles,
+# sent the banks' write enables 2 mm and more from the walker (-6.8 and
+# -6.6 ns at ss after the tree stage).
 #
 # The walker and fetch region is two boxes side by side: the descriptor
 # list's storage in the west zone beside the walker, centred on the glyph
