@@ -381,7 +381,9 @@ the next cycle.
 The walker and fetch region is two boxes side by side, listed below. The
 descriptor list's storage sits in the west zone beside the walker, and the
 gaps between the banks keep their tracks for the read addresses and the write
-buses. The region is kept below 60% local density, so that the tracking ECO
+buses. The load unit shares the channel box with the walker, since its write
+hold compares the walker's read row and tiles before each bank's write
+enable, and its write register then stands between the two bank rows. The region is kept below 60% local density, so that the tracking ECO
 can place up to 150 cells there without moving anything outside it. Local
 density is the cell area in a window, with each region box divided into equal
 windows of 50 um or a little more and each cell counted by its overlap with
@@ -399,7 +401,7 @@ over 55%.
                  0, 700 um high, centred on the
                  channel
    fetch         40 um west of glyph column 0 to the  u_walker, u_align, the capture
-                 east end of column 2, the channel    registers
+                 east end of column 2, the channel    registers, u_load
    registers     the west zone west of descriptors    u_axi
    east          east of the line store               u_keyer, u_fifo, u_pixel, the
                                                       shadow style colors
