@@ -21,7 +21,11 @@ export CLOCK_TRIM_NS             = 0.50
 export CLOCK_MACRO_BUFFER_UM     = 150
 export CLOCK_MACRO_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_8
 
-# Scan enable and reset trees: pins and span of a leaf buffer, and the cells
+# Scan enable and reset trees: whether they are built, pins and span of a
+# leaf buffer, and the cells. They are off: with the trees, the tree
+# stage's setup repair of run 22b stalled for over 14 minutes on the
+# resets' recovery paths, whose top levels cross the die as repeater chains.
+export FANOUT_TREES              = 0
 export FANOUT_TREE_SINKS         = 32
 export FANOUT_TREE_SPAN_UM       = 300
 export FANOUT_LEAF_CELL          = sky130_fd_sc_hd__buf_6

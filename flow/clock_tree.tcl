@@ -183,7 +183,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach {net label} $roots {
+foreach {net label} [expr {$::env(FANOUT_TREES) ? $roots : {}}] {
     set count [llength [buffered_sinks $net]]
     if {$count <= $::env(FANOUT_TREE_SINKS)} continue
     build_tree $net [unbuffer $net] $label
