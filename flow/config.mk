@@ -108,7 +108,9 @@ export THREADS          = 8
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 export PLACE_DENSITY    = 0.50
 export SPREAD_DENSITY   = 0.40
-export TIMING_REWEIGHT_OVERFLOW = 30 15
+# One timing-driven pass, at 30% overflow: run 22b placed in 25 minutes,
+# where two passes (30% and 15%) took 83 minutes in run 22
+export TIMING_REWEIGHT_OVERFLOW = 30
 
 # CI's placement (0) leaves out timing-driven mode, whose virtual repair
 # takes most of an hour. Its database gets a name that no later stage reads.

@@ -1,0 +1,130 @@
+.. ----------------------------------------------------------------------------
+.. burn_down.rst
+.. Closure of the base revision after run 19, by cause
+.. ----------------------------------------------------------------------------
+
+==============
+Burn-down Runs
+==============
+
+1 Starting Point
+================
+
+Run 19 ended SIGNOFF OPEN with 25 checks passing (``closure.rst``, section
+12). The open figures are listed below, with the cause that run 19's
+databases showed for each.
+
+.. table:: Open figures of run 19
+
+   ==============================  ==========================  =============================================
+   Figure                          Run 19                      Cause read from the run
+   ==============================  ==========================  =============================================
+   Setup, ss                       -0.937 ns, 27 endpoints     ``ld_data`` reaches the six banks' ``din0``
+                                                               through logic alone
+   Slew over 0.5 ns, ss            608, worst 2.663 ns         north banks' write buses with no rows beside
+                                                               their pins
+   Antenna nets                    75, worst ratio 20,137      the same buses, routed in one long strip
+   Clock slew over 150 ps, tt      7 pins, 172.5 ps            a leaf over the channel mouth at bank 0
+   Core skew, ss (own check)       1.028 ns                    SRAM clock copies made after the balance
+   Region cells outside (own)      282                         spread before the tree ran without the groups
+   ==============================  ==========================  =============================================
+
+2 Load Stream Registered
+========================
+
+The load unit now holds each tile data word, its address and its bank in a
+write register beside the load pins (commit 2fa1b20, an RTL change after
+freeze, review rows RF-1 and R3-1 to R3-4). The walker's read hold applies
+to the registered word, so a write waits in the register while the walker
+reads its tile row. The bench passes all 11 runs, with the loads case grown
+to 30 lines, coverage is 99.58% of lines, and the mutant run catches 29 of
+30. The synthesized netlist has 30,464 cells.
+
+3 Rows Beside the Macros and the Descriptor Region
+==================================================
+
+The glyph banks stand 27.20 um and the line buffers 21.76 um in from the
+core's long edges, so that 9 and 7 whole rows with taps lie between each
+write port and the edge (commit 645785a). The outline is the frozen one.
+The descriptor list has a region of its own in the west zone, 450 by
+700 um after a first box of 410 by 540 um, in which the placer raised the
+density to 59% (GPL-0302). The region groups now fence the spread before
+the clock tree as well: without them that spread had moved the AXI
+register file 2,400 um east and 282 walker and fetch cells into the bank
+gaps in runs 14 to 19.
+
+The floorplan check holds the new rules. On run 19's final database it
+fails with 14 faults (every macro flush with the long edge, 56 fetch cells
+outside the region, the descriptor region missing, and every AXI register
+and 769 shadow style colors outside their regions). On run 22b's global
+placement it passes, with the walker and fetch region's densest window at
+54.2%.
+
+The rows also drew logic, and placing the load unit took four tree-stage
+runs of run 22b, each from the same placement, with the region groups
+fencing the spread before the tree. The figures are the tree stage's own,
+on placement estimates at ss.
+
+.. table:: Place of the load unit in run 22b
+
+   ================================  ==============================================  ==================
+   Load unit                         Outcome                                         Setup after repair
+   ================================  ==============================================  ==================
+   free                              write register in the strip above glyph bank    -0.037 ns
+                                     0; global routing needed 7.0 m of wire against
+                                     4.0 m, with 18,846 overflow (14,128 over the
+                                     north banks) after five congestion iterations
+   with the register file, west      write enables 2.7 mm from the walker            -6.773 ns
+   edge
+   in the descriptor box             write enables through long repeater chains      -6.095 ns
+   in the fetch box, with the        hold logic beside the walker                    -0.008 ns
+   walker (committed)
+   ================================  ==============================================  ==================
+
+Soft blockages over the strips, tried first, made the spread diverge
+(GPL-0305): the placer takes every blockage's area off every region's area,
+and the register region's free area came out negative. The strips still
+hold 1,500 cells after the committed tree stage (1,002 long-wire repeaters
+and 436 resampler cells beside the line buffers' write pins).
+
+The floorplan check passes on the committed tree stage's database: every
+region's cells inside it, and the walker and fetch region's densest window
+at 54.4%. The room step moved 10 and 39 cells in the fetch and descriptor
+boxes.
+
+4 Clock Trees
+=============
+
+The tree stage now makes every change to the clock network (commits
+cd2769f and bec31c0). Each SRAM clock pin more than 150 um from its driver
+gets a clock buffer beside it on its tap or gate before the balance, and
+the pixel clock a buffer at its port; these were made by the repair stage
+and the ECO rounds before, after the balance. The scan enable and the
+synchronized resets are built as buffered trees (four groups a level,
+leaves of at most 32 pins within 300 um) in place of design repair's
+chains. A trial on run 17's placement gave the trunk's make-up at ss::
+
+   clock_core_feeder_0/X   0.434   clock_core_split_1_1_2/X  3.638
+   clock_core_feeder_4/X   2.456   clock_core_tap_5/X        4.751
+
+Each 630 um stage costs about 0.47 ns at ss, and the taps sit 4.7 ns after
+the port. The trunk is kept as planned (feeder to the middle, split to
+eight taps), since a longer stage would break the 150 ps clock slew limit
+at tt.
+
+The first reset tree had leaves of 22 pins over 600 um and a recovery miss
+of 6.6 ns on that trial; leaves bounded to 300 um brought it to 0.6 ns
+before repair. On run 22b, however, the tree stage's setup repair stalled
+for over 14 minutes on the resets' recovery paths (-4.97 ns after design
+repair), whose top levels cross the die as repeater chains from the
+synchronizers and from the line reset's gate. The trees are therefore
+switched off (FANOUT_TREES=0), and the scan enable and resets stay design
+repair's chains, an open item. Without them the same stage's setup repair
+took 140 s and reached -0.008 ns.
+
+On run 22b's placement the tree stage gave 17 SRAM clock pins clock
+buffers of their own (line buffer pins 300 to 940 um from their gates),
+balanced 47 branches toward 6.88 ns at ss with 216 pads, lifted 559
+leaves to within 0.4 ns of the latest with 834 more and trimmed 169 again.
+Tap 0, over the west zone, drives 2,625 of the 3,334 ungated sinks.
+

@@ -15,61 +15,69 @@ The picture shows the final layout of run 19 without fill, taps or wires
 (5.0 by 1.28 mm): glyph banks in two rows of three, line buffers in two rows
 of two, the register file at the west end, the walker and fetch region along
 the glyph cache channel and the keyer, FIFO and pixel side at the east end.
-The regions are outlined in orange.
+The regions are outlined in orange. The present floorplan differs from it
+(rows beside every macro, the descriptor list in the west zone); no run of
+it has reached a final layout yet.
 
 ## Status
 
-The block is **not signed off**. Figures come from run 19 (RTL d9d9a63; run
-14's route, which run 17 rebuilt byte for byte from a clean clone, then two
-ECO rounds of commits d2c7c97 and 65c98b9, and `make signoff` at commit
-e7fd67d) unless a row names another run.
+The block is **not signed off**. The latest sign-off run is still run 19
+(RTL d9d9a63, `make signoff` at commit e7fd67d), whose figures fill the
+table below unless a row names another run. Since then the RTL, the
+floorplan, the clock tree stage and the routing stages have changed to
+remove run 19's causes (`runs/burn_down.rst`), and the newest run, run 22b,
+has reached global routing only. It ran in a checked-out copy: synthesis
+of RTL 2fa1b20, floorplan and placement at commit e21667b, design repair
+to scan stitching at 2f66e55, and the tree stage and global routing at
+725055b, whose fetch region also holds the load unit.
 
 Closed in this revision:
 
-- RTL freeze at commit d9d9a63 with DESCRIPTOR_DEPTH 128. The outline that
-  46% utilization of the frozen netlist gives is a die of 5,045.74 by
-  1,281.64 um (6.467 mm2) and a core of 5,025.50 by 1,224.00 um (6.151 mm2).
-- Scan: eight chains stitched by placement, flushed through the final netlist
-  by the project's own shift simulation.
-- Clock trees as planned (feeder, balanced split to eight taps, local trees,
-  matched AXI root, pixel tree), with the late gated branches trimmed.
-- Room in the walker and fetch region: its densest 50 um window is 59.2%
-  on the final layout of run 19, under the 60% that the tracking ECO needs.
-- Global routing with no overflow, detailed routing on met1 to met4 to no
-  violation, fill, the final database, DEF, netlist, SPEF and a GDS with the
-  kit's macros.
-- A repair stage after detailed routing, and ECO rounds after it that
-  repair on the kit's extraction at three corners and route again.
-- `make signoff` runs every stage from a clean checkout, the project's own
-  checks and the `signoff` command whole, and records the figures in
-  `runs/signoff.csv`: run 17 did so from a clean clone of commit 46bd488
-  in 2 h 51 min, and its routed databases are byte for byte run 14's.
-- The project's own checks of the final layout and netlist pass on run 19
-  for the scan chains, the scan shift simulation (8 chains, 988 bits each),
-  the four-state reset check (5 resets, 11 control outputs known after
-  each), latency (16 cycles), utilization and pin sides, and the fetch
-  region's density; the skew and region membership checks fail (below).
+- RTL change after freeze (commit 2fa1b20): the load unit's write register
+  holds each tile word, its address and bank before the six glyph banks, for
+  run 19's worst setup, slew and antenna net class. Specification, model,
+  bench (loads case, 30 lines), coverage (99.58% of lines) and mutants (29
+  of 30) follow it, and an independent review worked its cases (review rows
+  RF-1 and R3-1 to R3-7).
+- Floorplan inside the frozen outline: the glyph banks stand 27.20 um and
+  the line buffers 21.76 um in from the long edges, with rows and taps
+  between each macro and the edge; the descriptor list has a region of its
+  own in the west zone; the load unit shares the fetch box with the walker;
+  the region groups fence the spread before the clock tree. The floorplan
+  check holds the new rules, fails on run 19's final layout (14 faults) and
+  passes on run 22b's tree database (densest window 54.4%, every region's
+  cells inside it).
+- Clock tree stage: the SRAM clock pins and their gates are balanced in the
+  tree stage (17 SRAM clock buffers on run 22b), the pixel clock has a port
+  buffer, and no later stage copies or moves a clock cell.
+- Repair of slew, load, setup and hold on global routes before detailed
+  routing, and ECO rounds on the routed database that can route only the
+  changed nets (`ECO_ROUTE_ALL=0`) or every net along its guides.
+- CI places without timing-driven mode, in 93 s on 4 threads.
+- The tracking revision: specification (TXC Interface Specification,
+  section 10), patch, model, generated cases, patched bench (12 of 12),
+  coverage and mutants on the patched design, and an independent review
+  (rows ECO-1 to ECO-15). `make handoff` builds a revision's hand-off views,
+  and `doc/integration.rst` gives chip integration its datasheet.
 
 Open:
 
-- The whole `signoff` run on run 19 (`make signoff`) ends **SIGNOFF OPEN**.
-  25 checks pass (lock, design, size, structure, equiv, rtl,
-  crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-  parasitics, corners, sdc, constrained, exceptions, bench, gatesim,
-  coverage, mutants and goals), and four stay open in `signoff/pending`
-  with their figures and causes: slack (setup -0.937 ns at ss on 27
-  endpoints), electrical (608 slew misses and 1 load miss at ss), clocks
-  (clock slew 172.5 ps at tt on 7 pins) and antenna (75 nets).
-- The project's skew check on sign-off's parasitics fails at ss (core
-  1.028 ns against 0.6 ns; 0.855 ns in run 14), and its floorplan check fails on the 282
-  walker and fetch cells outside the fetch region. `make signoff` therefore
-  fails.
+- The whole `signoff` run on run 19 ends **SIGNOFF OPEN**, 25 checks
+  passing and four open in `signoff/pending` (slack -0.937 ns at ss,
+  electrical 608 slew and 1 load misses, clocks 172.5 ps at tt, antenna 75
+  nets); its skew check fails at ss (1.028 ns) and its floorplan check on
+  282 cells outside their region. No run of the present flow has been
+  signed off.
+- Run 22b's first global route of the new floorplan needed congestion
+  iterations; ROUTE_FIGURE.
+- Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
 run 19 (run 14 for comparison), and bench, coverage, latency and mutants
-from `make ci` on a clean clone of commit f8f797e (run 15). The runs are
-listed in `runs/README.rst` and described in `runs/closure.rst`.
+from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
+says otherwise. The runs are listed in `runs/README.rst` and described in
+`runs/closure.rst` and `runs/burn_down.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
