@@ -91,77 +91,67 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
-| Cell count | about 34,000 (estimate) | 30,318 at DESCRIPTOR_DEPTH 128 | `runs/cell_count.rst` |
+| Cell count | about 30,500 (estimate, corrected from 34,000) | 30,464 at DESCRIPTOR_DEPTH 128 with the write register (30,318 at freeze) | synthesis, run 22 |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
-| Utilization | 46% at the floorplan | 46.00% at the floorplan, 52.40% on the final layout | `make check-floorplan`, run 19 |
+| Utilization | 46% at the floorplan | 46.02% at the floorplan, 52.33% after the tree stage (run 22b); 52.40% on run 19's final layout | `make check-floorplan`, runs 19 and 22b |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
-| Coverage | 90% of lines and branches | 99.6% of lines, 96.7% of branches | `make coverage`, run 15 |
-| Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 | `make mutants`, run 15 |
-| ECO room | fetch region under 60% local density; prefetch slack recorded | densest 50 um window 59.2% on the final layout of run 19 (55.1% in run 14; the ECO rounds have no room step); 282 walker and fetch cells lie outside the region; prefetch of the next advance +4.576 ns placed (run 8), +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 8, 14 and 19 |
+| Coverage | 90% of lines and branches | 99.58% of lines, 96.72% of branches at commit 2310263; tracking revision 99.6% and 96.8% | `make coverage`, `make eco-coverage` |
+| Mutants | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 at commit 2310263 (survivors: a keyer carry bit, `u_align.read_first`) | `make mutants` |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | densest window 54.4% after run 22b's tree stage, every region's cells inside it; on run 19's final layout 59.2% by the old measure, with 282 cells outside; prefetch of the next advance +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 14, 19 and 22b |
 
 ## Open items
 
-- The block is not signed off: antenna, electrical, slack and clocks stay open in `signoff/pending`,
-  each with its figure and cause. DRC passed with the SRAMs as black boxes
-  and without the density rules, which the command did not check.
-- The glyph banks sit flush with the core's long edges, and their write
-  buses (`din0`, `addr0`, `wmask0`) run in the write strips between the core
-  and the die edge, which hold no rows, so a long write bus cannot be
-  repeated near its pins. The worst setup and slew misses lie on these pins
-  of the north banks, and on nets through the channels between them, whose
-  routes detour: design repair buffers by Steiner estimates that see no
-  detour, and each route of every net detours again. Buffers at the far
-  SRAM pins, in the rows beside the banks, overflowed global routing (run
-  18). Rows between the banks and the core edge, or a wider strip, would be
-  a floorplan change, which this revision does not make.
-- 75 nets break the antenna rule after run 19's last route (114 in run 14).
-  Each ECO round puts diodes beside the pins that broke it on its input and
-  routes every net again, which breaks it on others. A step that routed only
-  the violating nets again, beside the kept wires, took the count to 7 but
-  detoured those nets (slews of up to 6.2 ns at ss, setup -3.6 ns) and was
-  taken out; a first try of it had stopped on a pin without access point
-  (DRT-1231).
-- The core clock skew with sign-off's extracted parasitics is 1.028 ns at
-  ss in run 19, against 0.855 ns in run 14: the ECO rounds' copies of the
-  line buffers' clock gates made the copied SRAM clock pins the earliest
-  at tt and ff, and line buffer 3's `clk1`, left on its gate, is the latest
-  at ss (8.171 ns, against 7.142 ns at a keyer register). The tree's trim
-  balances the branches on placement estimates, which read 0.468 ns on run
-  12's tree.
-- 282 walker and fetch cells end outside the fetch region after the spread
-  before the clock tree (226 of the descriptor list, median 144 um out).
-  Keeping the region groups in the spread held them in but cost 2.3 ns of
-  setup (run 13).
-- `make signoff` from a clean checkout ran end to end at commit 46bd488
-  (run 17), before the ECO rounds were added. At the present commit the
-  stages up to the repair stage differ from it only in procedures moved
-  into `flow/route_common.tcl` (run on run 19's route, not in a new full
-  run), and the ECO rounds, final stage and sign-off ran on run 14's route
-  in run 19, not from a clean clone; its first round ran with the diodes
-  in the edit step, which the committed flow puts in after the repairs.
-- Timing-driven global placement takes about an hour, nearly all in the
-  placer's own virtual repair, so CI took 64, 73, 76 and 72 minutes (runs
-  15, 16, 20 and 21, commits f8f797e, 4ec2bd5, d2c7c97 and b3a5824, all
-  passing) against its 20-minute aim. CI now places without timing-driven
-  mode (below), in 93 s on 4 threads; a whole `make ci` has not been timed
-  since.
-- IR drop is judged with ideal supplies at every met5 pin shape, and the
-  SRAM power is only what their Liberty states, so the figure is an estimate.
-- The scan enable is a daisy chain of repair buffers; sign-off holds scan_en
-  constant in both modes, so only its slew and load are judged.
-- Cell count: 30,318 cells at the largest descriptor depth allowed, 10.8%
-  under the planned 34,000. The count is reported as it is, and the design is
-  neither padded nor cut (review finding DR-11).
+- The block is not signed off: antenna, electrical, slack and clocks stay
+  open in `signoff/pending` with run 19's figures and causes. DRC passed
+  with the SRAMs as black boxes and without the density rules, which the
+  command did not check.
+- No run of the present flow has reached detailed routing. Run 22b's
+  global routing needed congestion iterations on the new floorplan, and the
+  rows beside the macros still hold 1,500 cells after the tree stage (1,002
+  long-wire repeaters and 436 resampler cells), whose nets must leave the
+  strips around the macros. Its first placement, with the load unit free,
+  needed 7.0 m of global routing wire with 18,846 overflow. Soft blockages
+  over the strips cannot be used with the regions: the placer takes every
+  blockage's area off every region and the spread diverged (GPL-0305).
+- The write hold compares the walker's read row and tiles before each
+  bank's write enable, so the enables leave logic, not a flop, and need the
+  load unit beside the walker: fenced in the west zone they missed by 6.8 ns
+  at ss after the tree stage of run 22b.
+- The scan enable and reset trees of the tree stage are switched off
+  (`FANOUT_TREES=0`): on run 22b they made the stage's setup repair stall
+  for over 14 minutes on the resets' recovery paths. The scan enable and
+  resets stay design repair's chains.
+- An ECO round that routes only the changed nets beside kept wires detoured
+  them on run 19's route (a four-pin net of 7.0 mm, setup -9.284 ns,
+  slews to 12.6 ns at sign-off), so `ECO_ROUTE_ALL=1` is kept as the
+  fallback; the incremental mode has not run on the new floorplan.
+- The global route stage's repairs legalize within the legalizer's default
+  reach, which serves only rows around every macro; on run 17's floorplan
+  they stopped (DPL-0036). They have not yet run on the new floorplan.
+- `make signoff` from a clean clone ran last at commit 46bd488 (run 17). No
+  clean-clone run of the present commit has been made.
+- The tracking revision's layout ECO stage and its sign-off have not run
+  on a base that is signed off (see `runs/burn_down.rst`).
+- Review row R3-2: the write hold's next-glyph term has no test that can
+  fail. A bench check of same-edge writes and reads was refused by the
+  sign-off command's bench rule (no reaching inside the design); an
+  assertion in the glyph bank wrapper would serve, with synthesis dropping
+  it, and is not in.
 - The bench at DESCRIPTOR_DEPTH 64 (`make bench-depths`, outside sign-off)
   fails one LINE_CYCLES_MAX read in the axi case (0 against 1,935). The
   walker keeps an underrun line's late list until the line ends instead of
   discarding it, which holds the load stream once the list is full (TXC
-  Verification Plan, section 5.1).
-- Mutant survivor: an aligner flag without reset (`u_align.read_first`),
-  with no output effect found over 260 resets. No output can show it in
-  functional operation (TXC Verification Plan, section 5.2).
-- The locked limits file gives `cells = 68000`, twice the planned size of one
-  block. The specification's figure is about 34,000 per block.
+  Verification Plan, section 5.1). The fix is an RTL change in the walker
+  and waits for the next full run.
+- Mutant survivors: an aligner flag without reset (`u_align.read_first`),
+  which no output can show in functional operation (TXC Verification Plan,
+  section 5.2), and a carry bit of the keyer.
+- IR drop is judged with ideal supplies at every met5 pin shape, and the
+  SRAM power is only what their Liberty states, so the figure is an estimate.
+- Cell count: 30,464 cells at the largest descriptor depth allowed. The
+  count is reported as it is, and the design is neither padded nor cut
+  (review finding DR-11). The limits give 61,000 cells, twice the planned
+  30,500.
 
 ## Tools
 
@@ -179,7 +169,9 @@ numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/txc.toml --only` those checks |
 | `make synth`, `make floorplan`, `make place` | the front stages, each saving a database under `build/txc` |
-| `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make route-repair`, `make eco`, `make final`, `make gds` | the back stages (`make eco`: the ECO rounds after the repair stage, `ECO_ROUNDS` of them) |
+| `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make eco`, `make final`, `make gds` | the back stages (`make eco`: the ECO rounds on the routed database, `ECO_ROUNDS` of them) |
+| `make handoff` | a revision's hand-off views (GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC, pin order) under `build/` |
+| `make eco-rtl`, `make eco-bench`, `make eco-coverage`, `make eco-mutants`, `make eco-synth` | the tracking revision: its patched RTL copy and checks |
 | `make check-floorplan`, `make scan-check`, `make check-skew`, `make scan-sim`, `make reset-xcheck`, `make check-latency` | the project's own checks (`runs/checks.rst`, `runs/scan.rst`, `runs/clock_tree.rst`) |
 | `make cell-counts`, `make bench-depths` | synthesis and the bench at DESCRIPTOR_DEPTH 64, 96 and 128 |
 
@@ -197,4 +189,6 @@ timing-driven placement.
 - `doc/interface.rst`: ports, registers, load stream and pixel arithmetic.
 - `doc/verification.rst`: the reference model, the case format and the bench runs.
 - `doc/design_review.rst`: review findings and what covers each.
+- `doc/integration.rst`: the datasheet for chip integration.
+- `eco/`: the tracking revision's patch, run list and make rules.
 - `runs/`: the table of runs and a record of each run that decided something.
