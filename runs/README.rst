@@ -49,6 +49,11 @@ runs 2, 3 and 6 and after repair for run 5.
    19   d9d9a63     ECO rounds on run 14's route              sign-off       -0.937    -5.645    0.053      0         0        3,222,900
    20   d2c7c97     make ci from a clean clone                global place                                                  
    21   b3a5824     make ci from a clean clone                global place                                                  
+   T1   cd2769f     tree stage on run 17's placement          clock tree     -6.004
+   T2   2f66e55     global route stage on run 17's tree       global route   stopped
+   T3   e21667b     incremental ECO round on run 19's route   sign-off       -9.284              0.053      0         0
+   22   645785a     write register, rows beside the macros    global place   lost
+   22b  e21667b     one timing-driven pass, load unit fenced  global route   -0.297              0.333
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -105,6 +110,22 @@ order (commit 65c98b9), and ``make signoff`` then ran on it. Run 20 is
 beside runs 17 and 19; it passed in 76 minutes. Run 21 repeated it on
 commit b3a5824, with the ECO rounds in the flow, and passed in 72 minutes.
 
+Trials T1 to T3 and runs 22 and 22b are described in ``burn_down.rst``.
+T1 ran the new tree stage on run 17's scan-stitched placement and was
+stopped in its setup repair; its slack is the design repair's. T2 ran the
+new global route stage on run 17's tree and stopped in repair_design's
+legalization (DPL-0036). T3 is one ECO round that routed only the changed
+nets on run 19's route, with sign-off's timing, antenna and netlist checks
+on its final database. Run 22 took the RTL with the write register and the
+new floorplan into global placement, which was lost: a flow script edited
+under the running stage made it exit after writing its database, and make
+deleted the database. Its repeat with two timing-driven passes took 83
+minutes and was not carried on. Run 22b places with one pass (25 minutes)
+and ran the tree stage five times on that placement (``burn_down.rst``,
+section 3); its slack and hold are the committed tree stage's, on
+placement estimates. Every stage of runs 22 and 22b ran in a checked-out
+copy of a commit, so that no edit reaches a running stage.
+
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
 at low priority beside run 8s's routing, in 106 minutes. Global placement
@@ -125,5 +146,7 @@ took most of each.
 - ``closure.rst``: the spread trials, the room step, runs 11 to 14 and the
   repair after routing, run 17 from a clean clone and the ECO rounds
   (runs 18 and 19).
+- ``burn_down.rst``: the causes of run 19's misses, their fixes and runs
+  22 and 22b.
 - ``route_repair.rst``: the repair stage's development on run 8s's route.
 - ``routing.rst``: global and detailed routing, GDS and the sign-off run.
