@@ -228,7 +228,7 @@ that covers it.
      - The write hold's lower-row term (row r + 1) and its next-glyph term were not exercised. A copy of the RTL without the lower-row term and one without the next-glyph term each passed all eleven bench runs with no mismatch.
      - low (test gap)
      - The loads run gains a fifth field, in which a line reads rows 12 and 13 of a 480-pixel run of one tile and the tile's rewrite reaches row 13 in mid-run, so that row 13 word 0 waits 307 cycles. The copy without the lower-row term now fails it with 776 mismatches. A write can meet the next-glyph term only within one glyph of the tile's run, under 32 cycles, which is inside the model's timing uncertainty, so no bench case can place it. In the directed run the copy without that term writes six words at the edge that reads them, which the kit's SRAM model also reports. An assertion in the glyph bank wrapper that port 0 never writes the address that port 1 reads at the same edge would cover it in every run.
-     - Bench run loads (fifth field). The next-glyph term has only the directed run and stays open.
+     - Bench run loads (fifth field). The next-glyph term has only the directed run and stays open. A bench check of same-edge writes and reads on each bank, bound to the SRAMs, caught the directed run's six collisions and passed the real RTL, but the sign-off command's design check refuses a bench that reaches inside the design (bench/inside), so it is not in. The assertion in the wrapper needs an RTL edit and synthesis that drops it, and waits for the next RTL change.
    * - R3-3
      - Core reset with a tile word in the write register, one to be written at the next edge and one waiting for the walker. Pixel reset with a waiting word.
      - none
