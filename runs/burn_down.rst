@@ -87,6 +87,27 @@ and the register region's free area came out negative. The strips still
 hold 1,500 cells after the committed tree stage (1,002 long-wire repeaters
 and 436 resampler cells beside the line buffers' write pins).
 
+Global routing of the committed tree stage's database is no better. Five
+congestion iterations left 23,389 overflow and 7.27 m of wire::
+
+   met1   1002803   364841   36.38%   7 /  2 /  7949
+   met2    889133   265421   29.85%   1 / 10 / 13531
+   Total  3194845   892138   27.92%  11 / 17 / 23389
+
+Of it, 15,819 lie over the north banks and 6,550 over the south banks,
+13,585 of them between x = 1,000 and 1,500 um (glyph banks 0 and 1). The
+nets most often named there are two-pin nets between a repeater in the
+channel and a repeater in the rows above the bank, at the same x: a read
+address of bank 1 (driver at y = 721 um, its next repeater at y = 1,235
+um), and repeaters that design repair put on Steiner points over the
+macros, which the legalizer then moved to the nearest row, now the strip
+beyond the macro rather than the channel. The rows beside the macros thus
+draw repair buffers across the SRAMs. A fix is to keep the strips free of
+rows or blocked during the placement stages and open them to the route
+stage's repair only; the placer's region bug rules out blockages while
+the regions fence a global placement. The main global route of run 22b
+was still in its congestion iterations when the session ended.
+
 The floorplan check passes on the committed tree stage's database: every
 region's cells inside it, and the walker and fetch region's densest window
 at 54.4%. The room step moved 10 and 39 cells in the fetch and descriptor

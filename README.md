@@ -68,8 +68,10 @@ Open:
   nets); its skew check fails at ss (1.028 ns) and its floorplan check on
   282 cells outside their region. No run of the present flow has been
   signed off.
-- Run 22b's first global route of the new floorplan needed congestion
-  iterations; ROUTE_FIGURE.
+- Run 22b's global routing of the new floorplan does not converge: five
+  congestion iterations leave 23,389 overflow, most of it over glyph banks
+  0 and 1, where repair buffers legalized into the rows beyond the macros
+  pull two-pin nets across the SRAMs.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
@@ -105,11 +107,15 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   open in `signoff/pending` with run 19's figures and causes. DRC passed
   with the SRAMs as black boxes and without the density rules, which the
   command did not check.
-- No run of the present flow has reached detailed routing. Run 22b's
-  global routing needed congestion iterations on the new floorplan, and the
-  rows beside the macros still hold 1,500 cells after the tree stage (1,002
-  long-wire repeaters and 436 resampler cells), whose nets must leave the
-  strips around the macros. Its first placement, with the load unit free,
+- No run of the present flow has reached detailed routing. On run 22b the
+  rows beside the macros hold 1,500 cells after the tree stage (1,002
+  long-wire repeaters and 436 resampler cells). Design repair puts buffers
+  on Steiner points over the SRAMs and the legalizer moves them to the
+  nearest row, now often the strip beyond the macro, so their two-pin nets
+  cross the SRAMs: global routing left 23,389 overflow after five
+  congestion iterations (`runs/burn_down.rst`, section 3). The strips need
+  to stay closed to the placement stages and open only to the route
+  stage's repair. Its first placement, with the load unit free,
   needed 7.0 m of global routing wire with 18,846 overflow. Soft blockages
   over the strips cannot be used with the regions: the placer takes every
   blockage's area off every region and the spread diverged (GPL-0305).
