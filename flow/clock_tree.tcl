@@ -20,9 +20,16 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # placement's that leaves room in the fetch region. The region groups fence
 # it, since without them 282 walker and fetch cells drifted into the gaps
 # between the north banks (run 14).
-make_region_groups
-global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
-destroy_region_groups
+# With the region groups in force the placer starts their cells from the
+# region's centre (GPL-0051: 25,652 of them in run 22b), and the spread
+# took the wire length from 3.99 m to 5.19 m; without them it had moved
+# the register file 2,400 um east (run 14). The spread is therefore
+# optional (CLOCK_SPREAD) and off.
+if {$::env(CLOCK_SPREAD)} {
+    make_region_groups
+    global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
+    destroy_region_groups
+}
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose
