@@ -105,8 +105,29 @@ beyond the macro rather than the channel. The rows beside the macros thus
 draw repair buffers across the SRAMs. A fix is to keep the strips free of
 rows or blocked during the placement stages and open them to the route
 stage's repair only; the placer's region bug rules out blockages while
-the regions fence a global placement. The main global route of run 22b
-was still in its congestion iterations when the session ended.
+the regions fence a global placement. Moving the 1,221 cells of the strips that reach no pin of their macro to
+the channel side, behind hard blockages, made it worse (31,063 overflow,
+7.93 m), so the strips were not the main cause.
+
+The cause was the spread before the tree. Half-perimeter wire length,
+summed over the signal nets, shows it:
+
+.. table:: Wire length by stage (half-perimeter, m)
+
+   ================  ======  =======
+   Database          Run 17  Run 22b
+   ================  ======  =======
+   global place      3.353   3.447
+   detail place      3.831   3.993
+   clock tree        2.887   5.191
+   ================  ======  =======
+
+With the region groups in force, the placer starts their cells from the
+region's centre (GPL-0051: 25,652 of 25,979 region cells in run 22b) and
+the spread undoes the placement. Without the groups, in runs 14 to 19, it
+shortened the wire but moved the register file 2,400 um east and 282
+walker and fetch cells out of their region. The spread is now off
+(CLOCK_SPREAD=0).
 
 The floorplan check passes on the committed tree stage's database: every
 region's cells inside it, and the walker and fetch region's densest window
