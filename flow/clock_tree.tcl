@@ -21,10 +21,11 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # it, since without them 282 walker and fetch cells drifted into the gaps
 # between the north banks (run 14).
 # With the region groups in force the placer starts their cells from the
-# region's centre (GPL-0051: 25,652 of them in run 22b), and the spread
-# took the wire length from 3.99 m to 5.19 m; without them it had moved
-# the register file 2,400 um east (run 14). The spread is therefore
-# optional (CLOCK_SPREAD) and off.
+# region's centre (GPL-0051: 25,652 of them in run 22b), and the stage's
+# wire length rose from 3.99 m to 5.19 m; without them it had moved the
+# register file 2,400 um east (run 14). Without the spread (CLOCK_SPREAD=0)
+# run 22b's stage still ended at 5.00 m, with setup at -2.375 ns against
+# -0.297 ns, so the spread stays on.
 if {$::env(CLOCK_SPREAD)} {
     make_region_groups
     global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)

@@ -107,7 +107,7 @@ export THREADS          = 8
 # hold repair
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 export PLACE_DENSITY    = 0.50
-export CLOCK_SPREAD     = 0
+export CLOCK_SPREAD     = 1
 export SPREAD_DENSITY   = 0.40
 # One timing-driven pass, at 30% overflow: run 22b placed in 25 minutes,
 # where two passes (30% and 15%) took 83 minutes in run 22

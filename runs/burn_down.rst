@@ -109,7 +109,7 @@ the regions fence a global placement. Moving the 1,221 cells of the strips that 
 the channel side, behind hard blockages, made it worse (31,063 overflow,
 7.93 m), so the strips were not the main cause.
 
-The cause was the spread before the tree. Half-perimeter wire length,
+The spread before the tree is one cause. Half-perimeter wire length,
 summed over the signal nets, shows it:
 
 .. table:: Wire length by stage (half-perimeter, m)
@@ -126,8 +126,13 @@ With the region groups in force, the placer starts their cells from the
 region's centre (GPL-0051: 25,652 of 25,979 region cells in run 22b) and
 the spread undoes the placement. Without the groups, in runs 14 to 19, it
 shortened the wire but moved the register file 2,400 um east and 282
-walker and fetch cells out of their region. The spread is now off
-(CLOCK_SPREAD=0).
+walker and fetch cells out of their region. It is not the only cause: a
+tree stage of run 22b with the spread switched off (CLOCK_SPREAD=0) ended
+at 5.00 m, with setup at -2.375 ns against -0.297 ns, and five congestion
+iterations of global routing left 16,362 overflow and 7.29 m of wire. The
+spread stays on, and the cause of the rest is open: the placement's wire
+length is close to run 17's (3.99 m against 3.83 m at detail place), yet
+global routing detours far more on the new floorplan.
 
 The floorplan check passes on the committed tree stage's database: every
 region's cells inside it, and the walker and fetch region's densest window
