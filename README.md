@@ -69,9 +69,9 @@ Open:
   282 cells outside their region. No run of the present flow has been
   signed off.
 - Run 22b's global routing of the new floorplan does not converge: five
-  congestion iterations leave 23,389 overflow, most of it over glyph banks
-  0 and 1, where repair buffers legalized into the rows beyond the macros
-  pull two-pin nets across the SRAMs.
+  congestion iterations leave 16,362 to 31,063 overflow (7.3 to 7.9 m of
+  wire, against 4.0 m on run 17), most of it over glyph banks 0 and 1. Its
+  main cause is not found (`runs/burn_down.rst`, section 3).
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
@@ -109,13 +109,14 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   command did not check.
 - No run of the present flow has reached detailed routing. On run 22b the
   rows beside the macros hold 1,500 cells after the tree stage (1,002
-  long-wire repeaters and 436 resampler cells). Design repair puts buffers
-  on Steiner points over the SRAMs and the legalizer moves them to the
-  nearest row, now often the strip beyond the macro, so their two-pin nets
-  cross the SRAMs: global routing left 23,389 overflow after five
-  congestion iterations (`runs/burn_down.rst`, section 3). The strips need
-  to stay closed to the placement stages and open only to the route
-  stage's repair. Its first placement, with the load unit free,
+  long-wire repeaters and 436 resampler cells), and design repair's
+  buffers on Steiner points over the SRAMs are legalized into the strip
+  beyond the macro, so their two-pin nets cross the SRAMs. Moving the
+  strip cells that reach no pin of their macro to the channel side made
+  the overflow worse (31,063). The spread before the tree, with the region
+  groups in force, starts their cells from the region centres (GPL-0051)
+  and lengthens the wire from 3.99 m to 5.19 m; without it the stage is
+  worse on setup and still overflows. Its first placement, with the load unit free,
   needed 7.0 m of global routing wire with 18,846 overflow. Soft blockages
   over the strips cannot be used with the regions: the placer takes every
   blockage's area off every region and the spread diverged (GPL-0305).
