@@ -54,6 +54,7 @@ runs 2, 3 and 6 and after repair for run 5.
    T3   e21667b     incremental ECO round on run 19's route   sign-off       -9.284              0.053      0         0
    22   645785a     write register, rows beside the macros    global place   lost
    22b  e21667b     one timing-driven pass, load unit fenced  global route   -0.297              0.333
+   23   5c7b257     make ci from a clean clone                global place                                                  
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -124,7 +125,10 @@ minutes and was not carried on. Run 22b places with one pass (25 minutes)
 and ran the tree stage five times on that placement (``burn_down.rst``,
 section 3); its slack and hold are the committed tree stage's, on
 placement estimates. Every stage of runs 22 and 22b ran in a checked-out
-copy of a commit, so that no edit reaches a running stage.
+copy of a commit, so that no edit reaches a running stage. Run 23 is ``make
+ci`` from a clean clone of commit 5c7b257 with an empty home folder and the
+untimed placement of CI; it passed in 956 s (16 minutes), with the
+floorplan check's densest window at 57.8%.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

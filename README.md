@@ -53,7 +53,8 @@ Closed in this revision:
 - Repair of slew, load, setup and hold on global routes before detailed
   routing, and ECO rounds on the routed database that can route only the
   changed nets (`ECO_ROUTE_ALL=0`) or every net along its guides.
-- CI places without timing-driven mode, in 93 s on 4 threads.
+- CI places without timing-driven mode: `make ci` from a clean clone of
+  commit 5c7b257 passed in 16 minutes (run 23).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
