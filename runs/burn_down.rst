@@ -134,6 +134,13 @@ spread stays on, and the cause of the rest is open: the placement's wire
 length is close to run 17's (3.99 m against 3.83 m at detail place), yet
 global routing detours far more on the new floorplan.
 
+The picture ``txc_r22b_tree.png`` shows run 22b after the tree stage with
+the spread and the load unit in the fetch box, without fill, taps or wires.
+Against run 19's (``txc_place.png``) the channel is nearly empty, the west
+zone holds the descriptor list and the register file, and the gaps between
+the banks and the rows beyond the macros are full of cells from end to end,
+where run 19's gaps held only their mouths' repeaters.
+
 The floorplan check passes on the committed tree stage's database: every
 region's cells inside it, and the walker and fetch region's densest window
 at 54.4%. The room step moved 10 and 39 cells in the fetch and descriptor
