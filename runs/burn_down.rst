@@ -138,8 +138,8 @@ The picture ``txc_r22b_tree.png`` shows run 22b after the tree stage with
 the spread and the load unit in the fetch box, without fill, taps or wires.
 Against run 19's (``txc_place.png``) the channel is nearly empty, the west
 zone holds the descriptor list and the register file, and the gaps between
-the banks and the rows beyond the macros are full of cells from end to end,
-where run 19's gaps held only their mouths' repeaters.
+the banks are full of cells from end to end (run 19's were partly filled),
+with more in the rows beyond the macros.
 
 The floorplan check passes on the committed tree stage's database: every
 region's cells inside it, and the walker and fetch region's densest window
