@@ -26,10 +26,10 @@ The block is **not signed off**. The latest sign-off run is still run 19
 table below unless a row names another run. Since then the RTL, the
 floorplan, the clock tree stage and the routing stages have changed to
 remove run 19's causes (`runs/burn_down.rst`), and the newest run, run 22b,
-has reached global routing only. It ran in a checked-out copy: synthesis
-of RTL 2fa1b20, floorplan and placement at commit e21667b, design repair
-to scan stitching at 2f66e55, and the tree stage and global routing at
-725055b, whose fetch region also holds the load unit.
+has reached the tree stage and trial global routes only. It ran in a
+checked-out copy: synthesis of RTL 2fa1b20, floorplan and placement at
+commit e21667b, design repair to scan stitching at 2f66e55, and the tree
+stage at 725055b, whose fetch region also holds the load unit.
 
 Closed in this revision:
 
@@ -50,9 +50,10 @@ Closed in this revision:
 - Clock tree stage: the SRAM clock pins and their gates are balanced in the
   tree stage (17 SRAM clock buffers on run 22b), the pixel clock has a port
   buffer, and no later stage copies or moves a clock cell.
-- Repair of slew, load, setup and hold on global routes before detailed
-  routing, and ECO rounds on the routed database that can route only the
-  changed nets (`ECO_ROUTE_ALL=0`) or every net along its guides.
+- Written but not yet run on the new floorplan: repair of slew, load,
+  setup and hold on global routes before detailed routing, and ECO rounds
+  on the routed database that can route only the changed nets
+  (`ECO_ROUTE_ALL=0`) or every net along its guides (trials T2 and T3).
 - CI places without timing-driven mode: `make ci` from a clean clone of
   commit 5c7b257 passed in 16 minutes (run 23).
 - The tracking revision: specification (TXC Interface Specification,
