@@ -182,3 +182,32 @@ balanced 47 branches toward 6.88 ns at ss with 216 pads, lifted 559
 leaves to within 0.4 ns of the latest with 834 more and trimmed 169 again.
 Tap 0, over the west zone, drives 2,625 of the 3,334 ungated sinks.
 
+
+6 Side Items
+============
+
+CI places without timing-driven mode (``PLACE_TIMING_DRIVEN=0``) in a folder
+of its own, whose database no later stage reads. The untimed placement took
+93 s on 4 threads, and ``make ci`` from a clean clone of commit 5c7b257
+passed in 956 s (run 23), against 72 minutes in run 21.
+
+The bench miss at DESCRIPTOR_DEPTH 64 comes from the walker. The TXC
+Interface Specification (section 5.3) discards an underrun line's late list
+at once, while the walker keeps it until the line ends, so the full list
+holds the load stream, and the axi case's command group reaches the core
+after the line it was to clear. A walker patch passed the bench at depths
+64, 96 and 128; it is an RTL change and waits for the next full run, so the
+miss stays listed (TXC Verification Plan, section 5.1).
+
+The mutant at ``u_align.read_first`` stays a listed survivor, with the
+argument that no output can differ in functional operation (TXC
+Verification Plan, section 5.2).
+
+7 Not Run
+=========
+
+No run of the present flow reached detailed routing, an ECO round, the
+final stage or the sign-off command, so no class of section 1 has an after
+figure from sign-off. The skew check on extracted parasitics, the clock
+slew and the antenna count of the new tree and floorplan are therefore
+unmeasured. ``make signoff`` from a clean clone has not run since run 17.
