@@ -47,3 +47,84 @@ eco-coverage: $(ECO_STAMP)
 
 eco-mutants: $(ECO_STAMP)
 	signoff run $(ECO_CONFIG) --only mutants --out $(ECO_SIGNOFF_OUT)/mutants -j $(ECO_JOBS)
+
+# ------------------------------------------------------------------
+# Layout ECO
+# ------------------------------------------------------------------
+
+# The base revision's final database, its parasitics, and the ECO's own
+# folder. Another base is named on the command line, e.g.
+# make eco-layout TRACKING_BASE=build/NAME/final/txc.odb TRACKING_BUILD=build/NAME_eco
+TRACKING_BASE     ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+TRACKING_BUILD    ?= build/txc_eco
+TRACKING_SPEF     ?= $(TRACKING_BASE:.odb=.spef)
+TRACKING_CELL_RTL  = $(wildcard eco/cells/*.sv)
+TRACKING_CELLS_DIR = $(TRACKING_BUILD)/cells
+TRACKING_CELLS     = $(patsubst eco/cells/%.sv,$(TRACKING_CELLS_DIR)/%.json,$(TRACKING_CELL_RTL))
+TRACKING_EDIT      = $(TRACKING_BUILD)/tracking_edit.txt
+TRACKING_ODB       = $(TRACKING_BUILD)/tracking.odb
+TRACKING_FINAL     = $(TRACKING_BUILD)/final/$(DESIGN_NAME)
+TRACKING_LOGS      = $(TRACKING_BUILD)/logs
+TRACKING_TIMED     = /usr/bin/time -f "$@ %e s" -a -o $(TRACKING_LOGS)/runtime.txt
+
+# Base cells may move only inside these regions
+export TRACKING_MOVABLE_REGIONS = fetch descriptors
+
+# Rounds of diodes and rerouting for the antenna violations that the ECO
+# brings in
+export TRACKING_ANTENNA_ROUNDS  = 3
+
+# The stages read and write the ECO's folder in place of the base's
+TRACKING_ENV = BUILD_DIR=$(TRACKING_BUILD) REPORT_DIR=$(TRACKING_BUILD)/reports VIEWS_DIR=$(TRACKING_BUILD)/views \
+               SCAN_CHAIN_LIST=$(TRACKING_BUILD)/reports/scan_chains.txt TRACKING_BASE=$(TRACKING_BASE) TRACKING_SPEF=$(TRACKING_SPEF) \
+               TRACKING_CELLS_DIR=$(TRACKING_CELLS_DIR) TRACKING_EDIT=$(TRACKING_EDIT)
+
+.PHONY: eco-cells eco-views eco-layout eco-scan-check eco-scan-sim eco-signoff
+
+eco-cells: $(TRACKING_CELLS)
+
+eco-layout: $(TRACKING_FINAL).gds
+
+eco-views:
+	$(MAKE) --no-print-directory views BUILD_DIR=$(TRACKING_BUILD)
+
+# The added logic alone, mapped as the base synthesis maps
+$(TRACKING_CELLS) &: $(TRACKING_CELL_RTL) flow/eco_tracking_synth.tcl $(ABC_SCRIPT)
+	mkdir -p $(TRACKING_CELLS_DIR) $(TRACKING_LOGS)
+	TRACKING_CELLS_DIR=$(TRACKING_CELLS_DIR) TRACKING_CELL_RTL="$(TRACKING_CELL_RTL)" \
+	    $(TRACKING_TIMED) yosys -c flow/eco_tracking_synth.tcl > $(TRACKING_LOGS)/cells.log 2>&1
+	grep -h "cells$$" $(TRACKING_CELLS_DIR)/*.rpt
+
+# Connection points, places and scan insertion on the base database
+$(TRACKING_EDIT): $(TRACKING_BASE) $(TRACKING_CELLS) flow/eco_tracking.py
+	mkdir -p $(TRACKING_LOGS)
+	$(TRACKING_ENV) $(TRACKING_TIMED) $(ODB_PYTHON) flow/eco_tracking.py 2>&1 | tee $(TRACKING_LOGS)/tracking_edit.log
+
+# The edit, legal placement and incremental route
+$(TRACKING_ODB): $(TRACKING_EDIT) flow/eco_tracking.tcl $(ECO_SCRIPTS) | eco-views
+	$(TRACKING_ENV) ECO_ROUND=tracking TRACKING_OUTPUT=$@ \
+	    $(TRACKING_TIMED) $(OPENROAD) flow/eco_tracking.tcl 2>&1 | tee $(TRACKING_LOGS)/tracking.log
+
+# The base's final steps: filler, checks, DEF, netlist, parasitics and GDS.
+# A sub-make that builds the views of the ECO's folder as its BUILD_DIR
+# keeps the base's rules for these files.
+ifneq ($(TRACKING_BUILD),$(BUILD_DIR))
+$(TRACKING_FINAL).odb: $(TRACKING_ODB) flow/finish.tcl
+	$(TRACKING_ENV) ROUTED_ODB=$< $(TRACKING_TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TRACKING_LOGS)/finish.log
+
+$(TRACKING_FINAL).gds: $(TRACKING_FINAL).odb flow/write_gds.py
+	VIEWS_DIR=$(TRACKING_BUILD)/views $(TRACKING_TIMED) $(PYTHON_EXE) flow/write_gds.py $(TRACKING_FINAL).def $@ \
+	    2>&1 | tee $(TRACKING_LOGS)/write_gds.log
+endif
+
+# The chains of the ECO database against its own listing, and a shift
+# through each of them on its final netlist
+eco-scan-check:
+	$(MAKE) --no-print-directory scan-check BUILD_DIR=$(TRACKING_BUILD) CHECK_DB=$(TRACKING_FINAL).odb
+
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim BUILD_DIR=$(TRACKING_BUILD)
+
+eco-signoff: $(TRACKING_FINAL).gds eco-synth
+	signoff run $(ECO_CONFIG) -D build=$(TRACKING_BUILD) -D base=$(TRACKING_BASE) \
+	    --out $(ECO_SIGNOFF_OUT)/whole -j $(ECO_JOBS)

@@ -11,10 +11,12 @@ design  = "eco/design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 # The ECO database is a variable, so that one configuration serves any of
-# its build folders (signoff run ... -D build=build/NAME). The netlist is
-# the patched RTL synthesized by make eco-synth.
+# its build folders (signoff run ... -D build=build/NAME), and so is the
+# base revision's final database that it starts from (-D base=PATH). The
+# netlist is the patched RTL synthesized by make eco-synth.
 [vars]
 build = "build/txc_eco"
+base  = "build/txc/final/txc.odb"
 
 [files]
 synth = "build/eco/synth/txc.v"
@@ -121,14 +123,16 @@ reason = "FIFO words are written before the Gray write pointer that covers them 
 # Frozen base
 # ------------------------------------------------------------------------------
 
-# DRAFT, to be completed against the signed-off base database. The start is
-# that database; the except list takes the added flops by the names that the
-# first run of the check prints, since each one joins a clock leaf.
+# The ECO starts from the base revision's final database. Its pins, pin
+# order, outline and clock tree stay, and no base cell moves: the stage
+# places the new cells in free rows with every base cell locked. Only if
+# that fails does it free cells of the walker and fetch region, which this
+# check then names one by one.
 [frozen]
-start  = "build/txc/final/txc.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+start  = "$base"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_axi.tracking*", "u_control.line_tracking*", "u_walker.next_tracked_extra*"]
-reason = "the tracking register, its shadow copy and the tracked advance of the next glyph are the flops that the ECO adds"
+reason = "the TRACKING register, its shadow copy and the tracked advance of the next glyph are the flops that the ECO adds, each one a new sink of a clock leaf"
 
 # The ECO adds at most 150 cells to the base database
 [[goal]]
