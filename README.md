@@ -139,8 +139,15 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   they stopped (DPL-0036). They have not yet run on the new floorplan.
 - `make signoff` from a clean clone ran last at commit 46bd488 (run 17). No
   clean-clone run of the present commit has been made.
-- The tracking revision's layout ECO stage and its sign-off have not run
-  on a base that is signed off (see `runs/burn_down.rst`).
+- The tracking revision's layout ECO stage (`make eco-layout`,
+  `flow/eco_tracking.*`) is a first version: its trials on run 19's final
+  database had not completed when this revision was made, and no ECO
+  sign-off (`signoff/txc_eco.toml`) has run. The revision adds 17 flops and
+  about 88 cells where the requirements estimate four flops, since the
+  field needs its shadow copy and the walker a register for the tracked
+  advance (TXC Implementation Specification, section 10).
+- The hand-off SDC files source the sign-off command's own procedures, so
+  an integrator without that command needs resolved SDC files.
 - Review row R3-2: the write hold's next-glyph term has no test that can
   fail. A bench check of same-edge writes and reads was refused by the
   sign-off command's bench rule (no reaching inside the design); an
