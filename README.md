@@ -187,7 +187,7 @@ numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make place` | the front stages, each saving a database under `build/txc` |
 | `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make eco`, `make final`, `make gds` | the back stages (`make eco`: the ECO rounds on the routed database, `ECO_ROUNDS` of them) |
 | `make handoff` | a revision's hand-off views (GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC, pin order) under `build/` |
-| `make eco-rtl`, `make eco-bench`, `make eco-coverage`, `make eco-mutants`, `make eco-synth` | the tracking revision: its patched RTL copy and checks |
+| `make eco-rtl`, `make eco-bench`, `make eco-coverage`, `make eco-mutants`, `make eco-synth`, `make eco-layout` | the tracking revision: its patched RTL copy, checks and layout ECO (first version) |
 | `make check-floorplan`, `make scan-check`, `make check-skew`, `make scan-sim`, `make reset-xcheck`, `make check-latency` | the project's own checks (`runs/checks.rst`, `runs/scan.rst`, `runs/clock_tree.rst`) |
 | `make cell-counts`, `make bench-depths` | synthesis and the bench at DESCRIPTOR_DEPTH 64, 96 and 128 |
 
