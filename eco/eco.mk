@@ -70,6 +70,11 @@ TRACKING_TIMED     = /usr/bin/time -f "$@ %e s" -a -o $(TRACKING_LOGS)/runtime.t
 # Base cells may move only inside these regions
 export TRACKING_MOVABLE_REGIONS = fetch descriptors
 
+# A base net that the added logic reads at this many pins or more is
+# buffered once for them
+export TRACKING_FANOUT_PINS     = 3
+export TRACKING_FANOUT_BUFFER   = sky130_fd_sc_hd__buf_4
+
 # Rounds of diodes and rerouting for the antenna violations that the ECO
 # brings in
 export TRACKING_ANTENNA_ROUNDS  = 3

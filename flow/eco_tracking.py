@@ -334,6 +334,28 @@ for key in list(unresolved):
     resolved[key] = nearest(candidates(key), point)
     del unresolved[key]
 
+# A base net that the added logic reads at several pins gets one buffer of
+# its own for them, so that the base driver takes a single new load:
+# the walker's saturation compare reads the top bits of next_extra's D
+# net at up to a dozen pins.
+fanout_buffer = settings["TRACKING_FANOUT_BUFFER"]
+fanout_pins = int(settings["TRACKING_FANOUT_PINS"])
+fanout_buffers = 0
+for key in sorted(resolved):
+    users = [(name, pin) for name, cell in cells.items() for pin, pin_key in cell["pins"].items() if pin_key == key]
+    if len(users) < fanout_pins:
+        continue
+    unit = cells[users[0][0]]["unit"]
+    if any(cells[name]["unit"] != unit for name, _ in users):
+        continue
+    buffered = f"{unit}.tracking_buffer_net_{fanout_buffers}"
+    for name, pin in users:
+        cells[name]["pins"][pin] = buffered
+    cells[f"{unit}.tracking_buffer_{fanout_buffers}"] = {"master": fanout_buffer, "unit": unit,
+                                                          "pins": {"A": key, "X": buffered}}
+    new_nets.add(buffered)
+    fanout_buffers += 1
+
 # moved loads of the transfers, found before placement so that they pull
 # on the new flops
 def hold_path(iterm, register):
@@ -412,7 +434,7 @@ def pull_points(name):
     if name in flop_references:
         points.append(centre(flop_references[name]))
     for register in spliced_by.get(name, []):
-        points += [centre(register)] * 2
+        points += [centre(register), centre(driver(resolved["d:" + plain(register.getName())]).getInst())] * 2
     if name in transfers:
         points += [centre(iterm.getInst()) for iterm in transfers[name][1]]
     return points
@@ -655,7 +677,30 @@ for new_name, (old_name, moved) in sorted(transfers.items()):
         lines.append(f"connect {iterm.getInst().getName()} {iterm.getMTerm().getName()} {net_name('new:' + new_name)}")
 
 # scan: a run of new flops shifts from the base flop before it, and the
-# scan load of that flop then shifts from the last of the run
+# scan load of that flop then shifts from the last of the run. A hop
+# longer than the limit gets a buffer beside its source, as the stitching
+# gives one, so that the long wire loads neither a functional output nor
+# its slew.
+hop_buffer = settings["SCAN_HOP_BUFFER"]
+hop_limit = float(settings["SCAN_HOP_BUFFER_UM"]) * dbu
+hop_buffers = []
+
+
+def hop(source, source_point, target_point):
+    if distance(source_point, target_point) <= hop_limit:
+        return source
+    name = f"tracking_scan_hop{len(hop_buffers)}_buffer"
+    net = f"tracking_scan_hop{len(hop_buffers)}"
+    if block.findInst(name) is not None or block.findNet(net) is not None:
+        fail(f"the base database already has {name} or {net}")
+    hop_buffers.append(name)
+    lines.insert(0, f"net {net}")
+    lines.append(f"cell {name} {hop_buffer} {source_point[0]} {source_point[1]}")
+    lines.append(f"connect {name} A {source}")
+    lines.append(f"connect {name} X {net}")
+    return net
+
+
 for chain, order in enumerate(chains):
     for index, inst in enumerate(order):
         if isinstance(inst, str) or index + 1 == len(order) or not isinstance(order[index + 1], str):
@@ -669,11 +714,15 @@ for chain, order in enumerate(chains):
             fail(f"chain {chain} ends on a new flop")
         load = scan_load(inst)
         source = load.getNet().getName()
+        source_point = centre(driver(load.getNet()).getInst())
         for name in run:
-            lines.append(f"connect {escaped(name)} SCD {source}")
+            lines.append(f"connect {escaped(name)} SCD {hop(source, source_point, position[name])}")
             source = net_name("new:" + name)
-        lines.append(f"disconnect {load.getInst().getName()} {load.getMTerm().getName()}")
-        lines.append(f"connect {load.getInst().getName()} {load.getMTerm().getName()} {source}")
+            source_point = position[name]
+        target = load.getInst()
+        source = hop(source, source_point, centre(target))
+        lines.append(f"disconnect {target.getName()} {load.getMTerm().getName()}")
+        lines.append(f"connect {target.getName()} {load.getMTerm().getName()} {source}")
 
 os.makedirs(os.path.dirname(edit_path), exist_ok=True)
 with open(edit_path, "w") as stream:
@@ -725,7 +774,8 @@ counts = {}
 for cell in cells.values():
     counts[cell["unit"]] = counts.get(cell["unit"], 0) + 1
 print(f"eco_tracking: {len(cells)} cells ({', '.join(f'{unit} {count}' for unit, count in sorted(counts.items()))}), "
-      f"{len(FLOPS)} of them flops, {len(splices)} splices, "
+      f"{len(FLOPS)} of them flops, {fanout_buffers} fanout buffers, {len(hop_buffers)} scan hop buffers, "
+      f"{len(splices)} splices, "
       f"{sum(len(moved) for _, moved in transfers.values())} loads moved, {len(new_nets)} new nets")
 for chain, order in enumerate(chains):
     print(f"eco_tracking: chain {chain} {chain_clocks[chain]} {len(order)} flops")

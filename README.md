@@ -140,9 +140,13 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 - `make signoff` from a clean clone ran last at commit 46bd488 (run 17). No
   clean-clone run of the present commit has been made.
 - The tracking revision's layout ECO stage (`make eco-layout`,
-  `flow/eco_tracking.*`) is a first version: its trials on run 19's final
-  database had not completed when this revision was made, and no ECO
-  sign-off (`signoff/txc_eco.toml`) has run. The revision adds 17 flops and
+  `flow/eco_tracking.*`) has run only on a copy of run 19's final
+  database: 140 cells added (at most 150), none moved, 406 nets routed
+  again; sign-off's structure and frozen checks pass, and equiv and rtl
+  fail only in `u_load`, whose RTL changed after run 19 (against run 19's
+  RTL with the patch they pass). `s_axi_rdata[3]` then misses by 0.11 ns at
+  ss through the read-back gate. Timing, DRC, LVS and the rest of the ECO
+  sign-off have not run, and `make signoff` does not yet run the ECO. The revision adds 17 flops and
   about 88 cells where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
