@@ -203,29 +203,40 @@ proc check_macros {} {
 # ------------------------------------------------------------------
 
 # The groups fence global placement. The legalizer runs without them, so a
-# later spread makes them again from the units of each region.
+# later spread makes them again from the members that the floorplan wrote
+# (region_members.txt: a region's units and the register tables it took).
 proc make_region_groups {} {
     set block [ord::get_db_block]
-    set units {fetch FETCH_REGION_UNITS descriptors DESCRIPTOR_REGION_UNITS
-               registers REGISTER_REGION_UNITS east EAST_REGION_UNITS}
+    set path $::env(BUILD_DIR)/region_members.txt
+    if {![file exists $path]} {
+        error "region groups: no member list $path"
+    }
+    set groups [dict create]
     foreach region [$block getRegions] {
-        set name [$region getName]
-        set prefixes $::env([dict get $units $name])
-        set group [odb::dbGroup_create $region $name]
-        set members 0
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                continue
-            }
-            foreach prefix $prefixes {
-                if {[string first $prefix [$inst getName]] == 0} {
-                    $group addInst $inst
-                    incr members
-                    break
-                }
-            }
+        dict set groups [$region getName] [odb::dbGroup_create $region [$region getName]]
+    }
+    set counts [dict create]
+    set missing 0
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
         }
+        lassign [split $line " "] name inst_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            incr missing
+            continue
+        }
+        [dict get $groups $name] addInst $inst
+        dict incr counts $name
+    }
+    close $file
+    dict for {name members} $counts {
         puts "region groups: $name $members cells"
+    }
+    if {$missing} {
+        puts "region groups: $missing listed cells no longer in the design"
     }
 }
 

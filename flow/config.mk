@@ -74,6 +74,9 @@ export DESCRIPTOR_REGION_HEIGHT_UM = 700
 export REGION_DENSITY = 0.60
 export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
 export REGISTER_REGION_UNITS = u_axi.
+# Register tables placed with their readers: flops by name prefix, with the
+# write and read logic that is their own (flow/floorplan.py)
+export EAST_REGION_TABLES = u_axi.style_color
 export PIN_LAYER          = met3
 export PIN_LENGTH_UM      = 1.0
 export PIN_PITCH_TRACKS   = 4

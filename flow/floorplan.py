@@ -233,7 +233,71 @@ def scan_area(master):
     return to_um(master.getWidth()) * to_um(master.getHeight())
 
 
-def make_region(name, prefixes, boxes):
+# Cells already given to a region, and each region's members by name for the
+# later stages (region_members.txt), which make the groups again from it
+grouped = {}
+
+
+def is_flop(inst):
+    return re.search(r"__s?df[a-z]+_\d+$", inst.getMaster().getName()) is not None
+
+
+def signal_iterms(inst):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def table_cells(prefix):
+    """A register table's flops and the logic that is its own.
+
+    The flops are the cells named from the prefix. Their write logic is every
+    cell of the same unit whose outputs feed only the table (the holds and
+    the byte enables). Their read selection is every cell of the unit with
+    two or more inputs from the table or its selection (the multiplexer
+    stages), so that the selected word alone leaves the table.
+    """
+    unit = prefix.split(".")[0] + "."
+    members = {inst.getName(): inst for inst in block.getInsts() if inst.getName().startswith(prefix)}
+    if not members or not all(is_flop(inst) for inst in members.values()):
+        fail(f"the table {prefix} has no flops or holds other cells")
+
+    def candidate(inst):
+        return (inst.getName() not in members and inst.getName().startswith(unit)
+                and not inst.getMaster().isBlock() and not is_flop(inst))
+
+    changed = True
+    while changed:
+        changed = False
+        for inst in list(members.values()):
+            for iterm in signal_iterms(inst):
+                net = iterm.getNet()
+                if iterm.isInputSignal():
+                    drivers = [t.getInst() for t in net.getITerms() if t.isOutputSignal()]
+                    for driver in drivers:
+                        loads = [t.getInst().getName() for out in signal_iterms(driver) if out.isOutputSignal()
+                                 for t in out.getNet().getITerms() if t.isInputSignal()]
+                        if candidate(driver) and not out_of_block(driver) and loads and all(load in members for load in loads):
+                            members[driver.getName()] = driver
+                            changed = True
+                else:
+                    for load in [t.getInst() for t in net.getITerms() if t.isInputSignal()]:
+                        if not candidate(load):
+                            continue
+                        inputs = [t.getNet() for t in signal_iterms(load) if t.isInputSignal()]
+                        from_table = sum(1 for n in inputs
+                                         if any(t.isOutputSignal() and t.getInst().getName() in members for t in n.getITerms()))
+                        if from_table >= 2:
+                            members[load.getName()] = load
+                            changed = True
+    return list(members.values())
+
+
+def out_of_block(inst):
+    """A cell that drives a port stays with its unit."""
+    return any(iterm.isOutputSignal() and iterm.getNet().getBTerms() for iterm in signal_iterms(inst))
+
+
+def make_region(name, prefixes, boxes, tables=""):
     """A region of boxes on the site and row grid, grouping the cells whose names start with a prefix."""
     snapped = []
     for low_x, low_y, high_x, high_y in boxes:
@@ -242,7 +306,12 @@ def make_region(name, prefixes, boxes):
                         core_x + int((high_x - core_x) / site_width + 1e-9) * site_width,
                         core_y + int((high_y - core_y) / row_height + 1e-9) * row_height))
     cells = [inst for inst in block.getInsts()
-             if inst.getName().startswith(tuple(prefixes.split())) and not inst.getMaster().isBlock()]
+             if inst.getName().startswith(tuple(prefixes.split())) and not inst.getMaster().isBlock()
+             and inst.getName() not in grouped]
+    for prefix in tables.split():
+        table = table_cells(prefix)
+        print(f"floorplan: {name} region takes the table {prefix}: {len(table)} cells")
+        cells += [inst for inst in table if inst.getName() not in grouped and inst not in cells]
     region_area = sum((high_x - low_x) * (high_y - low_y) for low_x, low_y, high_x, high_y in snapped)
     density = sum(scan_area(inst.getMaster()) for inst in cells) / region_area
     if not cells or density > float(settings["REGION_DENSITY"]):
@@ -254,6 +323,7 @@ def make_region(name, prefixes, boxes):
     group = odb.dbGroup_create(region, name)
     for inst in cells:
         group.addInst(inst)
+        grouped[inst.getName()] = name
     print(f"floorplan: {name} region of {len(snapped)} boxes, {region_area:.0f} um2,"
           f" {len(cells)} cells, {100 * density:.1f}% density")
 
@@ -284,17 +354,30 @@ make_region("descriptors", settings["DESCRIPTOR_REGION_UNITS"], [
 make_region("fetch", settings["FETCH_REGION_UNITS"], [
     (fetch_west, glyph_channel[0], glyph_end, glyph_channel[1])])
 
-# The register file stays in the west zone beside its AXI pins. Left free,
-# its 512 style-color flops followed their shadow copies east, and every
-# write crossed the block within half a clk_axi period of the port.
-make_region("registers", settings["REGISTER_REGION_UNITS"], [
-    (core_x, core_y, descriptor_west, core_top)])
-
 # The keyer, the output FIFO and the pixel side fill the east zone. The
 # shadow style colors go with them: they feed the keyer's and the
 # dilation's first stages, and left beside the register file they drew that
 # logic across the block into the gaps between the glyph banks.
-make_region("east", settings["EAST_REGION_UNITS"], [(line_end + gap, core_y, core_x + core_width, core_top)])
+#
+# The style color table of the register file goes with its shadow copies
+# too, with its byte enables, holds and read selection. Beside the AXI pins
+# its 512 outputs crossed the block to the shadow copies: 1.68 m of the
+# 3.35 m of wire at global placement of run 17, 1.88 m of 3.45 m in run 22b,
+# where global routing did not converge over the north banks. East, the
+# write word, its byte strobes and address (about 42 nets) cross the block
+# instead, and the selected word (32 nets) comes back to the read data
+# register.
+make_region("east", settings["EAST_REGION_UNITS"], [(line_end + gap, core_y, core_x + core_width, core_top)],
+            settings.get("EAST_REGION_TABLES", ""))
+
+# The rest of the register file stays in the west zone beside its AXI pins.
+make_region("registers", settings["REGISTER_REGION_UNITS"], [
+    (core_x, core_y, descriptor_west, core_top)])
+
+with open(f"{build_dir}/region_members.txt", "w") as members_file:
+    members_file.write("# region and cell of every region member, written by flow/floorplan.py\n")
+    for inst_name, region_name in sorted(grouped.items()):
+        members_file.write(f"{region_name} {inst_name}\n")
 
 # ------------------------------------------------------------------
 # Pins

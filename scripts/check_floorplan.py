@@ -194,16 +194,22 @@ def inside(inst, boundaries):
                for boundary in boundaries)
 
 
-# every cell of a region's units inside its region
-region_units = {"fetch": "FETCH_REGION_UNITS", "descriptors": "DESCRIPTOR_REGION_UNITS",
-                "registers": "REGISTER_REGION_UNITS", "east": "EAST_REGION_UNITS"}
-for region_name, variable in region_units.items():
+# every cell of a region inside it: the members that the floorplan listed
+# beside its database (a region's units and the register tables it took)
+members_path = os.path.join(os.path.dirname(floorplan_path), "region_members.txt")
+region_members = {}
+if check(os.path.exists(members_path), f"there is no region member list {members_path}"):
+    with open(members_path) as members_file:
+        for line in members_file:
+            if line.strip() and not line.startswith("#"):
+                region_name, inst_name = line.split()
+                region_members.setdefault(region_name, []).append(inst_name)
+for region_name in ("fetch", "descriptors", "registers", "east"):
     region = block.findRegion(region_name)
     if not check(region is not None, f"there is no {region_name} region"):
         continue
     boundaries = list(region.getBoundaries())
-    prefixes = tuple(settings[variable].split())
-    members = [inst for inst in block.getInsts() if inst.getName().startswith(prefixes) and not inst.getMaster().isBlock()]
+    members = [inst for inst in (block.findInst(name) for name in region_members.get(region_name, [])) if inst]
     outside = [inst.getName() for inst in members if not inside(inst, boundaries)]
     check(members, f"no cell of the {region_name} region found")
     check(not outside, f"{len(outside)} of {len(members)} {region_name} cells lie outside the region, first {outside[:3]}")
