@@ -25,7 +25,11 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # wire length rose from 3.99 m to 5.19 m; without them it had moved the
 # register file 2,400 um east (run 14). Without the spread (CLOCK_SPREAD=0)
 # run 22b's stage still ended at 5.00 m, with setup at -2.375 ns against
-# -0.297 ns, so the spread stays on.
+# -0.297 ns, so the spread stayed on. In run 24, with the style color table
+# beside its readers, the spread started 25,980 region cells from their
+# regions' centres again and took the wire length from 2.52 m at detail
+# place to 3.78 m, so it is off (CLOCK_SPREAD=0) and the placement goes to
+# the tree as legalized.
 if {$::env(CLOCK_SPREAD)} {
     make_region_groups
     global_placement -skip_initial_place -skip_io -density $::env(SPREAD_DENSITY)
@@ -973,7 +977,7 @@ estimate_parasitics -placement
 report_slack tree
 
 # Slew and load first, for the scan hops that stitching added
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
+repair_slew_and_load
 estimate_parasitics -placement
 
 set started [clock seconds]

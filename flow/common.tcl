@@ -199,6 +199,94 @@ proc check_macros {} {
 }
 
 # ------------------------------------------------------------------
+# Slew and load repair
+# ------------------------------------------------------------------
+
+# The repair's own slew estimate on a long wire runs far above the timer's.
+# Against the SDC's limit of 0.50 ns it cut a 3.8 mm net of run 24 into 86
+# repeaters 43 um apart, 0.21 ns each at ss, where the timer gave each
+# stage 0.05 ns of slew: 18 ns on a path with half a clk_axi period, and
+# daisy chains on wide fanouts. The repair therefore runs first against the
+# library's own limit (REPAIR_SLEW_LIMIT_NS), which left 34 repeaters on
+# that net at 1.0 ns and 21 at 5.0 ns, and then against the SDC's limit,
+# which the timer now finds on few nets. Timing repair then buffers for
+# delay. The SDC's limit is read from its file, so the two cannot differ.
+proc sdc_slew_limit {} {
+    set file [open $::env(SDC_FILE)]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+        error "slew repair: no set_max_transition on the design in $::env(SDC_FILE)"
+    }
+    return $limit
+}
+
+proc repair_slew_and_load {args} {
+    set limit [sdc_slew_limit]
+    set_max_transition $::env(REPAIR_SLEW_LIMIT_NS) [current_design]
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) {*}$args
+    set_max_transition $limit [current_design]
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) {*}$args
+}
+
+# ------------------------------------------------------------------
+# Write strips
+# ------------------------------------------------------------------
+
+# The rows between each macro and the core's long edge that it faces hold
+# the repeaters of its write pins. From design repair to global routing
+# they are blocked, so that the legalizer puts no other cell there: in run
+# 24 the tree stage left 1,495 cells in them (836 long-wire repeaters, 584
+# resampler cells), whose nets to the channel crossed the macros, and most
+# of global routing's overflow lay over the macros, in cells with no
+# capacity. The route stage opens them before its repair, which then puts
+# the write pins' repeaters there. Global placement runs without them,
+# since the placer takes every blockage's area off every region's.
+proc strip_boxes {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] > $middle} {
+            lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+        } else {
+            lappend boxes [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+        }
+    }
+    return $boxes
+}
+
+proc block_strips {} {
+    set block [ord::get_db_block]
+    set boxes [strip_boxes]
+    foreach box $boxes {
+        odb::dbBlockage_create $block {*}$box
+    }
+    puts "write strips: [llength $boxes] blocked"
+}
+
+proc open_strips {} {
+    set block [ord::get_db_block]
+    set boxes [strip_boxes]
+    set found {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+            lappend found $blockage
+        }
+    }
+    foreach blockage $found {
+        odb::dbBlockage_destroy $blockage
+    }
+    puts "write strips: [llength $found] opened"
+}
+
+# ------------------------------------------------------------------
 # Region groups
 # ------------------------------------------------------------------
 

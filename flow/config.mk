@@ -75,8 +75,10 @@ export REGION_DENSITY = 0.60
 export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
 export REGISTER_REGION_UNITS = u_axi.
 # Register tables placed with their readers: flops by name prefix, with the
-# write and read logic that is their own (flow/floorplan.py)
-export EAST_REGION_TABLES = u_axi.style_color
+# write and read logic that is their own (flow/floorplan.py), in a box of
+# this width at the east end of the line store's channel
+export TABLE_REGION_TABLES = u_axi.style_color
+export TABLE_REGION_WIDTH_UM = 300
 export PIN_LAYER          = met3
 export PIN_LENGTH_UM      = 1.0
 export PIN_PITCH_TRACKS   = 4
@@ -110,7 +112,9 @@ export THREADS          = 8
 # hold repair
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 export PLACE_DENSITY    = 0.50
-export CLOCK_SPREAD     = 1
+# No spread before the tree: with the region groups in force it starts
+# their cells from the regions' centres (flow/clock_tree.tcl)
+export CLOCK_SPREAD     = 0
 export SPREAD_DENSITY   = 0.40
 # One timing-driven pass, at 30% overflow: run 22b placed in 25 minutes,
 # where two passes (30% and 15%) took 83 minutes in run 22
@@ -123,6 +127,9 @@ export PLACE_TIMING_DRIVEN = 1
 export MAX_DISPLACEMENT_UM = 500
 export PLACE_MAX_UTILIZATION = 70
 export MAX_WIRE_LENGTH_UM = 1000
+# The slew limit of the first repair pass: the library default at ss
+# (flow/common.tcl, repair_slew_and_load)
+export REPAIR_SLEW_LIMIT_NS = 1.5
 export IMAGE_WIDTH_PX   = 1200
 
 # Room kept in the fetch region: window size, the density that each window

@@ -37,7 +37,7 @@ set snapshot [take_snapshot]
 apply_dont_use CLOCK_REPAIR_DONT_USE
 set clock_cells [hold_clock_buffers]
 
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+repair_slew_and_load \
     -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 move_off_macros [new_instances $snapshot]
 legalize $snapshot

@@ -306,8 +306,8 @@ def make_region(name, prefixes, boxes, tables=""):
                         core_x + int((high_x - core_x) / site_width + 1e-9) * site_width,
                         core_y + int((high_y - core_y) / row_height + 1e-9) * row_height))
     cells = [inst for inst in block.getInsts()
-             if inst.getName().startswith(tuple(prefixes.split())) and not inst.getMaster().isBlock()
-             and inst.getName() not in grouped]
+             if prefixes.split() and inst.getName().startswith(tuple(prefixes.split()))
+             and not inst.getMaster().isBlock() and inst.getName() not in grouped]
     for prefix in tables.split():
         table = table_cells(prefix)
         print(f"floorplan: {name} region takes the table {prefix}: {len(table)} cells")
@@ -358,21 +358,27 @@ make_region("fetch", settings["FETCH_REGION_UNITS"], [
 # shadow style colors go with them: they feed the keyer's and the
 # dilation's first stages, and left beside the register file they drew that
 # logic across the block into the gaps between the glyph banks.
-#
-# The style color table of the register file goes with its shadow copies
-# too, with its byte enables, holds and read selection. Beside the AXI pins
-# its 512 outputs crossed the block to the shadow copies: 1.68 m of the
-# 3.35 m of wire at global placement of run 17, 1.88 m of 3.45 m in run 22b,
-# where global routing did not converge over the north banks. East, the
-# write word, its byte strobes and address (about 42 nets) cross the block
-# instead, and the selected word (32 nets) comes back to the read data
-# register.
-make_region("east", settings["EAST_REGION_UNITS"], [(line_end + gap, core_y, core_x + core_width, core_top)],
-            settings.get("EAST_REGION_TABLES", ""))
+make_region("east", settings["EAST_REGION_UNITS"], [(line_end + gap, core_y, core_x + core_width, core_top)])
 
-# The rest of the register file stays in the west zone beside its AXI pins.
+# The style color table of the register file stands beside its shadow
+# copies, with its byte enables, holds and read selection, in a box at the
+# east end of the line store's channel. Beside the AXI pins its 512 outputs
+# crossed the block to the shadow copies: 1.68 m of the 3.35 m of wire at
+# global placement of run 17, 1.88 m of 3.45 m in run 22b, where global
+# routing did not converge over the north banks. Now the write word, its
+# strobes and address and the selected read word cross instead (about 130
+# nets). In the east zone's north end (run 24) those nets ran through the
+# rows above the north banks; in the channel's band at both ends they run
+# along the channels.
+line_channel = (core_y + line_inset + line_height, core_top - line_inset - line_height)
+make_region("table", "", [(line_end - float(settings["TABLE_REGION_WIDTH_UM"]), line_channel[0], line_end, line_channel[1])],
+            settings["TABLE_REGION_TABLES"])
+
+# The rest of the register file stays in the west zone beside its AXI pins,
+# in the glyph channel's band, from which its nets to the table run straight
+# along the channels.
 make_region("registers", settings["REGISTER_REGION_UNITS"], [
-    (core_x, core_y, descriptor_west, core_top)])
+    (core_x, glyph_channel[0], descriptor_west, glyph_channel[1])])
 
 with open(f"{build_dir}/region_members.txt", "w") as members_file:
     members_file.write("# region and cell of every region member, written by flow/floorplan.py\n")

@@ -17,6 +17,9 @@ free_test_inputs
 # antenna diodes are legalized around it
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
+# The write strips take the repairs' repeaters from here on (common.tcl)
+open_strips
+
 # ------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------
@@ -61,7 +64,7 @@ if {$::env(ROUTE_REPAIR)} {
     set snapshot [take_snapshot]
     apply_dont_use CLOCK_REPAIR_DONT_USE
     set clock_cells [hold_clock_buffers]
-    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+    repair_slew_and_load \
         -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -max_utilization $::env(CLOCK_MAX_UTILIZATION)

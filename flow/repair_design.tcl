@@ -6,6 +6,8 @@
 source flow/common.tcl
 
 read_db $build_dir/global_place.odb
+# Blocked until the route stage (common.tcl)
+block_strips
 read_corners
 apply_dont_use REPAIR_DONT_USE
 read_constraints $::env(SDC_FILE)
@@ -16,10 +18,9 @@ estimate_parasitics -placement
 
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
-# The default wire length limit, about 70 um here, cut a 4 mm net into 60
-# buffers of 0.22 ns each at ss. The limit is raised, and slew and load
-# alone place the repeaters.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
+# The wire length limit is raised from its default, about 70 um here, and
+# the repair runs first against the library's slew limit (common.tcl)
+repair_slew_and_load
 
 report_design_area
 finish_stage $build_dir/repair_design.odb

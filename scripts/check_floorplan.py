@@ -204,7 +204,7 @@ if check(os.path.exists(members_path), f"there is no region member list {members
             if line.strip() and not line.startswith("#"):
                 region_name, inst_name = line.split()
                 region_members.setdefault(region_name, []).append(inst_name)
-for region_name in ("fetch", "descriptors", "registers", "east"):
+for region_name in ("fetch", "descriptors", "registers", "east", "table"):
     region = block.findRegion(region_name)
     if not check(region is not None, f"there is no {region_name} region"):
         continue
