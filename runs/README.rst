@@ -55,6 +55,7 @@ runs 2, 3 and 6 and after repair for run 5.
    22   645785a     write register, rows beside the macros    global place   lost
    22b  e21667b     one timing-driven pass, load unit fenced  global route   -0.297              0.333
    23   5c7b257     make ci from a clean clone                global place                                                  
+   24   2fa1b20     style color table east, one box           global route   -5.284    -1252.2   0.018      9,772          3,147,729
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -129,6 +130,13 @@ copy of a commit, so that no edit reaches a running stage. Run 23 is ``make
 ci`` from a clean clone of commit 5c7b257 with an empty home folder and the
 untimed placement of CI; it passed in 956 s (16 minutes), with the
 floorplan check's densest window at 57.8%.
+
+Run 24 (flow of commit 80cc176, in a checked-out copy) moved the register
+file's style color table beside its shadow copies and ran to the tree
+stage; its slack and hold are the tree stage's on placement estimates, and
+its overflow is that of five congestion iterations of global routing on
+the tree stage's database (``burn_down.rst``, section 3.1). The route
+stage itself was stopped after 17 of its 50 iterations.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

@@ -146,6 +146,83 @@ region's cells inside it, and the walker and fetch region's densest window
 at 54.4%. The room step moved 10 and 39 cells in the fetch and descriptor
 boxes.
 
+3.1 The Style Color Table
+-------------------------
+
+The cause of run 22b's overflow is one bus. Half-perimeter wire length by
+net class at global placement shows the register file's 512 style color
+outputs, from the table in the west zone to the shadow copies in the east,
+as most of the block's wire:
+
+.. table:: Style color nets at global placement (half-perimeter)
+
+   =======  ==============  ================  ======================
+   Run      All nets (m)    Style nets (m)    Style nets' share
+   =======  ==============  ================  ======================
+   17       3.353           1.677             50%
+   22b      3.447           1.882             55%
+   24       2.095           0.092             4%
+   =======  ==============  ================  ======================
+
+Run 17 routed it through the channel, which was 391 um then. In run 22b
+the channel is 337 um, the rows above and below the banks took the
+repeaters that design repair put on the bus's Steiner points over the
+macros, and the nets between those rows and the channel crossed the banks.
+
+Run 24 (flow of commit 80cc176) put the table's 512 flops with their byte
+enables, holds and read selection (1,898 cells, chosen by connectivity)
+into the east region, so that the write word, strobes and address and the
+selected read word cross the block instead (about 130 nets). The stage
+figures:
+
+.. table:: Run 24 against run 22b
+
+   ==============================  ==========  ==========
+   Figure                          Run 22b     Run 24
+   ==============================  ==========  ==========
+   Wire at global placement (m)    3.447       2.095
+   Wire at detail placement (m)    3.993       2.515
+   Wire after the tree stage (m)   5.191       3.778
+   Routing overflow, 5 iterations  23,389      9,772
+   Routed wire, 5 iterations (m)   7.27        5.44
+   ==============================  ==========  ==========
+
+Three causes remain, each read off run 24's reports:
+
+- Of the 9,772 overflow, 8,246 lie in routing cells of no capacity, over
+  the macros: mostly vertical, over the south banks between y = 338 and
+  469 um, on nets between the channel and the rows beyond the banks
+  (glyph write data, bank data, the aligner's window selects). At the tree
+  stage 1,495 cells stood in those rows: 836 long-wire repeaters and 584
+  resampler cells.
+- Design repair cut long nets into chains of small repeaters. The write
+  path from ``s_axi_awaddr[4]`` to the table crossed 3.8 mm through 86
+  repeaters 43 um apart, 0.21 ns each at ss (18 ns against half a clk_axi
+  period), and the aligner's window select was a daisy chain of 21
+  repeaters over 1.3 mm. The timer gave each stage of the first chain
+  0.05 ns of slew against the SDC's 0.50 ns; the repair's own estimate of
+  a long wire's slew runs far above the timer's. A trial repair of that
+  one net placed 86 repeaters against 0.50 ns, 49 against 0.75 ns, 34
+  against 1.0 ns and 21 against 5.0 ns (0.19 ns the largest stage slew).
+  At the tree stage setup stood at -5.284 ns at ss (1,017 endpoints before
+  repair): the table's write (464 endpoints, -2.95 ns) and read
+  (``s_axi_rdata``, -4.56 ns) paths, whose nets ran through the rows above
+  the north banks, and the aligner's window samples (-4.45 ns).
+- The spread before the tree started 25,980 region cells from their
+  regions' centres (GPL-0051) and took the wire from 2.52 m to 3.78 m.
+
+The picture ``txc_r24_tree.png`` shows run 24 after the tree stage: the
+channel nearly empty again, the gaps between the banks full, and a line
+of cells along every strip.
+
+The fixes, in commit 24597ed, are one for each: the write strips are
+blocked from design repair until the route stage opens them for its
+repair; design repair runs first against the library's slew limit of
+1.5 ns and then against the SDC's; the spread is off; and the table and
+the register file stand in the channels' band at each end of the block
+(the table in a 300 um box at the east end of the line store's channel),
+so that the nets between them run along the channels.
+
 4 Clock Trees
 =============
 
