@@ -78,7 +78,8 @@ export REGISTER_REGION_UNITS = u_axi.
 # write and read logic that is their own (flow/floorplan.py), in a box of
 # this width at the east end of the line store's channel
 export TABLE_REGION_TABLES = u_axi.style_color
-export TABLE_REGION_WIDTH_UM = 300
+export TABLE_REGION_WIDTH_UM = 360
+export REGISTER_REGION_MARGIN_UM = 100
 export PIN_LAYER          = met3
 export PIN_LENGTH_UM      = 1.0
 export PIN_PITCH_TRACKS   = 4

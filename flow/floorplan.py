@@ -313,7 +313,11 @@ def make_region(name, prefixes, boxes, tables=""):
         print(f"floorplan: {name} region takes the table {prefix}: {len(table)} cells")
         cells += [inst for inst in table if inst.getName() not in grouped and inst not in cells]
     region_area = sum((high_x - low_x) * (high_y - low_y) for low_x, low_y, high_x, high_y in snapped)
-    density = sum(scan_area(inst.getMaster()) for inst in cells) / region_area
+    # The global placer takes every blockage's area off every region's
+    blocked = sum(to_um(b.getBBox().getDX()) * to_um(b.getBBox().getDY()) for b in block.getBlockages())
+    if blocked >= region_area:
+        fail(f"the {name} region's {region_area:.0f} um2 lie under the blockages' {blocked:.0f} um2")
+    density = sum(scan_area(inst.getMaster()) for inst in cells) / (region_area - blocked)
     if not cells or density > float(settings["REGION_DENSITY"]):
         fail(f"the {name} region holds {len(cells)} cells at {100 * density:.1f}% density")
     region = odb.dbRegion_create(block, name)
@@ -324,8 +328,8 @@ def make_region(name, prefixes, boxes, tables=""):
     for inst in cells:
         group.addInst(inst)
         grouped[inst.getName()] = name
-    print(f"floorplan: {name} region of {len(snapped)} boxes, {region_area:.0f} um2,"
-          f" {len(cells)} cells, {100 * density:.1f}% density")
+    print(f"floorplan: {name} region of {len(snapped)} boxes, {region_area:.0f} um2 ({blocked:.0f} um2 off for"
+          f" the blockages), {len(cells)} cells, {100 * density:.1f}% density")
 
 
 # The load unit shares the fetch box with the walker. Left free, its write
@@ -375,10 +379,14 @@ make_region("table", "", [(line_end - float(settings["TABLE_REGION_WIDTH_UM"]), 
             settings["TABLE_REGION_TABLES"])
 
 # The rest of the register file stays in the west zone beside its AXI pins,
-# in the glyph channel's band, from which its nets to the table run straight
-# along the channels.
+# about the glyph channel's band, from which its nets to the table run
+# along the channels. The box reaches REGISTER_REGION_MARGIN_UM beyond the
+# band, since the placer takes every soft blockage's area (the gap mouths,
+# 30,216 um2) off every region's, and the band alone came out 110% full
+# (GPL-0301).
+register_margin = float(settings["REGISTER_REGION_MARGIN_UM"])
 make_region("registers", settings["REGISTER_REGION_UNITS"], [
-    (core_x, glyph_channel[0], descriptor_west, glyph_channel[1])])
+    (core_x, glyph_channel[0] - register_margin, descriptor_west, glyph_channel[1] + register_margin)])
 
 with open(f"{build_dir}/region_members.txt", "w") as members_file:
     members_file.write("# region and cell of every region member, written by flow/floorplan.py\n")

@@ -220,7 +220,7 @@ blocked from design repair until the route stage opens them for its
 repair; design repair runs first against the library's slew limit of
 1.5 ns and then against the SDC's; the spread is off; and the table and
 the register file stand in the channels' band at each end of the block
-(the table in a 300 um box at the east end of the line store's channel),
+(the table in a 360 um box at the east end of the line store's channel),
 so that the nets between them run along the channels.
 
 4 Clock Trees
