@@ -209,11 +209,17 @@ ci:
 # both modes at every corner, whose figures are recorded in runs/signoff.csv.
 # The skew check reads sign-off's extracted parasitics: placement estimates
 # read run 8s's core skew at ss as 0.537 ns, its extraction as 0.764 ns.
+# The tracking revision follows: the layout ECO on this folder's final
+# database, the same checks of its database, netlist and patched RTL, its
+# own sign-off configuration, recorded too, and the skew check on that
+# run's parasitics.
 # Every check runs, and the target fails at the end if any of them failed.
 # The recipe is one shell line that calls $(MAKE), so 'make -n signoff'
 # runs it too, sign-off run included: read it here instead.
-FINAL_CHECKS = check-latency scan-sim reset-xcheck
-FINAL_ODB    = $(BUILD_DIR)/final/$(DESIGN_NAME).odb
+FINAL_CHECKS    = check-latency scan-sim reset-xcheck
+FINAL_ODB       = $(BUILD_DIR)/final/$(DESIGN_NAME).odb
+TRACKING_CHECKS = eco-check-floorplan eco-scan-check eco-check-latency eco-scan-sim eco-reset-xcheck
+TRACKING_FROM   = TRACKING_BASE=$(FINAL_ODB)
 
 .PHONY: signoff
 
@@ -224,6 +230,10 @@ signoff: gds
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/whole --record || status=1; \
 	$(MAKE) --no-print-directory check-skew SKEW_DATABASE=$(FINAL_ODB) SKEW_SPEF_DIR=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
+	$(MAKE) --no-print-directory eco-layout $(TRACKING_FROM) || status=1; \
+	for check in $(TRACKING_CHECKS); do $(MAKE) --no-print-directory $$check $(TRACKING_FROM) || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff $(TRACKING_FROM) ECO_SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) --no-print-directory eco-check-skew $(TRACKING_FROM) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

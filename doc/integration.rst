@@ -25,11 +25,12 @@ Figures that rest on the SRAMs' typical-only Liberty views are estimates
 2 Views
 =======
 
-``make handoff`` builds the views of one revision from its final database
-into ``build/handoff/<revision>/``. The base revision is the default. The
-tracking revision is built by the same target with ``HANDOFF_REVISION`` and
-``HANDOFF_ODB`` set to its name and database. A missing input stops the
-target. The views are listed below.
+``make handoff`` builds the views of both revisions, each from its own
+final database into a folder of its own: ``build/txc/handoff/base/`` and
+``build/txc/handoff/tracking/``. A final database that is missing is built
+first by the flow or by the layout ECO. ``make handoff-revision`` builds
+one revision from any final database, named by ``HANDOFF_REVISION`` and
+``HANDOFF_ODB``. The views of each revision are listed below.
 
 .. table:: Hand-off views
 
@@ -43,7 +44,8 @@ target. The views are listed below.
    txc.v                         netlist of the final database
    txc_<corner>.spef             parasitics extracted with the kit's rules (max,
                                  nom and min) at the three corners
-   txc_func.sdc, txc_shift.sdc   constraints of the functional and scan shift modes
+   txc_func.sdc, txc_shift.sdc   constraints of the functional and scan shift modes,
+                                 resolved on the final database
    pin_order.txt                 edge, order, layer and centre of every signal pin,
                                  read from the database
    ============================  ==================================================
@@ -55,9 +57,20 @@ scan shift timing, and the constant outputs (``mix_fill[0]``, ``[1]``,
 ``[10]``, ``[11]``, ``s_axi_bresp``, ``s_axi_rresp``) and the unread address
 bits (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) have no arcs. The models
 list VPWR and VGND as plain input pins. The netlist keeps the filler, tap and
-diode instances and has no supply connections. Both SDC files take their port
-budgets' reference register from the SDC procedures of the sign-off command,
-which must be present where they are read.
+diode instances and has no supply connections.
+
+Each SDC file is written by OpenSTA after it has read the project's
+constraints of that mode on the final database with the parasitics of all
+three corners. It sources no other file and holds values in place of
+expressions. Every port budget names its reference register
+(``-reference_pin``), the one whose clock arrival lies nearest the mean at
+all three corners at once (section 5). The files are read with
+``read_sdc`` once the hand-off netlist is linked against the kit's Liberty
+views, whose typical SRAM libraries the SRAM derates name. On run 19's
+final database the reference register of ``clk_core`` lies within 5 ps of
+the mean at each corner, and the worst port slack read with the hand-off
+SDC at ss (``ld_data[3]``, -0.942 ns) is 5 ps below the one read with the
+project's constraints at ss alone (-0.937 ns).
 
 3 Outline and Pins
 ==================

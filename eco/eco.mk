@@ -53,10 +53,12 @@ eco-mutants: $(ECO_STAMP)
 # ------------------------------------------------------------------
 
 # The base revision's final database, its parasitics, and the ECO's own
-# folder. Another base is named on the command line, e.g.
+# folder, named after the base's build folder so that a base built in a
+# new folder never meets an older ECO. Another base is named on the
+# command line, e.g.
 # make eco-layout TRACKING_BASE=build/NAME/final/txc.odb TRACKING_BUILD=build/NAME_eco
 TRACKING_BASE     ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
-TRACKING_BUILD    ?= build/txc_eco
+TRACKING_BUILD    ?= $(BUILD_DIR)_eco
 TRACKING_SPEF     ?= $(TRACKING_BASE:.odb=.spef)
 TRACKING_CELL_RTL  = $(wildcard eco/cells/*.sv)
 TRACKING_CELLS_DIR = $(TRACKING_BUILD)/cells
@@ -84,7 +86,7 @@ TRACKING_ENV = BUILD_DIR=$(TRACKING_BUILD) REPORT_DIR=$(TRACKING_BUILD)/reports 
                SCAN_CHAIN_LIST=$(TRACKING_BUILD)/reports/scan_chains.txt TRACKING_BASE=$(TRACKING_BASE) TRACKING_SPEF=$(TRACKING_SPEF) \
                TRACKING_CELLS_DIR=$(TRACKING_CELLS_DIR) TRACKING_EDIT=$(TRACKING_EDIT)
 
-.PHONY: eco-cells eco-views eco-layout eco-scan-check eco-scan-sim eco-signoff
+.PHONY: eco-cells eco-views eco-layout
 
 eco-cells: $(TRACKING_CELLS)
 
@@ -122,14 +124,45 @@ $(TRACKING_FINAL).gds: $(TRACKING_FINAL).odb flow/write_gds.py
 	    2>&1 | tee $(TRACKING_LOGS)/write_gds.log
 endif
 
+# ------------------------------------------------------------------
+# Checks of the ECO database
+# ------------------------------------------------------------------
+
+# The base's checks, each run by a sub-make on the ECO's folder. Like the
+# base's, they read what the flow left and rebuild nothing.
+TRACKING_OVERRIDES = BUILD_DIR=$(TRACKING_BUILD) TRACKING_BUILD=$(TRACKING_BUILD) TRACKING_BASE=$(TRACKING_BASE)
+
+# make signoff records the sign-off figures (--record)
+ECO_SIGNOFF_FLAGS ?=
+
+.PHONY: eco-check-floorplan eco-scan-check eco-scan-sim eco-reset-xcheck eco-check-latency eco-check-skew eco-signoff
+
+# The ECO database against the base's macro placement and the floorplan's
+# rules
+eco-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(TRACKING_FINAL).odb SCAN_STITCHED=1
+
 # The chains of the ECO database against its own listing, and a shift
 # through each of them on its final netlist
 eco-scan-check:
-	$(MAKE) --no-print-directory scan-check BUILD_DIR=$(TRACKING_BUILD) CHECK_DB=$(TRACKING_FINAL).odb
+	$(MAKE) --no-print-directory scan-check $(TRACKING_OVERRIDES) CHECK_DB=$(TRACKING_FINAL).odb
 
 eco-scan-sim:
-	$(MAKE) --no-print-directory scan-sim BUILD_DIR=$(TRACKING_BUILD)
+	$(MAKE) --no-print-directory scan-sim $(TRACKING_OVERRIDES)
+
+eco-reset-xcheck:
+	$(MAKE) --no-print-directory reset-xcheck $(TRACKING_OVERRIDES)
+
+# The patched RTL in the revision's own workload run
+eco-check-latency: $(ECO_STAMP)
+	$(MAKE) --no-print-directory check-latency LATENCY_DESIGN=eco/design.json LATENCY_TEST=tracking_workload \
+	    LATENCY_BUILD=$(CHECKS_DIR)/latency_tracking
+
+# Skew on the parasitics that the ECO's sign-off run extracted
+eco-check-skew:
+	$(MAKE) --no-print-directory check-skew $(TRACKING_OVERRIDES) SKEW_DATABASE=$(TRACKING_FINAL).odb \
+	    SKEW_SPEF_DIR=$(ECO_SIGNOFF_OUT)/whole/parasitics
 
 eco-signoff: $(TRACKING_FINAL).gds eco-synth
 	signoff run $(ECO_CONFIG) -D build=$(TRACKING_BUILD) -D base=$(TRACKING_BASE) \
-	    --out $(ECO_SIGNOFF_OUT)/whole -j $(ECO_JOBS)
+	    --out $(ECO_SIGNOFF_OUT)/whole -j $(ECO_JOBS) $(ECO_SIGNOFF_FLAGS)

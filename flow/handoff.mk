@@ -1,18 +1,20 @@
 # ------------------------------------------------------------------
 # handoff.mk
-# Views of one txc revision for chip integration
+# Views of both txc revisions for chip integration
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------
 
-# The revision and its final database. The base revision is the flow's
-# own; another is named on the command line, e.g.
-# make handoff HANDOFF_REVISION=tracking HANDOFF_ODB=build/NAME/final/txc.odb
+# make handoff builds the base revision from the flow's final database and
+# the tracking revision from the ECO's, each in a folder of its own under
+# HANDOFF_ROOT. One revision of any database is built by
+# make handoff-revision HANDOFF_REVISION=NAME HANDOFF_ODB=build/NAME/final/txc.odb
+HANDOFF_ROOT     ?= $(BUILD_DIR)/handoff
 HANDOFF_REVISION ?= base
 HANDOFF_ODB      ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
-HANDOFF_DIR      ?= $(BUILD_DIR)/handoff/$(HANDOFF_REVISION)
+HANDOFF_DIR      ?= $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
 
 # The GDS streamed beside the database, which the gds rule builds for the
 # base revision
@@ -26,6 +28,7 @@ HANDOFF_MODES     = func shift
 HANDOFF_OPENROAD  = openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_LOGS      = $(HANDOFF_DIR)/logs
 HANDOFF_SRAM_LIBS = $(foreach sram,$(SRAM_MASTERS),$(VIEWS_DIR)/$(sram).lib)
+HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
                 $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
@@ -39,9 +42,20 @@ HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
 # Rules
 # ------------------------------------------------------------------
 
-.PHONY: handoff
+.PHONY: handoff handoff-revision
 
-handoff: $(HANDOFF_FILES)
+# Each revision is built by a sub-make of its own, which is given its
+# database, GDS and folder, so that a HANDOFF_DIR or HANDOFF_ODB on the
+# command line can never put both revisions into one folder
+handoff:
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=base \
+	    HANDOFF_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb HANDOFF_GDS=$(FINAL_DIR)/$(DESIGN_NAME).gds \
+	    HANDOFF_DIR=$(HANDOFF_ROOT)/base
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=tracking \
+	    HANDOFF_ODB=$(TRACKING_FINAL).odb HANDOFF_GDS=$(TRACKING_FINAL).gds \
+	    HANDOFF_DIR=$(HANDOFF_ROOT)/tracking
+
+handoff-revision: $(HANDOFF_FILES)
 	ls -l $(HANDOFF_FILES)
 
 # A GDS older than its database misses the database's last edit, so it is
@@ -75,9 +89,16 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HAND
 	    $(HANDOFF_OPENROAD) flow/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints as the timer holds them after reading the
+# project's SDC on this database with the three corners' parasitics. The
+# file sources nothing and names each port budget's reference register.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_SRAM_LIBS) \
+                                     flow/handoff_sdc.tcl flow/common.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_OUTPUT=$@ REPORT_DIR=$(HANDOFF_DIR)/reports \
+	    $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_ODB) flow/handoff_pins.py
 	mkdir -p $(HANDOFF_LOGS)

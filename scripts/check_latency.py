@@ -14,6 +14,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser(description="Measure the walker to FIFO latency in advancing clk_core cycles.")
 parser.add_argument("--limit", type=int, default=16, help="advancing cycles allowed beyond the two-line delay")
+parser.add_argument("--design", default="design.json", help="design description whose RTL is measured")
 parser.add_argument("--test", default="workload", help="bench run to measure")
 parser.add_argument("--build", default=os.path.join(os.environ.get("CHECKS_DIR", "build/checks"), "latency"))
 parser.add_argument("--jobs", type=int, default=2)
@@ -26,7 +27,7 @@ def fail(message):
 
 build = Path(arguments.build)
 build.mkdir(parents=True, exist_ok=True)
-design = json.load(open("design.json"))
+design = json.load(open(arguments.design))
 pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
 kit_cells = Path(pdk) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 kit_srams = Path(pdk) / "sky130A/libs.ref/sky130_sram_macros/verilog"

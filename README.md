@@ -185,13 +185,14 @@ numpy and pytest. The sky130A kit is read from `$PDK_ROOT`.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model checks, bench, coverage, latency check and mutants, the flow through global placement with its entry checks, `signoff run --early` and the floorplan check |
-| `make signoff` | every stage from a clean checkout to GDS, the project's own checks of the final layout and netlist, `signoff run signoff/txc.toml --record` in both modes at every corner, and the skew check on sign-off's parasitics |
+| `make signoff` | every stage from a clean checkout to GDS, the project's own checks of the final layout and netlist, `signoff run signoff/txc.toml --record` in both modes at every corner, and the skew check on sign-off's parasitics; then the tracking revision's layout ECO on that final database, the same checks of its layout, netlist and patched RTL, `signoff run signoff/txc_eco.toml --record` and its skew check |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/txc.toml --only` those checks |
 | `make synth`, `make floorplan`, `make place` | the front stages, each saving a database under `build/txc` |
 | `make scan-stitch`, `make clock-tree`, `make global-route`, `make detail-route`, `make eco`, `make final`, `make gds` | the back stages (`make eco`: the ECO rounds on the routed database, `ECO_ROUNDS` of them) |
-| `make handoff` | a revision's hand-off views (GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC, pin order) under `build/` |
-| `make eco-rtl`, `make eco-bench`, `make eco-coverage`, `make eco-mutants`, `make eco-synth`, `make eco-layout` | the tracking revision: its patched RTL copy, checks and layout ECO (first version) |
+| `make handoff` | the hand-off views of both revisions (GDS, abstract LEF, Liberty and SPEF at three corners, netlist, resolved SDC of each mode, pin order), each in its own folder under `build/txc/handoff`; `make handoff-revision` builds one revision from any final database |
+| `make eco-rtl`, `make eco-bench`, `make eco-coverage`, `make eco-mutants`, `make eco-synth`, `make eco-layout` | the tracking revision: its patched RTL copy (`build/eco`), checks and layout ECO (first version, `build/txc_eco`, named after the base's build folder) |
+| `make eco-check-floorplan`, `make eco-scan-check`, `make eco-scan-sim`, `make eco-reset-xcheck`, `make eco-check-latency`, `make eco-check-skew`, `make eco-signoff` | the project's own checks and the sign-off run on the tracking revision |
 | `make check-floorplan`, `make scan-check`, `make check-skew`, `make scan-sim`, `make reset-xcheck`, `make check-latency` | the project's own checks (`runs/checks.rst`, `runs/scan.rst`, `runs/clock_tree.rst`) |
 | `make cell-counts`, `make bench-depths` | synthesis and the bench at DESCRIPTOR_DEPTH 64, 96 and 128 |
 
