@@ -143,8 +143,7 @@ set held_nets [hold_base $base_nets]
 puts "held for the repairs: [llength $held_nets] base nets"
 
 apply_dont_use CLOCK_REPAIR_DONT_USE
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
-    -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_slew_and_load -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 set held_cells [hold_base $base_cells]
 if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffering -skip_gate_cloning \
