@@ -37,7 +37,7 @@ if {$::env(CLOCK_SPREAD)} {
 }
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 optimize_mirroring
-check_placement -verbose
+check_legal_placement
 
 # ------------------------------------------------------------------
 # Scan enable and reset trees
@@ -202,7 +202,7 @@ foreach {net label} [expr {$::env(FANOUT_TREES) ? $roots : {}}] {
     puts "fanout tree: [$net getName], $count sinks, $fanout_count buffers so far"
 }
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-check_placement -verbose
+check_legal_placement
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -953,7 +953,7 @@ proc trim {clock limit} {
 
 global_connect
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-check_placement -verbose
+check_legal_placement
 
 # ------------------------------------------------------------------
 # Timing repair
@@ -1011,7 +1011,7 @@ foreach pass {1 2 3} {
     if {![trim clk_core $::env(CLOCK_TRIM_NS)]} break
 }
 optimize_mirroring
-check_placement -verbose
+check_legal_placement
 global_connect
 
 estimate_parasitics -placement

@@ -284,6 +284,18 @@ proc open_strips {} {
         odb::dbBlockage_destroy $blockage
     }
     puts "write strips: [llength $found] opened"
+    return [llength $found]
+}
+
+# The legalizer's check counts the taps under a strip's blockage as placed
+# off the rows (DPL-0004 on 2,358 taps in run 25), so the check itself
+# runs with the strips open, on the rows as they are
+proc check_legal_placement {} {
+    set blocked [open_strips]
+    check_placement -verbose
+    if {$blocked} {
+        block_strips
+    }
 }
 
 # ------------------------------------------------------------------

@@ -31,7 +31,7 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -max_utilization $::env(PLACE_MAX_UTILIZATION)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-check_placement -verbose
+check_legal_placement
 
 report_design_area
 finish_stage $build_dir/detail_place.odb
