@@ -56,6 +56,7 @@ runs 2, 3 and 6 and after repair for run 5.
    22b  e21667b     one timing-driven pass, load unit fenced  global route   -0.297              0.333
    23   5c7b257     make ci from a clean clone                global place                                                  
    24   2fa1b20     style color table east, one box           global route   -5.284    -1252.2   0.018      9,772          3,147,729
+   25   2fa1b20     table in channel band, strips blocked     global route   -0.049    -0.228    0.010      0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on

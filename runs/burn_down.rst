@@ -223,6 +223,44 @@ the register file stand in the channels' band at each end of the block
 (the table in a 360 um box at the east end of the line store's channel),
 so that the nets between them run along the channels.
 
+3.2 Run 25
+----------
+
+Run 25 took the fixes through the tree stage and global routing, in a
+checked-out copy of commits 24597ed to c6034ef (synthesis of RTL 2fa1b20
+taken from run 24). Two first attempts stopped and were repaired in the
+flow: global placement on the register region (GPL-0301: the placer took
+the gap mouths' 30,216 um2 of soft blockages off the register band's
+36,482 um2, so the band now reaches 100 um beyond the channel and the
+floorplan counts that area), and the placement check on the taps under
+the strips' blockages (DPL-0004, so the check runs with the strips open).
+
+.. table:: Run 25 against run 24, by stage
+
+   ===============================================  ==============  ==============
+   Figure                                           Run 24          Run 25
+   ===============================================  ==============  ==============
+   Wire at global placement (m)                     2.095           2.113
+   Design repair's repeaters                        7,517           4,877
+   Design repair's run time (s)                     1,285           583
+   Cells in the write strips after detail place     798             0
+   Wire at detail placement (m)                     2.515           2.473
+   Setup at detail placement, ideal clocks (ns)     (not repaired)  +0.132
+   Tree stage's run time (s)                        876             237
+   Setup after the tree stage at ss (ns)            -5.284          -0.049
+   Hold after the tree stage at ss / ff (ns)        0.236 / 0.018   0.188 / 0.010
+   Routing overflow, 5 iterations                   9,772           241
+   Routed wire, 5 iterations (m)                    5.44            4.37
+   ===============================================  ==============  ==============
+
+The route stage's own global routing then converged with no overflow and
+4.41 m of wire (2 min 15 s), the first global route of the present
+floorplan to do so. The picture ``txc_r25_tree.png`` shows run 25 after
+the tree stage: the write strips empty under their blockages (red), the
+gaps between the banks clear but for the one between glyph banks 0 and 1,
+the table's box at the east end of the line store's channel and the
+register file in the west zone's band.
+
 4 Clock Trees
 =============
 
