@@ -57,6 +57,7 @@ runs 2, 3 and 6 and after repair for run 5.
    23   5c7b257     make ci from a clean clone                global place                                                  
    24   2fa1b20     style color table east, one box           global route   -5.284    -1252.2   0.018      9,772          3,147,729
    25   2fa1b20     table in channel band, strips blocked     global route   -0.049    -0.228    0.010      0
+   26   2fa1b20     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -138,6 +139,12 @@ stage; its slack and hold are the tree stage's on placement estimates, and
 its overflow is that of five congestion iterations of global routing on
 the tree stage's database (``burn_down.rst``, section 3.1). The route
 stage itself was stopped after 17 of its 50 iterations.
+
+Run 25 took the fixes of ``burn_down.rst`` (sections 3.1 and 3.2) from
+the floorplan on, in a checked-out copy of commit c6034ef with run 24's
+synthesis, and went on to ``make signoff``. Run 26 is ``make ci`` from a
+clean clone of commit 9632eb8 with an empty home folder; it passed in 18
+minutes, its floorplan check's densest window at 54.1%.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

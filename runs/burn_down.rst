@@ -255,7 +255,17 @@ the strips' blockages (DPL-0004, so the check runs with the strips open).
 
 The route stage's own global routing then converged with no overflow and
 4.41 m of wire (2 min 15 s), the first global route of the present
-floorplan to do so. The picture ``txc_r25_tree.png`` shows run 25 after
+floorplan to do so. On its parasitics setup stood at -1.00 ns (TNS
+-43.91 ns) and hold at -0.08 ns. The repair on the global routes
+(``ROUTE_REPAIR=1``, margins of 20% on slew and load, 0.10 ns on setup and
+0.05 ns on hold) put in 458 repeaters against the library's slew limit and
+2,196 against the SDC's, resized 7,162 cells, and brought setup to
++0.110 ns and hold to +0.052 ns; the second pass against the SDC's limit
+took 25 minutes on global routing parasitics. The second global route
+converged with no overflow and 4.58 m of wire; on it setup stood at
++0.01 ns and hold at -0.52 ns (TNS -71.18 ns), which the ECO rounds take
+on extracted parasitics. Antenna repair put in 684 jumpers and 2,079
+diodes over five iterations and left no violation. The picture ``txc_r25_tree.png`` shows run 25 after
 the tree stage: the write strips empty under their blockages (red), the
 gaps between the banks clear but for the one between glyph banks 0 and 1,
 the table's box at the east end of the line store's channel and the
