@@ -11,7 +11,7 @@ apply_dont_use
 read_constraints $::env(SDC_FILE)
 set_layers
 
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_padding
 
 # Design repair drops its buffers beside the nets that it repairs, and
 # legalization packed them into the descriptor list at 101% in a 50 um

@@ -230,6 +230,21 @@ proc repair_slew_and_load {args} {
 }
 
 # ------------------------------------------------------------------
+# Placement padding
+# ------------------------------------------------------------------
+
+# Every cell keeps CELL_PAD_SITES free sites on each side when it is
+# legalized. Without the spread before the tree, run 25's placement reached
+# 60 to 100% in 25 um windows after the repairs, and detailed routing kept
+# 48,000 violations after four iterations, most of them met1 shorts (run
+# 17, spread to 40%, had 23,595 after two). A tie cell that abuts some
+# cells breaks the kit's npc.2 rule, so it keeps one site too.
+proc set_padding {} {
+    set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+}
+
+# ------------------------------------------------------------------
 # Write strips
 # ------------------------------------------------------------------
 

@@ -126,6 +126,8 @@ export TIMING_REWEIGHT_OVERFLOW = 30
 export PLACE_TIMING_DRIVEN = 1
 
 export MAX_DISPLACEMENT_UM = 500
+# Free sites kept on each side of every cell at legalization (common.tcl)
+export CELL_PAD_SITES = 1
 export PLACE_MAX_UTILIZATION = 70
 export MAX_WIRE_LENGTH_UM = 1000
 # The slew limit of the first repair pass: the library default at ss

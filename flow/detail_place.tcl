@@ -11,8 +11,8 @@ apply_dont_use REPAIR_DONT_USE
 read_constraints $::env(SDC_FILE)
 set_layers
 
-# A tie cell that abuts some cells breaks the kit's npc.2 rule
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+# Padding of every cell and of the tie cell (common.tcl)
+set_padding
 
 # The region groups steer global placement only. With the fetch group in
 # force the legalizer moved its cells 66 um on average and lengthened the

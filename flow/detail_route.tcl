@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_layers
 
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_padding
 
 if {![grt::have_routes]} {
     error "global_route.odb holds no routing guides"

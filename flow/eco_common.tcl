@@ -29,7 +29,7 @@ proc open_eco_round {odb step} {
     read_constraints $::env(SDC_FILE)
     set_layers
     free_test_inputs
-    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    set_padding
     foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }

@@ -13,9 +13,9 @@ read_constraints $::env(SDC_FILE)
 set_layers
 free_test_inputs
 
-# A tie cell that abuts some cells breaks the kit's npc.2 rule, and the
-# antenna diodes are legalized around it
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+# Padding of every cell and of the tie cell (common.tcl), around which
+# the antenna diodes are legalized too
+set_padding
 
 # The write strips take the repairs' repeaters from here on (common.tcl)
 open_strips
