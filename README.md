@@ -25,11 +25,13 @@ The block is **not signed off**. The latest sign-off run is still run 19
 (RTL d9d9a63, `make signoff` at commit e7fd67d), whose figures fill the
 table below unless a row names another run. Since then the RTL, the
 floorplan, the clock tree stage and the routing stages have changed to
-remove run 19's causes (`runs/burn_down.rst`), and the newest run, run 22b,
-has reached the tree stage and trial global routes only. It ran in a
-checked-out copy: synthesis of RTL 2fa1b20, floorplan and placement at
-commit e21667b, design repair to scan stitching at 2f66e55, and the tree
-stage at 725055b, whose fetch region also holds the load unit.
+remove run 19's causes (`runs/burn_down.rst`). On the present floorplan,
+run 25 (flow of commit c6034ef) is the first whose global routing
+converges: no overflow and 4.41 m of wire, against 23,389 overflow and
+7.27 m after five iterations in run 22b. Its detailed routing, on a
+placement without the spread before the tree, left 44,219 violations after
+four iterations; run 27 (commit ff432fd) legalizes with one free
+site beside every cell for it.
 
 Closed in this revision:
 
@@ -42,25 +44,40 @@ Closed in this revision:
 - Floorplan inside the frozen outline: the glyph banks stand 27.20 um and
   the line buffers 21.76 um in from the long edges, with rows and taps
   between each macro and the edge; the descriptor list has a region of its
-  own in the west zone; the load unit shares the fetch box with the walker;
-  the region groups fence the spread before the clock tree. The floorplan
-  check holds the new rules, fails on run 19's final layout (14 faults) and
-  passes on run 22b's tree database (densest window 54.4%, every region's
-  cells inside it).
+  own in the west zone; the load unit shares the fetch box with the walker.
+  The register file's style color table (512 flops, its byte enables, holds
+  and read selection: 1,898 cells chosen by connectivity) stands in a box
+  at the east end of the line store's channel beside its shadow copies,
+  and the rest of the register file in the west zone's channel band: the
+  table's 512 outputs had been half the block's wire (1.88 of 3.45 m in
+  run 22b, 0.09 of 2.11 m in run 25). The write strips are blocked from
+  design repair until the route stage opens them for its repair. The
+  floorplan check holds the new rules, fails on run 19's final layout (14
+  faults) and passes on run 26's placement (densest window 54.1%, every
+  region's cells inside it).
+- Design repair runs first against the library's slew limit and then
+  against the SDC's: against the SDC's alone it cut long nets into chains of
+  repeaters 43 um apart (86 on one 3.8 mm net, 18 ns) and daisy-chained wide
+  fanouts. Run 25's tree stage ended at -0.049 ns of setup at ss and +0.010
+  ns of hold at ff in 4 minutes, where run 24's ended at -5.284 ns after
+  15.
 - Clock tree stage: the SRAM clock pins and their gates are balanced in the
-  tree stage (17 SRAM clock buffers on run 22b), the pixel clock has a port
-  buffer, and no later stage copies or moves a clock cell.
-- Written but not yet run on the new floorplan: repair of slew, load,
-  setup and hold on global routes before detailed routing, and ECO rounds
-  on the routed database that can route only the changed nets
-  (`ECO_ROUTE_ALL=0`) or every net along its guides (trials T2 and T3).
+  tree stage (17 SRAM clock buffers), the pixel clock has a port buffer,
+  and no later stage copies or moves a clock cell.
+- Repair of slew, load, setup and hold on global routes before detailed
+  routing, with antenna jumpers and diodes after it: on run 25 it took
+  setup from -1.00 ns to +0.01 ns on the routes' parasitics and left no
+  antenna violation in global routing; its second global route converged
+  with no overflow.
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit 5c7b257 passed in 16 minutes (run 23).
+  commit 9632eb8 passed in 18 minutes (run 26).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
-  (rows ECO-1 to ECO-15). `make handoff` builds a revision's hand-off views,
-  and `doc/integration.rst` gives chip integration its datasheet.
+  (rows ECO-1 to ECO-15). `make signoff` runs the tracking revision's layout
+  ECO, its project checks and its sign-off after the base's, and `make
+  handoff` builds both revisions' hand-off views with resolved SDC files;
+  `doc/integration.rst` gives chip integration its datasheet.
 
 Open:
 
@@ -69,11 +86,7 @@ Open:
   electrical 608 slew and 1 load misses, clocks 172.5 ps at tt, antenna 75
   nets); its skew check fails at ss (1.028 ns) and its floorplan check on
   282 cells outside their region. No run of the present flow has been
-  signed off.
-- Run 22b's global routing of the new floorplan does not converge: five
-  congestion iterations leave 16,362 to 31,063 overflow (7.3 to 7.9 m of
-  wire, against 4.0 m on run 17), most of it over glyph banks 0 and 1. Its
-  main cause is not found (`runs/burn_down.rst`, section 3).
+  signed off, and none has finished detailed routing.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
@@ -109,19 +122,6 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   open in `signoff/pending` with run 19's figures and causes. DRC passed
   with the SRAMs as black boxes and without the density rules, which the
   command did not check.
-- No run of the present flow has reached detailed routing. On run 22b the
-  rows beside the macros hold 1,500 cells after the tree stage (1,002
-  long-wire repeaters and 436 resampler cells), and design repair's
-  buffers on Steiner points over the SRAMs are legalized into the strip
-  beyond the macro, so their two-pin nets cross the SRAMs. Moving the
-  strip cells that reach no pin of their macro to the channel side made
-  the overflow worse (31,063). The spread before the tree, with the region
-  groups in force, starts their cells from the region centres (GPL-0051)
-  and lengthens the wire from 3.99 m to 5.19 m; without it the stage is
-  worse on setup and still overflows. Its first placement, with the load unit free,
-  needed 7.0 m of global routing wire with 18,846 overflow. Soft blockages
-  over the strips cannot be used with the regions: the placer takes every
-  blockage's area off every region and the spread diverged (GPL-0305).
 - The write hold compares the walker's read row and tiles before each
   bank's write enable, so the enables leave logic, not a flop, and need the
   load unit beside the walker: fenced in the west zone they missed by 6.8 ns
@@ -130,28 +130,29 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   (`FANOUT_TREES=0`): on run 22b they made the stage's setup repair stall
   for over 14 minutes on the resets' recovery paths. The scan enable and
   resets stay design repair's chains.
-- An ECO round that routes only the changed nets beside kept wires detoured
-  them on run 19's route (a four-pin net of 7.0 mm, setup -9.284 ns,
-  slews to 12.6 ns at sign-off), so `ECO_ROUTE_ALL=1` is kept as the
-  fallback; the incremental mode has not run on the new floorplan.
-- The global route stage's repairs legalize within the legalizer's default
-  reach, which serves only rows around every macro; on run 17's floorplan
-  they stopped (DPL-0036). They have not yet run on the new floorplan.
 - `make signoff` from a clean clone ran last at commit 46bd488 (run 17). No
   clean-clone run of the present commit has been made.
 - The tracking revision's layout ECO stage (`make eco-layout`,
-  `flow/eco_tracking.*`) has run only on a copy of run 19's final
-  database: 140 cells added (at most 150), none moved, 406 nets routed
-  again; sign-off's structure and frozen checks pass, and equiv and rtl
-  fail only in `u_load`, whose RTL changed after run 19 (against run 19's
-  RTL with the patch they pass). `s_axi_rdata[3]` then misses by 0.11 ns at
-  ss through the read-back gate. Timing, DRC, LVS and the rest of the ECO
-  sign-off have not run, and `make signoff` does not yet run the ECO. The revision adds 17 flops and
+  `flow/eco_tracking.*`) has run only on copies of run 19's final
+  database. With the scripts of commit eb4d41f it added 164 cells, over the
+  limit of 150: 92 of the patched logic with its fanout and scan-hop
+  buffers, 39 repeaters of the one-pass slew repair (since replaced by the
+  base flow's two passes, not yet measured on it), 9 more from timing
+  repair and 24 antenna diodes; none moved and 227 nets were routed
+  again. Its scan, shift, reset and latency checks pass there; its skew
+  and floorplan checks fail as the base's do on run 19, and its timing
+  misses by 0.941 ns at ss, run 19's miss. The revision adds 17 flops and
   about 88 cells where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
-- The hand-off SDC files source the sign-off command's own procedures, so
-  an integrator without that command needs resolved SDC files.
+- The ECO rounds' incremental mode (`ECO_ROUTE_ALL=0`, only the changed
+  nets routed again) detoured on run 19's congested route (T3); it has not
+  yet run on the present floorplan.
+- Detailed routing of run 25 converges slowly: 75,289, 62,083, 60,366 and
+  44,219 violations in its first four iterations, most of them met1
+  shorts, against 40,355 and 23,595 in run 17's first two. Without the
+  spread before the tree its placement reached 60 to 100% in 25 um windows
+  after the repairs; run 27 keeps one free site beside every cell.
 - Review row R3-2: the write hold's next-glyph term has no test that can
   fail. A bench check of same-edge writes and reads was refused by the
   sign-off command's bench rule (no reaching inside the design); an
