@@ -265,7 +265,16 @@ took 25 minutes on global routing parasitics. The second global route
 converged with no overflow and 4.58 m of wire; on it setup stood at
 +0.01 ns and hold at -0.52 ns (TNS -71.18 ns), which the ECO rounds take
 on extracted parasitics. Antenna repair put in 684 jumpers and 2,079
-diodes over five iterations and left no violation. The picture ``txc_r25_tree.png`` shows run 25 after
+diodes over five iterations and left no violation.
+
+Detailed routing did not converge in time: 75,289, 62,083, 60,366,
+44,219, 39,504 and 36,679 violations after its first six iterations,
+about two thirds of them met1 shorts, where run 17 had 40,355 and 23,595
+after two and none after 17. It was stopped after 85 minutes. Without
+the spread before the tree, run 25's cells stood at 50 to 100% in many 25
+um windows after the route stage's repairs (run 17's, spread to 40%,
+under 70%). Run 27 repeats run 25 from its design repair, with one free
+site kept beside every cell at each legalization (commit ff432fd). The picture ``txc_r25_tree.png`` shows run 25 after
 the tree stage: the write strips empty under their blockages (red), the
 gaps between the banks clear but for the one between glyph banks 0 and 1,
 the table's box at the east end of the line store's channel and the
