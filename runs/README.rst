@@ -56,8 +56,9 @@ runs 2, 3 and 6 and after repair for run 5.
    22b  e21667b     one timing-driven pass, load unit fenced  global route   -0.297              0.333
    23   5c7b257     make ci from a clean clone                global place                                                  
    24   2fa1b20     style color table east, one box           global route   -5.284    -1252.2   0.018      9,772          3,147,729
-   25   2fa1b20     table in channel band, strips blocked     global route   -0.049    -0.228    0.010      0
+   25   2fa1b20     table in channel band, strips blocked     detail route   -0.049    -0.228    0.010      0
    26   2fa1b20     make ci from a clean clone                global place
+   27   2fa1b20     run 25 with a free site beside each cell  detail route   -0.108    -1.784    0.008      0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -145,6 +146,11 @@ the floorplan on, in a checked-out copy of commit c6034ef with run 24's
 synthesis, and went on to ``make signoff``. Run 26 is ``make ci`` from a
 clean clone of commit 9632eb8 with an empty home folder; it passed in 18
 minutes, its floorplan check's densest window at 54.1%.
+
+Runs 25 and 27 reached detailed routing, which did not converge in the
+time given and was stopped (``burn_down.rst``, sections 3.2 to 3.4); their
+slack and hold are the tree stage's. Run 27 repeats run 25 from its design
+repair with one free site beside every cell (commit ff432fd).
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

@@ -280,6 +280,27 @@ gaps between the banks clear but for the one between glyph banks 0 and 1,
 the table's box at the east end of the line store's channel and the
 register file in the west zone's band.
 
+3.3 Run 27
+----------
+
+Run 27 repeats run 25 from its design repair with one free site kept
+beside every cell at each legalization (commit ff432fd, in a checked-out
+copy). Legalization with the padding moved cells 2.6 um on average (336.5
+um at most) and lengthened the placement's wire by 8%, to 2.54 m. The
+tree stage ended at -0.108 ns of setup at ss and +0.008 ns of hold at ff.
+Global routing converged with no overflow and 4.69 m of wire; setup stood
+at -0.96 ns on its parasitics. The repair on the global routes put in 570
+and 2,430 repeaters in its two slew passes, resized 7,548 cells and
+reached +0.102 ns of setup and +0.051 ns of hold; the second global route
+converged with no overflow and 5.16 m, and after antenna repair (881
+jumpers, 3,229 diodes, no violation left) setup stood at -0.96 ns (TNS
+-4.60 ns) and hold at -0.65 ns (TNS -94.37 ns) on the routes' parasitics.
+
+Detailed routing on 14 threads began with 98,848 violations after its
+first iteration, against run 25's 75,289, so the padding did not serve.
+It was stopped, and one iteration was run again to write its violations
+for reading (section 3.4).
+
 4 Clock Trees
 =============
 
