@@ -70,7 +70,10 @@ export FETCH_REGION_UNITS = u_walker. u_align. u_cache. u_load.
 export FETCH_REGION_WEST_UM = 40
 export DESCRIPTOR_REGION_UNITS = u_desc.
 export DESCRIPTOR_REGION_WEST_UM = 490
-export DESCRIPTOR_REGION_HEIGHT_UM = 700
+# Run 27's detailed routing left 84% of its violations inside the 700 um
+# box, the list's storage being the block's densest wiring; the box now
+# takes most of the west zone's height
+export DESCRIPTOR_REGION_HEIGHT_UM = 1100
 export REGION_DENSITY = 0.60
 export EAST_REGION_UNITS  = u_keyer. u_fifo. u_pixel. u_control.style_color
 export REGISTER_REGION_UNITS = u_axi.
@@ -112,7 +115,9 @@ export THREADS          = 8
 # Clock and delay cells stay out of placement repair, for the tree and for
 # hold repair
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
-export PLACE_DENSITY    = 0.50
+# Run 17 routed after a spread to 40%; at 50%, with no spread before the
+# tree, runs 25 and 27 did not (runs/burn_down.rst, section 3.4)
+export PLACE_DENSITY    = 0.40
 # No spread before the tree: with the region groups in force it starts
 # their cells from the regions' centres (flow/clock_tree.tcl)
 export CLOCK_SPREAD     = 0
@@ -126,8 +131,10 @@ export TIMING_REWEIGHT_OVERFLOW = 30
 export PLACE_TIMING_DRIVEN = 1
 
 export MAX_DISPLACEMENT_UM = 500
-# Free sites kept on each side of every cell at legalization (common.tcl)
-export CELL_PAD_SITES = 1
+# Free sites kept on each side of every cell at legalization (common.tcl).
+# One site (run 27) began detailed routing with more violations than none
+# (98,848 against 75,289), so none is kept.
+export CELL_PAD_SITES = 0
 export PLACE_MAX_UTILIZATION = 70
 export MAX_WIRE_LENGTH_UM = 1000
 # The slew limit of the first repair pass: the library default at ss

@@ -301,6 +301,44 @@ first iteration, against run 25's 75,289, so the padding did not serve.
 It was stopped, and one iteration was run again to write its violations
 for reading (section 3.4).
 
+3.4 Where Detailed Routing Fails
+--------------------------------
+
+One iteration of detailed routing was run again on run 27's route stage
+database (14 threads) to write its violations: 98,848 after the first
+iteration and 82,881 after the second. The report holds 20,221 of them
+(the router writes at most 10,000 of each kind: shorts and metal spacing
+filled it), 10,371 on met1 and 7,242 on met2. By place:
+
+.. table:: Run 27's written routing violations by area
+
+   ===============================================  ==========  =====
+   Area                                             Violations  Share
+   ===============================================  ==========  =====
+   West zone, x under 610 um                        17,970      89%
+   Descriptor box (x 120 to 570, y 290 to 990 um)   17,029      84%
+   Register band (x under 120 um)                   761         4%
+   Style table box                                  102         1%
+   East zone                                        871         4%
+   ===============================================  ==========  =====
+
+The nets most often named are unnamed repair and logic nets, the list's
+``u_desc.entries`` bits (3,575) and the supplies at cell pins. The list's
+storage, 2,048 entry flops with their write and read selection in a
+450 by 700 um box (38.8% full on average once the scan flops and the
+blockage area are counted), is the block's densest wiring, and the placer
+packs a region to the global density target rather than to its box's
+average. Global routing does not see it: its cells of 6.9 um hold the
+tracks but not the pin access. Run 17, with the list spread along the
+glyph channel in the fetch region (12.7%) and a spread to 40% before the
+tree, routed clean.
+
+The fixes for the next run, in the flow settings: the descriptor box takes
+1,100 um of the west zone's 1,224 um height (494,364 um2, 23.7% full), the
+placement density target is 40% (50% before), and the free site beside
+every cell is dropped again (``CELL_PAD_SITES=0``). Run 28 takes them from
+the floorplan on.
+
 4 Clock Trees
 =============
 

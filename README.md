@@ -29,9 +29,12 @@ remove run 19's causes (`runs/burn_down.rst`). On the present floorplan,
 run 25 (flow of commit c6034ef) is the first whose global routing
 converges: no overflow and 4.41 m of wire, against 23,389 overflow and
 7.27 m after five iterations in run 22b. Its detailed routing, on a
-placement without the spread before the tree, left 44,219 violations after
-four iterations; run 27 (commit ff432fd) legalizes with one free
-site beside every cell for it.
+placement without the spread before the tree, did not converge: 75,289
+violations after the first iteration and 36,679 after the sixth, most of
+them met1 shorts, when it was stopped. Run 27 (commit ff432fd) kept one
+free site beside every cell and began worse (98,848). No run of the
+present floorplan has a detailed route yet, so nothing after run 19 has
+been signed off.
 
 Closed in this revision:
 
@@ -148,11 +151,12 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 - The ECO rounds' incremental mode (`ECO_ROUTE_ALL=0`, only the changed
   nets routed again) detoured on run 19's congested route (T3); it has not
   yet run on the present floorplan.
-- Detailed routing of run 25 converges slowly: 75,289, 62,083, 60,366 and
-  44,219 violations in its first four iterations, most of them met1
-  shorts, against 40,355 and 23,595 in run 17's first two. Without the
-  spread before the tree its placement reached 60 to 100% in 25 um windows
-  after the repairs; run 27 keeps one free site beside every cell.
+- Detailed routing of the present floorplan does not converge: run 25 had
+  75,289, 62,083, 60,366, 44,219, 39,504 and 36,679 violations in its
+  first six iterations, most of them met1 shorts, against 40,355 and
+  23,595 in run 17's first two; run 27, with a free site beside every
+  cell, began at 98,848. Where they lie is read in `runs/burn_down.rst`,
+  section 3.4.
 - Review row R3-2: the write hold's next-glyph term has no test that can
   fail. A bench check of same-edge writes and reads was refused by the
   sign-off command's bench rule (no reaching inside the design); an
