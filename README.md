@@ -32,8 +32,12 @@ converges: no overflow and 4.41 m of wire, against 23,389 overflow and
 placement without the spread before the tree, did not converge: 75,289
 violations after the first iteration and 36,679 after the sixth, most of
 them met1 shorts, when it was stopped. Run 27 (commit ff432fd) kept one
-free site beside every cell and began worse (98,848). No run of the
-present floorplan has a detailed route yet, so nothing after run 19 has
+free site beside every cell and began worse (98,848). One iteration of it
+run again placed 84% of its written violations inside the descriptor box
+of the west zone (`runs/burn_down.rst`, section 3.4), so the box now takes
+1,100 um of the zone's height and the placement density target is 40%
+(commit 1d5ecb4); no run of those settings has finished yet. No run of
+the present floorplan has a detailed route, so nothing after run 19 has
 been signed off.
 
 Closed in this revision:
@@ -151,6 +155,10 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 - The ECO rounds' incremental mode (`ECO_ROUTE_ALL=0`, only the changed
   nets routed again) detoured on run 19's congested route (T3); it has not
   yet run on the present floorplan.
+- The style color table's move beside its shadow copies, the write
+  strips' blockages and the two-pass slew repair (commits 80cc176 to
+  24597ed) change the floorplan after its review; they have had no
+  independent review yet, and doc/design_review.rst has no row for them.
 - Detailed routing of the present floorplan does not converge: run 25 had
   75,289, 62,083, 60,366, 44,219, 39,504 and 36,679 violations in its
   first six iterations, most of them met1 shorts, against 40,355 and
