@@ -59,6 +59,8 @@ runs 2, 3 and 6 and after repair for run 5.
    25   2fa1b20     table in channel band, strips blocked     detail route   -0.049    -0.228    0.010      0
    26   2fa1b20     make ci from a clean clone                global place
    27   2fa1b20     run 25 with a free site beside each cell  detail route   -0.108    -1.784    0.008      0
+   28   2fa1b20     descriptor box 1,100 um, density 40%      floorplan
+   29   2fa1b20     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -151,6 +153,13 @@ Runs 25 and 27 reached detailed routing, which did not converge in the
 time given and was stopped (``burn_down.rst``, sections 3.2 to 3.4); their
 slack and hold are the tree stage's. Run 27 repeats run 25 from its design
 repair with one free site beside every cell (commit ff432fd).
+
+Run 28 is ``make signoff`` with one ECO round on 14 threads, from the
+floorplan on, in a checked-out copy of commit 1d5ecb4 with run 24's
+synthesis; it had saved its floorplan and was in global placement when
+this table was last written. Run 29 is ``make ci`` from a clean clone of
+commit 1d5ecb4 with an empty home folder; it passed in 16 minutes, its
+floorplan check's densest window at 43.4%.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

@@ -77,7 +77,8 @@ Closed in this revision:
   antenna violation in global routing; its second global route converged
   with no overflow.
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit 9632eb8 passed in 18 minutes (run 26).
+  commit 1d5ecb4 passed in 16 minutes (run 29; commit 9632eb8 in 18, run
+  26).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
