@@ -227,8 +227,8 @@ that covers it.
    * - R3-2
      - The write hold's lower-row term (row r + 1) and its next-glyph term were not exercised. A copy of the RTL without the lower-row term and one without the next-glyph term each passed all eleven bench runs with no mismatch.
      - low (test gap)
-     - The loads run gains a fifth field, in which a line reads rows 12 and 13 of a 480-pixel run of one tile and the tile's rewrite reaches row 13 in mid-run, so that row 13 word 0 waits 307 cycles. The copy without the lower-row term now fails it with 776 mismatches. A write can meet the next-glyph term only within one glyph of the tile's run, under 32 cycles, which is inside the model's timing uncertainty, so no bench case can place it. In the directed run the copy without that term writes six words at the edge that reads them, which the kit's SRAM model also reports. An assertion in the glyph bank wrapper that port 0 never writes the address that port 1 reads at the same edge would cover it in every run.
-     - Bench run loads (fifth field). The next-glyph term has only the directed run and stays open. A bench check of same-edge writes and reads on each bank, bound to the SRAMs, caught the directed run's six collisions and passed the real RTL, but the sign-off command's design check refuses a bench that reaches inside the design (bench/inside), so it is not in. The assertion in the wrapper needs an RTL edit and synthesis that drops it, and waits for the next RTL change.
+     - The loads run gains a fifth field, in which a line reads rows 12 and 13 of a 480-pixel run of one tile and the tile's rewrite reaches row 13 in mid-run, so that row 13 word 0 waits 307 cycles. The copy without the lower-row term now fails it with 776 mismatches. Behind a glyph wider than one pixel the next-glyph term alone holds a write for under 32 cycles, which is inside the model's timing uncertainty. In the directed run the copy without that term writes six words at the edge that reads them, which the kit's SRAM model also reports. The glyph bank wrapper now asserts that port 0 never writes the address that port 1 reads at the same edge, and a failed assertion stops the bench run. Synthesis leaves the assertion out, and the netlist is identical to the one synthesized from the same RTL without it (30,490 cells). A second directed case, which the model accepts, alternates a one-pixel hairline with a 24-pixel tile over pixels 0 to 349 of a line that reads rows 12 and 13, so that the tile is the next glyph at every hairline, and rewrites the tile's rows 12 to 31 in mid-run. The RTL passes it with no mismatch at depths 64 and 128. The copy without the next-glyph term stops on the assertion at its first write at the edge that reads it (bank 0, address 326). With the stop lifted it makes five such writes, which the kit's SRAM model also reports, and 540 mismatches.
+     - Bench run loads (fifth field), and the glyph bank assertion in every bench run. The next-glyph term is exercised only by the directed cases, and the second one is not yet a bench case. A bench check of same-edge writes and reads bound to the SRAMs is refused by the sign-off command's design check (bench/inside), which the assertion inside the wrapper avoids.
    * - R3-3
      - Core reset with a tile word in the write register, one to be written at the next edge and one waiting for the walker. Pixel reset with a waiting word.
      - none

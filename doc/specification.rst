@@ -481,16 +481,28 @@ synchronizers.
 9 RTL Freeze
 ============
 
-The RTL is frozen at commit d9d9a63 with ``DESCRIPTOR_DEPTH`` 128, which gives
-30,318 cells after synthesis (section 2 plans about 34,000, an estimate). The
-outline is the one of section 7.1. From the freeze on, a change to the RTL
+The RTL was first frozen at commit d9d9a63 with ``DESCRIPTOR_DEPTH`` 128, which
+gave 30,318 cells after synthesis (section 2 plans about 34,000, an estimate).
+The outline is the one of section 7.1. From the freeze on, a change to the RTL
 needs a reason from a report, a review finding or a failing test.
 
-One change has been made since the freeze. The write register of section 4.4
+Two changes have been made since that freeze. The write register of section 4.4
 was added because run 19's sign-off report put the path from ``ld_data`` to the
 banks' ``din0`` pins at the top of three lists: worst setup path (``ld_data[3]``
 to glyph bank 0's ``din0[3]``, -0.937 ns at ss), worst slew (2.663 ns) and worst
 antenna ratio (20,137 against 400).
+
+The walker's underrun was changed because the bench at ``DESCRIPTOR_DEPTH`` 64
+failed a read of ``LINE_CYCLES_MAX`` in the ``axi`` case (TXC Verification Plan,
+section 5.1). The walker kept an underrun line's late entries in the list until
+the line ended, where section 5.3 of the TXC Interface Specification removes
+them during the rest of the line, so a full list held the load stream. At an
+underrun the walker now adds the line's own list to the discard count, empties
+its prefetch slots and fetches nothing until the line ends. The RTL is frozen at
+the commit that adds this change, which gives 30,490 cells after synthesis at
+``DESCRIPTOR_DEPTH`` 128. The glyph bank wrapper also carries an assertion that
+its write port never writes the address that its read port reads at the same
+edge. Synthesis leaves it out, so it changes no cell.
 
 10 Tracking Revision
 ====================

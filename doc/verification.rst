@@ -412,25 +412,44 @@ set is generated in a few seconds. ``python3 model/make_tracking_cases.py``
 5.1 Descriptor Depth 64
 -----------------------
 
-The bench at ``DESCRIPTOR_DEPTH`` 64 (``make bench-depths``) fails one read in
-the ``axi`` case. ``LINE_CYCLES_MAX``, read near offset 1,030 of line period 2,
-is 0 where the model gives 1,935. The cause lies in the walker, not in the case
-or the model. Line 1 of the case underruns at pixel 0, because its list of 147
-entries arrives in its own line period. Section 5.3 of the TXC Interface
-Specification then adds that list to the discard count and removes its entries
-during the rest of the line. The walker adds the discard only at the end of the
-line and keeps the late entries in the list until then. At depth 64 they fill
-the list's 128 entries, so the load stream is held from offset 420 of line
-period 1 to the end of line 1. The AXI commands behind the held LOAD start late
-with it, and the write that clears ``LINE_CYCLES_MAX`` comes after line 1 is
-counted instead of before. At depth 128 the late list fits and the read passes,
-but the stream is still held from offset 1,103 to offset 1,959 of that period,
-which no case checks.
+The bench at ``DESCRIPTOR_DEPTH`` 64 (``make bench-depths``) failed one read in
+the ``axi`` case until the walker change described below. ``LINE_CYCLES_MAX``,
+read near offset 1,030 of line period 2, was 0 where the model gives 1,935. The
+cause lay in the walker, not in the case or the model. Line 1 of the case
+underruns at pixel 0, because its list of 147 entries arrives in its own line
+period. Section 5.3 of the TXC Interface Specification then adds that list to
+the discard count and removes its entries during the rest of the line. The
+walker added the discard only at the end of the line and kept the late entries
+in the list until then. At depth 64 they filled the list's 128 entries, so the
+load stream was held from offset 420 of line period 1 to the end of line 1. The
+AXI commands behind the held LOAD started late with it, and the write that
+clears ``LINE_CYCLES_MAX`` came after line 1 was counted instead of before. At
+depth 128 the late list fitted and the read passed, but the stream was still
+held from offset 1,103 to offset 1,959 of that period, which no case checks.
 
-The correction counts the discard at the underrun itself, empties the walker's
-prefetch slots then and keeps them from fetching until the line ends. With it
-every case passes at depths 64, 96 and 128. Until the walker takes it, the run
-at depth 64 stays a listed miss.
+The walker now adds the line's own list to the discard count at the underrun,
+empties its prefetch slots and fetches nothing until the line ends, so the late
+entries are removed as they arrive. The bench runs of the changed RTL are
+listed below. Every run passed and printed ``FIGURE line_cycles 1935``.
+
+.. table:: Bench runs of the changed walker
+
+   =====  =====================================  ===========
+   Depth  Run                                    Runs passed
+   =====  =====================================  ===========
+   64     ``make bench-depths``                  11 of 11
+   96     ``make bench-depths``                  11 of 11
+   128    sign-off bench (``make bench``)        11 of 11
+   =====  =====================================  ===========
+
+A probe of ``ld_valid`` and ``ld_ready`` outside the bench shows that at depth
+128 the stream is no longer held in line period 1. At depth 64 it is held from
+offset 1,117 to 1,959 of that period, but by line 2's list of 147 entries, which
+is sent from offset 1,000 one line ahead and fills the 128 entries before line 2
+starts. Every later line of the case shows the same hold of a full list at this
+depth, and the model allows for it. Coverage (99.58% of lines, 96.76% of
+branches) and the mutant run (29 of 30, and 19 of 20 in control logic) pass on
+the changed RTL.
 
 5.2 Mutant Survivors
 --------------------

@@ -168,7 +168,7 @@
          current_visible <= 1'b1;
        end else begin
          walking         <= 1'b0;
-@@ -282,6 +284,30 @@
+@@ -300,6 +302,30 @@
      end
    end
  

@@ -57,6 +57,16 @@ module txc_glyph_bank (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // port collision check
+  // A write at the edge that reads its address leaves the read word
+  // undefined, and the load unit's write hold must prevent it. Synthesis
+  // leaves the check out, since its front end rejects concurrent assertions.
+`ifndef SYNTHESIS
+  assert property (@(posedge clk)
+      !(write_enable && (advance || scan_en) && read_enable && (write_address == read_address)))
+    else $error("glyph bank write and read of address %0d at one edge", write_address);
+`endif
+
   // read capture
   always_ff @(posedge read_clk) begin
     read_data <= sram_data;

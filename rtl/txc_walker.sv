@@ -193,8 +193,26 @@ module txc_walker (
     end
   end
 
-  assign underrun = (line_start && line_draw && discard_pending)
-                  || (walk_step && glyph_end && !next_valid);
+  // An underrun adds the line's own list to the discards at once, so that
+  // its late entries are removed during the rest of the line instead of
+  // filling the list. The chain then fetches nothing until the line ends.
+  logic start_underrun;
+  logic walk_underrun;
+  logic underran;
+
+  assign start_underrun = line_start && line_draw && discard_pending;
+  assign walk_underrun  = walk_step && glyph_end && !next_valid;
+  assign underrun       = start_underrun || walk_underrun;
+
+  always_ff @(posedge clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      underran <= 1'b0;
+    end else if (underrun) begin
+      underran <= 1'b1;
+    end else if (line_end) begin
+      underran <= 1'b0;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Prefetch chain
@@ -216,8 +234,8 @@ module txc_walker (
   assign load_next     = take_next || !next_valid;
   assign load_second   = load_next || !second_valid;
   assign load_fetch    = load_second || !fetch_valid || fetch_discard;
-  assign flush_chain   = line_end && drawing;
-  assign fetch_allowed = !discard_pending && !eol_fetched && !flush_chain;
+  assign flush_chain   = (line_end && drawing && !underran) || walk_underrun;
+  assign fetch_allowed = !discard_pending && !eol_fetched && !flush_chain && !underran;
   assign fetch_pop     = load_fetch && fetch_allowed && !list_empty;
   assign list_pop      = fetch_pop || discard_pop;
 
@@ -226,7 +244,7 @@ module txc_walker (
   assign discard_remove = fetch_valid && fetch_discard && fetch_eol;
   assign discard_last   = discard_remove && (discard_count == 11'd1);
   assign discard_pop    = discard_pending && !discard_last && !list_empty;
-  assign discard_add    = flush_chain && !eol_fetched;
+  assign discard_add    = (flush_chain && !eol_fetched) || start_underrun;
 
   assign advance_read_tile = fetch_tile;
 
