@@ -7,8 +7,15 @@
 # Settings
 # ------------------------------------------------------------------
 
-# Global route
-export ROUTE_LAYER_ADJUSTMENTS = met1 0.15  met2 0.10  met3 0.00  met4 0.00
+# Global route. The adjustments keep back the share of each layer's tracks
+# that detailed routing loses to pin access and vias. With 0.15, 0.10 and
+# none above, global routing of run 25 converged with no overflow, but
+# detailed routing began at 75,289 violations (most of them met1 shorts in
+# the descriptor box) and stood at 36,679 after six iterations. On run 30's
+# tree database, 0.45, 0.35, 0.15 and 0.10 left 887 overflow after 30
+# iterations (5.30 m, in the descriptor box and the style table's box);
+# these converged with none (4.26 m).
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.30  met2 0.25  met3 0.10  met4 0.05
 export DIODE_CELL              = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
