@@ -37,7 +37,16 @@ probe on the six glyph banks that compares every read with the last word
 written and flags a read and a write of one address at one edge, and the
 floorplan cases were measured on the flow's databases with the flow's own
 density definition. Where a case had no test, the loads bench run was extended
-and a copy of the RTL with the matching fault was run against it.
+and a copy of the RTL with the matching fault was run against it. Rows R4-1 to
+R4-12 review two later changes in the same way, the walker's discard of an
+underrun line's list at the underrun itself (rows R4-1 to R4-6, run on the RTL
+at depths 64 and 128 with directed bench cases generated from the model and a
+directed simulation of the walker and the descriptor list), and the floorplan
+and flow changes that put the style color table at the east end of the line
+store's channel, block the write strips until the route stage, repair slew in
+two passes, drop the spread before the clock tree and make the descriptor box
+1,100 um tall (rows R4-7 to R4-12, measured on the databases of runs 22b, 25
+and 28).
 
 2 Findings
 ==========
@@ -227,8 +236,8 @@ that covers it.
    * - R3-2
      - The write hold's lower-row term (row r + 1) and its next-glyph term were not exercised. A copy of the RTL without the lower-row term and one without the next-glyph term each passed all eleven bench runs with no mismatch.
      - low (test gap)
-     - The loads run gains a fifth field, in which a line reads rows 12 and 13 of a 480-pixel run of one tile and the tile's rewrite reaches row 13 in mid-run, so that row 13 word 0 waits 307 cycles. The copy without the lower-row term now fails it with 776 mismatches. Behind a glyph wider than one pixel the next-glyph term alone holds a write for under 32 cycles, which is inside the model's timing uncertainty. In the directed run the copy without that term writes six words at the edge that reads them, which the kit's SRAM model also reports. The glyph bank wrapper now asserts that port 0 never writes the address that port 1 reads at the same edge, and a failed assertion stops the bench run. Synthesis leaves the assertion out, and the netlist is identical to the one synthesized from the same RTL without it (30,490 cells). A second directed case, which the model accepts, alternates a one-pixel hairline with a 24-pixel tile over pixels 0 to 349 of a line that reads rows 12 and 13, so that the tile is the next glyph at every hairline, and rewrites the tile's rows 12 to 31 in mid-run. The RTL passes it with no mismatch at depths 64 and 128. The copy without the next-glyph term stops on the assertion at its first write at the edge that reads it (bank 0, address 326). With the stop lifted it makes five such writes, which the kit's SRAM model also reports, and 540 mismatches.
-     - Bench run loads (fifth field), and the glyph bank assertion in every bench run. The next-glyph term is exercised only by the directed cases, and the second one is not yet a bench case. A bench check of same-edge writes and reads bound to the SRAMs is refused by the sign-off command's design check (bench/inside), which the assertion inside the wrapper avoids.
+     - The loads run gains a fifth field, in which a line reads rows 12 and 13 of a 480-pixel run of one tile and the tile's rewrite reaches row 13 in mid-run, so that row 13 word 0 waits 307 cycles. The copy without the lower-row term now fails it with 776 mismatches. Behind a glyph wider than one pixel the next-glyph term alone holds a write for under 32 cycles, which is inside the model's timing uncertainty. In the directed run the copy without that term writes six words at the edge that reads them, which the kit's SRAM model also reports. The glyph bank wrapper now asserts that port 0 never writes the address that port 1 reads at the same edge, and a failed assertion stops the bench run. Synthesis leaves the assertion out, and the netlist is identical to the one synthesized from the same RTL without it (30,490 cells). Bench case next_glyph, generated from the model with the other cases, alternates a one-pixel hairline with a 24-pixel tile over pixels 0 to 349 of a line that reads rows 12 and 13, so that the tile is the next glyph at every hairline, and rewrites the tile's rows 12 to 31 in mid-run. The RTL passes it with no mismatch at depths 64 and 128. The copy without the next-glyph term stops on the assertion at its first write at the edge that reads it (bank 0, address 326). With the stop lifted it makes five such writes, which the kit's SRAM model also reports, and 540 mismatches. In the sign-off bench that copy passes the other eleven runs and fails next_glyph on the assertion.
+     - Bench runs loads (fifth field) and next_glyph, and the glyph bank assertion in every bench run. The tracking bench, which is at the sign-off command's limit of twelve runs, does not run next_glyph. A bench check of same-edge writes and reads bound to the SRAMs is refused by the sign-off command's design check (bench/inside), which the assertion inside the wrapper avoids.
    * - R3-3
      - Core reset with a tile word in the write register, one to be written at the next edge and one waiting for the walker. Pixel reset with a waiting word.
      - none
@@ -254,6 +263,66 @@ that covers it.
      - high
      - Fixed after this change in the flow settings. The box is now 449.88 x 696.32 um (313,260 um2), 35.2% after scan replacement with 1.7% of taps and about 41% projected at the end, and the room step after the clock trees covers it. With the register region (134,567 um2) it takes 61% of the west zone (734,767 um2). A timing-driven placement of it passes the floorplan check, but the placer packs the list to its 50% target density rather than to the box's average, so the densest descriptor window is already 55.6% (x 350 to 400 um, y 350 to 400 um) before repair and the clock tree, and only the room step keeps it under the bar. The floorplan script still checks the bar on the areas before scan replacement (30.3%), and section 7.2 of the specification still gives 43%. Both should count the scan flops. Open.
      - Floorplan check on CI's placement of the new floorplan (check-global-place), and on the clock tree stage's database of the next run
+   * - R4-1
+     - Walker change after the freeze. An underrun at pixel 0 whose list arrives in its own line period and is longer than the list, with the next line's list and a LINE_CYCLES_MAX clear right behind it. Section 5.3 of the TXC Interface Specification removes the late list during the rest of the line, so the stream is not held and the next line is drawn. The walker before the change kept the late entries until the line ended.
+     - medium
+     - The change adds the line's list to the discard count at the underrun and keeps the prefetch slots empty until the line ends. In a directed simulation of the walker and the descriptor list, late lists of 200 glyphs at depth 64 and 300 at depth 128 are discarded as they arrive and the stream is never held, where the walker before the change held it for 1,494 and 1,366 cycles. In the bench the walker before the change also fails at depth 128 with a late list of 321 glyphs, more than the 256 entries of the list, because the held tail of that list reaches the list after the next line has started, so that line underruns as well. The changed RTL passes at both depths.
+     - Directed bench case rv_late_long (late lists of 321 and 199 glyphs), generated from the model and not in the bench's case list. It passes on the changed RTL at depths 64 and 128 and fails on the walker before the change with 2,880 and 2,879 mismatches. The axi case at depth 64 fails on the walker before the change (LINE_CYCLES_MAX read 0, expected 0x78F) and passes on the change, as do all eleven bench cases at depth 64.
+   * - R4-2
+     - An underrun in mid-line while the prefetch slots hold entries, and with the line's EOL already fetched. A list stops after 40 glyphs and its rest (40 glyphs and the EOL, one glyph and the EOL, or the EOL alone) resumes 955 to 979 cycles after the line start, or 1,050 to 1,074 with one cycle in ten held, across the cycle in which the walker needs glyph 41.
+     - low (specification wording)
+     - At the boundary the underrun meets the next two entries in the second and fetch slots, then one, then none. The flush drops them and the discards remove the rest through the EOL (2 and 39, 1 and 40, 0 and 41 of 41 entries), and the next line draws its own list in every case. With the EOL in the second or fetch slot the walker adds no discard, which is the only outcome that keeps the next line's list, but section 5.3 says that an underrun adds one EOL to the discard count in every case. It should say that a line which underruns or ends before the walker has fetched its EOL adds one. Section 5.3 now says that an underrun adds none once the walker has taken the line's EOL into its look-ahead. These cases lie inside the model's race window, which refuses a descriptor that arrives as the walker needs it.
+     - Directed simulation of the walker and the descriptor list, 150 runs at depth 64, the same outcome on the walker before the change. No bench case can place them, so there is no bench test.
+   * - R4-3
+     - An underrun on the last drawn line of a field (line N + 1), with the next field's first list right behind its late list of 321 glyphs, and in a second field a late list of the last line that arrives only in line period N + 2, which draws nothing.
+     - none
+     - Every line removes its own list and line periods after N + 1 consume none (section 5.3). The changed walker removes the late list during the rest of the line, or between lines when it arrives after the line, and the next field's first line is drawn from its own list. The walker before the change fails the case at both depths in the LINE_CYCLES_MAX read behind the late list (0, expected 0x78F).
+     - Directed bench case rv_last_line (18 lines, 40,600 pixels compared) at depths 64 and 128, not in the bench's case list, and the directed simulation of the walker.
+   * - R4-4
+     - A core reset and, in a later field, a pixel reset, each 80 ns, in the rest of a line that underran at pixel 0, so that the walker's underrun flag is set.
+     - low (test gap)
+     - Both resets clear the walker, the discard count and the list (section 3.2), and the line reset clears the flag with the rest of the walker, so the first drawn field after the field mark is correct. In the directed simulation, resets at 15 offsets from 302 to 1,930 cycles after the line start, the line's end included, all leave the flag and the count at 0. A copy of the changed walker whose flag ignores the line reset passes all eleven bench cases at depth 64 and fails only the directed case (2,422 mismatches), since no bench case resets a line that underran.
+     - Directed bench case rv_reset_underran at depths 64 and 128 and the directed simulation. Neither is in the bench, so the bench does not test the flag's reset.
+   * - R4-5
+     - Two lines in a row underrun. Lines 1 and 2 take their lists (199 and 321 glyphs) in their own line periods. Line 5's list stops after 40 glyphs and its other 281 come in line period 6, with line 6's 321 glyphs right behind them.
+     - none
+     - Line 6 starts with a discard pending, underruns at pixel 0 and adds its own list at its start, and both late lists are removed during line 6 without holding the stream, so line 7 is drawn. Only the late line and a next line whose entries are still missing at its start are damaged, as section 5.3 states. The walker before the change fails the case at both depths (6,277 mismatches). A copy without the discard at a line's start fails this case (4,812 mismatches) and the long_lines case, and a copy that adds a second discard at the end of a line that underran fails five of the six runs it was given.
+     - Directed bench case rv_two_late at depths 64 and 128, not in the bench's case list, bench run long_lines, and the directed simulation of the walker.
+   * - R4-6
+     - The prefetch slots in the rest of a line that underran. The changed walker fetches nothing there. Without that condition the slots take the next line's first glyphs once the discards end, and the tile write hold of section 4.3, which compares the current and next glyphs' tiles, then holds a rewrite of the next line's first tile to the line's end, although the line has no current or next glyph.
+     - low (test gap)
+     - As specified with the condition. A copy without it passes all eleven bench cases at depth 64 and fails only a directed case in which a rewrite of the next line's first tile follows the late list, so that the held write moves the LINE_CYCLES_MAX clear behind it past the line's end (1 mismatch).
+     - Directed bench case rv_hold_after_underrun at depths 64 and 128. Not in the bench, so the bench does not test it.
+   * - R4-7
+     - The style color table's box against its cells, on run 28's floorplan. The box is 359.26 x 282.88 um (101,627 um2) at the east end of the line store's channel and takes 1,898 cells, 512 of them flops, with 22,156 um2 at the floorplan and 25,359 um2 after scan replacement. Utilization is 46% at the floorplan and the placement density target 40%.
+     - none
+     - The cells fill 25.0% of the box, or 34.9% with the blockages' 28,937 um2 taken off as the placer counts, under the 40% target and the 60% region limit. In run 25, with the same box and members, the box is 33.7% full at detailed placement, 36.2% after the tree stage and 37.9% at global routing, the rest being 441 to 806 repair buffers. Its densest window, laid as the floorplan check lays them (51.3 x 56.6 um), reaches 63.1%, 65.8% and 67.8%, with 1, 3 and 3 windows over 60%. The check holds only the walker and fetch region to that bar, so this is no miss, and run 27's routing had 1% of its written violations in this box. The line store's channel west of the box is 7.5% to 8.7% full, so the box does not crowd the line store's logic. The floorplan check found every listed member of the five regions inside its region on run 25's databases.
+     - Run 28's floorplan and scan databases, run 25's detailed placement, tree and global route databases, and the floorplan check on the latter three
+   * - R4-8
+     - The descriptor box of 1,100 um against the west zone and the list, on run 28's floorplan. The box is 449.88 x 1,098.88 um (494,364 um2), 67.3% of the west zone (600.3 x 1,224 um, 734,767 um2) and 75.3% with the register box (109.94 x 533.12 um, 58,611 um2). The list is 7,857 cells, 2,409 of them flops, 110,186 um2 after scan replacement.
+     - none
+     - The list fills 22.3% of the box (23.7% as the placer counts), where it filled 38.2% of run 25's 700 um box at the tree stage. Packed to the 40% target it would take about 275,000 um2, 56% of the box, so it fits with room to spare. What placement makes of it is open, since run 28 was in global placement when it was measured. Run 25's 700 um box reached a 98.1% window at detailed placement (20 of 104 windows over 60%), where the floorplan check fails.
+     - Run 28's floorplan and scan databases and region member list, run 25's databases. Run 28's placed figures are open.
+   * - R4-9
+     - The register file's paths that the specification times in one clk_axi cycle from the port, with the table about 3.5 mm east of the AXI pins. A write takes its bytes at the accept edge, from s_axi_awaddr, s_axi_wdata and s_axi_wstrb to the table's flops. A read returns the register's value at its accept edge, from s_axi_araddr through the table's read selection back to the s_axi_rdata flops in the west zone (section 8.1 of the TXC Interface Specification). Both start from the 50% input budget.
+     - low (margin)
+     - No miss, but most of the margin is gone. On the tree stage's database with placement estimates at ss, the read path (s_axi_araddr[2] to s_axi_rdata[28]) has +0.083 ns of setup slack in run 25, where it is the block's worst path, against +3.632 ns in run 22b with the table beside the pins. The write path has +0.527 ns against +3.902 ns. On run 25's route stage database with global routing estimates they are +0.849 ns and +0.256 ns. Sign-off on extracted parasitics has not run on this floorplan. Placing the s_axi_rdata flops beside the table would take the return crossing off the read path and give it to the output budget. The write path's crossing follows from the table's place.
+     - Timing of runs 22b and 25 measured on their tree stage databases and on run 25's route stage database. No sign-off run yet.
+   * - R4-10
+     - The write strips blocked from design repair to the route stage, and whether a write pin's net can be left without room for its repeaters.
+     - none
+     - In run 25 the strips hold no cell at detailed placement and after the tree stage, and the write buses run along them from buffers in the gaps or the channel. 114 write data pins (112 of glyph banks, most of them of banks 1, 2, 4 and 5) stand over the 0.50 ns slew limit at detailed placement and 111 after the tree stage, up to 0.61 ns, for example din0[5] of banks 4 and 5, driven over 1,290 um from a buffer in the gap at x 1,347 um. The route stage opens the strips and its repair puts 185 cells there (135 on their macro's nets, up to 11.0% of a strip). din0[5] is then driven from bank 4's strip over 781 um, and the stage's own slew report lists no SRAM write pin. Every strip keeps room. Banks 0 and 3 keep 31 and 22 of their 47 write pins driven from the channel across the macro.
+     - Run 25's detailed placement, tree and global route databases with slew on placement estimates, and the route stage's slew report
+   * - R4-11
+     - The two-pass slew repair, and whether the first pass, against the library's 1.5 ns, can leave anything that the second, against the SDC's 0.50 ns, cannot fix.
+     - low
+     - Not on slew. On run 25's design repair database, timed on the same placement estimates, 9 pins stay over 0.50 ns after both passes (at most 0.54 ns, csb1 of glyph bank 3), and the tree stage's passes found 9 and 316 violations and left none by their own count. The misses seen later come from moves after the passes (rows R4-10 and R4-12) and from clock nets, which neither pass touches (172 of the 310 pins in the route stage's slew report). The first pass does leave buffers that no later pass removes. The AXI write path of row R4-9 crosses 3.17 mm through 20 buf_6 repeaters 172 um apart, numbered among the first pass's buffers, which stay to the route stage at 0.27 ns each with 0.13 ns of slew and take 5.7 ns of the path.
+     - Run 25's design repair, tree and global route databases and stage logs. No test.
+   * - R4-12
+     - No spread before the clock tree (CLOCK_SPREAD=0), with the room step after the tree's repair.
+     - medium
+     - In run 25 the legalized placement reaches the tree stage with a 98.1% window in the descriptor box, and the room step then moves 768 descriptor cells after the stage's last slew repair (777 cells move over 100 um in the stage, up to 691 um). Half-perimeter wire length rises from 2,686,550 to 3,123,245 um, and the stage's database has 4,549 pins over the 0.50 ns limit (853 at detailed placement), up to 3.58 ns at u_desc.advances[220]_reg/D, 676 um from its driver. The stage's closing timing is taken on those slews. The route stage's repair then adds 2,654 repeaters (run 25's record), 4,495 cells that belong to no region stand in the descriptor box, and the floorplan check fails on the route stage's database with a 74.8% window. The tree stage needs a slew and load repair after its room step. How much the route stage's repair then packs into run 28's sparser box is open, since run 28 has not yet reached the tree stage. The spread cannot simply return either, because at that stage the write strips' 151,111 um2 of hard blockage and the gap mouths' 28,937 um2 exceed the register box (58,611 um2) and the table box (101,627 um2), which the floorplan's rule for the placer rejects. Open.
+     - Run 25's scan stitch, tree and global route databases and tree stage log, and the floorplan check on its detailed placement (98.1%), tree (57.3%) and global route (74.8%) databases
 
 3 Deviations
 ============

@@ -301,7 +301,10 @@ has not started to arrive at the line's start, or when discards are pending then
 Every line removes its own list from the stream, through its EOL, even if
 entries arrive late. When a line underruns, or when it ends before the walker
 has fetched its EOL (for example because the glyphs reach past pixel 1,919),
-one EOL is added to the discard count. While the walker is not drawing from the
+one EOL is added to the discard count. An underrun adds none if the walker has
+already taken the line's EOL from the list into its look-ahead, since the
+line's list is then out of the stream and the walker drops the entries that it
+holds. While the walker is not drawing from the
 list (between lines, and for the rest of a line after it underran) and the
 discard count is not zero, it removes one entry per cycle and
 lowers the count at each EOL. Only the late line and, if its entries are still
