@@ -49,7 +49,8 @@
       "+test=loads",
       "+test=axi",
       "+test=styles",
-      "+test=fifo_empty"
+      "+test=fifo_empty",
+      "+test=next_glyph"
     ]
   },
   "spec": "doc/interface.rst",

@@ -328,26 +328,40 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
                         CONTROL, ACTIVE_LINES, H_OFFSET, V_OFFSET and every style
                         color, each write read back, a W1C write without lane 0 and
                         a LINE_CYCLES_MAX clear by lane 3 alone.
-   styles        6      Solid cells in alternating styles with one pixel gaps, which    DR-03, edge and shadow
+   styles        12     Solid cells in alternating styles with one pixel gaps, which    DR-03, edge and shadow
                         tie the columns either side, cells of 22.5 pixels, mixed        colors
                         glyphs and a shadow of two pixels, so that edge, outline and
-                        shadow reach into cells of other styles.
+                        shadow reach into cells of other styles. A second field reads
+                        solid cells 40 pixels apart from row 26 to row 29, so that the
+                        shadow alone keys the pixel two to the right of and below each
+                        cell's last ink pixel, in shadow colors of alpha 128, 64, 213
+                        and 71 with Cb and Cr bytes of 0x7F, 0x7E, 0x7D and 0x77.
    fifo_empty    3      One field of solid cells with clk_pix at 12.03 ns, faster than  FIFO empty in mid-line
                         clk_core, so that the output FIFO runs empty near the end of
                         every line and keyed words are left in it when the last window
                         closes. They must not be output after that window. STATUS,
                         read in the keyed line, shows no late line. Ends with FIGURE
                         1935.
+   next_glyph    6      A line that reads rows 12 and 13 draws 14 pairs of a one-pixel  R3-2
+                        hairline and a 24-pixel tile over pixels 0 to 349, so that the
+                        tile is the next glyph at every hairline, while the tile's
+                        rows 12 to 31 are rewritten. The first write to those rows
+                        must wait until pixel 350. A hold on the current glyph's tile
+                        alone writes words at the edge that reads them, which the
+                        glyph bank assertion reports. Ends with FIGURE 1935.
    ============  =====  ==============================================================  ======================
 
-The cases hold 233 line strobes in all.
+The cases hold 251 line strobes in all.
 
 The bench of the tracking revision (``eco/design.json``) runs on the patched
 RTL. It runs eight of the cases above unchanged, which leave ``TRACKING`` at 0,
 and the four runs listed below, which are runs of the tracking revision alone.
 tracking_workload, tracking_resets and tracking_axi take the place of workload,
 resets and axi. The expected outputs of the four runs come from the model's
-tracking revision.
+tracking revision. The sign-off command allows at most twelve runs in a bench,
+so next_glyph is not among them. The patch leaves the load unit and the glyph
+banks as they are, and the patched RTL passes next_glyph when it is added to
+the tracking bench as a thirteenth run.
 
 .. table:: Bench cases of the tracking revision
 
@@ -437,25 +451,49 @@ listed below. Every run passed and printed ``FIGURE line_cycles 1935``.
    =====  =====================================  ===========
    Depth  Run                                    Runs passed
    =====  =====================================  ===========
-   64     ``make bench-depths``                  11 of 11
+   64     ``make bench-depths``                  12 of 12
    96     ``make bench-depths``                  11 of 11
-   128    sign-off bench (``make bench``)        11 of 11
+   128    sign-off bench (``make bench``)        12 of 12
    =====  =====================================  ===========
+
+The runs at depths 64 and 128 include next_glyph. The run at depth 96 was made
+before that case was added. A copy of the RTL without the write hold's
+next-glyph term passes the other eleven runs of the sign-off bench and fails
+next_glyph, which the glyph bank assertion stops at bank 0, address 326.
 
 A probe of ``ld_valid`` and ``ld_ready`` outside the bench shows that at depth
 128 the stream is no longer held in line period 1. At depth 64 it is held from
 offset 1,117 to 1,959 of that period, but by line 2's list of 147 entries, which
 is sent from offset 1,000 one line ahead and fills the 128 entries before line 2
 starts. Every later line of the case shows the same hold of a full list at this
-depth, and the model allows for it. Coverage (99.58% of lines, 96.76% of
-branches) and the mutant run (29 of 30, and 19 of 20 in control logic) pass on
-the changed RTL.
+depth, and the model allows for it. Coverage with all twelve cases (99.58% of
+lines, 96.76% of branches, the same as without next_glyph) and the mutant run
+with the first eleven (29 of 30, and 19 of 20 in control logic) pass on the
+changed RTL.
 
 5.2 Mutant Survivors
 --------------------
 
-The mutant run leaves one survivor, the aligner flag ``u_align.read_first``
-with its reset removed. No output can differ in functional operation
+The mutant run with all twelve bench runs catches 30 of 30 mutants drawn over
+all modules, with 3 more proved equivalent and redrawn, and 19 of 20 in control
+logic, with 1 more set aside. The two mutants listed below survived the runs
+made before the styles case had its second field. The keyer mutant is now
+caught by that field, and the aligner mutant is the one survivor.
+
+.. table:: Mutant survivors
+
+   =======  ===========================================  =================================
+   Draw     Mutant                                       Outcome
+   =======  ===========================================  =================================
+   control  ``u_align.read_first`` with its reset        Survives, since no output can
+            removed (``rtl/txc_aligner.sv`` line 53)     differ in functional operation
+   all      One inverted group propagate in the keyer's  Caught by the styles case
+            carry tree (``rtl/txc_keyer.sv`` line 232),
+            in the sum that gives
+            ``chroma_after_shadow``
+   =======  ===========================================  =================================
+
+No output can differ under the aligner mutant in functional operation
 (``test_mode`` and ``scan_en`` at 0), so no test can catch it.
 
 The mutated flag differs from the original only from an assertion of the line
@@ -474,3 +512,32 @@ A simulation outside the bench asserted the core reset 10 times and the pixel
 reset 10 times while the flag was 1, in the roll, strobes, workload and
 backpressure cases. The outputs were the same at every clk_pix edge with and
 without the mutant.
+
+The keyer mutant acts in ``prefix_sum``, where the stage of distance 4 forms
+the group generate of bit 8 of the sum that resolves the shadow's premultiplied
+chroma. That stage takes the inverse of the group propagate of bits 8 to 5, so
+a carry generated in bits 4 to 1 passes into the group generate of bit 8 when
+bits 8 to 5 do not all propagate it, and is stopped when they do. The sum's
+inputs are the carry-save rows of ``m(a, c)``, for the shadow chroma alpha
+``a`` and the offset chroma ``c``, eight bits each. A bit-level model of the
+keyer's product and sum functions, evaluated outside the bench for all 65,536
+pairs, gives a different ``chroma_after_shadow`` for 19 of them, each by 2, for
+example ``a`` = 128 with ``c`` = 0xFF (a Cb or Cr byte of 0x7F) and ``a`` = 1
+with ``c`` = 0x80. A shadow pixel at full coverage has the color's alpha as
+``a``, so every such pair is reachable. Where the shadow has no outline, edge
+or face over it, each later layer passes the value unchanged, since
+``m(255, x)`` is ``x``, and the output chroma differs by 2. No shadow color of
+the two palettes that the other cases use gives one of those pairs at any
+coverage.
+
+The second field of the styles case sets the shadow colors of the four styles
+to four of those pairs, alphas of 128, 64, 213 and 71 with Cb and Cr bytes of
+0x7F, 0x7E, 0x7D and 0x77. Its solid cells are read down to two rows below
+their last ink row, so its last keyed line has 48 pixels at which the shadow
+alone is keyed at full coverage, and the case generator checks their keys.
+Under the mutant the styles run fails with 624 mismatched words, all in the
+last two keyed lines of that field. They are the chroma words of the 48 corner
+pixels and of the odd pixels after them, which carry their Cr, and 528 words
+at which the outline lies over the shadow at a weight that leaves the
+difference in the output. The bit-level model, carried through the later
+layers of the reference model, predicts the same 624 words.

@@ -1126,7 +1126,7 @@ def axi():
 def styles():
     """Edge, outline and shadow reaching into neighbouring cells of other styles, and ties."""
     per_field, active_lines = 6, 4
-    case = Case("styles", per_field, per_field)
+    case = Case("styles", per_field, 2 * per_field)
     solid = rasterize([("box", 1.0, 2.0, 23.0, 28.0)], (1, 22))
     tight, fraction, block = 21, 22, TILE_OF["#"]
     advances = {tight: 368, fraction: 360, block: 368}
@@ -1148,13 +1148,35 @@ def styles():
         case.at(line - 1, 1100).glyphs(lists[line])
     case.at(5, 1500).figure()
 
+    # Second field of solid cells 40 pixels apart, read from row 26 to row 29
+    space, pitch = TILE_OF[" "], 40
+    spaced = [(tile, index // 2 % 4) for index, tile in enumerate([tight, space] * (LINE_PIXELS // pitch))]
+    shadow_colors = [color(128, 40, 0x7F, 0x7F), color(64, 120, 0x7E, 0x7E),
+                     color(213, 200, 0x7D, 0x7D), color(71, 90, 0x77, 0x77)]
+
+    # Two rows below and two pixels right of each cell's last ink pixel the shadow is keyed alone, in
+    # colors whose alpha and chroma pairs test the carries of the keyer's shadow chroma sum.
+    case.at(5, 600).tile(space).advance(space, 16 * pitch - advances[tight])
+    case.write(V_OFFSET, 26 * 16)
+    for style, value in enumerate(shadow_colors):
+        case.write(STYLE_COLOR + 4 * (4 * style + 3), value)
+    for line in range(active_lines + 2):
+        case.at(per_field + line - 1, 1100).glyphs(spaced, field_mark=line == 0)
+
     def summary(result, measured):
         assert measured["edge_other_style"] > 0 and measured["outline_other_style"] > 0
         assert measured["shadow_other_style"] > 0 and measured["edge_ties"] + measured["outline_ties"] > 0
+
+        # Corner pixels keyed by the shadow alone
+        corners = np.arange(24, LINE_PIXELS, pitch)
+        alphas = np.array([shadow_colors[index % 4] >> 24 for index in range(len(corners))])
+        keys = result.lines[2 * per_field - 1].words[corners] >> 20
+        assert (keys == 4 * alphas + (alphas >> 6)).all()
         return (f"{measured['edge_off_centre']} edge and {measured['outline_off_centre']} outline pixels won "
                 f"off centre, {measured['edge_other_style']}/{measured['outline_other_style']}/"
                 f"{measured['shadow_other_style']} edge/outline/shadow pixels in a neighbour's style, "
-                f"{measured['edge_ties']} edge and {measured['outline_ties']} outline ties")
+                f"{measured['edge_ties']} edge and {measured['outline_ties']} outline ties, "
+                f"{len(corners)} corners keyed by the shadow alone")
 
     return case, summary
 
@@ -1189,6 +1211,63 @@ def fifo_empty():
     return case, summary
 
 
+def next_glyph():
+    """A tile rewritten in the rows a line reads while it is the next glyph behind one-pixel hairlines."""
+    per_field, active_lines = 6, 4
+    case = Case("next_glyph", per_field, per_field)
+    hair, target, filler = TILE_OF["hair"], TILE_OF["O"], TILE_OF["#"]
+    advances = {**ADVANCE_OF, target: 384}
+    pairs = 14
+
+    # Line 1 reads rows 12 and 13
+    case.configure(control_word(True, 1, 1), active_lines, 0, 11 * 16 + 8, PALETTE)
+    characters = ["hair", "O", "#", "H", "T", " "]
+    for character in characters:
+        case.tile(TILE_OF[character])
+    for character in characters:
+        case.advance(TILE_OF[character], advances[TILE_OF[character]])
+    case.glyphs([(TILE_OF[c], index % 4) for index, c in enumerate("HT# " * 5)], field_mark=True)
+
+    # At every hairline of line 1 the target tile is the next glyph, whose word the walker reads
+    # at the glyph switch. Fillers follow from pixel 350 on.
+    sweep = []
+    for index in range(pairs):
+        sweep += [(hair, index % 4), (target, (index + 1) % 4)]
+    covered = pairs * 25
+    while covered < LINE_PIXELS:
+        sweep.append((filler, len(sweep) % 4))
+        covered += 24
+    case.at(0, 1100).glyphs(sweep)
+
+    # Target rewrite in stripes: rows 0 to 11 before line 1 starts, rows 12 to 31 while it draws
+    # the pairs, so that the first write to rows 12 and 13 waits until pixel 350
+    rows, columns = np.mgrid[0:32, 0:24]
+    stripes = np.where((columns + 2 * rows) % 3 == 0, 15, 0).astype(np.int64)
+    words = tile_data_words(stripes)
+    case.at(0, 1500).load(tile_header(target))
+    for word in words[:36]:
+        case.load(word)
+    case.at(1, 130)
+    for word in words[36:]:
+        case.load(word)
+
+    # Text lines
+    text = "HOT O# TO HOT #O "
+    for line in range(2, per_field):
+        case.at(line - 1, 1100).glyphs(row_list(text, lambda index: index % len(text) % 4, advances=advances))
+    case.at(5, 1500).figure()
+
+    def summary(result, measured):
+        segments = result.lines[1].walk.segments
+        assert [segment.tile for segment in segments[:2 * pairs]] == [hair, target] * pairs
+        assert segments[2 * pairs].first_pixel == 350
+        assert measured["held_tile_words"] == 1 and measured["underrun_lines"] == 0
+        return (f"{pairs} hairlines with the rewritten tile next, held tile writes {measured['held_tile_words']}, "
+                f"{measured['keyed_pixels']} keyed pixels")
+
+    return case, summary
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -1201,6 +1280,7 @@ CASE_BUILDERS = {
     "axi": axi,
     "styles": styles,
     "fifo_empty": fifo_empty,
+    "next_glyph": next_glyph,
 }
 
 
