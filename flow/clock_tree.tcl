@@ -486,52 +486,74 @@ for {set tap 0} {$tap < $taps} {incr tap} {
 
 # The AXI root repeats the core path's stages, the same buffers at the same
 # spacing, so that its delay tracks the core feeder and split at every
-# corner. The chain folds back where needed to end over the AXI registers.
-set axi_net [$block findNet clk_axi]
-set axi_sinks {}
-set axi_sum 0.0
-foreach iterm [$axi_net getITerms] {
-    lappend axi_sinks $iterm
-    set axi_sum [expr {$axi_sum + [pin_x $iterm]}]
-}
-set axi_target [expr {$axi_sum / [llength $axi_sinks]}]
-
+# corner. The chain folds back where needed to end over its registers.
+# The AXI registers stand in two groups, the register file in the west zone
+# and the style color table at the east end of the line store's channel,
+# and each group gets a chain and a tap of its own. With one tap at the
+# mean of both (runs 25 to 30), the tree builder cloned the tap for the
+# west group and built no tree below the clone, whose one net drove 128
+# sinks (0.66 pF, 1.27 ns of delay at ff on global routes in run 30).
 lassign [port_location clk_axi] axi_port_x axi_port_y
 set axi_start [expr {$axi_port_x + $::env(CLOCK_PIN_BUFFER_UM)}]
 set axi_y [expr {$trunk_y + $::env(CLOCK_SIDE_OFFSET_UM)}]
-set best_signs {}
-for {set pattern 0} {$pattern < 2 ** [llength $stage_lengths]} {incr pattern} {
-    set x $axi_start
-    set inside 1
-    set signs {}
-    foreach length $stage_lengths {
-        set sign [expr {($pattern >> [llength $signs]) & 1 ? -1 : 1}]
-        lappend signs $sign
-        set x [expr {$x + $sign * $length}]
-        if {$x < $core_low || $x > $core_high} {
-            set inside 0
+
+# A chain of the core path's stages from the AXI port, folded to end
+# nearest target; returns the net of its last buffer, the tap
+proc axi_chain {prefix target} {
+    global axi_start axi_y stage_lengths core_low core_high
+    set best_signs {}
+    for {set pattern 0} {$pattern < 2 ** [llength $stage_lengths]} {incr pattern} {
+        set x $axi_start
+        set inside 1
+        set signs {}
+        foreach length $stage_lengths {
+            set sign [expr {($pattern >> [llength $signs]) & 1 ? -1 : 1}]
+            lappend signs $sign
+            set x [expr {$x + $sign * $length}]
+            if {$x < $core_low || $x > $core_high} {
+                set inside 0
+            }
+        }
+        if {$inside && ($best_signs eq "" || abs($x - $target) < $best_miss)} {
+            set best_signs $signs
+            set best_miss [expr {abs($x - $target)}]
         }
     }
-    if {$inside && ($best_signs eq "" || abs($x - $axi_target) < $best_miss)} {
-        set best_signs $signs
-        set best_miss [expr {abs($x - $axi_target)}]
+    set net [trunk_buffer ${prefix}_delay_0 [$::block findNet clk_axi] $axi_start $axi_y]
+    set x $axi_start
+    set stage 0
+    foreach length $stage_lengths sign $best_signs {
+        set x [expr {$x + $sign * $length}]
+        set name ${prefix}_delay_[incr stage]
+        if {$stage == [llength $stage_lengths]} {
+            set name ${prefix}_tap
+        }
+        set net [trunk_buffer $name $net $x $axi_y]
     }
+    puts [format "clock trunk: AXI chain %s of %d stages ends at x %.0f um, its registers centred at %.0f um" \
+              $prefix [llength $stage_lengths] $x $target]
+    return $net
 }
 
-set net [trunk_buffer clock_axi_delay_0 $axi_net $axi_start $axi_y]
-set x $axi_start
-set stage 0
-foreach length $stage_lengths sign $best_signs {
-    set x [expr {$x + $sign * $length}]
-    set name clock_axi_delay_[incr stage]
-    if {$stage == [llength $stage_lengths]} {
-        set name clock_axi_tap
-    }
-    set net [trunk_buffer $name $net $x $axi_y]
+# The groups divide at the middle of the core
+set axi_net [$block findNet clk_axi]
+set axi_groups [dict create clock_axi {} clock_axi_west {}]
+set core_middle_x [expr {($core_low + $core_high) / 2.0}]
+foreach iterm [$axi_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend axi_groups [expr {[pin_x $iterm] < $core_middle_x ? "clock_axi_west" : "clock_axi"}] $iterm
 }
-set axi_tap_net $net
-move_sinks $axi_sinks $axi_tap_net
-puts [format "clock trunk: AXI chain of %d stages ends at x %.0f um, registers centred at %.0f um" [llength $stage_lengths] $x $axi_target]
+set axi_tap_nets {}
+dict for {prefix sinks} $axi_groups {
+    if {$sinks eq ""} continue
+    set sum 0.0
+    foreach iterm $sinks {
+        set sum [expr {$sum + [pin_x $iterm]}]
+    }
+    set tap_net [axi_chain $prefix [expr {$sum / [llength $sinks]}]]
+    move_sinks $sinks $tap_net
+    lappend axi_tap_nets $tap_net
+}
 
 # ------------------------------------------------------------------
 # Local trees
@@ -551,7 +573,7 @@ foreach iterm [$pix_net getITerms] {
 set pix_root [trunk_buffer clock_pix_port $pix_net [expr {min($pix_x - $::env(CLOCK_PIN_BUFFER_UM), $core_high - 5)}] $pix_y]
 move_sinks $pix_sinks $pix_root
 
-set tree_nets [list $axi_tap_net $pix_root]
+set tree_nets [list {*}$axi_tap_nets $pix_root]
 foreach name $register_names {
     if {$name ne "" && [llength [[$block findNet $name] getITerms]] > 1} {
         lappend tree_nets [$block findNet $name]
@@ -833,7 +855,7 @@ foreach name $tap_names {
     }
 }
 set core_roots [tap_roots $core_taps]
-set axi_roots [tap_roots [list $axi_tap_net]]
+set axi_roots [tap_roots $axi_tap_nets]
 
 set balance_target ""
 foreach slack {1.0 0.5 0.5} {

@@ -13,9 +13,15 @@
 # detailed routing began at 75,289 violations (most of them met1 shorts in
 # the descriptor box) and stood at 36,679 after six iterations. On run 30's
 # tree database, 0.45, 0.35, 0.15 and 0.10 left 887 overflow after 30
-# iterations (5.30 m, in the descriptor box and the style table's box);
-# these converged with none (4.26 m).
-export ROUTE_LAYER_ADJUSTMENTS = met1 0.30  met2 0.25  met3 0.10  met4 0.05
+# iterations (5.30 m, in the descriptor box and the style table's box).
+# With 0.30, 0.25, 0.10 and 0.05 it converged with none (4.26 m), but the
+# core trunk's net from clock_core_split_1_1_2 detoured from the channel's
+# middle to the south edge around the table's box (0.525 pF where
+# placement estimates gave 0.285), since clocks keep to met3 and met4 and
+# met3 is the channel's only horizontal clock layer. met3 and met4 keep all
+# their tracks: the trunk's net is then 0.326 pF, and global routing still
+# converges.
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.30  met2 0.25  met3 0.00  met4 0.00
 export DIODE_CELL              = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS      = 5
 export ANTENNA_MARGIN          = 30
