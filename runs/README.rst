@@ -59,8 +59,10 @@ runs 2, 3 and 6 and after repair for run 5.
    25   2fa1b20     table in channel band, strips blocked     detail route   -0.049    -0.228    0.010      0
    26   2fa1b20     make ci from a clean clone                global place
    27   2fa1b20     run 25 with a free site beside each cell  detail route   -0.108    -1.784    0.008      0
-   28   2fa1b20     descriptor box 1,100 um, density 40%      floorplan
+   28   2fa1b20     descriptor box 1,100 um, density 40%      global place   stopped
    29   2fa1b20     make ci from a clean clone                global place
+   30   357a36e     walker change; route keeps 30/25/10/5%    global route   -3.28     -6.36     -0.57      0
+   32   357a36e     AXI tap per group; met3, met4 kept whole  (running)
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -156,10 +158,23 @@ repair with one free site beside every cell (commit ff432fd).
 
 Run 28 is ``make signoff`` with one ECO round on 14 threads, from the
 floorplan on, in a checked-out copy of commit 1d5ecb4 with run 24's
-synthesis; it had saved its floorplan and was in global placement when
-this table was last written. Run 29 is ``make ci`` from a clean clone of
+synthesis; it was stopped by the end of a session in global placement,
+started again from its scan database, and stopped in design repair once
+run 30 had reached the same point with the walker change. Run 29 is ``make ci`` from a clean clone of
 commit 1d5ecb4 with an empty home folder; it passed in 16 minutes, its
 floorplan check's densest window at 43.4%.
+
+Run 30 is the flow of commit aea1296 (1d5ecb4's settings) on 8 threads from
+synthesis, in a checked-out copy with the walker file of commit 357a36e,
+whose synthesis it equals byte for byte (30,490 cells). Its tree stage ended
+at +0.142 ns of setup at ss and +0.050 ns of hold at ff (the table's
+figures before global routing are the tree stage's). Its route stage, with
+the adjustments of commit 3dece4b (30, 25, 10 and 5% kept back on met1 to
+met4), converged with no overflow (4.25 m) but read -3.28 ns and -0.57 ns on
+the routes' parasitics, and was stopped in its hold repair: the AXI tap's
+clone and the core trunk's detour (``burn_down.rst``, section 3.5). Run 32
+takes run 30's databases up to scan stitching and runs ``make signoff``
+with one ECO round on 12 threads from the tree stage on, at commit 4dfa71f.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

@@ -339,6 +339,56 @@ placement density target is 40% (50% before), and the free site beside
 every cell is dropped again (``CELL_PAD_SITES=0``). Run 28 takes them from
 the floorplan on.
 
+3.5 Runs 30 and 32: Route Adjustments and the AXI Clock
+------------------------------------------------------
+
+Run 25's global route kept back 15% of met1, 10% of met2 and nothing on
+met3 and met4, converged, and left detailed routing 75,289 violations after
+its first iteration. Higher adjustments make global routing see the tracks
+that pin access and vias take. On run 30's tree database (the descriptor
+box of 1,100 um, density 40%), with 30 congestion iterations:
+
+.. table:: Global routing of run 30's tree database
+
+   ========================  ========  =========  ================================
+   Kept back, met1 to met4   Overflow  Wire (m)   Note
+   ========================  ========  =========  ================================
+   45, 35, 15, 10%           887       5.30       descriptor box, table's box
+   30, 25, 10, 5%            0         4.26       core trunk detoured (below)
+   30, 25, 0, 0%             0         4.14       run 32's tree database, committed
+   ========================  ========  =========  ================================
+
+With 30, 25, 10 and 5% the route stage of run 30 read -3.28 ns of setup and
+-0.57 ns of hold (TNS -188.9 ns) on the routes' parasitics, against +0.142
+and +0.050 ns at the end of its tree stage. Two causes, read from the
+paths with the clocks expanded:
+
+- The AXI clock had one tap, at the mean x of its 640 sinks (3,638 um), the
+  style table's 512 flops pulling it east. The tree builder cloned the tap
+  for the register file's 128 flops in the west zone and built no tree
+  below the clone: one net from clone_1_clock_axi_tap drove 128 pad
+  buffers over 500 um (0.66 pF), 0.68 ns at ff on placement estimates and
+  1.27 ns on global routes, so u_axi.s_axi_bvalid_reg was clocked 1.0 ns
+  late (hold -0.574 ns from s_axi_wvalid). Runs 25 and 27 had the same
+  clone. Now each group has its own chain of the core path's stages and
+  its own tap (clock_axi_tap, clock_axi_west_tap), and both taps' nets get
+  trees.
+- The core trunk's net from clock_core_split_1_1_2 (x 3,777 um, y 645 um)
+  to the splits at 3,146 and 4,403 um detoured to the south edge (guides
+  down to y 41 um) around the table's box: 0.525 pF where placement
+  estimates gave 0.285 pF, so the capture registers of u_control's
+  style copies were clocked 0.43 ns late at ff (hold -0.452 ns from
+  u_axi.style_color). Clocks keep to met3 and met4, and met3 is the
+  channel's only horizontal clock layer, so met3 and met4 now keep all
+  their tracks: the same net is then 0.326 pF.
+
+Run 32's tree stage (commit 4dfa71f) put the west chain's tap at x 327 um
+for registers centred at 68 um and gave the west tap a tree of 16 leaves.
+The tree stage ended at +0.103 ns of setup at ss and +0.048 ns of hold at
+ff; global routing converged with no overflow, and the routes' parasitics
+read -0.20 ns of setup (TNS -1.04 ns) and -0.06 ns of hold (TNS -0.09 ns)
+before the route stage's repair.
+
 4 Clock Trees
 =============
 
@@ -384,17 +434,24 @@ of its own, whose database no later stage reads. The untimed placement took
 93 s on 4 threads, and ``make ci`` from a clean clone of commit 5c7b257
 passed in 956 s (run 23), against 72 minutes in run 21.
 
-The bench miss at DESCRIPTOR_DEPTH 64 comes from the walker. The TXC
-Interface Specification (section 5.3) discards an underrun line's late list
-at once, while the walker keeps it until the line ends, so the full list
-holds the load stream, and the axi case's command group reaches the core
-after the line it was to clear. A walker patch passed the bench at depths
-64, 96 and 128; it is an RTL change and waits for the next full run, so the
-miss stays listed (TXC Verification Plan, section 5.1).
+The bench miss at DESCRIPTOR_DEPTH 64 came from the walker, so the design
+was fixed, not the case. The TXC Interface Specification (section 5.3)
+discards an underrun line's late list at once, while the walker kept it
+until the line ended, so the full list held the load stream, and the axi
+case's command group reached the core after the line it was to clear; at
+depth 128 the stream was held from offset 1,103 to 1,959 of that line
+period, which no case checked. Commit 357a36e (an RTL change after freeze)
+counts the discard at the underrun, empties the prefetch slots and fetches
+nothing until the line ends. The bench passes at depths 64, 96 and 128,
+synthesis gives 30,490 cells, and rows R4-1 to R4-6 of the TXC Design
+Review Record work its cases (TXC Verification Plan, section 5.1).
 
-The mutant at ``u_align.read_first`` stays a listed survivor, with the
-argument that no output can differ in functional operation (TXC
-Verification Plan, section 5.2).
+The keyer carry mutant is killed since commit 5fcbb40 by a second field of
+the styles case, whose shadow-only corners use four of the 19 input pairs
+where the mutant changes the sum (624 mismatches). The mutant at
+``u_align.read_first`` stays a listed survivor, with the argument that no
+output can differ in functional operation (TXC Verification Plan, section
+5.2).
 
 7 Not Run
 =========
