@@ -281,8 +281,8 @@ that covers it.
    * - R4-4
      - A core reset and, in a later field, a pixel reset, each 80 ns, in the rest of a line that underran at pixel 0, so that the walker's underrun flag is set.
      - low (test gap)
-     - Both resets clear the walker, the discard count and the list (section 3.2), and the line reset clears the flag with the rest of the walker, so the first drawn field after the field mark is correct. In the directed simulation, resets at 15 offsets from 302 to 1,930 cycles after the line start, the line's end included, all leave the flag and the count at 0. A copy of the changed walker whose flag ignores the line reset passes all eleven bench cases at depth 64 and fails only the directed case (2,422 mismatches), since no bench case resets a line that underran.
-     - Directed bench case rv_reset_underran at depths 64 and 128 and the directed simulation. Neither is in the bench, so the bench does not test the flag's reset.
+     - Both resets clear the walker, the discard count and the list (section 3.2), and the line reset clears the flag with the rest of the walker, so the first drawn field after the field mark is correct. In the directed simulation, resets at 15 offsets from 302 to 1,930 cycles after the line start, the line's end included, all leave the flag and the count at 0. A copy of the changed walker whose flag ignores the line reset passed the eleven bench cases of that time at depth 64 and failed only the directed case (2,422 mismatches), since no bench case reset a line that underran. The long_lines case now resets two such lines, with a core reset in the rest of line 53 and a pixel reset in the rest of line 65, each followed by a drawn field. The copy fails it at depths 64 and 128 with 2,831 mismatches, the first in the STATUS read of the next field's second line period (UNDERRUN set), and passes the other eleven bench runs. Variants of the case with only one of the two resets fail on the copy with 1,415 (core reset) and 1,416 (pixel reset) mismatches.
+     - Bench run long_lines, which the RTL passes at depths 64, 96 and 128 and in the tracking bench, the directed bench case rv_reset_underran at depths 64 and 128, and the directed simulation.
    * - R4-5
      - Two lines in a row underrun. Lines 1 and 2 take their lists (199 and 321 glyphs) in their own line periods. Line 5's list stops after 40 glyphs and its other 281 come in line period 6, with line 6's 321 glyphs right behind them.
      - none
@@ -291,8 +291,8 @@ that covers it.
    * - R4-6
      - The prefetch slots in the rest of a line that underran. The changed walker fetches nothing there. Without that condition the slots take the next line's first glyphs once the discards end, and the tile write hold of section 4.3, which compares the current and next glyphs' tiles, then holds a rewrite of the next line's first tile to the line's end, although the line has no current or next glyph.
      - low (test gap)
-     - As specified with the condition. A copy without it passes all eleven bench cases at depth 64 and fails only a directed case in which a rewrite of the next line's first tile follows the late list, so that the held write moves the LINE_CYCLES_MAX clear behind it past the line's end (1 mismatch).
-     - Directed bench case rv_hold_after_underrun at depths 64 and 128. Not in the bench, so the bench does not test it.
+     - As specified with the condition. A copy without it passed the eleven bench cases of that time at depth 64 and failed only a directed case in which a rewrite of the next line's first tile follows the late list, so that the held write moves the LINE_CYCLES_MAX clear behind it past the line's end (1 mismatch). The long_lines case now holds the same sequence. Line 51 underruns at pixel 0, its late list arrives in its own line period with line 52's list right behind it, and line 52's first tile is rewritten in the rest of line 51. The copy fails long_lines at depths 64 and 128 in the LINE_CYCLES_MAX read of line period 52 (0, expected 0x78F, 1 mismatch) and passes the other eleven bench runs.
+     - Bench run long_lines, which the RTL passes at depths 64, 96 and 128 and in the tracking bench, and the directed bench case rv_hold_after_underrun at depths 64 and 128.
    * - R4-7
      - The style color table's box against its cells, on run 28's floorplan. The box is 359.26 x 282.88 um (101,627 um2) at the east end of the line store's channel and takes 1,898 cells, 512 of them flops, with 22,156 um2 at the floorplan and 25,359 um2 after scan replacement. Utilization is 46% at the floorplan and the placement density target 40%.
      - none

@@ -284,15 +284,22 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
    strobes       16     Four fields of two lines with a line period of 2,184 cycles,    DR-05
                         which places the 16 line strobes and the 4 field strobes at 16
                         different clk_core phases.
-   long_lines    50     A list of 243 entries of 8 pixel glyphs with one spare glyph    DR-06, late lists
-                        past pixel 1,919, a list stopped after 40 entries and resumed
+   long_lines    80     A list of 243 entries of 8 pixel glyphs with one spare glyph    DR-06, late lists,
+                        past pixel 1,919, a list stopped after 40 entries and resumed   R4-4, R4-6
                         in the middle of the next line period, a late list of 24
                         glyphs in its own line period, and UNDERRUN read and cleared.
                         Then 34 lines without lists, whose EOLs arrive as empty
                         lists. Eight are removed around the end of a line that adds
                         its own EOL, and 28 in a burst that ends just before the
                         next line starts. That line's list follows at once and the
-                        line is drawn.
+                        line is drawn. Three more fields follow. Line 51 underruns
+                        at pixel 0 with its late list and line 52's list arriving
+                        in its own period, and line 52's first tile is rewritten in
+                        the rest of line 51. No word of the rewrite may wait, so the
+                        LINE_CYCLES_MAX clear behind it comes before line 51 ends.
+                        Lines 53 and 65 underrun at pixel 0 as well. A core reset in
+                        the rest of line 53 and a pixel reset in the rest of line 65
+                        are each followed by a field whose first line is drawn.
    resets        48     Core, pixel and AXI resets alone in mid-traffic and all three   DR-07, resets and
                         together, each at its minimum length, with a LOAD in the first  field sync
                         cycle after the core reset and an AXI read in the first cycle
@@ -351,7 +358,7 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
                         glyph bank assertion reports. Ends with FIGURE 1935.
    ============  =====  ==============================================================  ======================
 
-The cases hold 251 line strobes in all.
+The cases hold 281 line strobes in all.
 
 The bench of the tracking revision (``eco/design.json``) runs on the patched
 RTL. It runs eight of the cases above unchanged, which leave ``TRACKING`` at 0,

@@ -664,9 +664,9 @@ def strobes():
 
 
 def long_lines():
-    """A line of 8 pixel glyphs, a spare glyph past pixel 1919, an underrun, a late list and a long discard."""
+    """A line of 8 pixel glyphs, a spare glyph past pixel 1919, underruns, a late list and a long discard."""
     per_field, active_lines, fields = 10, 8, 5
-    case = Case("long_lines", per_field, per_field * fields)
+    case = Case("long_lines", per_field, per_field * (fields + 3))
     text = FIRST_TEXT
     styles = word_styles(text)
     h_offset = 56
@@ -719,13 +719,61 @@ def long_lines():
     for _ in range(second_burst):
         case.load(end_of_line_word())
     case.glyphs(normal)
-    for strobe in range(recovered, case.strobes - 1):
+    added = per_field * fields
+    for strobe in range(recovered, added - 1):
         case.at(strobe, 1100).glyphs(normal)
     case.at(recovered + 1, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+    case.at(added - 1, 1500).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+    case.glyphs(normal)
+
+    # Tile rewrite after an underrun. Line 51's late list arrives in its own period with line 52's
+    # list behind it, and line 52's first tile is rewritten in the rest of line 51. The walker
+    # fetches nothing there, so no word may wait for the line end, and the LINE_CYCLES_MAX clear
+    # behind the rewrite comes before line 51 ends.
+    rewritten = TILE_OF["M"]
+    short = [(rewritten, 1)] + late
+    case.at(added, 800).font("M")
+    case.at(added + 1, 300).glyphs(late).glyphs(short)
+    case.at(added + 1, 1000).tile(rewritten, FONT[TILE_OF["W"]])
+    case.write(LINE_CYCLES_MAX, 0).read(LINE_CYCLES_MAX, 0)
+    case.at(added + 2, 700).read(LINE_CYCLES_MAX, 1935)
+    case.read(STATUS, STATUS_UNDERRUN | STATUS_SYNCED | STATUS_RUNNING).write(STATUS, STATUS_UNDERRUN)
+
+    # Resets after an underrun. Line 53 underruns and a core reset follows in its rest, then line 65
+    # underruns and a pixel reset follows. An underrun flag kept through either reset would stop the
+    # first line of the next field, which STATUS and that field's output show.
+    # Each field's first list is sent in the period before the field. At depth 64 it fills the list
+    # and holds the load stream until that field's first line, and an earlier start would hold it
+    # past the bench's 100 us limit on one command.
+    sixth = added + per_field
+    case.at(added + 3, 300).glyphs(late)
+    case.at(added + 3, 1200).reset(CORE, 80).read(STATUS, 0).read(FIELD_COUNT, 0)
+    for character in distinct(text):
+        case.advance(TILE_OF[character])
+    case.at(sixth - 1, 300).glyphs(normal, field_mark=True)
+    for line in range(1, 5):
+        case.at(sixth + line - 1, 1100).glyphs(normal)
+    case.at(sixth + 1, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
+    case.at(sixth + 5, 300).glyphs(late)
+    case.at(sixth + 5, 700).read(STATUS, STATUS_UNDERRUN | STATUS_SYNCED | STATUS_RUNNING)
+    case.write(STATUS, STATUS_UNDERRUN)
+    case.at(sixth + 5, 1200).reset(PIXEL, 80)
+    seventh = sixth + per_field
+    case.at(seventh - 1, 300).glyphs(normal, field_mark=True)
+    for line in range(1, per_field):
+        case.at(seventh + line - 1, 1100).glyphs(normal)
+    case.at(seventh + 1, 700).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
     case.at(case.strobes - 1, 1500).read(STATUS, STATUS_SYNCED | STATUS_RUNNING)
 
     def summary(result, measured):
         underruns = measured["underrun_pixels"]
+        # The resets end the walks of lines 53 and 65, whose underruns count but leave no walk
+        added_underruns = [(line, pixel) for line, pixel in underruns if line >= added]
+        assert added_underruns == [(added + 1, 0)] and measured["underrun_lines"] == len(underruns) + 2
+        assert measured["held_tile_words"] == 0 and measured["resets"] == 2
+        for strobe in (sixth + 2, seventh + 2):
+            assert (result.lines[strobe].words >> 20).any()
+        underruns = underruns[:len(underruns) - len(added_underruns)]
         assert len(eights) + 1 > 240 and measured["max_entries"] > 240
         assert len(underruns) == 3 + starved + 2 and underruns[1][1] == 0 and underruns[2][1] == 0, underruns
         assert underruns[0][1] > 0 and all(pixel == 0 for _, pixel in underruns[3:])
@@ -733,7 +781,9 @@ def long_lines():
         return (f"list of {len(eights) + 1} entries, {measured['max_entries']} drawn, underruns at "
                 + ", ".join(f"line {line} pixel {pixel}" for line, pixel in underruns[:3])
                 + f" and pixel 0 of lines {underruns[3][0]} to {underruns[-1][0]}, "
-                + f"{measured['entries_discarded']} entries discarded, {measured['past_end']} lines past pixel 1919")
+                + f"{measured['entries_discarded']} entries discarded, {measured['past_end']} lines past pixel 1919, "
+                + f"then a tile rewrite after an underrun at pixel 0 of line {added + 1}, and a core and a pixel "
+                + f"reset after underruns of lines {added + 3} and {sixth + 5}")
 
     return case, summary
 
