@@ -73,19 +73,6 @@ if {$::env(ROUTE_REPAIR)} {
     }
     move_off_macros [new_instances $snapshot]
     detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-
-    # Room in the walker and fetch region after the repair's buffers. In
-    # run 32 the repair put 1,000 buffers into a 300 um square of the
-    # descriptor box, whose 50 um windows reached 84% (the box's mean 30%),
-    # and detailed routing's last 789 violations after ten iterations all
-    # lay there. The second global route below routes the moved cells.
-    foreach pass {1 2} {
-        estimate_parasitics -placement
-        foreach region {fetch descriptors} {
-            region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
-        }
-        detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
-    }
     check_placement -verbose
 }
 
