@@ -148,6 +148,10 @@ export IMAGE_WIDTH_PX   = 1200
 export ROOM_WINDOW_UM     = 50
 export ROOM_DENSITY       = 0.55
 export ROOM_SLACK_NS      = 0.5
+# The ECO rounds' room step comes after their last repair, so the least
+# slack of a cell that it moves is set apart: the same step after the
+# route stage's repair (run 33) took setup from +0.11 to -6.29 ns
+export ECO_ROOM_SLACK_NS  = 0.5
 export ROOM_REACH_WINDOWS = 6
 export SIGNAL_LAYERS    = met1-met4
 export CLOCK_LAYERS     = met3-met4

@@ -50,7 +50,7 @@ legalize $snapshot
 
 # Room in the walker and fetch region, after the round's buffers
 foreach region {fetch descriptors} {
-    region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+    region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ECO_ROOM_SLACK_NS)
 }
 legalize $snapshot
 foreach inst $clock_cells {
