@@ -389,6 +389,37 @@ ff; global routing converged with no overflow, and the routes' parasitics
 read -0.20 ns of setup (TNS -1.04 ns) and -0.06 ns of hold (TNS -0.09 ns)
 before the route stage's repair.
 
+3.6 Where Run 32's Detailed Routing Stalled
+-------------------------------------------
+
+Run 32's route stage repaired 7,131 slew violations on the routes'
+parasitics (1,700 buffers, 6,325 cells resized), brought setup to +0.112
+ns before its second global route, and ended at -0.08 ns of setup (TNS
+-0.14 ns), +0.05 ns of hold and one antenna net, with no overflow.
+Detailed routing (12 threads) then went, iteration by iteration::
+
+   39,621  20,504  20,086  7,304  3,809  2,310  1,727  1,612
+    1,408   1,191     789    531    379    354    253    253
+
+The first 15 iterations took about 55 minutes and the sixteenth 15
+minutes with no gain, so the run was stopped. The report written after
+the tenth iteration puts all 789 of its violations (561 shorts, 224
+spacing; 443 on met1, 289 on met2) in one 200 um square of the descriptor
+box, x 200 to 400 um and y 700 to 900 um, on the list's entry nets and
+repair nets. In the route stage's database that square's 50 um windows
+are 51 to 84% full, where the box's 253 windows average 30% (36 over 60%,
+11 over 70%). Of its contents, the list's own cells take 42% of the area:
+the placer packs a cluster to its density target (40%), not to the box's
+mean. The route stage's repair buffers add 17% (269 wire, 185 slew and 32
+load buffers, 400 of them below the list's own gates), clock leaf buffers
+2% and taps 2%.
+
+A room step after the route stage's repair (run 33, commit b3887b3) moved
+366 cells up to 300 um out of windows over 55%: windows over 60% fell only
+from 36 to 26, and setup fell from +0.11 to -6.29 ns on the second global
+route, so the step was reverted (commit fffcbf8). The same step runs in
+the ECO rounds after their last repair.
+
 4 Clock Trees
 =============
 

@@ -48,6 +48,25 @@ Closed in this revision:
   bench (loads case, 30 lines), coverage (99.58% of lines) and mutants (29
   of 30) follow it, and an independent review worked its cases (review rows
   RF-1 and R3-1 to R3-7).
+- RTL change after freeze (commit 357a36e): at an underrun the walker counts
+  the line's own list into the discards at once, empties its prefetch slots
+  and fetches nothing until the line ends, as section 5.3 of the TXC
+  Interface Specification states. It had kept the late list, which held the
+  load stream (the bench at DESCRIPTOR_DEPTH 64 failed one LINE_CYCLES_MAX
+  read in the axi case). The bench passes 12 of 12 runs at depths 64, 96
+  and 128, synthesis gives 30,490 cells, and an independent review worked
+  its cases (rows R4-1 to R4-6); the long_lines case now fails copies with
+  either of the two faults that the review found no test for.
+- Review row R3-2: an assertion in the glyph bank wrapper fails any run in
+  which a bank writes the address it reads at the same edge (left out by
+  synthesis; the netlist is byte-identical), and the bench case
+  next_glyph makes the write hold's next-glyph term decide: a copy without
+  the term stops on the assertion.
+- Mutants: 30 of 30 killed, control 19 of 20; the keyer carry is killed by
+  a second field of the styles case. The one survivor, `u_align.read_first`,
+  has its written argument (TXC Verification Plan, section 5.2).
+- Independent review of the floorplan and flow changes of runs 24 to 28
+  (rows R4-7 to R4-12), with its findings listed under Open items.
 - Floorplan inside the frozen outline: the glyph banks stand 27.20 um and
   the line buffers 21.76 um in from the long edges, with rows and taps
   between each macro and the edge; the descriptor list has a region of its
@@ -116,12 +135,12 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
-| Cell count | about 30,500 (estimate, corrected from 34,000) | 30,464 at DESCRIPTOR_DEPTH 128 with the write register (30,318 at freeze) | synthesis, run 22 |
+| Cell count | about 30,500 (estimate, corrected from 34,000) | 30,490 at DESCRIPTOR_DEPTH 128 with the write register and the walker change (30,318 at freeze) | synthesis, run 30 |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
 | Utilization | 46% at the floorplan | 46.02% at the floorplan, 52.33% after the tree stage (run 22b); 52.40% on run 19's final layout | `make check-floorplan`, runs 19 and 22b |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
-| Coverage | 90% of lines and branches | 99.58% of lines, 96.72% of branches at commit 2310263; tracking revision 99.6% and 96.8% | `make coverage`, `make eco-coverage` |
-| Mutants | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 at commit 2310263 (survivors: a keyer carry bit, `u_align.read_first`) | `make mutants` |
+| Coverage | 90% of lines and branches | 99.58% of lines, 96.76% of branches at commit d21f9f4; tracking revision 99.6% and 96.8% (commit 2310263) | `make coverage`, `make eco-coverage` |
+| Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit d21f9f4 (survivor `u_align.read_first`) | `make mutants` |
 | ECO room | walker and fetch region under 60% local density; prefetch slack recorded | densest window 54.4% after run 22b's tree stage, every region's cells inside it; on run 19's final layout 59.2% by the old measure, with 282 cells outside; prefetch of the next advance +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 14, 19 and 22b |
 
 ## Open items
@@ -156,33 +175,23 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 - The ECO rounds' incremental mode (`ECO_ROUTE_ALL=0`, only the changed
   nets routed again) detoured on run 19's congested route (T3); it has not
   yet run on the present floorplan.
-- The style color table's move beside its shadow copies, the write
-  strips' blockages and the two-pass slew repair (commits 80cc176 to
-  24597ed) change the floorplan after its review; they have had no
-  independent review yet, and doc/design_review.rst has no row for them.
-- Detailed routing of the present floorplan does not converge: run 25 had
-  75,289, 62,083, 60,366, 44,219, 39,504 and 36,679 violations in its
-  first six iterations, most of them met1 shorts, against 40,355 and
-  23,595 in run 17's first two; run 27, with a free site beside every
-  cell, began at 98,848. Where they lie is read in `runs/burn_down.rst`,
-  section 3.4.
-- Review row R3-2: the write hold's next-glyph term has no test that can
-  fail. A bench check of same-edge writes and reads was refused by the
-  sign-off command's bench rule (no reaching inside the design); an
-  assertion in the glyph bank wrapper would serve, with synthesis dropping
-  it, and is not in.
-- The bench at DESCRIPTOR_DEPTH 64 (`make bench-depths`, outside sign-off)
-  fails one LINE_CYCLES_MAX read in the axi case (0 against 1,935). The
-  walker keeps an underrun line's late list until the line ends instead of
-  discarding it, which holds the load stream once the list is full (TXC
-  Verification Plan, section 5.1). The fix is an RTL change in the walker
-  and waits for the next full run.
-- Mutant survivors: an aligner flag without reset (`u_align.read_first`),
+- Mutant survivor: an aligner flag without reset (`u_align.read_first`),
   which no output can show in functional operation (TXC Verification Plan,
-  section 5.2), and a carry bit of the keyer.
+  section 5.2).
+- The tracking revision's bench does not run the next_glyph case: the
+  sign-off command allows 12 runs in a bench, and that bench has 12. The
+  patch touches neither the load unit nor the glyph banks.
+- The glyph bank assertion has no reset input, so it samples start-up
+  values at the first clock edge; it has not fired falsely in any run.
+- Review findings left open (TXC Design Review Record): the AXI read path
+  from `s_axi_araddr` through the style table's read selection had +0.083 ns
+  at ss on run 25's tree stage, most of its margin gone with the table 3.5 mm
+  east (R4-9); design repair's first pass leaves a chain of 20 buffers on
+  the AXI write path (R4-11); the room step moves cells after the tree
+  stage's last slew repair (R4-12).
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the figure is an estimate.
-- Cell count: 30,464 cells at the largest descriptor depth allowed. The
+- Cell count: 30,490 cells at the largest descriptor depth allowed. The
   count is reported as it is, and the design is neither padded nor cut
   (review finding DR-11). The limits give 61,000 cells, twice the planned
   30,500.
