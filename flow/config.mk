@@ -116,8 +116,15 @@ export THREADS          = 8
 # hold repair
 export REPAIR_DONT_USE  = *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
 # Run 17 routed after a spread to 40%; at 50%, with no spread before the
-# tree, runs 25 and 27 did not (runs/burn_down.rst, section 3.4)
-export PLACE_DENSITY    = 0.40
+# tree, runs 25 and 27 did not (runs/burn_down.rst, section 3.4). The
+# placer packs a cluster to this target, not to its region's mean, and the
+# route stage's repair adds about 17 points there: at 40%, run 32's
+# descriptor box had 36 windows of 50 um over 60% (up to 84%), where
+# detailed routing stalled at 253 violations; at 35%, run 35's had 13 (up
+# to 77%), and its detailed routing stood at 561 after nine iterations
+# against run 32's 1,408. The style table's box, 34.9% full as the placer
+# counts it, bounds the target from below.
+export PLACE_DENSITY    = 0.35
 # No spread before the tree: with the region groups in force it starts
 # their cells from the regions' centres (flow/clock_tree.tcl)
 export CLOCK_SPREAD     = 0
