@@ -62,7 +62,11 @@ runs 2, 3 and 6 and after repair for run 5.
    28   2fa1b20     descriptor box 1,100 um, density 40%      global place   stopped
    29   2fa1b20     make ci from a clean clone                global place
    30   357a36e     walker change; route keeps 30/25/10/5%    global route   -3.28     -6.36     -0.57      0
-   32   357a36e     AXI tap per group; met3, met4 kept whole  (running)
+   32   357a36e     AXI tap per group; met3, met4 kept whole  detail route   -0.08     -0.14     0.05       0         253
+   33   357a36e     run 32 with a room step after route repair global route  -8.14               -0.08      0
+   35   357a36e     run 32 at placement density 35%           detail route   +0.05     0.00      0.03       0         0
+   36   357a36e     make ci from a clean clone                global place
+   37   357a36e     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -175,6 +179,20 @@ the routes' parasitics, and was stopped in its hold repair: the AXI tap's
 clone and the core trunk's detour (``burn_down.rst``, section 3.5). Run 32
 takes run 30's databases up to scan stitching and runs ``make signoff``
 with one ECO round on 12 threads from the tree stage on, at commit 4dfa71f.
+Its detailed routing did not converge (253 violations after 15
+iterations, all in one 200 um square of the descriptor box) and was
+stopped; its slack and hold are the route stage's, and its DRC column the
+violations after iteration 14. Run 33 repeats run 32's route stage with a
+room step after the repair (commit b3887b3, reverted). Run 35 repeats run
+32 from global placement (run 30's scan database) with a placement density
+target of 35% on the command line (committed as e4abfd6 once it had
+routed), on 8 threads at commit 0c0012d: its route stage ended at +0.05 ns
+of setup and +0.03 ns of hold on the routes' parasitics, and its detailed
+routing reached no violation after 25 iterations (33,972 after the first;
+``burn_down.rst``, section 3.7). Its ECO round, final stage and ``make
+signoff`` were then started at commit e4abfd6 on 14 threads. Runs 36 and
+37 are ``make ci`` from clean clones of commits 0c0012d and e4abfd6 with an
+empty home folder; both passed, in 13 and 10 minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

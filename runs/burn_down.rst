@@ -420,6 +420,26 @@ from 36 to 26, and setup fell from +0.11 to -6.29 ns on the second global
 route, so the step was reverted (commit fffcbf8). The same step runs in
 the ECO rounds after their last repair.
 
+3.7 Run 35: Placement Density 35%
+---------------------------------
+
+Run 35 repeats run 32 from global placement with the placement density
+target at 35% (run 30's scan database, flow of commit 0c0012d, 8 threads).
+Global placement took 14 minutes, design repair 5 and the tree stage 2.5;
+the tree stage ended at +0.053 ns of setup at ss and -0.031 ns of hold at
+ff (one endpoint). The route stage (11 minutes, against 35 in run 32)
+repaired 6,955 slew violations on the routes' parasitics with 1,482
+buffers, and ended at +0.05 ns of setup, +0.03 ns of hold and no overflow.
+Its descriptor box had 13 windows of 50 um over 60% (6 over 70%, the
+densest 77%), where run 32's had 36 (11, 84%). Detailed routing (8 threads,
+25 minutes, 3.33 m of wire) went::
+
+   33,972  16,560  15,680  4,082  1,828  1,042  773  679  561  368
+      213      39      12     12      1      1    1    1    1    1
+        1       1       1      1      0
+
+and wrote its database with no violation.
+
 4 Clock Trees
 =============
 
