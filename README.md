@@ -25,20 +25,20 @@ The block is **not signed off**. The latest sign-off run is still run 19
 (RTL d9d9a63, `make signoff` at commit e7fd67d), whose figures fill the
 table below unless a row names another run. Since then the RTL, the
 floorplan, the clock tree stage and the routing stages have changed to
-remove run 19's causes (`runs/burn_down.rst`). On the present floorplan,
-run 25 (flow of commit c6034ef) is the first whose global routing
-converges: no overflow and 4.41 m of wire, against 23,389 overflow and
-7.27 m after five iterations in run 22b. Its detailed routing, on a
-placement without the spread before the tree, did not converge: 75,289
-violations after the first iteration and 36,679 after the sixth, most of
-them met1 shorts, when it was stopped. Run 27 (commit ff432fd) kept one
-free site beside every cell and began worse (98,848). One iteration of it
-run again placed 84% of its written violations inside the descriptor box
-of the west zone (`runs/burn_down.rst`, section 3.4), so the box now takes
-1,100 um of the zone's height and the placement density target is 40%
-(commit 1d5ecb4); no run of those settings has finished yet. No run of
-the present floorplan has a detailed route, so nothing after run 19 has
-been signed off.
+remove run 19's causes (`runs/burn_down.rst`). Run 35 (RTL 357a36e, flow of
+commit 0c0012d with a placement density of 35%, committed as e4abfd6) is
+the first run of the present floorplan whose detailed routing converged:
+no violation after 25 iterations, from 33,972 after the first. Its route
+stage ended at +0.05 ns of setup and +0.03 ns of hold on the routes'
+parasitics, with no overflow; its ECO round began at -0.324 ns of setup and
+-0.012 ns of hold on the kit's extraction, with 659 slew violators at ss.
+The causes found on the way are in `runs/burn_down.rst`, sections 3.5 to
+3.7: the AXI clock's single tap left 128 west registers on one unbuffered
+clone net, the core trunk detoured round the style table's box with met3
+kept back, and at a density target of 40% the route stage's repair filled a
+200 um square of the descriptor box to 84%, where run 32's routing stalled
+at 253 violations. `make signoff` on run 35's routed database was started
+at commit e4abfd6; nothing after run 19 has been signed off yet.
 
 Closed in this revision:
 
@@ -95,9 +95,16 @@ Closed in this revision:
   setup from -1.00 ns to +0.01 ns on the routes' parasitics and left no
   antenna violation in global routing; its second global route converged
   with no overflow.
+- Detailed routing of the present floorplan converges: run 35 reached no
+  violation after 25 iterations in 25 minutes. Global routing keeps back
+  30% of met1 and 25% of met2 and all of met3 and met4 (commit 4dfa71f),
+  and the placement density target is 35% (commit e4abfd6).
+- AXI clock: the west register file and the east style table each have a
+  chain of the core path's stages and a tap of their own, so both get a
+  tree (commit 4dfa71f).
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit 1d5ecb4 passed in 16 minutes (run 29; commit 9632eb8 in 18, run
-  26).
+  commit e4abfd6 passed in 10 minutes (run 37; commit 0c0012d in 13, run
+  36).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
@@ -113,7 +120,7 @@ Open:
   electrical 608 slew and 1 load misses, clocks 172.5 ps at tt, antenna 75
   nets); its skew check fails at ss (1.028 ns) and its floorplan check on
   282 cells outside their region. No run of the present flow has been
-  signed off, and none has finished detailed routing.
+  signed off; run 35 is the first with a detailed route.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
@@ -173,8 +180,20 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
 - The ECO rounds' incremental mode (`ECO_ROUTE_ALL=0`, only the changed
-  nets routed again) detoured on run 19's congested route (T3); it has not
-  yet run on the present floorplan.
+  nets routed again) detoured on run 19's congested route (T3). On run 35
+  the round's repair and room step changed 3,394 nets, whose wires (2,837
+  nets) were routed again beside 37,161 kept ones; that route began at
+  30,830 violations.
+- The ECO round's room step moves cells after the round's last repair and
+  before its route, with setup slack of 0.5 ns or more (run 35: 258 cells
+  in the descriptor box). The same step after the route stage's repair
+  (run 33) took setup from +0.11 to -6.29 ns, so the figures after the
+  step are read only from a later extraction.
+- The descriptor box keeps a dense spot where the placer packs the list's
+  cells to the density target and the route stage's repair adds about 17
+  points: 13 windows of 50 um over 60% after run 35's route stage (the
+  densest 77%). The floorplan check holds the walker and fetch region's
+  densest window under 60% on the final layout.
 - Mutant survivor: an aligner flag without reset (`u_align.read_first`),
   which no output can show in functional operation (TXC Verification Plan,
   section 5.2).
