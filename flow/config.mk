@@ -157,7 +157,13 @@ export ROOM_DENSITY       = 0.55
 export ROOM_SLACK_NS      = 0.5
 # The ECO rounds' room step comes after their last repair, so the least
 # slack of a cell that it moves is set apart: the same step after the
-# route stage's repair (run 33) took setup from +0.11 to -6.29 ns
+# route stage's repair (run 33) took setup from +0.11 to -6.29 ns. The step
+# is off: in run 35's round it moved 270 cells, flops among them, up to
+# 692 um from their nets and clock leaves, and sign-off read -20.04 ns of
+# setup at ss, 4,432 slew and 137 load misses and 350 clock pins over
+# 150 ps, all in the descriptor box, where the floorplan check then passed
+# at 58.9%.
+export ECO_ROOM           = 0
 export ECO_ROOM_SLACK_NS  = 0.5
 export ROOM_REACH_WINDOWS = 6
 export SIGNAL_LAYERS    = met1-met4

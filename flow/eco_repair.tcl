@@ -48,9 +48,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_utilization $::
 move_off_macros [new_instances $snapshot]
 legalize $snapshot
 
-# Room in the walker and fetch region, after the round's buffers
-foreach region {fetch descriptors} {
-    region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ECO_ROOM_SLACK_NS)
+# Room in the walker and fetch region, after the round's buffers, when
+# ECO_ROOM is set (flow/config.mk)
+if {$::env(ECO_ROOM)} {
+    foreach region {fetch descriptors} {
+        region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ECO_ROOM_SLACK_NS)
+    }
 }
 legalize $snapshot
 foreach inst $clock_cells {
