@@ -45,6 +45,7 @@ plain_flop_pattern = re.compile(r"^sky130_fd_sc_hd__(df|edf|sedf|dl[xr])")
 reset_flop_pattern = re.compile(r"^sky130_fd_sc_hd__sdf[rs]tp_")
 clock_gate_pattern = re.compile(r"^sky130_fd_sc_hd__sdlclkp_")
 buffer_pattern = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d|clkdlybuf4s\d+)_\d+$")
+diode_pattern = re.compile(r"^sky130_fd_sc_hd__diode_")
 
 enable_port = settings["SCAN_ENABLE_PORT"]
 chain_clocks = settings["SCAN_CHAIN_CLOCKS"].split()
@@ -126,12 +127,15 @@ for inst in flops:
 # ------------------------------------------------------------------
 
 def loads_through_buffers(net):
-    """(instance, pin) of every load of a net, through buffers."""
+    """(instance, pin) of every load of a net, through buffers. Antenna
+    diodes are no logic loads and are left out."""
     loads = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
+        if diode_pattern.match(inst.getMaster().getName()):
+            continue
         output = inst.findITerm("X") if buffer_pattern.match(inst.getMaster().getName()) else None
         if output is not None and output.getNet() is not None:
             loads += loads_through_buffers(output.getNet())
