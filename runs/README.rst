@@ -64,9 +64,10 @@ runs 2, 3 and 6 and after repair for run 5.
    30   357a36e     walker change; route keeps 30/25/10/5%    global route   -3.28     -6.36     -0.57      0
    32   357a36e     AXI tap per group; met3, met4 kept whole  detail route   -0.08     -0.14     0.05       0         253
    33   357a36e     run 32 with a room step after route repair global route  -8.14               -0.08      0
-   35   357a36e     run 32 at placement density 35%           detail route   +0.05     0.00      0.03       0         0
+   35   357a36e     run 32 at placement density 35%           sign-off       -20.043   -1370     -0.035     0         
    36   357a36e     make ci from a clean clone                global place
    37   357a36e     make ci from a clean clone                global place
+   38   357a36e     run 35's route, ECO round without room    (running)
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on

@@ -440,6 +440,58 @@ densest 77%), where run 32's had 36 (11, 84%). Detailed routing (8 threads,
 
 and wrote its database with no violation.
 
+3.8 Run 35's ECO Round and Sign-off
+-----------------------------------
+
+Run 35's ECO round read its routed database with the kit's extraction at
+three corners: -0.324 ns of setup at ss, -0.012 ns of hold, 659 slew
+violators at ss. Design repair left 66, timing repair reached +0.098 ns
+of setup and +0.052 ns of hold on that extraction, and 106 antenna nets
+got diodes (11 pin names not found). The room step then moved 4 cells in
+the fetch box and 258 in the descriptor box. The round routed the 2,837
+changed nets again beside the wires of 37,161 kept ones; that route
+converged (30,830 violations after the first iteration, none after the
+tenth).
+
+Sign-off (``make signoff`` at commit e4abfd6, stopped once the causes
+below were read) gave, on the sign-off command's own report:
+
+.. table:: Run 35's sign-off, the checks that did not pass
+
+   ============  ======  ===============================================================
+   Check         Result  Figures
+   ============  ======  ===============================================================
+   slack         FAIL    setup -20.043 ns at ss (539 of 13,057 endpoints), worst
+                         u_desc.ahead_group[4]_reg; -5.283 ns at tt; hold -0.035 ns
+                         at ff (4 endpoints); pulse width -0.835 ns at
+                         u_desc.ahead_index[0]_reg/CLK
+   electrical    OPEN    4,432 pins over 0.5 ns at ss (worst 24.07 ns,
+                         u_desc.ahead_group[3]_reg/D), 137 over their load limit
+                         (u_desc.entries[81][3]_reg/Q 1,097 fF)
+   clocks        FAIL    350 of 6,300 clock pins over 150 ps at tt (worst 2,660 ps,
+                         u_desc.ahead_index[0]_reg/CLK); port skew 0.577 ns at ss
+                         (u_control.field_count[2]_reg)
+   antenna       OPEN    285 nets over the ratio (worst 2,415.65 against 400)
+   ============  ======  ===============================================================
+
+Design, size, structure, equiv, crossings, bench, gatesim, grid,
+placement, coverage, macros, parasitics, corners, power, constrained,
+sdc, exceptions, mutants and ir passed; the run was stopped before
+routing, DRC and LVS had been read. Of the project's checks, the
+floorplan check passed (densest window 58.9%), the latency check, the
+shift simulation and the reset check passed, and the scan check failed on
+a synchronizer's first stage whose net the round had given eight antenna
+diodes (the check now leaves diodes out, commit 9fc1159, and passes on
+that database).
+
+The misses lie where the room step moved cells: comparing the round's
+output with its input, 270 cells moved more than 20 um, up to 692 um,
+among them flops (u_desc.ahead_group[10]_reg 675 um,
+u_desc.entries[126][5]_reg 626 um, u_control.field_count[2]_reg 692 um)
+whose nets and clock leaves the step stretched after the last repair. The
+step is off in the ECO rounds since commit 7381b35 (``ECO_ROOM=0``), and
+run 38 repeats run 35's round and sign-off without it.
+
 4 Clock Trees
 =============
 
