@@ -67,7 +67,7 @@ runs 2, 3 and 6 and after repair for run 5.
    35   357a36e     run 32 at placement density 35%           sign-off       -20.043   -1370     -0.035     0         
    36   357a36e     make ci from a clean clone                global place
    37   357a36e     make ci from a clean clone                global place
-   38   357a36e     run 35's route, ECO round without room    (running)
+   38   357a36e     run 35's route, ECO round without room    sign-off       -0.836    -8.832    -0.034     0         0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -191,7 +191,10 @@ routed), on 8 threads at commit 0c0012d: its route stage ended at +0.05 ns
 of setup and +0.03 ns of hold on the routes' parasitics, and its detailed
 routing reached no violation after 25 iterations (33,972 after the first;
 ``burn_down.rst``, section 3.7). Its ECO round, final stage and ``make
-signoff`` were then started at commit e4abfd6 on 14 threads. Runs 36 and
+signoff`` at commit e4abfd6 on 14 threads read -20.043 ns at ss after the
+round's room step and were stopped (section 3.8). Run 38 is ``make
+signoff`` on run 35's route at commit 7381b35, room step off, 14 threads
+(section 3.9); its DRC column is the ECO round's detailed route. Runs 36 and
 37 are ``make ci`` from clean clones of commits 0c0012d and e4abfd6 with an
 empty home folder; both passed, in 13 and 10 minutes.
 

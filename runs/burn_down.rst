@@ -492,6 +492,56 @@ whose nets and clock leaves the step stretched after the last repair. The
 step is off in the ECO rounds since commit 7381b35 (``ECO_ROOM=0``), and
 run 38 repeats run 35's round and sign-off without it.
 
+3.9 Run 38: the ECO Round Without the Room Step
+-----------------------------------------------
+
+Run 38 repeats run 35's ECO round, final stage and sign-off at commit
+7381b35 (room step off), on run 35's detailed route. The round read the
+same extraction (-0.324 ns, 659 slew violators at ss), repaired to +0.098
+ns of setup and +0.052 ns of hold, gave 106 antenna nets diodes, changed
+2,844 nets and kept the wires of 37,711; its global route reported
+congestion, and its detailed route converged (21,631 violations after the
+first iteration, none after the ninth).
+
+.. table:: Run 38's sign-off, the checks that did not pass
+
+   ============  ======  ===============================================================
+   Check         Result  Figures
+   ============  ======  ===============================================================
+   slack         FAIL    setup -0.836 ns at ss on 29 of 13,057 endpoints, worst
+                         s_axi_araddr[3] to u_axi.s_axi_rdata[10]_reg/D; hold
+                         -0.034 ns at ff on 5, worst u_control.line_cycles[7]_reg to
+                         u_axi.line_cycles_max[7]_reg
+   electrical    OPEN    1,886, 696 and 358 pins over 0.5 ns at ss, tt and ff (worst
+                         3.583 ns, u_control.cell_408/A); 10 pins over their load
+                         limit at ss (u_axi.style_color[398]_reg/Q, 444.6 fF)
+   clocks        OPEN    159 of 6,300 clock pins over 150 ps at tt (worst 978.24 ps,
+                         u_resample.row_base[6]_reg/CLK)
+   antenna       OPEN    148 nets over the ratio (worst 1,911.28 on
+                         u_control.style_color[492]_reg/D, met3)
+   ============  ======  ===============================================================
+
+Placement, routing, IR drop, power, equivalence, gate-level simulation,
+crossings, bench, coverage, mutants, constraints and the rest passed; DRC
+and LVS had not been read when this record was written. The project's
+floorplan check failed (densest window 77.9% at (233, 723) um, the spot of
+section 3.7), the scan check failed on the synchronizer stage's diodes as
+in run 35 (the check of commit 9fc1159 leaves diodes out), and the latency
+check, the shift simulation and the reset check passed.
+
+Comparing the final database with the round's input, the worst nets were
+stretched by the round's route, not by moves: config_style_color[398]
+(u_axi.style_color[398]_reg/Q to four loads) went from 113 to 2,309 um,
+config_style_color[431] from 193 to 2,229 um, and the clock leaf
+clknet_3_4__leaf_u_resample.stage_clk from 490 to 2,580 um. The round
+routes its changed nets globally with every other net and gives the kept
+nets their former guides back, so the changed nets' new guides assume
+room that the kept wires still hold, and that global route reported
+congestion. Run 35's own route stage, routing everything, had converged
+with none. The setup miss is the AXI read path of review row R4-9: its
+margin at the tree stage was +0.083 ns in run 25, and the table's read
+selection sits 3.5 mm east of the AXI pins.
+
 4 Clock Trees
 =============
 

@@ -21,24 +21,27 @@ it has reached a final layout yet.
 
 ## Status
 
-The block is **not signed off**. The latest sign-off run is still run 19
-(RTL d9d9a63, `make signoff` at commit e7fd67d), whose figures fill the
-table below unless a row names another run. Since then the RTL, the
-floorplan, the clock tree stage and the routing stages have changed to
-remove run 19's causes (`runs/burn_down.rst`). Run 35 (RTL 357a36e, flow of
-commit 0c0012d with a placement density of 35%, committed as e4abfd6) is
-the first run of the present floorplan whose detailed routing converged:
-no violation after 25 iterations, from 33,972 after the first. Its route
-stage ended at +0.05 ns of setup and +0.03 ns of hold on the routes'
-parasitics, with no overflow; its ECO round began at -0.324 ns of setup and
--0.012 ns of hold on the kit's extraction, with 659 slew violators at ss.
-The causes found on the way are in `runs/burn_down.rst`, sections 3.5 to
-3.7: the AXI clock's single tap left 128 west registers on one unbuffered
-clone net, the core trunk detoured round the style table's box with met3
-kept back, and at a density target of 40% the route stage's repair filled a
-200 um square of the descriptor box to 84%, where run 32's routing stalled
-at 253 violations. `make signoff` on run 35's routed database was started
-at commit e4abfd6; nothing after run 19 has been signed off yet.
+The block is **not signed off**. Run 38 (RTL 357a36e, `make signoff` at
+commit 7381b35 on run 35's detailed route) is the first sign-off run of the
+present floorplan; the sign-off command's checks that did not pass are
+slack (setup -0.836 ns at ss on 29 endpoints of the AXI read path through
+the style table, hold -0.034 ns at ff on 5), electrical (1,886 slew and 10
+load misses at ss), clocks (159 clock pins over 150 ps at tt) and antenna
+(148 nets), and of the project's checks the floorplan check (the descriptor
+box's densest window 77.9%) and the scan check (fixed since, commit
+9fc1159). Routing, IR drop, power, equivalence, gate-level simulation and
+the rest passed; DRC and LVS had not been read when this was written. The
+electrical, clock slew and antenna misses come from the ECO round's route of
+its changed nets beside the kept wires, which detoured them (a style table
+output from 113 to 2,309 um, a clock leaf from 490 to 2,580 um;
+`runs/burn_down.rst`, section 3.9). Run 35 is the first run of the present
+floorplan whose detailed routing converged (no violation after 25
+iterations), after the causes of sections 3.5 to 3.7: the AXI clock's
+single tap left 128 west registers on one unbuffered clone net, the core
+trunk detoured round the style table's box with met3 kept back, and at a
+density target of 40% the route stage's repair filled a 200 um square of
+the descriptor box to 84%, where run 32's routing stalled. The tracking
+revision has no signed-off base yet.
 
 Closed in this revision:
 
@@ -125,19 +128,20 @@ Open:
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
-run 19 (run 14 for comparison), and bench, coverage, latency and mutants
+run 38 (RTL 357a36e, flow of commit 7381b35 on run 35's route) where the
+row names it and from run 19 otherwise, and bench, coverage, latency and mutants
 from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
 says otherwise. The runs are listed in `runs/README.rst` and described in
 `runs/closure.rst` and `runs/burn_down.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | placed, ideal clocks: -0.317 ns (TNS -1.51 ns, run 8); after the tree and its repair: -0.129 ns (run 12, estimates); sign-off: -1.358 ns after the repair stage (run 14), -0.937 ns on 27 of 12,982 endpoints (TNS -5.645 ns) after two ECO rounds (run 19), worst `ld_data[3]` into glyph bank 0's `din0[3]`; the second round's repair had reached +0.077 ns on the kit's extraction before its route; clk_axi +3.70 ns and clk_pix +5.77 ns placed (run 8) | runs 8, 12, 14 and 19 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off: +0.053 ns (worst over modes and corners) | run 19 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 38: -0.836 ns on 29 of 13,057 endpoints at ss (TNS -8.83 ns), worst `s_axi_araddr[3]` through the style table's read selection to `u_axi.s_axi_rdata[10]`; tt and ff met. Run 35's route stage had ended at +0.05 ns on the routes' parasitics, and its ECO round's repair at +0.098 ns on the kit's extraction. Run 19: -0.937 ns on 27 endpoints | runs 19, 35 and 38 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`), met at ss and tt; run 19: +0.053 ns | runs 19 and 38 |
 | Clock skew | 0.6 ns per domain | with sign-off's parasitics: core 1.028 / 0.536 / 0.339 ns at ss / tt / ff, over the limit at ss (0.855 / 0.421 / 0.251 ns in run 14); AXI 0.281 / 0.163 / 0.108 ns; pixel 0.034 / 0.021 / 0.016 ns. Placement estimates read run 12's tree at 0.468 / 0.234 / 0.167 ns | `make check-skew`, run 19 |
-| Clock slew | 150 ps | 172.5 ps at tt on 7 of 6,253 clock pins (worst a capture register of glyph bank 0; 188.9 ps in run 14), not met | sign-off `clocks`, run 19 |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | 608, 190 and 70 pins over 0.5 ns at ss, tt and ff (worst 2.663 ns on glyph bank 0's `din0[3]`; run 14: 779, 290 and 114, worst 3.47 ns); 1 pin over its load limit at ss (glyph bank 4's `dout1[30]`, 27.93 fF against 27.56 fF); not met | sign-off `electrical`, run 19 |
-| Routing | met1 to met4, no overflow, clean | global routes with no overflow; every detailed route with no violation; sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 75 nets over the antenna ratio (114 in run 14) | run 19 |
+| Clock slew | 150 ps | run 38: 978.2 ps at tt on 159 of 6,300 clock pins (worst `u_resample.row_base[6]_reg/CLK`, a leaf net that the ECO round's route took from 490 to 2,580 um); run 19: 172.5 ps on 7 pins; not met | sign-off `clocks`, runs 19 and 38 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | run 38: 1,886, 696 and 358 pins over 0.5 ns at ss, tt and ff (worst 3.583 ns on `u_control.cell_408/A`, a style table output that the ECO round's route took from 113 to 2,309 um), 10 pins over their load limit at ss; run 19: 608 and 1; not met | sign-off `electrical`, runs 19 and 38 |
+| Routing | met1 to met4, no overflow, clean | run 38: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 9), sign-off routing passes; 148 nets over the antenna ratio (75 in run 19); DRC and LVS of run 38 not yet read | runs 35 and 38 |
 | Power | (workload) | 120.7 mW on the workload at tt | sign-off `power`, run 19 |
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
@@ -148,7 +152,7 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | 99.58% of lines, 96.76% of branches at commit d21f9f4; tracking revision 99.6% and 96.8% (commit 2310263) | `make coverage`, `make eco-coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit d21f9f4 (survivor `u_align.read_first`) | `make mutants` |
-| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | densest window 54.4% after run 22b's tree stage, every region's cells inside it; on run 19's final layout 59.2% by the old measure, with 282 cells outside; prefetch of the next advance +4.11 ns at ss on the final layout with sign-off's parasitics (run 14, `u_walker.walking_reg` to `u_walker.second_extra[6]_reg`) | runs 14, 19 and 22b |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 38's final layout: densest window 77.9% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 38 |
 
 ## Open items
 
