@@ -68,6 +68,8 @@ runs 2, 3 and 6 and after repair for run 5.
    36   357a36e     make ci from a clean clone                global place
    37   357a36e     make ci from a clean clone                global place
    38   357a36e     run 35's route, ECO round without room    sign-off       -0.836    -8.832    -0.034     0         0
+   39   357a36e     run 38 with every net routed again        (running)
+   40   357a36e     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -194,7 +196,13 @@ routing reached no violation after 25 iterations (33,972 after the first;
 signoff`` at commit e4abfd6 on 14 threads read -20.043 ns at ss after the
 round's room step and were stopped (section 3.8). Run 38 is ``make
 signoff`` on run 35's route at commit 7381b35, room step off, 14 threads
-(section 3.9); its DRC column is the ECO round's detailed route. Runs 36 and
+(section 3.9); its DRC column is the ECO round's detailed route. Run 39
+repeats run 38's ECO round with ``ECO_ROUTE_ALL=1`` (every net routed again
+after the round) on 6 threads, to test whether the detours of section 3.9
+come from the route of the changed nets beside kept wires; it was in
+detailed routing (38,144 violations after the first iteration) when this
+table was last written. Run 40 is ``make ci`` from a clean clone of commit
+8783c2b with an empty home folder; it passed in 13 minutes. Runs 36 and
 37 are ``make ci`` from clean clones of commits 0c0012d and e4abfd6 with an
 empty home folder; both passed, in 13 and 10 minutes.
 

@@ -106,8 +106,8 @@ Closed in this revision:
   chain of the core path's stages and a tap of their own, so both get a
   tree (commit 4dfa71f).
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit e4abfd6 passed in 10 minutes (run 37; commit 0c0012d in 13, run
-  36).
+  commit 8783c2b, the last flow change's, passed in 13 minutes (run 40;
+  e4abfd6 in 10, run 37).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
