@@ -106,7 +106,7 @@ Closed in this revision:
   chain of the core path's stages and a tap of their own, so both get a
   tree (commit 4dfa71f).
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit 8783c2b, the last flow change's, passed in 13 minutes (run 40;
+  commit 8783c2b, which holds the last flow change, passed in 13 minutes (run 40;
   e4abfd6 in 10, run 37).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
