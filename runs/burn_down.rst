@@ -521,9 +521,12 @@ first iteration, none after the ninth).
                          u_control.style_color[492]_reg/D, met3)
    ============  ======  ===============================================================
 
-Placement, routing, IR drop, power, equivalence, gate-level simulation,
-crossings, bench, coverage, mutants, constraints and the rest passed; DRC
-and LVS had not been read when this record was written. The project's
+Placement, routing, DRC (the kit's deck, SRAMs as black boxes, density
+not checked), LVS, IR drop, power (122.37 mW), equivalence, gate-level
+simulation, crossings, bench, coverage, mutants, constraints and the rest
+passed: SIGNOFF FAIL, 24 passed, failed slack, open antenna, clocks and
+electrical. The skew check on sign-off's parasitics failed at ss (core
+0.921 ns, AXI 0.616 ns) and tt (core 0.627 ns) and passed at ff. The project's
 floorplan check failed (densest window 77.9% at (233, 723) um, the spot of
 section 3.7), the scan check failed on the synchronizer stage's diodes as
 in run 35 (the check of commit 9fc1159 leaves diodes out), and the latency

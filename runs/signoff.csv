@@ -1,15 +1,15 @@
 name,figure,value
 txc,bench_line_cycles,1935
-txc,cell_area_um2,641957
+txc,cell_area_um2,584566
 txc,core_area_um2,6.15121e+06
 txc,die_area_um2,6.46682e+06
-txc,excepted_endpoints,3908
+txc,excepted_endpoints,3834
 txc,exceptions,18
-txc,hold_slack_ns,0.052949
+txc,hold_slack_ns,-0.034438
 txc,max_delays_ns,99.831
 txc,period_ns,12.121
-txc,power_mw,120.652
-txc,setup_slack_ns,-0.937394
-txc,synth_cells,30308
-txc,timed_endpoints,29760
-txc,wire_length_um,3.33609e+06
+txc,power_mw,122.369
+txc,setup_slack_ns,-0.836454
+txc,synth_cells,30480
+txc,timed_endpoints,29905
+txc,wire_length_um,3.57247e+06

@@ -29,8 +29,12 @@ the style table, hold -0.034 ns at ff on 5), electrical (1,886 slew and 10
 load misses at ss), clocks (159 clock pins over 150 ps at tt) and antenna
 (148 nets), and of the project's checks the floorplan check (the descriptor
 box's densest window 77.9%) and the scan check (fixed since, commit
-9fc1159). Routing, IR drop, power, equivalence, gate-level simulation and
-the rest passed; DRC and LVS had not been read when this was written. The
+9fc1159). The command's verdict is SIGNOFF FAIL (24 passed; failed: slack;
+open: antenna, clocks, electrical), recorded in `runs/signoff.csv`. DRC
+(the kit's deck, SRAMs as black boxes, density not checked), LVS, routing,
+IR drop, power, equivalence, gate-level simulation and the rest passed. The
+skew check on sign-off's parasitics failed: core 0.921 ns at ss and 0.627
+ns at tt, AXI 0.616 ns at ss, against 0.6 ns. The
 electrical, clock slew and antenna misses come from the ECO round's route of
 its changed nets beside the kept wires, which detoured them (a style table
 output from 113 to 2,309 um, a clock leaf from 490 to 2,580 um;
@@ -138,11 +142,11 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 |---|---|---|---|
 | Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 38: -0.836 ns on 29 of 13,057 endpoints at ss (TNS -8.83 ns), worst `s_axi_araddr[3]` through the style table's read selection to `u_axi.s_axi_rdata[10]`; tt and ff met. Run 35's route stage had ended at +0.05 ns on the routes' parasitics, and its ECO round's repair at +0.098 ns on the kit's extraction. Run 19: -0.937 ns on 27 endpoints | runs 19, 35 and 38 |
 | Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`), met at ss and tt; run 19: +0.053 ns | runs 19 and 38 |
-| Clock skew | 0.6 ns per domain | with sign-off's parasitics: core 1.028 / 0.536 / 0.339 ns at ss / tt / ff, over the limit at ss (0.855 / 0.421 / 0.251 ns in run 14); AXI 0.281 / 0.163 / 0.108 ns; pixel 0.034 / 0.021 / 0.016 ns. Placement estimates read run 12's tree at 0.468 / 0.234 / 0.167 ns | `make check-skew`, run 19 |
+| Clock skew | 0.6 ns per domain | run 38, on sign-off's parasitics: core 0.921 / 0.627 / 0.446 ns at ss / tt / ff, over the limit at ss and tt (latest `u_desc.entries[219][6]_reg` and `u_resample.row_base[6]_reg`, whose leaf the ECO round's route stretched); AXI 0.616 / 0.337 / 0.200 ns, over at ss; pixel 0.054 / 0.033 / 0.024 ns. Run 19: core 1.028 ns at ss | `make check-skew`, runs 19 and 38 |
 | Clock slew | 150 ps | run 38: 978.2 ps at tt on 159 of 6,300 clock pins (worst `u_resample.row_base[6]_reg/CLK`, a leaf net that the ECO round's route took from 490 to 2,580 um); run 19: 172.5 ps on 7 pins; not met | sign-off `clocks`, runs 19 and 38 |
 | Slew and load | 0.5 ns (SDC), Liberty load limits | run 38: 1,886, 696 and 358 pins over 0.5 ns at ss, tt and ff (worst 3.583 ns on `u_control.cell_408/A`, a style table output that the ECO round's route took from 113 to 2,309 um), 10 pins over their load limit at ss; run 19: 608 and 1; not met | sign-off `electrical`, runs 19 and 38 |
-| Routing | met1 to met4, no overflow, clean | run 38: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 9), sign-off routing passes; 148 nets over the antenna ratio (75 in run 19); DRC and LVS of run 38 not yet read | runs 35 and 38 |
-| Power | (workload) | 120.7 mW on the workload at tt | sign-off `power`, run 19 |
+| Routing | met1 to met4, no overflow, clean | run 38: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 9); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 148 nets over the antenna ratio (75 in run 19) | runs 35 and 38 |
+| Power | (workload) | 122.4 mW on the workload at tt (run 38; 120.7 mW in run 19) | sign-off `power`, run 38 |
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
