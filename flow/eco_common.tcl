@@ -30,9 +30,27 @@ proc open_eco_round {odb step} {
     set_layers
     free_test_inputs
     set_padding
-    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    # The global router counts the wires of every routed net as
+    # obstructions and routes only the nets without wires, so the kept
+    # wires already take their tracks: the route stage's adjustments on top
+    # of them left the changed nets too little room (flow/route.mk).
+    # Routing every net again starts from no wires and takes the route
+    # stage's adjustments.
+    if {$::env(ECO_ROUTE_ALL)} {
+        set adjustments $::env(ROUTE_LAYER_ADJUSTMENTS)
+    } else {
+        set adjustments $::env(ECO_ROUTE_LAYER_ADJUSTMENTS)
+    }
+    foreach {layer adjustment} $adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    # The crossings between clk_core and clk_axi share no clock cells, and
+    # their hold slack moved by up to 86 ps between the round's repair and
+    # sign-off in run 38 (flow/route.mk): they are repaired with more
+    # margin than the rest
+    set crossing [expr {$::env(ECO_CROSSING_HOLD_UNCERTAINTY_NS)}]
+    set_clock_uncertainty -hold $crossing -from [get_clocks clk_core] -to [get_clocks clk_axi]
+    set_clock_uncertainty -hold $crossing -from [get_clocks clk_axi] -to [get_clocks clk_core]
     uplevel #0 {
         set congestion_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)]
         source flow/route_common.tcl
