@@ -30,18 +30,7 @@ proc open_eco_round {odb step} {
     set_layers
     free_test_inputs
     set_padding
-    # The global router counts the wires of every routed net as
-    # obstructions and routes only the nets without wires, so the kept
-    # wires already take their tracks: the route stage's adjustments on top
-    # of them left the changed nets too little room (flow/route.mk).
-    # Routing every net again starts from no wires and takes the route
-    # stage's adjustments.
-    if {$::env(ECO_ROUTE_ALL)} {
-        set adjustments $::env(ROUTE_LAYER_ADJUSTMENTS)
-    } else {
-        set adjustments $::env(ECO_ROUTE_LAYER_ADJUSTMENTS)
-    }
-    foreach {layer adjustment} $adjustments {
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     # The crossings between clk_core and clk_axi share no clock cells, and

@@ -56,16 +56,6 @@ export EXTRACT_RULES_DIR       = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export EXTRACT_CUT_OHMS        = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_ANTENNA_DIODES      = 2
 export ECO_ROUTE_ALL           = 0
-# The global router treats the wires of routed nets as obstructions and
-# routes only the nets that have none: on run 35's routed database, with
-# every wire in place, it routed no net and gave met1 618,840 tracks'
-# worth of resource against 825,693 with the wires taken out. The route
-# stage's adjustments on top of the kept wires left run 38's round's 2,287
-# changed nets too little room: its global route reported congestion at
-# 567 places (the descriptor box and the style table's box), and
-# config_style_color[398] went from 113 to 2,309 um. The changed nets are
-# routed on the tracks that the kept wires leave, with no adjustment.
-export ECO_ROUTE_LAYER_ADJUSTMENTS = met1 0.00  met2 0.00  met3 0.00  met4 0.00
 # Hold uncertainty of the clk_core and clk_axi crossings in the rounds: run
 # 38's round repaired hold to +0.052 ns on its extraction, and sign-off read
 # -0.034 ns at ff on u_control.line_cycles[7]_reg to

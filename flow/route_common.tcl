@@ -160,10 +160,33 @@ proc new_instances {snapshot} {
 # The incremental global router left 995 changed nets without guides, so
 # every net is routed globally again. The route may overflow a little
 # where the write buses run along the macros, which detailed routing
-# resolves.
+# resolves. The global router counts the wires of routed nets as
+# obstructions and routes only the nets without wires: on run 35's routed
+# database it routed no net and gave met1 618,840 tracks' worth of
+# resource against 825,693 with the wires taken out, and in run 38's round
+# the changed nets, routed round the kept wires, detoured (567 congested
+# places; config_style_color[398] from 113 to 2,309 um). Without the route
+# stage's adjustments (run 41) 96 nets still detoured, the style table's
+# outputs among them (style_color[55] from 100 to 2,555 um), round gcells
+# whose tracks the kept wires' short pieces filled. So every wire is
+# detached from its net for the global route and attached again after it:
+# the changed nets get guides from the same route of every net that the
+# route stage makes, and the kept nets keep their wires.
 proc route_globally {label} {
+    set held {}
+    foreach net [signal_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            lappend held $wire $net
+        }
+    }
     global_route -congestion_report_file $::report_dir/route_${label}_congestion.rpt \
         -allow_congestion {*}$::congestion_options
+    foreach {wire net} $held {
+        $wire attach $net
+    }
+    puts "$label: wires of [expr {[llength $held] / 2}] nets held through the global route"
 }
 
 # The checks after a detailed route: supplies joined, every net routed,
