@@ -141,3 +141,28 @@ proc add_antenna_diodes {violations} {
     }
     puts "antenna nets given diodes: [dict size $violations], names not found: $missing"
 }
+
+# The changed nets lose their wires, every net is routed globally, the
+# unchanged nets get their former guides back, and the detailed router adds
+# the missing wires. Returns the names of the changed nets.
+proc route_changed {snapshot routed label} {
+    global_connect
+    set changed {}
+    foreach net [changed_nets $snapshot] {
+        dict set changed [$net getName] 1
+    }
+    set kept {}
+    foreach net [signal_nets] {
+        if {[dict exists $routed [$net getName]] && ![dict exists $changed [$net getName]]} {
+            lappend kept $net
+        }
+    }
+    puts "$label: [dict size $changed] changed nets, [llength $kept] routed nets kept"
+    set saved [save_guides $kept]
+    destroy_changed_wires $snapshot
+    route_globally $label
+    restore_guides $saved
+    detailed_route -output_drc $::report_dir/${label}_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    return [dict keys $changed]
+}

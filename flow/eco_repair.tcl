@@ -107,6 +107,28 @@ set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report
                        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_options
 
+# The route of the changed nets breaks the antenna rule on some of them: in
+# run 41 the round's output had 106 nets over the ratio, none of them among
+# the 106 of its input, which the diodes had mended. Each pass gives the
+# new violations' pins diodes and routes those nets again.
+for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
+    set violations [antenna_violations $report_dir/eco_${round}_antennas_$pass.rpt]
+    puts "antenna pass $pass: [dict size $violations] nets over the ratio"
+    if {![dict size $violations]} {
+        break
+    }
+    set routed {}
+    foreach net [signal_nets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set routed [$net getName] 1
+        }
+    }
+    set diode_snapshot [take_snapshot]
+    add_antenna_diodes $violations
+    legalize $diode_snapshot
+    route_changed $diode_snapshot $routed eco_${round}_antennas_$pass
+}
+
 check_routed $report_dir/eco_${round}_antennas.rpt
 report_design_area
 finish_stage $::env(ECO_OUTPUT)

@@ -55,6 +55,7 @@ ECO_RULES                      = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:
 export EXTRACT_RULES_DIR       = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export EXTRACT_CUT_OHMS        = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_ANTENNA_DIODES      = 2
+export ECO_ANTENNA_ROUNDS      = 3
 export ECO_ROUTE_ALL           = 0
 # Hold uncertainty of the clk_core and clk_axi crossings in the rounds: run
 # 38's round repaired hold to +0.052 ns on its extraction, and sign-off read
