@@ -45,7 +45,11 @@ export DETAIL_ROUTE_ITERATIONS = 40
 # every other net. Larger margins did not serve: with 40% on slew and load
 # the repair crashed, and with 0.5 ns of setup margin the setup repair
 # stopped at -1.007 ns where 0.1 ns had reached -0.032 ns.
-ECO_ROUNDS                     = 2
+# One round: run 38's round reached +0.098 ns of setup and +0.052 ns of
+# hold on its own extraction, and what sign-off then read came from the
+# round's route, which a second round would only route again (runs 38 to
+# 42 ran one round, ECO_ROUNDS=1).
+ECO_ROUNDS                     = 1
 export ECO_SLEW_MARGIN         = 20
 export ECO_CAP_MARGIN          = 20
 export ECO_SETUP_MARGIN_NS     = 0.10
