@@ -599,10 +599,13 @@ foreach {iterm net_name} $held_sinks {
 }
 
 # A macro clock pin far from its driver gets a clock buffer of its own
-# beside it, on the root of its tree: the tap for the write clocks, the
-# gate for the read and line buffer clocks. The balance below pads that
-# branch like any other. Copies made after the tree (runs 14 to 19) moved
-# the SRAM arrivals by up to 0.7 ns after the balance.
+# beside that driver, on the root of its tree: the tap for the write
+# clocks, the gate for the read and line buffer clocks. The balance below
+# pads that branch like any other. Copies made after the tree (runs 14 to
+# 19) moved the SRAM arrivals by up to 0.7 ns after the balance. Placed
+# beside the pin (runs 25 to 42), the buffer left the gate to drive the
+# long wire to it: in run 42 a line buffer gate (sdlclkp_4) drove 914 um,
+# and its own SRAM pin beside it saw 1.023 ns of slew at ss.
 set macro_buffers 0
 set macro_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER_CELL)]
 foreach macro [$block getInsts] {
@@ -632,7 +635,7 @@ foreach macro [$block getInsts] {
         }
         set name clock_macro_[incr macro_buffers]
         set buffer [odb::dbInst_create $block $macro_master $name]
-        $buffer setLocation $pin_x $pin_y
+        $buffer setLocation $driver_x $driver_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $root
         set output [odb::dbNet_create $block ${name}_out]

@@ -390,7 +390,11 @@ proc cell_slack {name} {
 # against 27% on average), so cells of an overfull window move to the
 # nearest window of the box that stays 5 points below the target, and the
 # legalizer places them there. Clock cells, fixed cells and cells on paths
-# with less than the given setup slack stay.
+# with less than the given setup slack stay. Flops and latches stay too:
+# the step runs after the tree is built, and in run 35 it took flops of
+# one leaf up to 270 um from their clock buffer (u_desc.entries[7][7]_reg
+# from (330, 671) to (152, 864) um), which left that leaf 1,008 um of wire
+# and 301 ps of clock slew at tt in run 42.
 proc region_room {region_name window_um target slack_floor} {
     set block  [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -450,7 +454,7 @@ proc region_room {region_name window_um target slack_floor} {
             if {[dict get $load $key] <= $target * $window_area} break
             set master [$inst getMaster]
             if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
-                || [regexp {clkbuf|clkinv|sdlclkp|dlclkp|tapvpwrvgnd|diode|conb} [$master getName]]
+                || [regexp {clkbuf|clkinv|sdlclkp|dlclkp|tapvpwrvgnd|diode|conb|__(s?e?df|dlx|dlr)} [$master getName]]
                 || [string match clock_* [$inst getName]]} {
                 continue
             }
