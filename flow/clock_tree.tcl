@@ -598,14 +598,15 @@ foreach {iterm net_name} $held_sinks {
     puts "clock trunk: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 
-# A macro clock pin far from its driver gets a clock buffer of its own
-# beside that driver, on the root of its tree: the tap for the write
-# clocks, the gate for the read and line buffer clocks. The balance below
-# pads that branch like any other. Copies made after the tree (runs 14 to
-# 19) moved the SRAM arrivals by up to 0.7 ns after the balance. Placed
-# beside the pin (runs 25 to 42), the buffer left the gate to drive the
-# long wire to it: in run 42 a line buffer gate (sdlclkp_4) drove 914 um,
-# and its own SRAM pin beside it saw 1.023 ns of slew at ss.
+# A macro clock pin far from its driver gets a clock buffer of its own on
+# the root of its tree: the tap for the write clocks, the gate for the
+# read and line buffer clocks. The balance below pads that branch like any
+# other. Copies made after the tree (runs 14 to 19) moved the SRAM
+# arrivals by up to 0.7 ns after the balance. The buffer stands beside the
+# pin on a tap, a clkbuf_16 that drives the wire to it, and beside the
+# gate on a gate: beside the pin (runs 25 to 42), it left the gate to
+# drive the long wire, and in run 42 a line buffer gate (sdlclkp_4) drove
+# 914 um, its own SRAM pin beside it at 1.023 ns of slew at ss.
 set macro_buffers 0
 set macro_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER_CELL)]
 foreach macro [$block getInsts] {
@@ -635,7 +636,14 @@ foreach macro [$block getInsts] {
         }
         set name clock_macro_[incr macro_buffers]
         set buffer [odb::dbInst_create $block $macro_master $name]
-        $buffer setLocation $driver_x $driver_y
+        set root_driver [[$root getFirstOutput] getInst]
+        if {[string match $::env(CLOCK_GATE_CELLS) [[$root_driver getMaster] getName]]} {
+            lassign [$root_driver getLocation] buffer_x buffer_y
+        } else {
+            set buffer_x $pin_x
+            set buffer_y $pin_y
+        }
+        $buffer setLocation $buffer_x $buffer_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $root
         set output [odb::dbNet_create $block ${name}_out]
