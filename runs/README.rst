@@ -63,13 +63,20 @@ runs 2, 3 and 6 and after repair for run 5.
    29   2fa1b20     make ci from a clean clone                global place
    30   357a36e     walker change; route keeps 30/25/10/5%    global route   -3.28     -6.36     -0.57      0
    32   357a36e     AXI tap per group; met3, met4 kept whole  detail route   -0.08     -0.14     0.05       0         253
-   33   357a36e     run 32 with a room step after route repair global route  -8.14               -0.08      0
+   33   357a36e     run 32, room step after route repair      global route   -8.14               -0.08      0
    35   357a36e     run 32 at placement density 35%           sign-off       -20.043   -1370     -0.035     0         
    36   357a36e     make ci from a clean clone                global place
    37   357a36e     make ci from a clean clone                global place
    38   357a36e     run 35's route, ECO round without room    sign-off       -0.836    -8.832    -0.034     0         0
-   39   357a36e     run 38 with every net routed again        (running)
+   39   357a36e     run 38 with every net routed again        stopped
    40   357a36e     make ci from a clean clone                global place
+   41   357a36e     run 38's round, no adjustment, hold 0.15  sign-off       -4.255    -14.26    0.064      0         0
+   42   357a36e     run 41 with wires detached for global rt  sign-off       -0.309    -2.436    0.063      0         0
+   43   357a36e     run 35's tree stage, room step at 40%     clock tree     stopped
+   44   357a36e     a second ECO round on run 42's            (running)
+   45   357a36e     run 35 from the tree, flops stay, gates   (running)
+   46   357a36e     make signoff from a clean clone           (running)
+   47   357a36e     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -199,12 +206,33 @@ signoff`` on run 35's route at commit 7381b35, room step off, 14 threads
 (section 3.9); its DRC column is the ECO round's detailed route. Run 39
 repeats run 38's ECO round with ``ECO_ROUTE_ALL=1`` (every net routed again
 after the round) on 6 threads, to test whether the detours of section 3.9
-come from the route of the changed nets beside kept wires; it was in
-detailed routing (38,144 violations after the first iteration) when this
-table was last written. Run 40 is ``make ci`` from a clean clone of commit
+come from the route of the changed nets beside kept wires; it was stopped
+by the end of a session in detailed routing (6,859 violations after the
+fourth iteration), and runs 41 and 42 took up the question. Run 40 is ``make ci`` from a clean clone of commit
 8783c2b with an empty home folder; it passed in 13 minutes. Runs 36 and
 37 are ``make ci`` from clean clones of commits 0c0012d and e4abfd6 with an
 empty home folder; both passed, in 13 and 10 minutes.
+
+Runs 41 to 45 ran in checked-out copies of their commits (``burn_down.rst``,
+sections 3.10 and 3.11). Run 41 repeats run 38's ECO round (run 35's route
+and run 38's extraction) at commit 8bf4add, which routes the changed nets
+with no layer adjustment and gives the clk_core and clk_axi crossings 0.15
+ns of hold uncertainty in the rounds; its ``make signoff`` on 14 threads was
+stopped in the skew check after the sign-off command's run. Run 42 repeats
+it at commit d20ebf0, with every wire detached from its net for the
+round's global route, on 12 threads, and its final database went through
+the sign-off command and the project's checks (not the tracking revision).
+Its hold column is the sign-off command's. Run 43 ran run 35's tree stage
+with the room step at 40% (``ROOM_DENSITY=0.40``) and was stopped after
+the stage. Run 44 is a second ECO round on run 42's first, at commit
+54d3521 (antenna passes after the round's route), on 6 threads. Run 45
+runs run 35's scan-stitched database from the tree stage at commit 6bc2a77
+(the room step leaves flops and latches in place; a far SRAM clock pin's
+buffer stands beside its gate) on 6 threads. Run 46 is ``make signoff``
+from a clean clone of commit 54d3521 with an empty home folder, every stage
+from synthesis on, on the flow's 8 threads. Run 47 is ``make ci`` from a
+clean clone of commit 54d3521 with an empty home folder; it passed in 14
+minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

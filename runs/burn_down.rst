@@ -545,6 +545,95 @@ with none. The setup miss is the AXI read path of review row R4-9: its
 margin at the tree stage was +0.083 ns in run 25, and the table's read
 selection sits 3.5 mm east of the AXI pins.
 
+3.10 Runs 41 and 42: the ECO Round's Global Route Beside Kept Wires
+-------------------------------------------------------------------
+
+The global router counts the wires of routed nets as obstructions and
+routes only the nets that have none. Read on run 35's routed database with
+every wire in place, ``global_route`` (the route stage's settings) routed
+no net and gave met1 618,840 tracks' worth of resource; with every wire
+destroyed first it routed 40,000 nets with no overflow on 825,693. Run
+38's round routed its 2,287 changed nets so: round the kept wires and with
+the route stage's adjustments on top of them, it reported congestion at
+567 places, 502 of them in the descriptor box and 59 in the style table's,
+and the changed nets' guides detoured (config_style_color[398]'s spanned
+3,319 to 3,836 um in x and 607 to 1,263 um in y, for pins within 50 um).
+
+Run 41 (commit 8bf4add, on run 35's route and run 38's extraction) routed
+the changed nets with no adjustment, and gave the crossings between
+clk_core and clk_axi a hold uncertainty of 0.15 ns in the round (run 38's
+round had read +0.052 ns of hold after its repair where sign-off read
+-0.034 ns at ff on one such crossing, whose clock paths share no cell).
+Its global route reported 6 congested places, all in the descriptor box,
+and its detailed route converged (24,366 violations after the first
+iteration, none after the thirteenth; 3.49 m of wire against run 38's
+3.59 m). Still, 96 nets came out more than twice their pin box plus
+200 um long (163 in run 38), the style table's outputs first
+(style_color[55] from 100 to 2,555 um, its guides reaching 3,347 um in x
+and 48 um in y), round gcells whose tracks the kept wires' short pieces
+fill in the router's count. Sign-off (stopped in the skew check after the
+command's run) read SIGNOFF OPEN, 24 passed: hold passed at every corner,
+and setup (-4.255 ns at ss, u_control.strobe_pending_reg to
+u_control.style_color[242]_reg/D), slew (1,253 pins over 0.5 ns at ss,
+worst 7.281 ns), load (17 pins), clock slew (306.66 ps at tt) and antenna
+(106 nets, none of them among the 106 of the round's input) were open.
+
+Run 42 (commit d20ebf0) detaches every wire from its net for the round's
+global route and attaches it again afterwards (``route_globally``,
+``flow/route_common.tcl``), so the changed nets get their guides from a
+route of every net with the route stage's settings, as the route stage
+itself makes them, and the kept nets keep their wires and former guides.
+Its global route reported no congestion. The detailed route took longer
+than run 41's, since the changed nets now take their short paths through
+the descriptor box's dense spot: 27,177 violations after the first
+iteration, 85 after the sixteenth, none after the twenty-eighth, and the
+round took 5,349 s on 12 threads (run 38's 782 s), most of the last
+iterations on one worker in the descriptor box. No net came out more than
+twice its pin box plus 200 um long but two trunk nets that the round did
+not touch (clock_core_tap_2_out, 2,355 um before and after), and the
+wire came to 3.34 m (run 41 3.49 m, run 38 3.59 m). The round's output had
+89 nets over the antenna ratio; commit 5d4e5b2 adds up to three antenna
+passes after the round's route (diodes beside the new violations' pins and
+a route of those nets), which run 42 ran without.
+
+.. table:: Run 42's sign-off, the checks that did not pass
+
+   ============  ======  ===============================================================
+   Check         Result  Figures
+   ============  ======  ===============================================================
+   slack         OPEN    setup -0.309 ns at ss on 18 of 13,057 endpoints (TNS -2.436
+                         ns), worst s_axi_araddr[2] to u_axi.s_axi_rdata[30]_reg/D;
+                         hold met at every corner (+0.063 ns)
+   electrical    FAIL    106 pins over 0.5 ns at ss, 2 at tt (worst 1.023 ns on
+                         u_lines.g_bank[1].u_bank.u_sram/clk1); no load miss, so the
+                         pending row for loads failed the check (the row is gone)
+   clocks        OPEN    151 of 6,300 clock pins over 150 ps at tt (worst 301.05 ps,
+                         u_desc.entries[7][7]_reg/CLK)
+   antenna       OPEN    89 nets over the ratio (worst 774.50 against 400)
+   record        FAIL    setup and wire length differ from run 38's record (the run
+                         did not record)
+   ============  ======  ===============================================================
+
+Placement, routing, DRC, LVS, IR drop, power (122.19 mW), equivalence,
+gate-level simulation, crossings, bench, coverage, mutants and the rest
+passed: SIGNOFF FAIL, 24 passed. The project's skew check read clk_core
+0.983 ns at ss (earliest u_lines.g_bank[1].u_bank.u_sram/clk1, latest
+u_desc.entries[219][6]_reg/CLK) and passed at tt and ff; AXI 0.501 ns and
+pixel 0.054 ns at ss. The floorplan check read 77.9% at (233, 723) um, as
+in run 38. The electrical and clock misses no longer come from the round's
+route. Of the 106 slew misses at ss, the clock ones sit on the line buffer
+gates' nets: each far SRAM clock pin's buffer stood beside that pin, so a
+gate (sdlclkp_4) drove 914 um of wire to it, and its own SRAM pin beside it
+saw 1.023 ns. The clock slew misses sit on leaves in the descriptor box
+whose flops the tree stage's room step had moved after the tree was built:
+clknet_leaf_89_clock_core_registers_0_out's flops lay within 30 um of each
+other before the step and up to 270 um apart after it
+(u_desc.entries[7][7]_reg from (330, 671) to (152, 864) um), a leaf of
+1,008 um. The setup miss is review row R4-9's AXI read path: the round
+repaired it to +0.098 ns on its input's extraction, with placement
+estimates for the nets that it changed, and lost 0.4 ns once those were
+routed.
+
 4 Clock Trees
 =============
 
