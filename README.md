@@ -9,43 +9,47 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 4:2:2 fill for the mixer. The block is hardened flat as `txc` in sky130
 (sky130_fd_sc_hd) at 82.5 MHz, and the chip carries two copies of it.
 
-![Final txc layout](runs/txc_place.png)
+![Final txc layout](runs/txc_r42_final.png)
 
-The picture shows the final layout of run 19 without fill, taps or wires
-(5.0 by 1.28 mm): glyph banks in two rows of three, line buffers in two rows
-of two, the register file at the west end, the walker and fetch region along
-the glyph cache channel and the keyer, FIFO and pixel side at the east end.
-The regions are outlined in orange. The present floorplan differs from it
-(rows beside every macro, the descriptor list in the west zone); no run of
-it has reached a final layout yet.
+The picture shows run 42's final layout without fill, taps or wires (5.0 by
+1.28 mm): glyph banks in two rows of three, line buffers in two rows of
+two, the register file's band at the west end beside the descriptor list's
+box, the walker and fetch region along the glyph cache channel, the style
+color table's box at the east end of the line store's channel, and the
+keyer, FIFO and pixel side at the east end. The regions are outlined in
+orange, the soft blockages at the channel mouths in red and the macros' met3 pins in green.
 
 ## Status
 
-The block is **not signed off**. Run 38 (RTL 357a36e, `make signoff` at
-commit 7381b35 on run 35's detailed route) is the first sign-off run of the
-present floorplan; the sign-off command's checks that did not pass are
-slack (setup -0.836 ns at ss on 29 endpoints of the AXI read path through
-the style table, hold -0.034 ns at ff on 5), electrical (1,886 slew and 10
-load misses at ss), clocks (159 clock pins over 150 ps at tt) and antenna
-(148 nets), and of the project's checks the floorplan check (the descriptor
-box's densest window 77.9%) and the scan check (fixed since, commit
-9fc1159). The command's verdict is SIGNOFF FAIL (24 passed; failed: slack;
-open: antenna, clocks, electrical), recorded in `runs/signoff.csv`. DRC
+The block is **not signed off**. The latest sign-off run of the present
+flow is run 42 (RTL 357a36e, the ECO round of commit d20ebf0 on run 35's
+detailed route, then the sign-off command and the project's checks). The
+sign-off command's checks that did not pass are slack (setup -0.309 ns at
+ss on 18 endpoints of the AXI read path through the style table's read
+selection; hold met at every corner), electrical (106 slew misses at ss,
+the worst on a line buffer's SRAM clock pin; no load miss, so the pending
+row for loads failed the check and is removed), clocks (151 clock pins
+over 150 ps at tt, on descriptor leaves whose flops the tree stage's room
+step moved) and antenna (89 nets; the ECO round's antenna passes came
+after that run). The command's verdict was SIGNOFF FAIL (24 passed). DRC
 (the kit's deck, SRAMs as black boxes, density not checked), LVS, routing,
-IR drop, power, equivalence, gate-level simulation and the rest passed. The
-skew check on sign-off's parasitics failed: core 0.921 ns at ss and 0.627
-ns at tt, AXI 0.616 ns at ss, against 0.6 ns. The
-electrical, clock slew and antenna misses come from the ECO round's route of
-its changed nets beside the kept wires, which detoured them (a style table
-output from 113 to 2,309 um, a clock leaf from 490 to 2,580 um;
-`runs/burn_down.rst`, section 3.9). Run 35 is the first run of the present
-floorplan whose detailed routing converged (no violation after 25
-iterations), after the causes of sections 3.5 to 3.7: the AXI clock's
-single tap left 128 west registers on one unbuffered clone net, the core
-trunk detoured round the style table's box with met3 kept back, and at a
-density target of 40% the route stage's repair filled a 200 um square of
-the descriptor box to 84%, where run 32's routing stalled. The tracking
-revision has no signed-off base yet.
+IR drop, power (122.19 mW), equivalence, gate-level simulation and the
+rest passed. Of the project's checks, the skew check failed at ss (core
+0.983 ns against 0.6 ns; tt and ff pass) and the floorplan check failed
+(the descriptor box's densest window 77.9%). The causes and fixes are in
+`runs/burn_down.rst`, sections 3.10 and 3.11.
+
+This session's flow changes: the ECO round's global route of its changed
+nets runs with every wire detached (the global router counts kept wires as
+obstructions, so run 38's changed nets detoured: a style table output from
+113 to 2,309 um), the crossings between clk_core and clk_axi get 0.15 ns
+of hold uncertainty in the round (run 38's hold miss), the round ends with
+up to three antenna passes, one round is the default, and the tree stage's
+room step leaves flops in place while a gate's far SRAM pin gets its
+buffer beside the gate (commit 6bc2a77, run 45). Run 46, `make signoff`
+from a clean clone of commit 54d3521 (before the tree stage's change), was
+running when this was written; the tracking revision has no signed-off
+base.
 
 Closed in this revision:
 
@@ -109,9 +113,17 @@ Closed in this revision:
 - AXI clock: the west register file and the east style table each have a
   chain of the core path's stages and a tap of their own, so both get a
   tree (commit 4dfa71f).
+- ECO round routing: the changed nets get their guides from a global route
+  of every net with every wire detached (commit d20ebf0); run 42's round
+  left no net detoured (2,307 changed nets routed again, 3.34 m of wire
+  against run 38's 3.59 m), and the slew, load and setup misses of run 38
+  that came from the detours are gone (loads pass).
+- Hold: the round repairs the clk_core and clk_axi crossings with 0.15 ns
+  of uncertainty (commit 8bf4add); hold passes at every corner in runs 41
+  and 42 (+0.063 ns at sign-off).
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit 8783c2b, which holds the last flow change, passed in 13 minutes (run 40;
-  e4abfd6 in 10, run 37).
+  commit 54d3521, which holds the ECO round's changes, passed in 14 minutes
+  (run 47; 8783c2b in 13, run 40).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
@@ -122,31 +134,29 @@ Closed in this revision:
 
 Open:
 
-- The whole `signoff` run on run 19 ends **SIGNOFF OPEN**, 25 checks
-  passing and four open in `signoff/pending` (slack -0.937 ns at ss,
-  electrical 608 slew and 1 load misses, clocks 172.5 ps at tt, antenna 75
-  nets); its skew check fails at ss (1.028 ns) and its floorplan check on
-  282 cells outside their region. No run of the present flow has been
-  signed off; run 35 is the first with a detailed route.
+- Run 42's sign-off ends **SIGNOFF FAIL** (24 passed; slack, clocks and
+  antenna open in `signoff/pending`, electrical failed on the stale load
+  row, now removed); its skew check fails at ss (core 0.983 ns) and its
+  floorplan check at 77.9%. No run of the present flow has been signed off.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
-run 38 (RTL 357a36e, flow of commit 7381b35 on run 35's route) where the
-row names it and from run 19 otherwise, and bench, coverage, latency and mutants
+run 42 (RTL 357a36e, the ECO round of commit d20ebf0 on run 35's route)
+where the row names it and from run 19 otherwise, and bench, coverage, latency and mutants
 from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
 says otherwise. The runs are listed in `runs/README.rst` and described in
 `runs/closure.rst` and `runs/burn_down.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 38: -0.836 ns on 29 of 13,057 endpoints at ss (TNS -8.83 ns), worst `s_axi_araddr[3]` through the style table's read selection to `u_axi.s_axi_rdata[10]`; tt and ff met. Run 35's route stage had ended at +0.05 ns on the routes' parasitics, and its ECO round's repair at +0.098 ns on the kit's extraction. Run 19: -0.937 ns on 27 endpoints | runs 19, 35 and 38 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`), met at ss and tt; run 19: +0.053 ns | runs 19 and 38 |
-| Clock skew | 0.6 ns per domain | run 38, on sign-off's parasitics: core 0.921 / 0.627 / 0.446 ns at ss / tt / ff, over the limit at ss and tt (latest `u_desc.entries[219][6]_reg` and `u_resample.row_base[6]_reg`, whose leaf the ECO round's route stretched); AXI 0.616 / 0.337 / 0.200 ns, over at ss; pixel 0.054 / 0.033 / 0.024 ns. Run 19: core 1.028 ns at ss | `make check-skew`, runs 19 and 38 |
-| Clock slew | 150 ps | run 38: 978.2 ps at tt on 159 of 6,300 clock pins (worst `u_resample.row_base[6]_reg/CLK`, a leaf net that the ECO round's route took from 490 to 2,580 um); run 19: 172.5 ps on 7 pins; not met | sign-off `clocks`, runs 19 and 38 |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | run 38: 1,886, 696 and 358 pins over 0.5 ns at ss, tt and ff (worst 3.583 ns on `u_control.cell_408/A`, a style table output that the ECO round's route took from 113 to 2,309 um), 10 pins over their load limit at ss; run 19: 608 and 1; not met | sign-off `electrical`, runs 19 and 38 |
-| Routing | met1 to met4, no overflow, clean | run 38: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 9); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 148 nets over the antenna ratio (75 in run 19) | runs 35 and 38 |
-| Power | (workload) | 122.4 mW on the workload at tt (run 38; 120.7 mW in run 19) | sign-off `power`, run 38 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 42: -0.309 ns on 18 of 13,057 endpoints at ss (TNS -2.436 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[30]`; tt and ff met. The ECO round's repair had reached +0.098 ns on its input's extraction. Run 38: -0.836 ns; run 19: -0.937 ns | runs 19, 38 and 42 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 42: met at every corner (+0.063 ns); run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`) | runs 38 and 42 |
+| Clock skew | 0.6 ns per domain | run 42, on sign-off's parasitics: core 0.983 ns at ss (earliest `u_lines.g_bank[1].u_bank.u_sram/clk1`, latest `u_desc.entries[219][6]_reg`, a flop that the tree stage's room step moved), met at tt and ff; AXI 0.501 ns and pixel 0.054 ns at ss. Run 38: core 0.921 ns at ss, 0.627 ns at tt; run 19: 1.028 ns at ss | `make check-skew`, runs 19, 38 and 42 |
+| Clock slew | 150 ps | run 42: 301.05 ps at tt on 151 of 6,300 clock pins (worst `u_desc.entries[7][7]_reg/CLK`, on a leaf whose flops the tree stage's room step spread over 270 by 380 um); run 38: 978.2 ps on 159 pins; run 19: 172.5 ps on 7; not met | sign-off `clocks`, runs 19, 38 and 42 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | run 42: 106 pins over 0.5 ns at ss and 2 at tt (worst 1.023 ns on the line buffer SRAM pin `u_lines.g_bank[1].u_bank.u_sram/clk1`, whose gate drove 914 um to the buffer of the SRAM's far clock pin), no pin over its load limit; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38 and 42 |
+| Routing | met1 to met4, no overflow, clean | run 42: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 28); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 89 nets over the antenna ratio (148 in run 38) | runs 35 and 42 |
+| Power | (workload) | 122.2 mW on the workload at tt (run 42; 122.4 mW in run 38, 120.7 mW in run 19) | sign-off `power`, run 42 |
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
@@ -156,12 +166,12 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | 99.58% of lines, 96.76% of branches at commit d21f9f4; tracking revision 99.6% and 96.8% (commit 2310263) | `make coverage`, `make eco-coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit d21f9f4 (survivor `u_align.read_first`) | `make mutants` |
-| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 38's final layout: densest window 77.9% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 38 |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 42's final layout: densest window 77.9% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 42 |
 
 ## Open items
 
 - The block is not signed off: antenna, electrical, slack and clocks stay
-  open in `signoff/pending` with run 19's figures and causes. DRC passed
+  open in `signoff/pending` with run 42's figures and causes. DRC passed
   with the SRAMs as black boxes and without the density rules, which the
   command did not check.
 - The write hold compares the walker's read row and tiles before each
@@ -172,8 +182,9 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   (`FANOUT_TREES=0`): on run 22b they made the stage's setup repair stall
   for over 14 minutes on the resets' recovery paths. The scan enable and
   resets stay design repair's chains.
-- `make signoff` from a clean clone ran last at commit 46bd488 (run 17). No
-  clean-clone run of the present commit has been made.
+- `make signoff` from a clean clone of the present flow: run 46 (commit
+  54d3521) was running when this was written; the last one to finish was
+  run 17 (commit 46bd488).
 - The tracking revision's layout ECO stage (`make eco-layout`,
   `flow/eco_tracking.*`) has run only on copies of run 19's final
   database. With the scripts of commit eb4d41f it added 164 cells, over the
@@ -187,21 +198,29 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   about 88 cells where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
-- The ECO rounds' incremental mode (`ECO_ROUTE_ALL=0`, only the changed
-  nets routed again) detoured on run 19's congested route (T3). On run 35
-  the round's repair and room step changed 3,394 nets, whose wires (2,837
-  nets) were routed again beside 37,161 kept ones; that route began at
-  30,830 violations.
-- The ECO round's room step moves cells after the round's last repair and
-  before its route, with setup slack of 0.5 ns or more (run 35: 258 cells
-  in the descriptor box). The same step after the route stage's repair
-  (run 33) took setup from +0.11 to -6.29 ns, so the figures after the
-  step are read only from a later extraction.
+- The ECO round's detailed route of its changed nets through the
+  descriptor box's dense spot is slow: run 42's took 28 iterations and most
+  of 89 minutes, the last ones on one worker there.
+- The ECO round repairs setup with placement estimates on the nets that it
+  changes, and the AXI read path lost 0.4 ns once those were routed (run
+  42: +0.098 ns in the round, -0.309 ns at sign-off). Run 44 is a second
+  round on run 42's.
+- The ECO round's room step is off (`ECO_ROOM=0`): it moved cells after
+  the round's last repair (run 35: 258 cells in the descriptor box, -20 ns).
 - The descriptor box keeps a dense spot where the placer packs the list's
   cells to the density target and the route stage's repair adds about 17
   points: 13 windows of 50 um over 60% after run 35's route stage (the
-  densest 77%). The floorplan check holds the walker and fetch region's
-  densest window under 60% on the final layout.
+  densest 77%). Design repair buffers the list's write enables there (each
+  drives the 8 bit muxes of one entry, spread over the bit columns up to
+  500 um apart; 58 repair buffers in one 50 um window of run 35's
+  placement, 30 of them buf_16). The floorplan check holds the walker and
+  fetch region's densest window under 60% on the final layout; four
+  attempts have not met it (the room step at the tree stage, run 35's
+  density target of 35%, the room step after the route stage's repair and
+  in the ECO round, both reverted for their timing, and a tree-stage room
+  target of 40%, run 43, which left 94.7%). The placer takes no padding
+  per instance (a trial on run 35's scan database with two sites on each
+  side of the 7,857 list cells left its movable area at 111,856.8 um2).
 - Mutant survivor: an aligner flag without reset (`u_align.read_first`),
   which no output can show in functional operation (TXC Verification Plan,
   section 5.2).
