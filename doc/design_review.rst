@@ -307,7 +307,7 @@ that covers it.
      - The register file's paths that the specification times in one clk_axi cycle from the port, with the table about 3.5 mm east of the AXI pins. A write takes its bytes at the accept edge, from s_axi_awaddr, s_axi_wdata and s_axi_wstrb to the table's flops. A read returns the register's value at its accept edge, from s_axi_araddr through the table's read selection back to the s_axi_rdata flops in the west zone (section 8.1 of the TXC Interface Specification). Both start from the 50% input budget.
      - low (margin)
      - No miss, but most of the margin is gone. On the tree stage's database with placement estimates at ss, the read path (s_axi_araddr[2] to s_axi_rdata[28]) has +0.083 ns of setup slack in run 25, where it is the block's worst path, against +3.632 ns in run 22b with the table beside the pins. The write path has +0.527 ns against +3.902 ns. On run 25's route stage database with global routing estimates they are +0.849 ns and +0.256 ns. Sign-off on extracted parasitics has not run on this floorplan. Placing the s_axi_rdata flops beside the table would take the return crossing off the read path and give it to the output budget. The write path's crossing follows from the table's place.
-     - Timing of runs 22b and 25 measured on their tree stage databases and on run 25's route stage database. No sign-off run yet.
+     - Timing of runs 22b and 25 measured on their tree stage databases and on run 25's route stage database. Sign-off: -0.836 ns at ss in run 38 and -0.309 ns on 18 endpoints in run 42 (s_axi_araddr[2] to s_axi_rdata[30]), the block's only setup misses there, after the ECO round had reached +0.098 ns before routing its changed nets.
    * - R4-10
      - The write strips blocked from design repair to the route stage, and whether a write pin's net can be left without room for its repeaters.
      - none
@@ -322,7 +322,7 @@ that covers it.
      - No spread before the clock tree (CLOCK_SPREAD=0), with the room step after the tree's repair.
      - medium
      - In run 25 the legalized placement reaches the tree stage with a 98.1% window in the descriptor box, and the room step then moves 768 descriptor cells after the stage's last slew repair (777 cells move over 100 um in the stage, up to 691 um). Half-perimeter wire length rises from 2,686,550 to 3,123,245 um, and the stage's database has 4,549 pins over the 0.50 ns limit (853 at detailed placement), up to 3.58 ns at u_desc.advances[220]_reg/D, 676 um from its driver. The stage's closing timing is taken on those slews. The route stage's repair then adds 2,654 repeaters (run 25's record), 4,495 cells that belong to no region stand in the descriptor box, and the floorplan check fails on the route stage's database with a 74.8% window. The tree stage needs a slew and load repair after its room step. How much the route stage's repair then packs into run 28's sparser box is open, since run 28 has not yet reached the tree stage. The spread cannot simply return either, because at that stage the write strips' 151,111 um2 of hard blockage and the gap mouths' 28,937 um2 exceed the register box (58,611 um2) and the table box (101,627 um2), which the floorplan's rule for the placer rejects. Open.
-     - Run 25's scan stitch, tree and global route databases and tree stage log, and the floorplan check on its detailed placement (98.1%), tree (57.3%) and global route (74.8%) databases
+     - Run 25's scan stitch, tree and global route databases and tree stage log, and the floorplan check on its detailed placement (98.1%), tree (57.3%) and global route (74.8%) databases. Run 42's sign-off: the step had taken flops of descriptor leaves up to 270 um from their clock buffers (u_desc.entries[7][7]_reg from (330, 671) to (152, 864) um in run 35), the source of 151 clock slew misses at tt and of the core skew's latest sink (0.983 ns at ss). Commit f911d3a leaves flops and latches in place (run 45).
 
 3 Deviations
 ============
