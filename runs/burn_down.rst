@@ -634,6 +634,44 @@ repaired it to +0.098 ns on its input's extraction, with placement
 estimates for the nets that it changed, and lost 0.4 ns once those were
 routed.
 
+3.11 Runs 43 to 46: Room, a Second Round and the Tree Stage's Flops
+-------------------------------------------------------------------
+
+The descriptor box's dense spot starts at design repair. In run 35's
+global placement the 100 um square at (200, 700) um held 34% cells, the
+density target; design repair's buffers took one 50 um window at
+(289, 671) um to 97.8% at detailed placement (58 repair buffers there, 30
+of them buf_16, on the list's write enables: each enable drives the 8 bit
+muxes of one entry, which the placer spreads over the bit columns up to
+500 um apart). The tree stage's room step brought the box to 57.5%, and
+the route stage's repair took it to 74.6% at (233, 723) um. Run 43 ran run
+35's tree stage with the room step at 40% (``ROOM_DENSITY=0.40``): it moved
+714 cells in the descriptor box and left a window of 94.7% at (345, 723)
+um, 34 of its buf_16 repeaters and 46 load repeaters in all, and was
+stopped. The global placer takes no padding per instance either: with two
+sites on each side of the 7,857 list cells (``set_placement_padding
+-instances``), its movable area in the descriptor box stayed at
+111,856.8 um2. The floorplan check's window stays open.
+
+Run 44 runs a second ECO round on run 42's first at commit 54d3521: its
+repair changed 786 nets and routed 610 of them again, and its detailed
+route went through the same dense spot (12,556 violations after the first
+iteration).
+
+Run 45 runs run 35's scan-stitched database from the tree stage at commit
+6bc2a77: the room step leaves flops and latches in place (it moved 351
+other cells in the descriptor box, densest window 57.2% after the stage),
+and the buffer of a far SRAM clock pin whose root is a gate stands beside
+the gate. Its route stage ended at +0.04 ns of setup and +0.05 ns of hold
+on the routes' parasitics.
+
+Run 46 is ``make signoff`` from a clean clone of commit 54d3521. Its
+netlist and its placement, tree and detailed route databases are
+byte-for-byte run 35's, and its ECO round
+changed the same 2,886 nets as run 42's and began its detailed route with
+the same counts (27,177, 10,321 and 8,661 violations after the first three
+iterations, on 8 threads where run 42 had 12).
+
 4 Clock Trees
 =============
 
