@@ -74,7 +74,7 @@ runs 2, 3 and 6 and after repair for run 5.
    42   357a36e     run 41 with wires detached for global rt  sign-off       -0.309    -2.436    0.063      0         0
    43   357a36e     run 35's tree stage, room step at 40%     clock tree     stopped
    44   357a36e     a second ECO round on run 42's            (running)
-   45   357a36e     run 35 from the tree, flops stay, gates   (running)
+   45   357a36e     run 35 from the tree, flops stay, gates   ECO round      +0.04               +0.05      0         0
    46   357a36e     make signoff from a clean clone           (running)
    47   357a36e     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
@@ -228,7 +228,9 @@ the stage. Run 44 is a second ECO round on run 42's first, at commit
 54d3521 (antenna passes after the round's route), on 6 threads. Run 45
 runs run 35's scan-stitched database from the tree stage at commit 6bc2a77
 (the room step leaves flops and latches in place; a far SRAM clock pin's
-buffer stands beside its gate) on 6 threads. Run 46 is ``make signoff``
+buffer stands beside its gate) on 6 threads; its slack and hold are the
+route stage's on the routes' parasitics, and its ECO round stopped in
+detailed routing (DRT-1231). Run 46 is ``make signoff``
 from a clean clone of commit 54d3521 with an empty home folder, every stage
 from synthesis on, on the flow's 8 threads. Run 47 is ``make ci`` from a
 clean clone of commit 54d3521 with an empty home folder; it passed in 14

@@ -663,7 +663,32 @@ Run 45 runs run 35's scan-stitched database from the tree stage at commit
 other cells in the descriptor box, densest window 57.2% after the stage),
 and the buffer of a far SRAM clock pin whose root is a gate stands beside
 the gate. Its route stage ended at +0.04 ns of setup and +0.05 ns of hold
-on the routes' parasitics.
+on the routes' parasitics, and its detailed routing reached no violation
+after 17 iterations (32,781 after the first). Read on the extraction of
+each route stage's detailed route with the kit's rules (the ECO round's
+extraction, not sign-off's), against run 35's:
+
+.. table:: The tree stage's change on the routed databases of runs 35 and 45
+
+   ==========================================  ===============  ===============
+   Figure                                      Run 35           Run 45
+   ==========================================  ===============  ===============
+   clock pins over 150 ps at tt                145              62
+   worst clock pin slew at tt                  434.7 ps         408.1 ps
+   SRAM clock pins over 0.5 ns at tt           2 (679.4 ps)     none (457.9 ps)
+   clk_core skew at ss (ns)                    0.949            0.805
+   clk_core skew at tt / ff (ns)               0.572 / 0.383    0.504 / 0.341
+   clk_axi skew at ss (ns)                     0.475            0.501
+   ==========================================  ===============  ===============
+
+The worst clock pin in both is the resampler's stage gate input
+(u_resample.u_stage_gate.u_gate/CLK), and the latest core sinks are still
+descriptor flops (u_desc.entries[136][7]_reg/CLK in run 45), with a line
+buffer's SRAM clock pin the earliest. Run 45's ECO round stopped three
+minutes into its detailed route with DRT-1231 on three RESET_B pins that
+it had not changed (u_desc.advances[187]_reg, u_axi.style_color[135]_reg,
+u_control.style_color[472]_reg: no access point), so the run has no final
+database and no sign-off figures.
 
 Run 46 is ``make signoff`` from a clean clone of commit 54d3521. Its
 netlist and its placement, tree and detailed route databases are
