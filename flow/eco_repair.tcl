@@ -101,6 +101,30 @@ if {$::env(ECO_ROUTE_ALL)} {
 } else {
     destroy_changed_wires $snapshot
 }
+# The pins that a former try of this round's detailed route found without
+# an access point (DRT-1231) lose their nets' wires too (flow/route.mk)
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+    set stream [open $::env(ECO_ACCESS_PINS)]
+    set count 0
+    while {[gets $stream pin_name] >= 0} {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "instance of a pin without an access point not found: $pin_name"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "pin without an access point not found: $pin_name"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    close $stream
+    puts "wires destroyed on $count nets of pins without an access point"
+}
 route_globally eco_$round
 restore_guides $saved
 set route_options [list -output_drc $report_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1 \

@@ -128,8 +128,18 @@ $(BUILD_DIR)/eco_$(1)/extracted: $(2) flow/eco_extract.tcl
 	test $$$$status = 0
 	touch $$@
 
+# A round whose detailed route stops on pins without an access point
+# (DRT-1231, run 45: three RESET_B pins of flops that the round had not
+# changed) runs once more, with those pins' nets' wires destroyed as well.
 $(BUILD_DIR)/route_eco_$(1).odb: $(2) $(BUILD_DIR)/eco_$(1)/extracted flow/eco_repair.tcl $(ECO_SCRIPTS)
-	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log
+	rm -f $(BUILD_DIR)/eco_$(1)/access_pins.txt
+	ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) ECO_ACCESS_PINS=$(BUILD_DIR)/eco_$(1)/access_pins.txt \
+	    $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1).log || { \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(LOG_DIR)/eco_$(1).log | sort -u \
+	        > $(BUILD_DIR)/eco_$(1)/access_pins.txt; \
+	    test -s $(BUILD_DIR)/eco_$(1)/access_pins.txt || exit 1; \
+	    ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$$@ ECO_SPEF_DIR=$(BUILD_DIR)/eco_$(1) ECO_ACCESS_PINS=$(BUILD_DIR)/eco_$(1)/access_pins.txt \
+	        $$(TIMED) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$(LOG_DIR)/eco_$(1)_again.log; }
 endef
 
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(BUILD_DIR)/detail_route.odb,$(BUILD_DIR)/route_eco_$(shell expr $(round) - 1).odb))))
