@@ -46,10 +46,14 @@ obstructions, so run 38's changed nets detoured: a style table output from
 of hold uncertainty in the round (run 38's hold miss), the round ends with
 up to three antenna passes, one round is the default, and the tree stage's
 room step leaves flops in place while a gate's far SRAM pin gets its
-buffer beside the gate (commit 6bc2a77, run 45). Run 46, `make signoff`
-from a clean clone of commit 54d3521 (before the tree stage's change), was
-running when this was written; the tracking revision has no signed-off
-base.
+buffer beside the gate (commit 6bc2a77). On run 45's detailed route that
+tree change took the clock pins over 150 ps at tt from 145 to 62, the core
+skew at ss from 0.949 to 0.805 ns and the SRAM clock pins over 0.5 ns from
+2 to none (on the ECO round's extraction); run 45's ECO round then stopped
+on DRT-1231, and a round now runs once more with those pins' nets' wires
+destroyed (commit dbfc065). Run 46, `make signoff` from a clean clone of
+commit 54d3521 (before the tree stage's change), was running when this was
+written; the tracking revision has no signed-off base.
 
 Closed in this revision:
 
@@ -198,6 +202,8 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   about 88 cells where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
+- The ECO round's retry on DRT-1231 (commit dbfc065) was running on run
+  45 when this was written; no round has passed through it yet.
 - The ECO round's detailed route of its changed nets through the
   descriptor box's dense spot is slow: run 42's took 28 iterations and most
   of 89 minutes, the last ones on one worker there.
