@@ -73,7 +73,7 @@ runs 2, 3 and 6 and after repair for run 5.
    41   357a36e     run 38's round, no adjustment, hold 0.15  sign-off       -4.255    -14.26    0.064      0         0
    42   357a36e     run 41 with wires detached for global rt  sign-off       -0.309    -2.436    0.063      0         0
    43   357a36e     run 35's tree stage, room step at 40%     clock tree     stopped
-   44   357a36e     a second ECO round on run 42's            (running)
+   44   357a36e     a second ECO round on run 42's            ECO round                                               2
    45   357a36e     run 35 from the tree, flops stay, gates   ECO round      +0.04               +0.05      0         0
    46   357a36e     make signoff from a clean clone           (running)
    47   357a36e     make ci from a clean clone                global place
@@ -225,7 +225,8 @@ the sign-off command and the project's checks (not the tracking revision).
 Its hold column is the sign-off command's. Run 43 ran run 35's tree stage
 with the room step at 40% (``ROOM_DENSITY=0.40``) and was stopped after
 the stage. Run 44 is a second ECO round on run 42's first, at commit
-54d3521 (antenna passes after the round's route), on 6 threads. Run 45
+54d3521 (antenna passes after the round's route), on 6 threads; its DRC
+column is the violations left after its detailed route's 40 iterations. Run 45
 runs run 35's scan-stitched database from the tree stage at commit 6bc2a77
 (the room step leaves flops and latches in place; a far SRAM clock pin's
 buffer stands beside its gate) on 6 threads; its slack and hold are the

@@ -655,8 +655,12 @@ sites on each side of the 7,857 list cells (``set_placement_padding
 
 Run 44 runs a second ECO round on run 42's first at commit 54d3521: its
 repair changed 786 nets and routed 610 of them again, and its detailed
-route went through the same dense spot (12,556 violations after the first
-iteration).
+route went through the same dense spot: 12,556 violations after the first
+iteration, 56 after the twenty-seventh, and 2 left when it stopped at the
+fortieth, after 2 h 20 min on 6 threads (at low priority beside run 46).
+Its first antenna pass then gave 42 nets diodes and routed them again. A
+second round is not the way to the AXI read path's last 0.3 ns while the
+dense spot stays.
 
 Run 45 runs run 35's scan-stitched database from the tree stage at commit
 6bc2a77: the room step leaves flops and latches in place (it moved 351

@@ -209,8 +209,9 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   of 89 minutes, the last ones on one worker there.
 - The ECO round repairs setup with placement estimates on the nets that it
   changes, and the AXI read path lost 0.4 ns once those were routed (run
-  42: +0.098 ns in the round, -0.309 ns at sign-off). Run 44 is a second
-  round on run 42's.
+  42: +0.098 ns in the round, -0.309 ns at sign-off). A second round on
+  run 42's (run 44) spent 2 h 20 min in detailed routing through the
+  descriptor box's dense spot and left 2 violations after 40 iterations.
 - The ECO round's room step is off (`ECO_ROOM=0`): it moved cells after
   the round's last repair (run 35: 258 cells in the descriptor box, -20 ns).
 - The descriptor box keeps a dense spot where the placer packs the list's
