@@ -226,7 +226,8 @@ Its hold column is the sign-off command's. Run 43 ran run 35's tree stage
 with the room step at 40% (``ROOM_DENSITY=0.40``) and was stopped after
 the stage. Run 44 is a second ECO round on run 42's first, at commit
 54d3521 (antenna passes after the round's route), on 6 threads; its DRC
-column is the violations left after its detailed route's 40 iterations. Run 45
+column is the violations left after its detailed route's 40 iterations,
+and it was stopped in its first antenna pass. Run 45
 runs run 35's scan-stitched database from the tree stage at commit 6bc2a77
 (the room step leaves flops and latches in place; a far SRAM clock pin's
 buffer stands beside its gate) on 6 threads; its slack and hold are the

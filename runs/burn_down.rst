@@ -658,7 +658,8 @@ repair changed 786 nets and routed 610 of them again, and its detailed
 route went through the same dense spot: 12,556 violations after the first
 iteration, 56 after the twenty-seventh, and 2 left when it stopped at the
 fortieth, after 2 h 20 min on 6 threads (at low priority beside run 46).
-Its first antenna pass then gave 42 nets diodes and routed them again. A
+Its first antenna pass then gave 42 nets diodes and was stopped in its
+route (144 violations), to leave the machine to runs 45 and 46. A
 second round is not the way to the AXI read path's last 0.3 ns while the
 dense spot stays.
 
