@@ -700,7 +700,16 @@ netlist and its placement, tree and detailed route databases are
 byte-for-byte run 35's, and its ECO round
 changed the same 2,886 nets as run 42's and began its detailed route with
 the same counts (27,177, 10,321 and 8,661 violations after the first three
-iterations, on 8 threads where run 42 had 12).
+iterations, on 8 threads where run 42 had 12), and reached no violation
+as run 42's did. Its antenna passes found 89, 29 and 17 nets over the
+ratio before the first, second and third: each pass mends the nets it is
+given, and its route of them breaks the rule on others. The third pass
+was routing when this was written.
+
+Run 45's round (commit dbfc065) stopped on DRT-1231 in its first try, as
+before, and its second try, with the wires of the three pins' nets
+destroyed as well, routed to no violation after 20 iterations; its first
+antenna pass found 80 nets and was routing when this was written.
 
 4 Clock Trees
 =============

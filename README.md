@@ -51,9 +51,12 @@ tree change took the clock pins over 150 ps at tt from 145 to 62, the core
 skew at ss from 0.949 to 0.805 ns and the SRAM clock pins over 0.5 ns from
 2 to none (on the ECO round's extraction); run 45's ECO round then stopped
 on DRT-1231, and a round now runs once more with those pins' nets' wires
-destroyed (commit dbfc065). Run 46, `make signoff` from a clean clone of
-commit 54d3521 (before the tree stage's change), was running when this was
-written; the tracking revision has no signed-off base.
+destroyed (commit dbfc065), which took run 45 past it. Run 46, `make
+signoff` from a clean clone of commit 54d3521 (before the tree stage's
+change), was in its ECO round's third antenna pass when this was written;
+its netlist, placement, tree and detailed route are byte-for-byte run
+35's. The tracking revision has no signed-off base, and release 1.0 is not
+named. README figures come from commit 324afb0's records.
 
 Closed in this revision:
 
@@ -202,8 +205,12 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   about 88 cells where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
-- The ECO round's retry on DRT-1231 (commit dbfc065) was running on run
-  45 when this was written; no round has passed through it yet.
+- The ECO round's retry on DRT-1231 (commit dbfc065) took run 45's round
+  past it: the second try routed to no violation after 20 iterations. Run
+  45's antenna passes and sign-off had not ended when this was written.
+- The antenna passes converge slowly: run 46's found 89, 29 and 17 nets
+  before its three passes, since each pass's route breaks the rule on
+  other nets.
 - The ECO round's detailed route of its changed nets through the
   descriptor box's dense spot is slow: run 42's took 28 iterations and most
   of 89 minutes, the last ones on one worker there.
