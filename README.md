@@ -56,7 +56,7 @@ signoff` from a clean clone of commit 54d3521 (before the tree stage's
 change), was in its ECO round's third antenna pass when this was written;
 its netlist, placement, tree and detailed route are byte-for-byte run
 35's. The tracking revision has no signed-off base, and release 1.0 is not
-named. README figures come from commit 324afb0's records.
+named. The sign-off figures below are run 42's (flow of commit d20ebf0).
 
 Closed in this revision:
 
