@@ -75,8 +75,9 @@ runs 2, 3 and 6 and after repair for run 5.
    43   357a36e     run 35's tree stage, room step at 40%     clock tree     stopped
    44   357a36e     a second ECO round on run 42's            ECO round                                               2
    45   357a36e     run 35 from the tree, flops stay, gates   ECO round      +0.04               +0.05      0         0
-   46   357a36e     make signoff from a clean clone           (running)
+   46   357a36e     make signoff from a clean clone           sign-off       -0.317    -2.488    0.063      0         0
    47   357a36e     make ci from a clean clone                global place
+   48   357a36e     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -234,8 +235,12 @@ buffer stands beside its gate) on 6 threads; its slack and hold are the
 route stage's on the routes' parasitics, and its ECO round stopped in
 detailed routing (DRT-1231). Run 46 is ``make signoff``
 from a clean clone of commit 54d3521 with an empty home folder, every stage
-from synthesis on, on the flow's 8 threads. Run 47 is ``make ci`` from a
+from synthesis on, on the flow's 8 threads; its netlist, placement, tree
+and detailed route are byte-for-byte run 35's, and its figures are the
+recorded sign-off run's. Run 47 is ``make ci`` from a
 clean clone of commit 54d3521 with an empty home folder; it passed in 14
+minutes. Run 48 is ``make ci`` from a clean clone of commit b06acc1 with an
+empty home folder, at low priority beside runs 45 and 46; it passed in 18
 minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:

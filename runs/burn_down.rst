@@ -703,8 +703,36 @@ the same counts (27,177, 10,321 and 8,661 violations after the first three
 iterations, on 8 threads where run 42 had 12), and reached no violation
 as run 42's did. Its antenna passes found 89, 29 and 17 nets over the
 ratio before the first, second and third: each pass mends the nets it is
-given, and its route of them breaks the rule on others. The third pass
-was routing when this was written.
+given, and its route of them breaks the rule on others; 15 were left.
+
+.. table:: Run 46's sign-off (make signoff from a clean clone of 54d3521), the checks that did not pass
+
+   ============  ======  ===============================================================
+   Check         Result  Figures
+   ============  ======  ===============================================================
+   slack         OPEN    setup -0.317 ns at ss on 19 of 13,059 endpoints (TNS -2.488
+                         ns), worst s_axi_araddr[2] to u_axi.s_axi_rdata[30]_reg/D;
+                         hold met at every corner (+0.063 ns)
+   electrical    FAIL    121 pins over 0.5 ns at ss, 2 at tt (worst 1.023 ns on
+                         u_lines.g_bank[1].u_bank.u_sram/clk1); no load miss, so the
+                         commit's pending row for loads failed the check (removed
+                         since, commit dc15c63)
+   clocks        OPEN    158 of 6,300 clock pins over 150 ps at tt (worst 340.21 ps,
+                         u_resample.blend_phase[2]_reg/CLK)
+   antenna       OPEN    15 nets over the ratio (worst 771.96 against 400 on
+                         u_load.word[1], met1)
+   ============  ======  ===============================================================
+
+DRC, LVS, routing, IR drop, power (122.2 mW), equivalence, gate-level
+simulation, crossings, bench, coverage, mutants and the rest passed:
+SIGNOFF FAIL, 24 passed, recorded in ``runs/signoff.csv``. The skew check
+read clk_core 0.970 / 0.585 / 0.390 ns at ss / tt / ff (over the limit at
+ss), clk_axi 0.495 ns and clk_pix 0.054 ns at ss. The floorplan check read
+78.1% at (233, 723) um; the scan check, the latency check, the shift
+simulation and the reset check passed. Beside run 42 the antenna passes
+took the antenna nets from 89 to 15, and their routes added 15 slew misses
+at ss and 7 clock pins over 150 ps at tt. The tracking revision's layout
+ECO then started on run 46's final database.
 
 Run 45's round (commit dbfc065) stopped on DRT-1231 in its first try, as
 before, and its second try, with the wires of the three pins' nets

@@ -1,15 +1,15 @@
 name,figure,value
 txc,bench_line_cycles,1935
-txc,cell_area_um2,584566
+txc,cell_area_um2,585502
 txc,core_area_um2,6.15121e+06
 txc,die_area_um2,6.46682e+06
-txc,excepted_endpoints,3834
+txc,excepted_endpoints,3846
 txc,exceptions,18
-txc,hold_slack_ns,-0.034438
+txc,hold_slack_ns,0.063183
 txc,max_delays_ns,99.831
 txc,period_ns,12.121
-txc,power_mw,122.369
-txc,setup_slack_ns,-0.836454
+txc,power_mw,122.196
+txc,setup_slack_ns,-0.317351
 txc,synth_cells,30480
-txc,timed_endpoints,29905
-txc,wire_length_um,3.57247e+06
+txc,timed_endpoints,29911
+txc,wire_length_um,3.33909e+06

@@ -21,23 +21,25 @@ orange, the soft blockages at the channel mouths in red and the macros' met3 pin
 
 ## Status
 
-The block is **not signed off**. The latest sign-off run of the present
-flow is run 42 (RTL 357a36e, the ECO round of commit d20ebf0 on run 35's
-detailed route, then the sign-off command and the project's checks). The
-sign-off command's checks that did not pass are slack (setup -0.309 ns at
-ss on 18 endpoints of the AXI read path through the style table's read
-selection; hold met at every corner), electrical (106 slew misses at ss,
-the worst on a line buffer's SRAM clock pin; no load miss, so the pending
-row for loads failed the check and is removed), clocks (151 clock pins
-over 150 ps at tt, on descriptor leaves whose flops the tree stage's room
-step moved) and antenna (89 nets; the ECO round's antenna passes came
-after that run). The command's verdict was SIGNOFF FAIL (24 passed). DRC
-(the kit's deck, SRAMs as black boxes, density not checked), LVS, routing,
-IR drop, power (122.19 mW), equivalence, gate-level simulation and the
-rest passed. Of the project's checks, the skew check failed at ss (core
-0.983 ns against 0.6 ns; tt and ff pass) and the floorplan check failed
-(the descriptor box's densest window 77.9%). The causes and fixes are in
-`runs/burn_down.rst`, sections 3.10 and 3.11.
+The block is **not signed off**. The latest sign-off run is run 46, `make
+signoff` from a clean clone of commit 54d3521 (RTL 357a36e), every stage
+from synthesis on; its verdict is SIGNOFF FAIL (24 passed), recorded in
+`runs/signoff.csv`. The sign-off command's checks that did not pass are
+slack (setup -0.317 ns at ss on 19 endpoints of the AXI read path through
+the style table's read selection; hold met at every corner), electrical
+(121 slew misses at ss, the worst on a line buffer's SRAM clock pin; no
+load miss, so that commit's pending row for loads failed the check; the
+row is removed since), clocks (158 clock pins over 150 ps at tt, on leaves
+whose flops the tree stage's room step moved) and antenna (15 nets after
+the ECO round's three antenna passes). DRC (the kit's deck, SRAMs as black
+boxes, density not checked), LVS, routing, IR drop, power (122.2 mW),
+equivalence, gate-level simulation and the rest passed. Of the project's
+checks, the skew check failed at ss (core 0.970 ns against 0.6 ns; tt and
+ff pass) and the floorplan check failed (the descriptor box's densest
+window 78.1%); the scan, latency, shift and reset checks passed. Run 42,
+the same ECO round without the antenna passes on run 35's route, read
+nearly the same. The causes and fixes are in `runs/burn_down.rst`,
+sections 3.10 and 3.11.
 
 This session's flow changes: the ECO round's global route of its changed
 nets runs with every wire detached (the global router counts kept wires as
@@ -51,12 +53,12 @@ tree change took the clock pins over 150 ps at tt from 145 to 62, the core
 skew at ss from 0.949 to 0.805 ns and the SRAM clock pins over 0.5 ns from
 2 to none (on the ECO round's extraction); run 45's ECO round then stopped
 on DRT-1231, and a round now runs once more with those pins' nets' wires
-destroyed (commit dbfc065), which took run 45 past it. Run 46, `make
-signoff` from a clean clone of commit 54d3521 (before the tree stage's
-change), was in its ECO round's third antenna pass when this was written;
-its netlist, placement, tree and detailed route are byte-for-byte run
-35's. The tracking revision has no signed-off base, and release 1.0 is not
-named. The sign-off figures below are run 42's (flow of commit d20ebf0).
+destroyed (commit dbfc065), which took run 45 past it. Run 46 predates
+the tree stage's change; its netlist, placement, tree and detailed route
+are byte-for-byte run 35's. The tracking revision has no signed-off base
+(its layout ECO on run 46's final database was running when this was
+written), and release 1.0 is not named. The sign-off figures below are run
+46's (flow of commit 54d3521) where a row names it.
 
 Closed in this revision:
 
@@ -141,29 +143,30 @@ Closed in this revision:
 
 Open:
 
-- Run 42's sign-off ends **SIGNOFF FAIL** (24 passed; slack, clocks and
-  antenna open in `signoff/pending`, electrical failed on the stale load
-  row, now removed); its skew check fails at ss (core 0.983 ns) and its
-  floorplan check at 77.9%. No run of the present flow has been signed off.
+- Run 46's sign-off (clean clone of 54d3521) ends **SIGNOFF FAIL** (24
+  passed; slack, clocks and antenna open in `signoff/pending`, electrical
+  failed on the stale load row, removed since, and on 121 slew misses); its
+  skew check fails at ss (core 0.970 ns) and its floorplan check at 78.1%.
+  No run of the present flow has been signed off.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
-run 42 (RTL 357a36e, the ECO round of commit d20ebf0 on run 35's route)
-where the row names it and from run 19 otherwise, and bench, coverage, latency and mutants
+run 46 (RTL 357a36e, `make signoff` from a clean clone of commit 54d3521)
+or the other run that the row names, and from run 19 otherwise, and bench, coverage, latency and mutants
 from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
 says otherwise. The runs are listed in `runs/README.rst` and described in
 `runs/closure.rst` and `runs/burn_down.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 42: -0.309 ns on 18 of 13,057 endpoints at ss (TNS -2.436 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[30]`; tt and ff met. The ECO round's repair had reached +0.098 ns on its input's extraction. Run 38: -0.836 ns; run 19: -0.937 ns | runs 19, 38 and 42 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 42: met at every corner (+0.063 ns); run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`) | runs 38 and 42 |
-| Clock skew | 0.6 ns per domain | run 42, on sign-off's parasitics: core 0.983 ns at ss (earliest `u_lines.g_bank[1].u_bank.u_sram/clk1`, latest `u_desc.entries[219][6]_reg`, a flop that the tree stage's room step moved), met at tt and ff; AXI 0.501 ns and pixel 0.054 ns at ss. Run 38: core 0.921 ns at ss, 0.627 ns at tt; run 19: 1.028 ns at ss | `make check-skew`, runs 19, 38 and 42 |
-| Clock slew | 150 ps | run 42: 301.05 ps at tt on 151 of 6,300 clock pins (worst `u_desc.entries[7][7]_reg/CLK`, on a leaf whose flops the tree stage's room step spread over 270 by 380 um); run 38: 978.2 ps on 159 pins; run 19: 172.5 ps on 7; not met | sign-off `clocks`, runs 19, 38 and 42 |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | run 42: 106 pins over 0.5 ns at ss and 2 at tt (worst 1.023 ns on the line buffer SRAM pin `u_lines.g_bank[1].u_bank.u_sram/clk1`, whose gate drove 914 um to the buffer of the SRAM's far clock pin), no pin over its load limit; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38 and 42 |
-| Routing | met1 to met4, no overflow, clean | run 42: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 28); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 89 nets over the antenna ratio (148 in run 38) | runs 35 and 42 |
-| Power | (workload) | 122.2 mW on the workload at tt (run 42; 122.4 mW in run 38, 120.7 mW in run 19) | sign-off `power`, run 42 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 46: -0.317 ns on 19 of 13,059 endpoints at ss (TNS -2.488 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[30]`; tt and ff met (run 42: -0.309 ns). The ECO round's repair had reached +0.098 ns on its input's extraction. Run 38: -0.836 ns; run 19: -0.937 ns | runs 19, 38, 42 and 46 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, runs 42 and 46: met at every corner (+0.063 ns); run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`) | runs 38, 42 and 46 |
+| Clock skew | 0.6 ns per domain | run 46, on sign-off's parasitics: core 0.970 / 0.585 / 0.390 ns at ss / tt / ff (earliest `u_lines.g_bank[1].u_bank.u_sram/clk1`, latest `u_desc.entries[219][6]_reg`, a flop that the tree stage's room step moved), over the limit at ss; AXI 0.495 ns and pixel 0.054 ns at ss. Run 45's tree (commit 6bc2a77): core 0.805 ns at ss on the ECO round's extraction of its route. Run 19: 1.028 ns at ss | `make check-skew`, runs 19, 45 and 46 |
+| Clock slew | 150 ps | run 46: 340.21 ps at tt on 158 of 6,300 clock pins (worst `u_resample.blend_phase[2]_reg/CLK`; leaves whose flops the tree stage's room step spread); run 42: 301.05 ps on 151; run 45's tree: 62 pins over on the ECO round's extraction of its route; not met | sign-off `clocks`, runs 42 and 46 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | run 46: 121 pins over 0.5 ns at ss and 2 at tt (worst 1.023 ns on the line buffer SRAM pin `u_lines.g_bank[1].u_bank.u_sram/clk1`, whose gate drove 914 um to the buffer of the SRAM's far clock pin), no pin over its load limit; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38 and 46 |
+| Routing | met1 to met4, no overflow, clean | run 46: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 28 and each antenna pass's); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 15 nets over the antenna ratio (89 in run 42, 148 in run 38) | runs 35, 42 and 46 |
+| Power | (workload) | 122.2 mW on the workload at tt (runs 42 and 46; 122.4 mW in run 38, 120.7 mW in run 19) | sign-off `power`, run 46 |
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
@@ -173,7 +176,7 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | 99.58% of lines, 96.76% of branches at commit d21f9f4; tracking revision 99.6% and 96.8% (commit 2310263) | `make coverage`, `make eco-coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit d21f9f4 (survivor `u_align.read_first`) | `make mutants` |
-| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 42's final layout: densest window 77.9% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 42 |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 46's final layout: densest window 78.1% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 46 |
 
 ## Open items
 
@@ -189,9 +192,10 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   (`FANOUT_TREES=0`): on run 22b they made the stage's setup repair stall
   for over 14 minutes on the resets' recovery paths. The scan enable and
   resets stay design repair's chains.
-- `make signoff` from a clean clone of the present flow: run 46 (commit
-  54d3521) was running when this was written; the last one to finish was
-  run 17 (commit 46bd488).
+- `make signoff` from a clean clone: run 46 (commit 54d3521) finished its
+  base sign-off (SIGNOFF FAIL) and was in the tracking revision's layout
+  ECO when this was written. The tree stage's change (commit 6bc2a77) and
+  the ECO round's DRT-1231 retry (commit dbfc065) came after it.
 - The tracking revision's layout ECO stage (`make eco-layout`,
   `flow/eco_tracking.*`) has run only on copies of run 19's final
   database. With the scripts of commit eb4d41f it added 164 cells, over the
@@ -209,8 +213,8 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   past it: the second try routed to no violation after 20 iterations. Run
   45's antenna passes and sign-off had not ended when this was written.
 - The antenna passes converge slowly: run 46's found 89, 29 and 17 nets
-  before its three passes, since each pass's route breaks the rule on
-  other nets.
+  before its three passes and left 15, since each pass's route breaks the
+  rule on other nets.
 - The ECO round's detailed route of its changed nets through the
   descriptor box's dense spot is slow: run 42's took 28 iterations and most
   of 89 minutes, the last ones on one worker there.
