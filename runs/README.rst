@@ -74,7 +74,7 @@ runs 2, 3 and 6 and after repair for run 5.
    42   357a36e     run 41 with wires detached for global rt  sign-off       -0.309    -2.436    0.063      0         0
    43   357a36e     run 35's tree stage, room step at 40%     clock tree     stopped
    44   357a36e     a second ECO round on run 42's            ECO round                                               2
-   45   357a36e     run 35 from the tree, flops stay, gates   ECO round      +0.04               +0.05      0         0
+   45   357a36e     run 35 from the tree, flops stay, gates   sign-off       -0.472    -4.896    0.057      0         0
    46   357a36e     make signoff from a clean clone           sign-off       -0.317    -2.488    0.063      0         0
    47   357a36e     make ci from a clean clone                global place
    48   357a36e     make ci from a clean clone                global place
@@ -231,9 +231,11 @@ column is the violations left after its detailed route's 40 iterations,
 and it was stopped in its first antenna pass. Run 45
 runs run 35's scan-stitched database from the tree stage at commit 6bc2a77
 (the room step leaves flops and latches in place; a far SRAM clock pin's
-buffer stands beside its gate) on 6 threads; its slack and hold are the
-route stage's on the routes' parasitics, and its ECO round stopped in
-detailed routing (DRT-1231). Run 46 is ``make signoff``
+buffer stands beside its gate) on 6 threads; its ECO round stopped in
+detailed routing on DRT-1231, and it went on at commit dbfc065, whose
+round retries with those pins' nets' wires destroyed, to its final
+database, the sign-off command and the project's checks (not the tracking
+revision). Run 46 is ``make signoff``
 from a clean clone of commit 54d3521 with an empty home folder, every stage
 from synthesis on, on the flow's 8 threads; its netlist, placement, tree
 and detailed route are byte-for-byte run 35's, and its figures are the

@@ -340,7 +340,7 @@ every cell is dropped again (``CELL_PAD_SITES=0``). Run 28 takes them from
 the floorplan on.
 
 3.5 Runs 30 and 32: Route Adjustments and the AXI Clock
-------------------------------------------------------
+-------------------------------------------------------
 
 Run 25's global route kept back 15% of met1, 10% of met2 and nothing on
 met3 and met4, converged, and left detailed routing 75,289 violations after
@@ -736,8 +736,35 @@ ECO then started on run 46's final database.
 
 Run 45's round (commit dbfc065) stopped on DRT-1231 in its first try, as
 before, and its second try, with the wires of the three pins' nets
-destroyed as well, routed to no violation after 20 iterations; its first
-antenna pass found 80 nets and was routing when this was written.
+destroyed as well, routed to no violation after 20 iterations. Its antenna
+passes found 80, 19 and 13 nets, and its sign-off (the command and the
+project's checks, not the tracking revision) read SIGNOFF FAIL, 24 passed:
+
+.. table:: Run 45's sign-off against run 46's
+
+   ===============================  ==========================  ==========================
+   Figure                           Run 46 (commit 54d3521)     Run 45 (commit dbfc065)
+   ===============================  ==========================  ==========================
+   setup at ss                      -0.317 ns on 19 endpoints   -0.472 ns on 28 endpoints
+   hold                             +0.063 ns                   +0.057 ns
+   slew over 0.5 ns at ss / tt      121 / 2                     81 / 1
+   worst slew at ss                 1.023 ns (line bank clk1)   0.737 ns (glyph bank addr0)
+   clock pins over 150 ps at tt     158 (340.21 ps)             61 (321.38 ps)
+   antenna nets                     15                          10
+   clk_core skew at ss / tt / ff    0.970 / 0.585 / 0.390 ns    0.763 / 0.481 / 0.327 ns
+   clk_axi skew at ss               0.495 ns                    0.467 ns
+   floorplan check's window         78.1%                       77.4%
+   power                            122.2 mW                    121.54 mW
+   ===============================  ==========================  ==========================
+
+DRC, LVS and the rest passed in both; run 45's record check failed, since
+it ran without ``--record`` against run 38's record. The tree stage's
+change took the clock slew misses from 158 to 61 and the SRAM clock pins
+out of the slew misses, and the core skew at ss from 0.970 to 0.763 ns,
+still over 0.6 ns: the latest sinks are descriptor flops
+(u_desc.entries[136][7]_reg/CLK) and the earliest a line buffer's SRAM
+clock pin. Setup is 0.155 ns worse on the same AXI read path
+(s_axi_araddr[2] to u_axi.s_axi_rdata[29]_reg/D).
 
 4 Clock Trees
 =============
