@@ -48,12 +48,13 @@ obstructions, so run 38's changed nets detoured: a style table output from
 of hold uncertainty in the round (run 38's hold miss), the round ends with
 up to three antenna passes, one round is the default, and the tree stage's
 room step leaves flops in place while a gate's far SRAM pin gets its
-buffer beside the gate (commit 6bc2a77). On run 45's detailed route that
-tree change took the clock pins over 150 ps at tt from 145 to 62, the core
-skew at ss from 0.949 to 0.805 ns and the SRAM clock pins over 0.5 ns from
-2 to none (on the ECO round's extraction); run 45's ECO round then stopped
-on DRT-1231, and a round now runs once more with those pins' nets' wires
-destroyed (commit dbfc065), which took run 45 past it. Run 46 predates
+buffer beside the gate (commit 6bc2a77). Run 45 (that tree stage on run
+35's placement, and the ECO round of commit dbfc065, which runs once more
+with the wires of DRT-1231's pins' nets destroyed) ended SIGNOFF FAIL, 24
+passed, against run 46: clock pins over 150 ps at tt 61 (158), core skew
+at ss 0.763 ns (0.970), slew misses at ss 81 (121, none on an SRAM clock
+pin), antenna nets 10 (15), and setup -0.472 ns on 28 endpoints of the
+same AXI read path (-0.317 ns). Run 46 predates
 the tree stage's change; its netlist, placement, tree and detailed route
 are byte-for-byte run 35's. The tracking revision has no signed-off base
 (its layout ECO on run 46's final database was running when this was
@@ -162,8 +163,8 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 |---|---|---|---|
 | Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 46: -0.317 ns on 19 of 13,059 endpoints at ss (TNS -2.488 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[30]`; tt and ff met (run 42: -0.309 ns). The ECO round's repair had reached +0.098 ns on its input's extraction. Run 38: -0.836 ns; run 19: -0.937 ns | runs 19, 38, 42 and 46 |
 | Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, runs 42 and 46: met at every corner (+0.063 ns); run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`) | runs 38, 42 and 46 |
-| Clock skew | 0.6 ns per domain | run 46, on sign-off's parasitics: core 0.970 / 0.585 / 0.390 ns at ss / tt / ff (earliest `u_lines.g_bank[1].u_bank.u_sram/clk1`, latest `u_desc.entries[219][6]_reg`, a flop that the tree stage's room step moved), over the limit at ss; AXI 0.495 ns and pixel 0.054 ns at ss. Run 45's tree (commit 6bc2a77): core 0.805 ns at ss on the ECO round's extraction of its route. Run 19: 1.028 ns at ss | `make check-skew`, runs 19, 45 and 46 |
-| Clock slew | 150 ps | run 46: 340.21 ps at tt on 158 of 6,300 clock pins (worst `u_resample.blend_phase[2]_reg/CLK`; leaves whose flops the tree stage's room step spread); run 42: 301.05 ps on 151; run 45's tree: 62 pins over on the ECO round's extraction of its route; not met | sign-off `clocks`, runs 42 and 46 |
+| Clock skew | 0.6 ns per domain | run 46, on sign-off's parasitics: core 0.970 / 0.585 / 0.390 ns at ss / tt / ff (earliest `u_lines.g_bank[1].u_bank.u_sram/clk1`, latest `u_desc.entries[219][6]_reg`, a flop that the tree stage's room step moved), over the limit at ss; AXI 0.495 ns and pixel 0.054 ns at ss. Run 45 (tree of commit 6bc2a77): core 0.763 / 0.481 / 0.327 ns, over at ss. Run 19: 1.028 ns at ss | `make check-skew`, runs 19, 45 and 46 |
+| Clock slew | 150 ps | run 46: 340.21 ps at tt on 158 of 6,300 clock pins (worst `u_resample.blend_phase[2]_reg/CLK`; leaves whose flops the tree stage's room step spread); run 42: 301.05 ps on 151; run 45 (tree of commit 6bc2a77): 321.38 ps on 61; not met | sign-off `clocks`, runs 42 and 46 |
 | Slew and load | 0.5 ns (SDC), Liberty load limits | run 46: 121 pins over 0.5 ns at ss and 2 at tt (worst 1.023 ns on the line buffer SRAM pin `u_lines.g_bank[1].u_bank.u_sram/clk1`, whose gate drove 914 um to the buffer of the SRAM's far clock pin), no pin over its load limit; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38 and 46 |
 | Routing | met1 to met4, no overflow, clean | run 46: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 28 and each antenna pass's); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 15 nets over the antenna ratio (89 in run 42, 148 in run 38) | runs 35, 42 and 46 |
 | Power | (workload) | 122.2 mW on the workload at tt (runs 42 and 46; 122.4 mW in run 38, 120.7 mW in run 19) | sign-off `power`, run 46 |
@@ -210,8 +211,7 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
 - The ECO round's retry on DRT-1231 (commit dbfc065) took run 45's round
-  past it: the second try routed to no violation after 20 iterations. Run
-  45's antenna passes and sign-off had not ended when this was written.
+  past it: the second try routed to no violation after 20 iterations.
 - The antenna passes converge slowly: run 46's found 89, 29 and 17 nets
   before its three passes and left 15, since each pass's route breaks the
   rule on other nets.
