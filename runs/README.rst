@@ -269,3 +269,5 @@ took most of each.
   22 and 22b.
 - ``route_repair.rst``: the repair stage's development on run 8s's route.
 - ``routing.rst``: global and detailed routing, GDS and the sign-off run.
+- ``tracking_eco.rst``: the tracking revision's layout ECO on run 46's
+  final database, its checks and its sign-off.

@@ -1,0 +1,65 @@
+.. ----------------------------------------------------------------------------
+.. tracking_eco.rst
+.. The tracking revision's layout ECO on run 46's final database
+.. ----------------------------------------------------------------------------
+
+=====================================
+TXC Tracking ECO on Run 46
+=====================================
+
+1 What Ran
+==========
+
+Run 46 is ``make signoff`` from a clean clone of commit 54d3521. After the
+base revision's sign-off it ran the tracking revision's layout ECO
+(``make eco-layout``, ``flow/eco_tracking.tcl``) on the base's final
+database, the project's checks of the ECO's layout and netlist, and
+``signoff run signoff/txc_eco.toml --record``. The base itself is not
+signed off (run 46: SIGNOFF FAIL, ``burn_down.rst``, section 3.11), so the
+ECO runs on the best routed database of the flow, as the plan allows, and
+its figures are measured against a base with open checks.
+
+2 The Edit
+==========
+
+The edit step copied the patched RTL's changed cones into the database:
+92 cells (u_axi 30, u_control 9, u_walker 53), 17 of them flops, with 7
+fanout buffers, 11 scan hop buffers and 4 splices, and 33 loads moved to
+new nets; the edit list held 103 cells, 103 nets, 446 connections and 48
+disconnections. Every new cell of u_walker lies in the walker and fetch
+region. The repairs on the base's extraction added 14 buffers and resized
+13 cells for slew, and one hold buffer; timing repair left -0.247 ns at ss
+on 13 endpoints of the AXI read path (u_axi.s_axi_rdata[1]_reg/D), the
+base's own miss. The added logic came to 118 cells, legalized with no
+other cell moved (largest displacement 24.6 um).
+
+The route took 199 changed nets again beside the wires of 40,496 kept
+ones, with every wire detached for its global route (commit d20ebf0). Its
+antenna rounds found 11, 1 and 1 nets over the ratio beside the base's own
+15, and gave them 26 diodes. The ECO's report (``tracking.rpt``):
+
+.. table:: The tracking ECO's own targets
+
+   ========================  ========  ==========================================
+   Figure                    Limit     Run 46
+   ========================  ========  ==========================================
+   cells added               150       144 (118 of logic and repair, 26 diodes)
+   cells moved               0         0
+   nets routed again                   203
+   ========================  ========  ==========================================
+
+3 The Project's Checks
+======================
+
+On the ECO's final database and netlist: the scan check passed (8 chains
+as listed), the shift simulation passed (8 chains of 998 bits, the
+longest 934 flops), the reset check passed (5 resets), and the latency
+check on the tracking workload passed (16 of 16 advancing cycles). The
+floorplan check failed as the base's does (densest window 78.1% at
+(233, 723) um).
+
+4 Sign-off
+==========
+
+The sign-off run of ``signoff/txc_eco.toml`` was running when this record
+was written.
