@@ -57,8 +57,9 @@ pin), antenna nets 10 (15), and setup -0.472 ns on 28 endpoints of the
 same AXI read path (-0.317 ns). Run 46 predates
 the tree stage's change; its netlist, placement, tree and detailed route
 are byte-for-byte run 35's. The tracking revision has no signed-off base
-(its layout ECO on run 46's final database was running when this was
-written), and release 1.0 is not named. The sign-off figures below are run
+(its layout ECO on run 46's final database added 144 cells and moved none;
+its sign-off was running when this was written), and release 1.0 is not
+named. The sign-off figures below are run
 46's (flow of commit 54d3521) where a row names it.
 
 Closed in this revision:
@@ -197,17 +198,13 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   base sign-off (SIGNOFF FAIL) and was in the tracking revision's layout
   ECO when this was written. The tree stage's change (commit 6bc2a77) and
   the ECO round's DRT-1231 retry (commit dbfc065) came after it.
-- The tracking revision's layout ECO stage (`make eco-layout`,
-  `flow/eco_tracking.*`) has run only on copies of run 19's final
-  database. With the scripts of commit eb4d41f it added 164 cells, over the
-  limit of 150: 92 of the patched logic with its fanout and scan-hop
-  buffers, 39 repeaters of the one-pass slew repair (since replaced by the
-  base flow's two passes, not yet measured on it), 9 more from timing
-  repair and 24 antenna diodes; none moved and 227 nets were routed
-  again. Its scan, shift, reset and latency checks pass there; its skew
-  and floorplan checks fail as the base's do on run 19, and its timing
-  misses by 0.941 ns at ss, run 19's miss. The revision adds 17 flops and
-  about 88 cells where the requirements estimate four flops, since the
+- The tracking revision's layout ECO (`make eco-layout`,
+  `flow/eco_tracking.*`) ran in run 46 on that run's final database, which
+  is not signed off: 144 cells added (118 of logic and repair, 26 antenna
+  diodes; limit 150), none moved, 203 nets routed again; its scan, shift,
+  reset and latency checks pass and its floorplan check fails as the
+  base's (`runs/tracking_eco.rst`). The edit adds 92 cells, 17 of them
+  flops, where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
 - The ECO round's retry on DRT-1231 (commit dbfc065) took run 45's round
