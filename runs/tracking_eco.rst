@@ -61,5 +61,34 @@ floorplan check failed as the base's does (densest window 78.1% at
 4 Sign-off
 ==========
 
-The sign-off run of ``signoff/txc_eco.toml`` was running when this record
-was written.
+The sign-off run of ``signoff/txc_eco.toml`` (``--record``) had read these
+checks when this record was written; its DRC, LVS, clocks, rtl and the
+rest were still running, and the tracking revision's skew check had not
+run:
+
+.. table:: The tracking revision's sign-off on run 46, the checks read
+
+   ============  ======  ===============================================================
+   Check         Result  Figures
+   ============  ======  ===============================================================
+   equiv         FAIL    11 of 6,327 registers' next states differ from the patched
+                         netlist's: u_walker.next_extra[0] and [6] and
+                         u_walker.next_tracked_extra[0] to [8]
+   antenna       FAIL    16 nets over the ratio (the base's 15 and one more); the
+                         revision has no pending rows
+   slack         FAIL    setup -0.399 ns at ss on 22 of 13,093 endpoints, worst
+                         s_axi_araddr[2] to u_axi.s_axi_rdata[1]_reg/D (the base's
+                         AXI read path; -0.317 ns in the base)
+   electrical    FAIL    173 slew misses at ss (121 in the base), 2 at tt, worst the
+                         base's line buffer SRAM clock pin (no pending rows)
+   frozen        PASS    7 of 7 items: clock tree, outline, pins and pin order kept,
+                         moves only where listed
+   bench         PASS    17 of 17 items
+   ============  ======  ===============================================================
+
+Design, size, structure, crossings, grid, placement, coverage, routing,
+parasitics and corners passed too. The equivalence miss is the ECO's own:
+the edit copied the patched netlist's cones of the walker's tracked
+advance, and the two netlists' next states differ on those 11 registers.
+Its cause has not been found; no run has looked at it yet. The revision is
+not signed off.

@@ -57,9 +57,11 @@ pin), antenna nets 10 (15), and setup -0.472 ns on 28 endpoints of the
 same AXI read path (-0.317 ns). Run 46 predates
 the tree stage's change; its netlist, placement, tree and detailed route
 are byte-for-byte run 35's. The tracking revision has no signed-off base
-(its layout ECO on run 46's final database added 144 cells and moved none;
-its sign-off was running when this was written), and release 1.0 is not
-named. The sign-off figures below are run
+(its layout ECO on run 46's final database added 144 cells and moved
+none; its sign-off failed equivalence on 11 walker registers of the
+tracked advance, whose cause is not yet found, and slack, antenna and
+electrical as the base's; `runs/tracking_eco.rst`), and release 1.0 is
+not named. The sign-off figures below are run
 46's (flow of commit 54d3521) where a row names it.
 
 Closed in this revision:
@@ -203,7 +205,9 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   is not signed off: 144 cells added (118 of logic and repair, 26 antenna
   diodes; limit 150), none moved, 203 nets routed again; its scan, shift,
   reset and latency checks pass and its floorplan check fails as the
-  base's (`runs/tracking_eco.rst`). The edit adds 92 cells, 17 of them
+  base's. Its sign-off fails equivalence: 11 of 6,327 registers' next
+  states (u_walker.next_extra[0] and [6], next_tracked_extra[0] to [8])
+  differ from the patched netlist's (`runs/tracking_eco.rst`). The edit adds 92 cells, 17 of them
   flops, where the requirements estimate four flops, since the
   field needs its shadow copy and the walker a register for the tracked
   advance (TXC Implementation Specification, section 10).
