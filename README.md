@@ -185,7 +185,7 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 ## Open items
 
 - The block is not signed off: antenna, electrical, slack and clocks stay
-  open in `signoff/pending` with run 42's figures and causes. DRC passed
+  open in `signoff/pending` with run 46's figures and causes. DRC passed
   with the SRAMs as black boxes and without the density rules, which the
   command did not check.
 - The write hold compares the walker's read row and tiles before each
