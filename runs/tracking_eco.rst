@@ -62,9 +62,8 @@ floorplan check failed as the base's does (densest window 78.1% at
 ==========
 
 The sign-off run of ``signoff/txc_eco.toml`` (``--record``) had read these
-checks when this record was written; its DRC, LVS, clocks, rtl and the
-rest were still running, and the tracking revision's skew check had not
-run:
+checks when this record was written; its verdict line and the tracking
+revision's skew check had not come yet:
 
 .. table:: The tracking revision's sign-off on run 46, the checks read
 
@@ -81,14 +80,22 @@ run:
                          AXI read path; -0.317 ns in the base)
    electrical    FAIL    173 slew misses at ss (121 in the base), 2 at tt, worst the
                          base's line buffer SRAM clock pin (no pending rows)
+   rtl           FAIL    the same 11 registers' next states differ from the patched
+                         RTL's
+   gatesim       FAIL    20 of 24 items: the ECO netlist fails the tracking cases
+                         (tracking_workload: 17,171 pixel mismatches, the first at
+                         line 2, pixel 8; tracking_resets, tracking_axi)
+   clocks        FAIL    158 clock pins over 150 ps at tt, as the base's
    frozen        PASS    7 of 7 items: clock tree, outline, pins and pin order kept,
                          moves only where listed
    bench         PASS    17 of 17 items
    ============  ======  ===============================================================
 
 Design, size, structure, crossings, grid, placement, coverage, routing,
-parasitics and corners passed too. The equivalence miss is the ECO's own:
+parasitics, corners, DRC, LVS, macros, constraints and sdc passed too. The
+equivalence, rtl and gate-level misses are the ECO's own and one fault:
 the edit copied the patched netlist's cones of the walker's tracked
-advance, and the two netlists' next states differ on those 11 registers.
+advance, and the ECO netlist computes those 11 registers' next states
+otherwise, so its pixels differ from the model's in the tracking cases.
 Its cause has not been found; no run has looked at it yet. The revision is
 not signed off.

@@ -58,10 +58,11 @@ same AXI read path (-0.317 ns). Run 46 predates
 the tree stage's change; its netlist, placement, tree and detailed route
 are byte-for-byte run 35's. The tracking revision has no signed-off base
 (its layout ECO on run 46's final database added 144 cells and moved
-none; its sign-off failed equivalence on 11 walker registers of the
-tracked advance, whose cause is not yet found, and slack, antenna and
-electrical as the base's; `runs/tracking_eco.rst`), and release 1.0 is
-not named. The sign-off figures below are run
+none; its sign-off failed equivalence and the rtl check on 11 walker
+registers of the tracked advance and gate-level simulation on the tracking
+cases, a fault of the ECO's edit whose cause is not yet found, and slack,
+antenna, clocks and electrical as the base's; DRC and LVS passed;
+`runs/tracking_eco.rst`), and release 1.0 is not named. The sign-off figures below are run
 46's (flow of commit 54d3521) where a row names it.
 
 Closed in this revision:
