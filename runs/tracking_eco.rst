@@ -61,9 +61,12 @@ floorplan check failed as the base's does (densest window 78.1% at
 4 Sign-off
 ==========
 
-The sign-off run of ``signoff/txc_eco.toml`` (``--record``) had read these
-checks when this record was written; its verdict line and the tracking
-revision's skew check had not come yet:
+The sign-off run of ``signoff/txc_eco.toml`` (``--record``, figures in
+``runs/signoff.csv`` under txc_eco) ended **SIGNOFF FAIL**, 20 passed;
+failed gatesim, equiv, rtl, antenna, power, ir, slack, clocks and
+electrical. Power and IR drop could not run, since their workload fails on
+the ECO's netlist. The tracking revision's skew check had not come when
+this record was written.
 
 .. table:: The tracking revision's sign-off on run 46, the checks read
 
