@@ -356,19 +356,91 @@ for key in sorted(resolved):
     new_nets.add(buffered)
     fanout_buffers += 1
 
-# moved loads of the transfers, found before placement so that they pull
-# on the new flops
-def hold_path(iterm, register):
-    """Whether a load of the register's output feeds its own D pin: True, False or None for both."""
+# Moved loads of the transfers, found before placement so that they pull
+# on the new flops. Each load of the old register's output is judged by
+# what its combinational fan-out reaches: only the register's own D net
+# (its hold path) or a scan data pin keeps it; only other logic moves it
+# to the new flop. A single-input cell whose fan-out reaches both, such as
+# an inverter that synthesis shares between the hold mux and the adder,
+# is split: a copy of it reads the new flop and takes the loads that
+# reach other logic, and the cell keeps the hold path.
+sequential_pattern = re.compile(r"^sky130_fd_sc_hd__(s?e?df|dlx|dlr|s?dlclkp)")
+KEEP = "keep"
+MOVE = "move"
+
+
+def outputs(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+
+
+def is_combinational(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not sequential_pattern.match(master.getName())
+
+
+def net_reach(net, register, memo):
+    """What a net's value reaches: KEEP for the register's D net or a scan pin, MOVE for other logic."""
+    if net.getName() == register.findITerm("D").getNet().getName():
+        return {KEEP}
+    found = {MOVE} if net.getBTerms() else set()
+    for load in net.getITerms():
+        if load.isInputSignal() and not diode_pattern.match(load.getInst().getMaster().getName()):
+            found |= load_reach(load, register, memo)
+    return found
+
+
+def load_reach(iterm, register, memo):
+    """What a load pin's cell passes the value on to."""
+    if iterm.getMTerm().getName() == "SCD":
+        return {KEEP}
     inst = iterm.getInst()
-    output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
-    if output is None or output.getNet() is None:
-        return False
-    if not is_buffer(inst):
-        return output.getNet().getName() == register.findITerm("D").getNet().getName()
-    answers = {hold_path(load, register) for load in output.getNet().getITerms()
-               if load.isInputSignal() and not diode_pattern.match(load.getInst().getMaster().getName())}
-    return answers.pop() if len(answers) == 1 else None
+    if not is_combinational(inst):
+        return {MOVE}
+    name = inst.getName()
+    if name not in memo:
+        memo[name] = set()          # a loop back to this cell adds nothing
+        found = set()
+        for output in outputs(inst):
+            found |= net_reach(output.getNet(), register, memo)
+        memo[name] = found
+    return memo[name]
+
+
+def input_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getSigType() == "SIGNAL"]
+
+
+splits = {}             # name of a copy -> (original cell, net key of its output, loads it takes)
+
+
+def sort_loads(net, register, memo, moved, kept, source_key, owner):
+    """Sort a net's loads into moved and kept; split the shared ones."""
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal() or diode_pattern.match(inst.getMaster().getName()):
+            continue
+        reach = load_reach(iterm, register, memo)
+        if not reach:
+            fail(f"{plain(inst.getName())}/{iterm.getMTerm().getName()} on {owner}'s output reaches nothing")
+        if reach == {KEEP}:
+            kept.append(iterm)
+        elif reach == {MOVE}:
+            moved.append(iterm)
+        elif len(input_pins(inst)) == 1 and len(outputs(inst)) == 1:
+            name = f"{owner.split('.')[0]}.tracking_split_{len(splits)}"
+            key = f"{owner.split('.')[0]}.tracking_split_net_{len(splits)}"
+            taken = []
+            sort_loads(outputs(inst)[0].getNet(), register, memo, taken, [], key, owner)
+            if not taken:
+                fail(f"{plain(inst.getName())} is shared but moves no load")
+            splits[name] = (inst, key, taken)
+            pins = {input_pins(inst)[0].getMTerm().getName(): source_key, outputs(inst)[0].getMTerm().getName(): key}
+            cells[name] = {"master": inst.getMaster().getName(), "unit": owner.split(".")[0], "pins": pins,
+                           "beside": inst}
+            new_nets.add(key)
+        else:
+            fail(f"{plain(inst.getName())} passes {owner} both to its hold path and to other logic "
+                 f"and has more than one input")
 
 
 transfers = {}
@@ -377,26 +449,16 @@ for old_name, new_name in TRANSFERS.items():
     output = register.findITerm("Q").getNet()
     moved = []
     kept = []
-    diodes = []
-    for iterm in output.getITerms():
-        inst = iterm.getInst()
-        if iterm.isOutputSignal():
-            continue
-        if diode_pattern.match(inst.getMaster().getName()):
-            diodes.append(iterm)
-        elif iterm.getMTerm().getName() == "SCD":
-            kept.append(iterm)
-        else:
-            answer = hold_path(iterm, register)
-            if answer is None:
-                fail(f"{plain(inst.getName())} repeats {old_name} both to its hold path and to other logic")
-            (kept if answer else moved).append(iterm)
-    if not moved:
+    diodes = [iterm for iterm in output.getITerms()
+              if iterm.isInputSignal() and diode_pattern.match(iterm.getInst().getMaster().getName())]
+    sort_loads(output, register, {}, moved, kept, f"new:{new_name}", old_name)
+    if not moved and not any(key == f"new:{new_name}" for cell in cells.values() if "beside" in cell
+                             for key in cell["pins"].values()):
         fail(f"{old_name} has no load beside its hold path")
     # a diode goes with the loads that lie nearest to it
     for iterm in diodes:
         point = centre(iterm.getInst())
-        nearest_moved = min(distance(point, centre(other.getInst())) for other in moved)
+        nearest_moved = min([distance(point, centre(other.getInst())) for other in moved] + [float("inf")])
         nearest_kept = min([distance(point, centre(other.getInst())) for other in kept] + [distance(point, centre(register))])
         (moved if nearest_moved < nearest_kept else kept).append(iterm)
     transfers[new_name] = (old_name, moved)
@@ -442,6 +504,9 @@ def pull_points(name):
 
 for _ in range(40):
     for name in sorted(cells):
+        if "beside" in cells[name]:
+            position[name] = centre(cells[name]["beside"])
+            continue
         points = pull_points(name)
         if points:
             position[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
@@ -676,6 +741,12 @@ for new_name, (old_name, moved) in sorted(transfers.items()):
         lines.append(f"disconnect {iterm.getInst().getName()} {iterm.getMTerm().getName()}")
         lines.append(f"connect {iterm.getInst().getName()} {iterm.getMTerm().getName()} {net_name('new:' + new_name)}")
 
+# loads taken by the copies of shared cells
+for name, (original, key, taken) in sorted(splits.items()):
+    for iterm in taken:
+        lines.append(f"disconnect {iterm.getInst().getName()} {iterm.getMTerm().getName()}")
+        lines.append(f"connect {iterm.getInst().getName()} {iterm.getMTerm().getName()} {net_name(key)}")
+
 # scan: a run of new flops shifts from the base flop before it, and the
 # scan load of that flop then shifts from the last of the run. A hop
 # longer than the limit gets a buffer beside its source, as the stitching
@@ -765,6 +836,10 @@ with open(f"{report_dir}/tracking_plan.rpt", "w") as stream:
     for new_name, (old_name, moved) in sorted(transfers.items()):
         stream.write(f"{old_name} -> {new_name}: "
                      f"{' '.join(plain(iterm.getInst().getName()) + '/' + iterm.getMTerm().getName() for iterm in moved)}\n")
+    stream.write("\n# shared cells split: copy, original, loads the copy takes\n")
+    for name, (original, key, taken) in sorted(splits.items()):
+        stream.write(f"{name} {plain(original.getName())}: "
+                     f"{' '.join(plain(iterm.getInst().getName()) + '/' + iterm.getMTerm().getName() for iterm in taken)}\n")
     stream.write("\n# planned places (um)\n")
     for name in sorted(cells):
         x, y = position[name]
@@ -775,7 +850,7 @@ for cell in cells.values():
     counts[cell["unit"]] = counts.get(cell["unit"], 0) + 1
 print(f"eco_tracking: {len(cells)} cells ({', '.join(f'{unit} {count}' for unit, count in sorted(counts.items()))}), "
       f"{len(FLOPS)} of them flops, {fanout_buffers} fanout buffers, {len(hop_buffers)} scan hop buffers, "
-      f"{len(splices)} splices, "
+      f"{len(splices)} splices, {len(splits)} shared cells split, "
       f"{sum(len(moved) for _, moved in transfers.values())} loads moved, {len(new_nets)} new nets")
 for chain, order in enumerate(chains):
     print(f"eco_tracking: chain {chain} {chain_clocks[chain]} {len(order)} flops")
