@@ -215,6 +215,85 @@ check_placement -verbose
 # As in the repair rounds (route_changed, flow/eco_common.tcl)
 set rerouted [route_changed $snapshot $routed tracking]
 
+# ------------------------------------------------------------------
+# Slew and load of the rerouted nets on their own extraction
+# ------------------------------------------------------------------
+
+# The repairs above judge the new nets on placement estimates. In run 46
+# the routed ECO had 52 slew misses at ss more than its base, every one on
+# a net that the edit made or gave loads to. The routed database is
+# extracted as the repair rounds extract it (flow/eco_extract.tcl, the
+# kit's max rules for ss) and its rerouted nets are repaired again on those
+# parasitics: a new cell may be resized and a rerouted net buffered, while
+# base cells, clock, reset and scan enable nets and every other net stay as
+# they are. The nets that this repair changes are routed once more.
+proc tree_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE RESET_B SET_B SCE}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc repair_on_extraction {snapshot rerouted label} {
+    set odb $::env(BUILD_DIR)/${label}.odb
+    set spef $::env(BUILD_DIR)/${label}.spef
+    write_db $odb
+    set ::env(ECO_INPUT) $odb
+    set ::env(ECO_RULES) max
+    set ::env(ECO_SPEF) $spef
+    if {[catch {exec openroad -no_init -no_splash -exit flow/eco_extract.tcl > $::report_dir/${label}_extract.log 2>@1} message]} {
+        error "extraction for $label failed: $message"
+    }
+    file delete $odb
+    read_spef $spef
+    report_figures ${label}_before
+
+    set free {}
+    foreach name $rerouted {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![tree_net $net]} {
+            dict set free $name 1
+        }
+    }
+    set states [dict get $snapshot states]
+    set held {}
+    foreach net [$::block getNets] {
+        if {![dict exists $free [$net getName]]} {
+            lappend held $net
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {[dict exists $states [$inst getName]]} {
+            lappend held $inst
+        }
+    }
+    set held [hold_base $held]
+    puts "$label: [dict size $free] rerouted nets free for the repair"
+    set before [take_snapshot]
+    if {[catch {repair_slew_and_load -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+        puts "$label: repair stopped: $message"
+    }
+    release $held
+    set changed [changed_nets $before]
+    puts "$label: [llength [new_instances $before]] cells added, [llength $changed] nets changed"
+    if {![llength $changed]} {
+        return {}
+    }
+    set routed {}
+    foreach net [signal_nets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set routed [$net getName] 1
+        }
+    }
+    move_off_macros [new_instances $before]
+    legalize $before
+    return [route_changed $before $routed $label]
+}
+
+set rerouted [lsort -unique [concat $rerouted [repair_on_extraction $snapshot $rerouted tracking_extracted]]]
+
 # Antenna violations that the base did not have get diodes and a route of
 # those nets alone, for a few rounds. They are found on the rerouted nets
 # and on neighbours whose wires the detailed router changed. The base's own
