@@ -52,7 +52,11 @@ one revision from any final database, named by ``HANDOFF_REVISION`` and
 
 The abstract obstructs met1 to met5 over the whole block, so the chip routes
 nothing across it. Each timing model is written in a run of its own and
-carries the clock insertion delays as clock tree paths. The models hold no
+carries the clock insertion delays as clock tree paths. It is written from
+the functional constraints without their ``set_driving_cell`` lines, so no
+arc counts a port's own driver (``sky130_fd_sc_hd__buf_4``, or
+``clkbuf_4`` at a clock port): the chip times its real drivers once, in
+its own paths. The models hold no
 scan shift timing, and the constant outputs (``mix_fill[0]``, ``[1]``,
 ``[10]``, ``[11]``, ``s_axi_bresp``, ``s_axi_rresp``) and the unread address
 bits (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) have no arcs. The models
