@@ -225,8 +225,8 @@ set rerouted [route_changed $snapshot $routed tracking]
 # extracted as the repair rounds extract it (flow/eco_extract.tcl, the
 # kit's max rules for ss) and its rerouted nets are repaired again on those
 # parasitics: a new cell may be resized and a rerouted net buffered, while
-# base cells, clock, reset and scan enable nets and every other net stay as
-# they are. The nets that this repair changes are routed once more.
+# base cells that drive them, clock, reset and scan enable nets and every
+# other net stay as they are. The nets that this repair changes are routed once more.
 proc tree_net {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] in {CLK GATE RESET_B SET_B SCE}} {
@@ -264,9 +264,18 @@ proc repair_on_extraction {snapshot rerouted label} {
             lappend held $net
         }
     }
+    # A base cell is held only where it drives a free net, since the repair
+    # sizes a net's driver; held loads would stop its buffering (RSZ-3006,
+    # run 51)
     foreach inst [$::block getInsts] {
-        if {[dict exists $states [$inst getName]]} {
-            lappend held $inst
+        if {![dict exists $states [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $free [[$iterm getNet] getName]]} {
+                lappend held $inst
+                break
+            }
         }
     }
     set held [hold_base $held]
