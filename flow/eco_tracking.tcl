@@ -225,8 +225,8 @@ set rerouted [route_changed $snapshot $routed tracking]
 # extracted as the repair rounds extract it (flow/eco_extract.tcl, the
 # kit's max rules for ss) and its rerouted nets are repaired again on those
 # parasitics: a new cell may be resized and a rerouted net buffered, while
-# base cells that drive them, clock, reset and scan enable nets and every
-# other net stay as they are. The nets that this repair changes are routed once more.
+# base cells, clock, reset and scan enable nets and every other net stay as
+# they are. The nets that this repair changes are routed once more.
 proc tree_net {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] in {CLK GATE RESET_B SET_B SCE}} {
@@ -264,18 +264,13 @@ proc repair_on_extraction {snapshot rerouted label} {
             lappend held $net
         }
     }
-    # A base cell is held only where it drives a free net, since the repair
-    # sizes a net's driver; held loads would stop its buffering (RSZ-3006,
-    # run 51)
+    # Base cells are not held, since a held load stops the buffering of its
+    # net (RSZ-3006, runs 51 and 52). A base cell that the repair resizes
+    # gets its own master back afterwards, so that no base cell changes.
+    set masters {}
     foreach inst [$::block getInsts] {
-        if {![dict exists $states [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $free [[$iterm getNet] getName]]} {
-                lappend held $inst
-                break
-            }
+        if {[dict exists $states [$inst getName]]} {
+            dict set masters [$inst getName] [$inst getMaster]
         }
     }
     set held [hold_base $held]
@@ -285,6 +280,15 @@ proc repair_on_extraction {snapshot rerouted label} {
         puts "$label: repair stopped: $message"
     }
     release $held
+    set restored 0
+    dict for {name master} $masters {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne [$master getName]} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    puts "$label: $restored base cells given their own master back"
     set changed [changed_nets $before]
     puts "$label: [llength [new_instances $before]] cells added, [llength $changed] nets changed"
     if {![llength $changed]} {
