@@ -100,5 +100,116 @@ equivalence, rtl and gate-level misses are the ECO's own and one fault:
 the edit copied the patched netlist's cones of the walker's tracked
 advance, and the ECO netlist computes those 11 registers' next states
 otherwise, so its pixels differ from the model's in the tracking cases.
-Its cause has not been found; no run has looked at it yet. The revision is
-not signed off.
+Its cause is found and fixed (section 5). The revision is not signed off.
+
+5 The Edit's Fault
+==================
+
+The patched RTL changes one reader of ``next_extra``: the walker's
+remaining-distance adder reads ``next_tracked_extra`` instead, while
+``next_extra`` keeps its hold path (``next_extra <= load_next ?
+second_extra : next_extra``) and the new register is formed from that hold
+path's D net. The edit step therefore moves every load of each
+``u_walker.next_extra[i]_reg/Q`` net to the new flop's output, except the
+scan data pin and the cells of the hold path. Commit 9c1a119's step judged
+a load to be on the hold path only when that cell drove the register's D
+net itself. On run 46's base, synthesis had put one inverter on bit 0 and
+one on bit 6 between Q and the hold path's ``o21ai``, and the same
+inverter fed the adder:
+
+.. code-block:: text
+
+   u_walker.next_extra[0]_reg/Q -> u_walker.cell_61 (inv_1) -> u_walker.cell_63/A1 (o21ai_1, drives D)
+                                                            -> u_walker.cell_250/A1 (the adder)
+   u_walker.next_extra[6]_reg/Q -> u_walker.cell_53 (inv_1) -> u_walker.cell_55/A1 (o21ai_1, drives D)
+                                                            -> u_walker.cell_281/A, cell_277/B (the adder)
+
+The step moved both inverters to the new flops, so ``next_extra[0]`` and
+``[6]`` held the tracked value, and through the carry of the tracked add
+all nine ``next_tracked_extra`` bits differed: the 11 registers of the
+equivalence miss.
+
+The step now follows each load's combinational fan-out. A load stays when
+it reaches only the register's own D net or a scan data pin, and moves when
+it reaches only other logic. A single-input cell whose fan-out reaches
+both is split: a copy of it reads the new flop and takes the loads that
+reach other logic, and the cell keeps the hold path. A shared cell with
+more inputs stops the step with its name. On run 46's and run 45's bases
+the step splits the two inverters (``u_walker.tracking_split_0`` and
+``_1``) and moves 31 loads (commit 9c1a119).
+
+The edit list of that commit, applied to run 45's final database with no
+repair and no route, was given to the sign-off command's equivalence and
+rtl checks (``signoff run signoff/txc_eco.toml --only equiv,rtl``): rtl
+passed (7 of 7 items, the patched RTL), and equiv failed on 82 registers
+of the descriptor list and the walker, one register
+(``u_walker.underran_reg``) without a partner. That synthesized netlist
+(``build/eco/synth/txc.v``) was from 27 December, older than RTL commit
+357a36e, whose underrun change brought ``underran``: a build folder that
+is not made afresh kept it, while a clean clone synthesizes the patched RTL
+again. Synthesized again (``make eco-synth``), equiv passed (6 of 6
+items).
+
+
+6 Run 49: the ECO on Run 45
+===========================
+
+Run 49 ran commit 9c1a119's tracking ECO (``make eco-layout`` with
+``TRACKING_BASE`` at run 45's final database, 8 threads), the project's
+checks of the ECO database and ``signoff run signoff/txc_eco.toml``
+without ``--record``. Run 45 is the best routed base (``burn_down.rst``,
+section 3.11). The edit step split the two shared inverters and moved 31
+loads; the edit list held 103 cells (94 of logic, 9 scan hop buffers),
+and the repairs on the base's extraction brought the added logic to 116
+cells. The route took 198 changed nets again beside 40,537 kept ones; one
+antenna round gave 6 new antenna nets 14 diodes, and the second found
+none beside the base's own 10. The stage took 27 minutes.
+
+.. table:: The tracking ECO's own targets, runs 46 and 49
+
+   ========================  ========  ==========================  ==========================
+   Figure                    Limit     Run 46 (run 46's base)      Run 49 (run 45's base)
+   ========================  ========  ==========================  ==========================
+   cells added               150       144 (118 and 26 diodes)     130 (116 and 14 diodes)
+   cells moved               0         0                           0
+   nets routed again                   203                         200
+   ========================  ========  ==========================  ==========================
+
+The scan check passed (8 chains as listed), the shift simulation passed
+(8 chains of 998 bits, the longest 934 flops), the reset check passed (5
+resets) and the latency check on the tracking workload passed (16 of 16
+advancing cycles). The floorplan check failed as the base's does (densest
+window 77.4% at (233, 723) um). The skew check read clk_core 0.764 ns at
+ss (over 0.6 ns, as the base's 0.763 ns) and passed at tt and ff.
+
+.. table:: The tracking revision's sign-off on run 45 (run 49), the checks read
+
+   ============  ======  ===============================================================
+   Check         Result  Figures
+   ============  ======  ===============================================================
+   equiv         PASS    6 of 6 items: the ECO database against the patched RTL's
+                         synthesis, every register's next state and every output
+   rtl           PASS    7 of 7 items, against the patched RTL
+   gatesim       PASS    24 of 24 items, the tracking cases among them
+   power         PASS    121.49 mW on tracking_workload at tt (base 121.54 mW)
+   ir            PASS    2 of 2 items
+   frozen        PASS    7 of 7 items; 116 cells added, none moved, removed or
+                         resized (the command counts no diode)
+   slack         FAIL    setup -0.661 ns at ss on 32 of 13,091 endpoints, worst
+                         s_axi_araddr[2] to u_axi.s_axi_rdata[3]_reg/D; hold +0.057 ns
+   electrical    FAIL    116 slew misses at ss (the base's 81), 1 at tt
+   antenna       FAIL    10 nets, the base's own 10
+   clocks        FAIL    61 clock pins over 150 ps at tt, the base's
+   record        FAIL    the recorded figures are run 46's ECO's
+   ============  ======  ===============================================================
+
+DRC, LVS, routing, bench (17 of 17), coverage, mutants, crossings and the
+rest passed: SIGNOFF FAIL, 25 passed (its configuration had no pending
+rows for the revision then). The fault of section 5 is gone: equivalence,
+the rtl check and gate-level simulation pass. Two of the failing classes
+are the ECO's own in part. The tracking register's read-back splices a
+selection into the D pins of ``u_axi.s_axi_rdata``, at the end of the
+base's worst path, which takes setup from -0.472 to -0.661 ns; and the
+new nets and the base nets that gained loads add 35 slew misses at ss,
+since the ECO's repair judged them on placement estimates and held every
+base net. The antenna rounds left no antenna net of the ECO's own.
