@@ -236,6 +236,18 @@ proc tree_net {net} {
     return 0
 }
 
+proc restore_masters {masters} {
+    set restored {}
+    dict for {name master} $masters {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne [$master getName]} {
+            $inst swapMaster $master
+            lappend restored $inst
+        }
+    }
+    return $restored
+}
+
 proc repair_on_extraction {snapshot rerouted label} {
     set odb $::env(BUILD_DIR)/${label}.odb
     set spef $::env(BUILD_DIR)/${label}.spef
@@ -264,9 +276,8 @@ proc repair_on_extraction {snapshot rerouted label} {
             lappend held $net
         }
     }
-    # Base cells are not held, since a held load stops the buffering of its
-    # net (RSZ-3006, runs 51 and 52). A base cell that the repair resizes
-    # gets its own master back afterwards, so that no base cell changes.
+    # Base cells are not held in the first pass, since a held load stops
+    # the buffering of its net (RSZ-3006, runs 51 and 52)
     set masters {}
     foreach inst [$::block getInsts] {
         if {[dict exists $states [$inst getName]]} {
@@ -280,15 +291,23 @@ proc repair_on_extraction {snapshot rerouted label} {
         puts "$label: repair stopped: $message"
     }
     release $held
-    set restored 0
-    dict for {name master} $masters {
-        set inst [$::block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] ne [$master getName]} {
-            $inst swapMaster $master
-            incr restored
+    # A base cell that the repair resizes gets its own master back, and its
+    # nets are repaired once more with it held, so that buffers stand in for
+    # the size (run 53 left 4 slew misses of the ECO's own on such nets,
+    # u_walker.cell_63/Y among them). A held load can stop that pass
+    # (RSZ-3006); what it leaves is reported by sign-off.
+    set restored [restore_masters $masters]
+    puts "$label: [llength $restored] base cells given their own master back"
+    if {[llength $restored]} {
+        set held [hold_base $held]
+        set held_sized [hold_base $restored]
+        if {[catch {repair_slew_and_load -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+            puts "$label: second repair stopped: $message"
         }
+        release $held_sized
+        release $held
+        puts "$label: [llength [restore_masters $masters]] more base cells given their own master back"
     }
-    puts "$label: $restored base cells given their own master back"
     set changed [changed_nets $before]
     puts "$label: [llength [new_instances $before]] cells added, [llength $changed] nets changed"
     if {![llength $changed]} {

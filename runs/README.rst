@@ -78,6 +78,12 @@ runs 2, 3 and 6 and after repair for run 5.
    46   357a36e     make signoff from a clean clone           sign-off       -0.317    -2.488    0.063      0         0
    47   357a36e     make ci from a clean clone                global place
    48   357a36e     make ci from a clean clone                global place
+   49   357a36e     tracking ECO on run 45, edit fixed        sign-off       -0.661    -6.485    0.057      0         0
+   50   357a36e     make signoff from a clean clone           running
+   51   357a36e     run 49 with a repair on extraction        ECO            stopped
+   52   357a36e     run 51, base drivers held                 ECO            stopped
+   53   357a36e     run 51, base masters given back           sign-off       running
+   54   357a36e     make ci from a clean clone                running
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -244,6 +250,19 @@ clean clone of commit 54d3521 with an empty home folder; it passed in 14
 minutes. Run 48 is ``make ci`` from a clean clone of commit b06acc1 with an
 empty home folder, at low priority beside runs 45 and 46; it passed in 18
 minutes.
+
+Runs 49 to 53 are the tracking revision's layout ECO on run 45's final
+database, each with the project's checks of the ECO database and ``signoff
+run signoff/txc_eco.toml`` without ``--record``; their slack and hold
+columns are the tracking revision's sign-off figures (``tracking_eco.rst``,
+sections 5 to 7). Run 49 runs commit 9c1a119 (the edit step's fix) on 8
+threads. Runs 51 to 53 add a repair of the rerouted nets on the routed
+database's own extraction (commits 9020654, d6e75e2 and 4128546) on 6
+threads: runs 51 and 52 stopped in that repair on RSZ-3006 (a held base
+cell's pin) and were not taken further. Run 50 is ``make signoff`` from a
+clean clone of commit 24e1309 beside the project, so that the lock is
+compared, on the flow's 8 threads. Run 54 is ``make ci`` from a clean
+clone of commit a7bf5a9 with an empty home folder.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
