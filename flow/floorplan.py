@@ -11,6 +11,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stage_tcl import run_tcl  # noqa: E402
+
 settings = os.environ
 build_dir = settings["BUILD_DIR"]
 
@@ -170,10 +173,10 @@ if east_zone < float(settings["EAST_ZONE_MIN_UM"]):
 die_width = core_x + core_width + core_x
 die_height = float(settings.get("DIE_HEIGHT_UM") or core_top + strip)
 
-design.evalTclString(
-    f"initialize_floorplan -site {settings['PLACE_SITE']}"
-    f" -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
-    f" -core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_top:.3f}}}")
+run_tcl(design,
+        f"initialize_floorplan -site {settings['PLACE_SITE']}"
+        f" -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
+        f" -core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_top:.3f}}}", fail)
 
 core = block.getCoreArea()
 if (core.xMin(), core.yMin(), core.yMax()) != (to_dbu(core_x), to_dbu(core_y), to_dbu(core_top)):
@@ -475,6 +478,6 @@ print(f"floorplan: north glyph tops {grid_miss(core_top - glyph_inset):.2f} um, 
       f" {grid_miss(core_top - line_inset):.2f} um off the routing grid offset")
 for inst, x, y, orient in placements:
     print(f"floorplan: {inst.getName():36s} {orient:5s} at ({x:.2f}, {y:.2f})")
-print(design.evalTclString("report_design_area"))
+print(run_tcl(design, "report_design_area", fail))
 
 design.writeDb(f"{build_dir}/macros.odb")

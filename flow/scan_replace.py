@@ -10,6 +10,14 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stage_tcl import run_tcl  # noqa: E402
+
+
+def stop(message):
+    sys.exit(f"scan_replace: {message}")
+
+
 settings = os.environ
 build_dir = settings["BUILD_DIR"]
 
@@ -59,7 +67,7 @@ for inst in list(block.getInsts()):
     scan_flop.findITerm("SCE").connect(scan_enable)
     swapped += 1
 
-design.evalTclString("global_connect")
+run_tcl(design, "global_connect", stop)
 print(f"scan_replace: {swapped} flops swapped for their scan twins")
-print(design.evalTclString("report_design_area"))
+print(run_tcl(design, "report_design_area", stop))
 design.writeDb(f"{build_dir}/scan.odb")

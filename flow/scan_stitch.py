@@ -11,6 +11,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stage_tcl import run_tcl  # noqa: E402
+
 settings = os.environ
 build_dir = settings["BUILD_DIR"]
 report_dir = settings["REPORT_DIR"]
@@ -459,10 +462,11 @@ for chain in range(len(chain_clocks)):
 # Legalize the new buffers
 # ------------------------------------------------------------------
 
-design.evalTclString("global_connect")
-design.evalTclString(f"set_placement_padding -masters {settings['TIE_CELL']} -left 1 -right 1")
-design.evalTclString(f"detailed_placement -max_displacement {settings['MAX_DISPLACEMENT_UM']}")
-design.evalTclString("check_placement -verbose")
+run_tcl(design, "global_connect", fail)
+run_tcl(design, f"set_placement_padding -masters {settings['TIE_CELL']} -left 1 -right 1", fail)
+run_tcl(design, f"detailed_placement -max_displacement {settings['MAX_DISPLACEMENT_UM']}", fail)
+# with the write strips open, as the Tcl stages check (check_legal_placement)
+run_tcl(design, "source flow/common.tcl; check_legal_placement", fail)
 
 # ------------------------------------------------------------------
 # Check and listing
@@ -495,4 +499,4 @@ print(f"scan_stitch: {len(flops)} flops in {len(chains)} chains, {hop_buffers} h
       f"{removed_ties} scan_out ties removed")
 
 design.writeDb(f"{build_dir}/scan_stitch.odb")
-design.evalTclString(f"write_verilog {build_dir}/scan_stitch.v")
+run_tcl(design, f"write_verilog {build_dir}/scan_stitch.v", fail)
