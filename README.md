@@ -21,49 +21,43 @@ orange, the soft blockages at the channel mouths in red and the macros' met3 pin
 
 ## Status
 
-The block is **not signed off**. The latest sign-off run is run 46, `make
-signoff` from a clean clone of commit 54d3521 (RTL 357a36e), every stage
-from synthesis on; its verdict is SIGNOFF FAIL (24 passed), recorded in
-`runs/signoff.csv`. The sign-off command's checks that did not pass are
-slack (setup -0.317 ns at ss on 19 endpoints of the AXI read path through
-the style table's read selection; hold met at every corner), electrical
-(121 slew misses at ss, the worst on a line buffer's SRAM clock pin; no
-load miss, so that commit's pending row for loads failed the check; the
-row is removed since), clocks (158 clock pins over 150 ps at tt, on leaves
-whose flops the tree stage's room step moved) and antenna (15 nets after
-the ECO round's three antenna passes). DRC (the kit's deck, SRAMs as black
-boxes, density not checked), LVS, routing, IR drop, power (122.2 mW),
-equivalence, gate-level simulation and the rest passed. Of the project's
-checks, the skew check failed at ss (core 0.970 ns against 0.6 ns; tt and
-ff pass) and the floorplan check failed (the descriptor box's densest
-window 78.1%); the scan, latency, shift and reset checks passed. Run 42,
-the same ECO round without the antenna passes on run 35's route, read
-nearly the same. The causes and fixes are in `runs/burn_down.rst`,
-sections 3.10 and 3.11.
+The block is **not signed off**, and release 1.0 is not named. The
+latest sign-off of the base revision is run 45 (tree stage and ECO round
+of commit dbfc065 on run 35's placement, RTL 357a36e): SIGNOFF FAIL, 24
+passed, where every check that failed is a listed miss in
+`signoff/pending` except `record`, since that run was not recorded. Its
+misses: setup -0.472 ns at ss on 28 endpoints of the AXI read path
+through the style table's read selection (hold met), 81 slew misses at ss
+(glyph bank and line buffer address pins), 61 clock pins over 150 ps at tt
+(the resampler's gated leaves) and 10 antenna nets; of the project's
+checks, core skew at ss (0.763 ns against 0.6 ns) and the floorplan
+check's densest window (77.4% against 60%) fail. DRC (the kit's deck,
+SRAMs as black boxes, density not checked), LVS, routing, IR drop, power
+(121.54 mW), equivalence, gate-level simulation and the rest pass. The
+cause of each miss, read on run 45's database, is in `runs/burn_down.rst`,
+section 3.12: the AXI read path spends 6.5 of its 10.42 ns in 7.2 mm of
+wire to the table and back, so it needs a register stage at the table (an
+RTL change); the tree stage balances within 0.4 ns in pad steps of 0.3 ns,
+coarse against the 0.6 ns skew limit; the gated resampler net got no leaf
+buffers (834 um of wire a sink).
 
-This session's flow changes: the ECO round's global route of its changed
-nets runs with every wire detached (the global router counts kept wires as
-obstructions, so run 38's changed nets detoured: a style table output from
-113 to 2,309 um), the crossings between clk_core and clk_axi get 0.15 ns
-of hold uncertainty in the round (run 38's hold miss), the round ends with
-up to three antenna passes, one round is the default, and the tree stage's
-room step leaves flops in place while a gate's far SRAM pin gets its
-buffer beside the gate (commit 6bc2a77). Run 45 (that tree stage on run
-35's placement, and the ECO round of commit dbfc065, which runs once more
-with the wires of DRT-1231's pins' nets destroyed) ended SIGNOFF FAIL, 24
-passed, against run 46: clock pins over 150 ps at tt 61 (158), core skew
-at ss 0.763 ns (0.970), slew misses at ss 81 (121, none on an SRAM clock
-pin), antenna nets 10 (15), and setup -0.472 ns on 28 endpoints of the
-same AXI read path (-0.317 ns). Run 46 predates
-the tree stage's change; its netlist, placement, tree and detailed route
-are byte-for-byte run 35's. The tracking revision has no signed-off base
-(its layout ECO on run 46's final database added 144 cells and moved
-none; its sign-off failed equivalence and the rtl check on 11 walker
-registers of the tracked advance and gate-level simulation on the tracking
-cases, a fault of the ECO's edit whose cause is not yet found, and slack,
-antenna, clocks and electrical as the base's; DRC and LVS passed;
-`runs/tracking_eco.rst`), and release 1.0 is not named. The sign-off figures below are run
-46's (flow of commit 54d3521) where a row names it.
+The tracking revision's function is now right. Run 46's ECO failed
+equivalence on 11 walker registers: synthesis shares an inverter between
+`next_extra`'s hold mux and the adder on bits 0 and 6, and the edit step
+moved it to the new flop. The step now follows each load's fan-out and
+splits such a cell (commit 9c1a119). On run 45's final database the ECO
+(run 49) adds 130 cells (limit 150), moves none, and passes equivalence,
+the rtl check, gate-level simulation (24 of 24), power, IR drop, frozen,
+DRC and LVS. Its route now gets a repair on its own extraction (commits
+4128546 and ca5978d), which took the ECO's own slew misses from 35 to 4
+(run 53: 85 at ss against the base's 81, 140 cells added). Its other
+misses are the base's: setup -0.660 ns on the same AXI read path, which
+the tracking register's read-back splice lengthens by 0.19 ns, clock slew
+and antenna (`runs/tracking_eco.rst`, sections 5 to 7).
+
+Run 50, `make signoff` from a clean clone of commit 24e1309 beside the
+project (so that the lock is compared), was running when this was
+written; it is to give the figures of release 1.0.
 
 Closed in this revision:
 
@@ -146,13 +140,26 @@ Closed in this revision:
   handoff` builds both revisions' hand-off views with resolved SDC files;
   `doc/integration.rst` gives chip integration its datasheet.
 
+- The tracking ECO's edit (commit 9c1a119): a load of `next_extra` moves
+  to the new flop only when its fan-out reaches other logic and not the
+  register's own hold path, and a shared single-input cell is split; the
+  ECO database passes equivalence against the patched synthesis and the
+  patched RTL (runs 49 and 53).
+- The tracking ECO repairs its rerouted nets again on the routed
+  database's own extraction at ss and routes what that repair changed
+  (commits 4128546 and ca5978d; run 53: 4 slew misses of its own, 35 in
+  run 49).
+- The hand-off timing models leave the ports' `set_driving_cell` out
+  (commit c596118), since `write_timing_model` counts a port's driver into
+  every arc from it.
+- The flow's Python stages stop on a failed Tcl command (commit 82d0044):
+  `evalTclString` returns an error as its result, so the scan stitch had
+  passed a failed `check_placement` (taps under the closed write strips).
+
 Open:
 
-- Run 46's sign-off (clean clone of 54d3521) ends **SIGNOFF FAIL** (24
-  passed; slack, clocks and antenna open in `signoff/pending`, electrical
-  failed on the stale load row, removed since, and on 121 slew misses); its
-  skew check fails at ss (core 0.970 ns) and its floorplan check at 78.1%.
-  No run of the present flow has been signed off.
+- No run of the present flow has been signed off: run 45's misses above,
+  listed in `signoff/pending`, and the project's skew and floorplan checks.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
@@ -186,9 +193,15 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 ## Open items
 
 - The block is not signed off: antenna, electrical, slack and clocks stay
-  open in `signoff/pending` with run 46's figures and causes. DRC passed
-  with the SRAMs as black boxes and without the density rules, which the
-  command did not check.
+  open in `signoff/pending` with run 45's figures and causes, and the
+  tracking revision's rows list the base's misses that it keeps and its own
+  slew misses. DRC passed with the SRAMs as black boxes and without the
+  density rules, which the command did not check.
+- No fix at the cause has been run for the AXI read path (a register stage
+  at the style table, an RTL change after freeze), the core skew (a
+  tighter balance window with finer pads), the gated resampler leaves
+  (leaves bounded by distance) or the SRAM address slew (repeaters beside
+  the pins); `runs/burn_down.rst`, sections 3.12 and 7.
 - The write hold compares the walker's read row and tiles before each
   bank's write enable, so the enables leave logic, not a flop, and need the
   load unit beside the walker: fenced in the west zone they missed by 6.8 ns
@@ -197,21 +210,22 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   (`FANOUT_TREES=0`): on run 22b they made the stage's setup repair stall
   for over 14 minutes on the resets' recovery paths. The scan enable and
   resets stay design repair's chains.
-- `make signoff` from a clean clone: run 46 (commit 54d3521) finished its
-  base sign-off (SIGNOFF FAIL) and was in the tracking revision's layout
-  ECO when this was written. The tree stage's change (commit 6bc2a77) and
-  the ECO round's DRT-1231 retry (commit dbfc065) came after it.
+- `make signoff` from a clean clone: run 46 (commit 54d3521) is the last
+  that finished; run 50 (commit 24e1309, with the tree stage's change and
+  the ECO round's DRT-1231 retry) was running when this was written. The
+  tracking ECO's repair on extraction (commits 4128546 and ca5978d), the
+  hand-off models without port drivers and the Python stages' error check
+  came after commit 24e1309.
 - The tracking revision's layout ECO (`make eco-layout`,
-  `flow/eco_tracking.*`) ran in run 46 on that run's final database, which
-  is not signed off: 144 cells added (118 of logic and repair, 26 antenna
-  diodes; limit 150), none moved, 203 nets routed again; its scan, shift,
-  reset and latency checks pass and its floorplan check fails as the
-  base's. Its sign-off fails equivalence: 11 of 6,327 registers' next
-  states (u_walker.next_extra[0] and [6], next_tracked_extra[0] to [8])
-  differ from the patched netlist's (`runs/tracking_eco.rst`). The edit adds 92 cells, 17 of them
-  flops, where the requirements estimate four flops, since the
-  field needs its shadow copy and the walker a register for the tracked
-  advance (TXC Implementation Specification, section 10).
+  `flow/eco_tracking.*`) runs on the best routed base, which is not signed
+  off: on run 45's, 140 cells added (limit 150), none moved, 212 nets routed
+  again (run 53); its scan, shift, reset and latency checks pass and its
+  floorplan and skew checks fail as the base's. Its read-back splice takes
+  the AXI read path from -0.472 to -0.660 ns, and 4 slew misses are its
+  own. The edit adds 94 cells, 17 of them flops, where the requirements
+  estimate four flops, since the field needs its shadow copy and the walker
+  a register for the tracked advance (TXC Implementation Specification,
+  section 10).
 - The ECO round's retry on DRT-1231 (commit dbfc065) took run 45's round
   past it: the second try routed to no violation after 20 iterations.
 - The antenna passes converge slowly: run 46's found 89, 29 and 17 nets
