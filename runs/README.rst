@@ -82,8 +82,9 @@ runs 2, 3 and 6 and after repair for run 5.
    50   357a36e     make signoff from a clean clone           running
    51   357a36e     run 49 with a repair on extraction        ECO            stopped
    52   357a36e     run 51, base drivers held                 ECO            stopped
-   53   357a36e     run 51, base masters given back           sign-off       running
-   54   357a36e     make ci from a clean clone                running
+   53   357a36e     run 51, base masters given back           sign-off       -0.660    -6.500    0.057      0         0
+   54   357a36e     make ci from a clean clone                global place
+   55   357a36e     run 53, second pass on given-back cells   sign-off       running
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -262,7 +263,9 @@ threads: runs 51 and 52 stopped in that repair on RSZ-3006 (a held base
 cell's pin) and were not taken further. Run 50 is ``make signoff`` from a
 clean clone of commit 24e1309 beside the project, so that the lock is
 compared, on the flow's 8 threads. Run 54 is ``make ci`` from a clean
-clone of commit a7bf5a9 with an empty home folder.
+clone of commit a7bf5a9 with an empty home folder; it passed in 14
+minutes. Run 55 is run 53 with a second repair pass on the base cells
+whose masters were given back (commit ca5978d), on 6 threads.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
@@ -289,4 +292,5 @@ took most of each.
 - ``route_repair.rst``: the repair stage's development on run 8s's route.
 - ``routing.rst``: global and detailed routing, GDS and the sign-off run.
 - ``tracking_eco.rst``: the tracking revision's layout ECO on run 46's
-  final database, its checks and its sign-off.
+  and run 45's final databases (runs 49 to 55), its checks and its
+  sign-off, and the edit step's fault.
