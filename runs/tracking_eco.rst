@@ -213,3 +213,53 @@ base's worst path, which takes setup from -0.472 to -0.661 ns; and the
 new nets and the base nets that gained loads add 35 slew misses at ss,
 since the ECO's repair judged them on placement estimates and held every
 base net. The antenna rounds left no antenna net of the ECO's own.
+
+7 The Repair on the ECO's Own Extraction (Runs 51 to 55)
+========================================================
+
+Run 49's 35 slew misses of its own lay on nets that the edit made or gave
+loads to (the new walker cells' outputs, ``u_axi.s_axi_bvalid_reg/Q`` and
+``u_control.busy_reg/Q``, which the added logic reads, scan hop buffers),
+since the ECO's repair judged them on placement estimates and held every
+base net. The stage now writes its routed database, extracts it at ss
+with the kit's max rules as the ECO rounds do (``flow/eco_extract.tcl``),
+reads that SPEF and repairs slew and load on the 188 rerouted nets that
+are not clock, reset or scan enable nets, with every other net held; the
+nets that this repair changes are routed once more. On that extraction
+the ECO database had 116 slew violators at ss, as sign-off counted.
+
+- Run 51 (commit 9020654) held every base cell as well. Its repair stopped
+  on RSZ-3006 after 7 buffers: a buffer in front of a held cell's pin
+  (``u_control.cell_14/B``) cannot be inserted.
+- Run 52 (commit d6e75e2) held only the base cells that drive a free net;
+  it stopped on RSZ-3006 at ``u_axi.held_data[3]_reg/SCD`` after 16.
+- Run 53 (commit 4128546) holds no base cell and gives each base cell that
+  the repair resized its own master back, so that no base cell changes:
+  12 cells added, 10 masters given back, 65 nets changed and routed again.
+
+.. table:: The tracking revision on run 45's base, runs 49 and 53
+
+   ===============================  ========================  ========================
+   Figure                           Run 49 (commit 9c1a119)   Run 53 (commit 4128546)
+   ===============================  ========================  ========================
+   cells added (stage report)       130                       140
+   cells added (sign-off, frozen)   116                       128
+   cells moved or resized           0                         0
+   nets routed again                200                       212
+   slew misses at ss (base: 81)     116                       85
+   setup at ss                      -0.661 ns on 32           -0.660 ns on 32
+   hold                             +0.057 ns                 +0.057 ns
+   antenna nets (base: 10)          10                        10
+   clk_core skew at ss              0.764 ns                  0.763 ns
+   power                            121.49 mW                 121.50 mW
+   ===============================  ========================  ========================
+
+Run 53's sign-off ended SIGNOFF FAIL with 25 passed, on the record check
+alone, since it ran without ``--record``; antenna, slack, clocks and
+electrical were open under the tracking revision's pending rows, and
+equivalence, the rtl check, gate-level simulation, power, IR drop,
+frozen, DRC and LVS passed. Its scan, shift, reset and latency checks
+passed and its floorplan check failed as the base's. Of its 85 slew
+misses at ss, 4 are the ECO's own (``u_walker.cell_63/Y`` and
+``u_walker.next_extra[0]_reg/D``, whose base driver's size was given
+back, ``u_walker.tracking_34/B1`` and ``u_desc.cell_466/B``).
