@@ -164,21 +164,22 @@ Open:
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
-run 46 (RTL 357a36e, `make signoff` from a clean clone of commit 54d3521)
-or the other run that the row names, and from run 19 otherwise, and bench, coverage, latency and mutants
+run 45 (RTL 357a36e, tree stage and ECO round of commit dbfc065 on run 35's
+placement) or the other run that the row names (run 46 is `make signoff`
+from a clean clone of commit 54d3521), and from run 19 otherwise, and bench, coverage, latency and mutants
 from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
 says otherwise. The runs are listed in `runs/README.rst` and described in
 `runs/closure.rst` and `runs/burn_down.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 46: -0.317 ns on 19 of 13,059 endpoints at ss (TNS -2.488 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[30]`; tt and ff met (run 42: -0.309 ns). The ECO round's repair had reached +0.098 ns on its input's extraction. Run 38: -0.836 ns; run 19: -0.937 ns | runs 19, 38, 42 and 46 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, runs 42 and 46: met at every corner (+0.063 ns); run 38: -0.034 ns at ff on 5 endpoints (`u_control.line_cycles[7]` to `u_axi.line_cycles_max[7]`) | runs 38, 42 and 46 |
-| Clock skew | 0.6 ns per domain | run 46, on sign-off's parasitics: core 0.970 / 0.585 / 0.390 ns at ss / tt / ff (earliest `u_lines.g_bank[1].u_bank.u_sram/clk1`, latest `u_desc.entries[219][6]_reg`, a flop that the tree stage's room step moved), over the limit at ss; AXI 0.495 ns and pixel 0.054 ns at ss. Run 45 (tree of commit 6bc2a77): core 0.763 / 0.481 / 0.327 ns, over at ss. Run 19: 1.028 ns at ss | `make check-skew`, runs 19, 45 and 46 |
-| Clock slew | 150 ps | run 46: 340.21 ps at tt on 158 of 6,300 clock pins (worst `u_resample.blend_phase[2]_reg/CLK`; leaves whose flops the tree stage's room step spread); run 42: 301.05 ps on 151; run 45 (tree of commit 6bc2a77): 321.38 ps on 61; not met | sign-off `clocks`, runs 42 and 46 |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | run 46: 121 pins over 0.5 ns at ss and 2 at tt (worst 1.023 ns on the line buffer SRAM pin `u_lines.g_bank[1].u_bank.u_sram/clk1`, whose gate drove 914 um to the buffer of the SRAM's far clock pin), no pin over its load limit; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38 and 46 |
-| Routing | met1 to met4, no overflow, clean | run 46: global routes with no overflow, detailed routing with no violation (run 35's route after 25 iterations, the ECO round's after 28 and each antenna pass's); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 15 nets over the antenna ratio (89 in run 42, 148 in run 38) | runs 35, 42 and 46 |
-| Power | (workload) | 122.2 mW on the workload at tt (runs 42 and 46; 122.4 mW in run 38, 120.7 mW in run 19) | sign-off `power`, run 46 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 45: -0.472 ns on 28 of 13,057 endpoints at ss (TNS -4.896 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[29]`, 6.5 ns of its 10.42 ns window in wire (`runs/burn_down.rst`, section 3.12); tt and ff met. Run 46: -0.317 ns on 19; run 19: -0.937 ns. Tracking revision on run 45 (run 53): -0.660 ns | runs 19, 45, 46 and 53 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, runs 45 and 53: met at every corner (+0.057 ns); run 46: +0.063 ns; run 38: -0.034 ns at ff on 5 endpoints | runs 38, 45, 46 and 53 |
+| Clock skew | 0.6 ns per domain | run 45, on sign-off's parasitics: core 0.763 / 0.481 / 0.327 ns at ss / tt / ff (earliest `u_lines.g_bank[3].u_bank.u_sram/clk1`, latest `u_desc.entries[136][7]_reg`; 1,877 sinks more than 0.6 ns after the earliest, 1,645 of them descriptor flops), over the limit at ss; AXI 0.467 ns and pixel 0.052 ns at ss. Run 46: core 0.970 ns at ss; run 19: 1.028 ns | `make check-skew`, runs 19, 45 and 46 |
+| Clock slew | 150 ps | run 45: 321.38 ps at tt on 61 of 6,300 clock pins (worst `u_resample.row_difference[2]_reg/CLK`, leaves of the resampler's gated net, which the tree builder gave no leaf buffer); run 46: 340.21 ps on 158; not met | sign-off `clocks`, runs 45 and 46 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | run 45: 81 pins over 0.5 ns at ss and 1 at tt (worst 0.737 ns on `u_cache.g_bank[2].u_bank.u_sram/addr0[5]`, a glyph bank address net whose buf_16 stands 700 um from the pin), no pin over its load limit; run 46: 121; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38, 45 and 46 |
+| Routing | met1 to met4, no overflow, clean | run 45: global routes with no overflow, detailed routing with no violation (run 35's route, the ECO round's after its DRT-1231 retry and each antenna pass's); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 10 nets over the antenna ratio (15 in run 46, 89 in run 42) | runs 35, 45 and 46 |
+| Power | (workload) | 121.54 mW on the workload at tt (run 45; 122.2 mW in run 46, 120.7 mW in run 19); the tracking revision 121.50 mW on its workload (run 53) | sign-off `power`, runs 45 and 53 |
 | Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
@@ -188,7 +189,8 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | 99.58% of lines, 96.76% of branches at commit d21f9f4; tracking revision 99.6% and 96.8% (commit 2310263) | `make coverage`, `make eco-coverage` |
 | Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit d21f9f4 (survivor `u_align.read_first`) | `make mutants` |
-| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 46's final layout: densest window 78.1% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 46 |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 45's final layout: densest window 77.4% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 45 |
+| Tracking ECO | at most 150 cells added, none moved outside the walker and fetch region, clock tree and pins kept, equivalence with the patched RTL | run 53 on run 45's base: 140 cells added by the stage's count (128 by the command's, which counts no diode), none moved or resized, 212 nets routed again; frozen, equiv, rtl and gate-level simulation pass (run 46's ECO failed equiv on 11 walker registers) | sign-off `frozen`, `equiv`, `rtl`, runs 46, 49 and 53 |
 
 ## Open items
 
