@@ -15,10 +15,14 @@ with ten of the kit's SRAM macros inside. The chip carries two instances, one
 for each program output. Both are placed from the same views, and the
 ports of each instance are connected separately.
 
-The block is not signed off. Its present sign-off run is run 19 (``make
-signoff`` at commit e7fd67d), which ended SIGNOFF OPEN with the slack,
-electrical, clocks and antenna checks open. Every figure below names the run
-that made it, and every figure will be replaced by the final sign-off run's.
+The block is not signed off. Its present sign-off run is run 50 (``make
+signoff`` from a clean clone of commit 24e1309), whose final database is
+byte-for-byte run 45's; the slack, electrical, clocks and antenna checks
+are open there, and the project's skew and floorplan checks fail (the TXC
+README's status). Every figure below names the run that made it, and
+every figure will be replaced by the final sign-off run's. The views of
+run 50 were written with the hand-off scripts of a later commit, whose
+timing models leave the ports' drivers out (section 2).
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
 
@@ -83,9 +87,9 @@ The die is 5,045.74 by 1,281.64 um. Every signal pin is a met3 shape of
 0.30 by 1.00 um at the west or east edge of the die, on a pitch of 2.72 um
 within a group and with 8.16 um between groups. No pin lies on the north or
 south edge. The groups are listed below, each edge counted from its north
-end, as built in run 19.
+end, as read from run 50's final database (the same as run 19's).
 
-.. table:: Pin groups, run 19
+.. table:: Pin groups, run 50
 
    ============  ====  =====  ====  ================
    Group         Edge  Order  Pins  y (um)
@@ -136,19 +140,20 @@ that alignment. Every path between ``clk_pix`` and the other clocks passes a
 synchronizer inside the block.
 
 The insertion delays from each clock pin to the block's registers are listed
-below, from the timing models of run 19's final database. The AXI tree's root
-is delayed so that its insertion delay tracks the core tree's. The core
-tree's spread at ss is over the specification's skew of 0.6 ns (1.028 ns in
-run 19's skew check).
+below, from the timing models of run 50's final database, which count no
+driver at the clock pin. The AXI tree's root is delayed so that its
+insertion delay tracks the core tree's. The core tree's spread at ss is
+over the specification's skew of 0.6 ns (0.763 ns in run 50's skew check,
+which times the clock pins as driven by clkbuf_4).
 
-.. table:: Clock insertion delay, run 19 (ns, least to greatest)
+.. table:: Clock insertion delay, run 50 (ns, least to greatest)
 
    ========  ==============  ==============  ==============
    Clock     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
    ========  ==============  ==============  ==============
-   clk_core  6.802 to 7.782  3.809 to 4.319  2.476 to 2.798
-   clk_axi   6.998 to 7.266  3.901 to 4.057  2.579 to 2.682
-   clk_pix   1.022 to 1.054  0.581 to 0.600  0.393 to 0.408
+   clk_core  5.839 to 6.566  3.264 to 3.721  2.134 to 2.445
+   clk_axi   6.299 to 6.744  3.532 to 3.779  2.344 to 2.491
+   clk_pix   0.842 to 0.892  0.479 to 0.509  0.326 to 0.348
    ========  ==============  ==============  ==============
 
 5 Port Budgets
@@ -181,10 +186,14 @@ In scan shift every port has 40% of the 50 ns period (20 ns) against its
 chain's clock. The resets have no input delay. Each is bounded inside the
 block by one period of its own clock from its pin, 50 ns in shift.
 
-Run 19 misses the load stream's budget. Its worst setup path at ss is
-``ld_data[3]`` into glyph bank 0's ``din0[3]``, at -0.937 ns, and 27 of
-12,982 endpoints miss. The worst hold slack over both modes and corners is
-+0.053 ns.
+Run 50 misses the AXI read budget. Its worst setup path at ss is
+``s_axi_araddr[2]`` through the style table's read selection, 3.6 mm east
+of the AXI pins, back to ``u_axi.s_axi_rdata[29]``, at -0.472 ns, and 28 of
+13,057 endpoints miss, all on that path; the tracking revision's read-back
+takes it to -0.660 ns. The worst hold slack over both modes and corners is
++0.057 ns. Until it is closed, a read meets its timing only where the
+chip's AXI input delay stays 0.472 ns (0.660 ns for the tracking
+revision) inside the 50% budget.
 
 6 Resets
 ========
@@ -237,15 +246,15 @@ layers are listed below.
    =====  =========  ==========  =========  ============================================
 
 Since met5 is the kit's top metal, the chip's grid joins the straps on met5.
-The block draws 120.7 mW at tt on the workload of run 19. The second
+The block draws 121.5 mW at tt on the workload of run 50. The second
 instance draws as much from the chip's grid.
 
 8 Sign-off Coverage
 ===================
 
-The checks of run 19 on the layout are listed below with what they left out.
+The checks of run 50 on the layout are listed below with what they left out.
 
-.. table:: Layout checks, run 19
+.. table:: Layout checks, run 50
 
    =============  ======  ==================================================  =============================================
    Check          Result  Covered                                             Left out
@@ -255,7 +264,7 @@ The checks of run 19 on the layout are listed below with what they left out.
                                                                               the density rules, left to the chip after
                                                                               its fill; Magic's rules
    LVS            pass    extraction compared with the database               the SRAMs' insides (abstracts)
-   Antenna        open    the technology LEF's rules                          75 nets over the ratio
+   Antenna        open    the technology LEF's rules                          10 nets over the ratio
    IR drop        pass    0.041% on VPWR and 0.028% on VGND at tt, workload   dynamic drop; current density; the SRAMs'
                           activity plus 4 mW a glyph bank and 2 mW a line     inner grids; the chip's drop to the met5
                           buffer, every met5 strap held at the supply         straps
