@@ -263,3 +263,20 @@ passed and its floorplan check failed as the base's. Of its 85 slew
 misses at ss, 4 are the ECO's own (``u_walker.cell_63/Y`` and
 ``u_walker.next_extra[0]_reg/D``, whose base driver's size was given
 back, ``u_walker.tracking_34/B1`` and ``u_desc.cell_466/B``).
+
+Run 55 (commit ca5978d) repairs once more with the 10 base cells whose
+masters were given back held, so that buffers stand in for their sizes.
+That pass stopped on RSZ-3006 too, after 5 more buffers (17 cells added
+by the repair on extraction, 73 nets changed and routed again); the stage
+reported 145 cells added (133 by the sign-off command's count), none
+moved, 217 nets routed again. Its scan, shift, reset and latency checks
+passed, and its floorplan and skew checks failed as the base's (0.763 ns
+at ss). Its whole sign-off run was killed by the kernel for memory (out
+of memory, beside run 50's sign-off and a hand-off build) after 12 checks
+had passed, frozen and equivalence among them. A second run of five of
+its checks (``--only frozen,equiv,antenna,slack,electrical``) read:
+frozen and equiv pass; 82 slew misses at ss (the base's 81 and one of the
+ECO's own, ``u_desc.cell_466/B``), setup -0.660 ns on 32 endpoints, the
+base's 10 antenna nets. Its rtl check, gate-level simulation, power, IR
+drop, DRC and LVS did not run again after the kill; run 53's, one repair
+pass earlier, passed.

@@ -50,7 +50,9 @@ splits such a cell (commit 9c1a119). On run 45's final database the ECO
 the rtl check, gate-level simulation (24 of 24), power, IR drop, frozen,
 DRC and LVS. Its route now gets a repair on its own extraction (commits
 4128546 and ca5978d), which took the ECO's own slew misses from 35 to 4
-(run 53: 85 at ss against the base's 81, 140 cells added). Its other
+(run 53: 85 at ss against the base's 81, 140 cells added) and, with a
+second pass, to 1 (run 55: 82, 145 cells added; its whole sign-off was
+killed for memory and five checks ran again). Its other
 misses are the base's: setup -0.660 ns on the same AXI read path, which
 the tracking register's read-back splice lengthens by 0.19 ns, clock slew
 and antenna (`runs/tracking_eco.rst`, sections 5 to 7).
@@ -147,8 +149,8 @@ Closed in this revision:
   patched RTL (runs 49 and 53).
 - The tracking ECO repairs its rerouted nets again on the routed
   database's own extraction at ss and routes what that repair changed
-  (commits 4128546 and ca5978d; run 53: 4 slew misses of its own, 35 in
-  run 49).
+  (commits 4128546 and ca5978d; runs 53 and 55: 4 and 1 slew misses of
+  its own, 35 in run 49).
 - The hand-off timing models leave the ports' `set_driving_cell` out
   (commit c596118), since `write_timing_model` counts a port's driver into
   every arc from it.
@@ -224,7 +226,7 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   again (run 53); its scan, shift, reset and latency checks pass and its
   floorplan and skew checks fail as the base's. Its read-back splice takes
   the AXI read path from -0.472 to -0.660 ns, and 4 slew misses are its
-  own. The edit adds 94 cells, 17 of them flops, where the requirements
+  own (1 in run 55, 145 cells added). The edit adds 94 cells, 17 of them flops, where the requirements
   estimate four flops, since the field needs its shadow copy and the walker
   a register for the tracked advance (TXC Implementation Specification,
   section 10).
