@@ -21,12 +21,13 @@ orange, the soft blockages at the channel mouths in red and the macros' met3 pin
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not named. The
-latest sign-off of the base revision is run 45 (tree stage and ECO round
-of commit dbfc065 on run 35's placement, RTL 357a36e): SIGNOFF FAIL, 24
-passed, where every check that failed is a listed miss in
-`signoff/pending` except `record`, since that run was not recorded. Its
-misses: setup -0.472 ns at ss on 28 endpoints of the AXI read path
+The block is **not signed off**. The latest sign-off of the base revision
+is run 50, `make signoff` from a clean clone of commit 24e1309 (RTL
+357a36e) beside the project, so that the lock was compared: **SIGNOFF
+OPEN**, 25 passed, every failed item a listed miss in `signoff/pending`,
+recorded in `runs/signoff.csv`. Its final database is byte-for-byte run
+45's (tree stage and ECO round of commit dbfc065 on run 35's placement).
+Its misses: setup -0.472 ns at ss on 28 endpoints of the AXI read path
 through the style table's read selection (hold met), 81 slew misses at ss
 (glyph bank and line buffer address pins), 61 clock pins over 150 ps at tt
 (the resampler's gated leaves) and 10 antenna nets; of the project's
@@ -57,9 +58,8 @@ misses are the base's: setup -0.660 ns on the same AXI read path, which
 the tracking register's read-back splice lengthens by 0.19 ns, clock slew
 and antenna (`runs/tracking_eco.rst`, sections 5 to 7).
 
-Run 50, `make signoff` from a clean clone of commit 24e1309 beside the
-project (so that the lock is compared), was running when this was
-written; it is to give the figures of release 1.0.
+Run 50's tracking revision (the ECO of commit 24e1309, as in run 49) was
+running when this was written. Release 1.0 is not named yet.
 
 Closed in this revision:
 
@@ -167,7 +167,8 @@ Open:
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
 run 45 (RTL 357a36e, tree stage and ECO round of commit dbfc065 on run 35's
-placement) or the other run that the row names (run 46 is `make signoff`
+placement; run 50, `make signoff` from a clean clone of commit 24e1309,
+gave the same final database and figures) or the other run that the row names (run 46 is `make signoff`
 from a clean clone of commit 54d3521), and from run 19 otherwise, and bench, coverage, latency and mutants
 from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
 says otherwise. The runs are listed in `runs/README.rst` and described in
