@@ -280,8 +280,24 @@ The SRAMs have a typical Liberty view only. It stands for ss and ff with a
 10% derate of the SRAM arcs, late and early, so the following figures rest
 on it and are estimates:
 
-- setup and hold at ss and ff of every path through an SRAM, including the
-  load stream's worst setup path of section 5
+- setup and hold at ss and ff of every path through an SRAM
 - the arcs of the ss and ff timing models that pass through an SRAM
 - slew and load at the SRAM pins
 - the power of section 7 and the IR drop of section 8
+
+10 The Tracking Revision
+========================
+
+The tracking revision is the base's layout with the functional ECO of the
+TXC Interface Specification, section 10: the TRACKING field of the
+AXI4-Lite register map, its shadow copy at field start, and the tracked
+glyph advance. It keeps the base's outline, pins, pin order and clock
+tree (the sign-off command's frozen check), so one floorplan slot serves
+either revision, and its views replace the base's one for one
+(``build/txc/handoff/tracking/``). Run 50's ECO added 130 cells to the
+base's final database and moved none. Its timing models give the same
+clock insertion delays as the base's within 4 ps at every corner, its
+pin order is the base's, and its AXI read path is 0.19 ns longer at ss,
+since the field's read-back joins the read data at the ``s_axi_rdata``
+flops (section 5).
+
