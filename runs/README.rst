@@ -79,7 +79,7 @@ runs 2, 3 and 6 and after repair for run 5.
    47   357a36e     make ci from a clean clone                global place
    48   357a36e     make ci from a clean clone                global place
    49   357a36e     tracking ECO on run 45, edit fixed        sign-off       -0.661    -6.485    0.057      0         0
-   50   357a36e     make signoff from a clean clone           running
+   50   357a36e     make signoff from a clean clone           sign-off       -0.472    -4.896    0.057      0         0
    51   357a36e     run 49 with a repair on extraction        ECO            stopped
    52   357a36e     run 51, base drivers held                 ECO            stopped
    53   357a36e     run 51, base masters given back           sign-off       -0.660    -6.500    0.057      0         0
@@ -262,7 +262,10 @@ database's own extraction (commits 9020654, d6e75e2 and 4128546) on 6
 threads: runs 51 and 52 stopped in that repair on RSZ-3006 (a held base
 cell's pin) and were not taken further. Run 50 is ``make signoff`` from a
 clean clone of commit 24e1309 beside the project, so that the lock is
-compared, on the flow's 8 threads. Run 54 is ``make ci`` from a clean
+compared, on the flow's 8 threads; its final database is byte-for-byte
+run 45's, its base ended SIGNOFF OPEN (25 passed) and its tracking
+revision SIGNOFF OPEN (26 passed), both recorded (``burn_down.rst``,
+section 3.13, and ``tracking_eco.rst``, section 8). Run 54 is ``make ci`` from a clean
 clone of commit a7bf5a9 with an empty home folder; it passed in 14
 minutes. Run 55 is run 53 with a second repair pass on the base cells
 whose masters were given back (commit ca5978d), on 6 threads; its whole

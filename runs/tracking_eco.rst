@@ -280,3 +280,22 @@ ECO's own, ``u_desc.cell_466/B``), setup -0.660 ns on 32 endpoints, the
 base's 10 antenna nets. Its rtl check, gate-level simulation, power, IR
 drop, DRC and LVS did not run again after the kill; run 53's, one repair
 pass earlier, passed.
+
+8 Run 50: the Tracking Revision from a Clean Clone
+==================================================
+
+Run 50's ``make signoff`` (commit 24e1309, section 3.13 of the Burn-down
+Runs) went on from its base, whose final database is byte-for-byte run
+45's, to the tracking ECO of that commit (the edit of commit 9c1a119,
+without the repair on extraction) and its sign-off with ``--record``. The
+stage reported 130 cells added, none moved, 200 nets routed again, as run
+49. Its scan, shift, reset and latency checks passed, and its floorplan
+check (77.4%) and skew check at ss (0.764 ns) failed as the base's. The
+sign-off read **SIGNOFF OPEN**, 26 passed, the lock compared: antenna (the
+base's 10 nets), slack (setup -0.661 ns at ss on 32 endpoints), clocks (61
+pins) and electrical (116 slew misses at ss, 35 of them the ECO's own)
+open under the tracking revision's pending rows; equivalence, the rtl
+check, gate-level simulation (24 of 24), power (121.49 mW), IR drop,
+frozen, DRC and LVS passed. Its figures are recorded in
+``runs/signoff.csv`` under txc_eco. The repair on the ECO's own extraction
+(runs 53 and 55) came after commit 24e1309.

@@ -58,8 +58,17 @@ misses are the base's: setup -0.660 ns on the same AXI read path, which
 the tracking register's read-back splice lengthens by 0.19 ns, clock slew
 and antenna (`runs/tracking_eco.rst`, sections 5 to 7).
 
-Run 50's tracking revision (the ECO of commit 24e1309, as in run 49) was
-running when this was written. Release 1.0 is not named yet.
+Run 50's tracking revision (the ECO of commit 24e1309, as run 49's) ended
+**SIGNOFF OPEN**, 26 passed, recorded: equivalence, the rtl check and
+gate-level simulation pass, and its open items are the base's misses, the
+read-back splice's 0.19 ns on the AXI read path and its 35 slew misses
+of its own, which the later repair on extraction takes to one (run 55).
+Release 1.0 is not named: the base's misses have causes found on run 45
+whose fixes (the AXI read register stage, a finer clock balance, bounded
+gated leaves, SRAM address repeaters) have not been run, so run 50 stands
+as the clean-clone reference of commit 24e1309, not as a release.
+`make handoff` views of both revisions were built from run 50's
+databases with the hand-off scripts of commit 1caaeab.
 
 Closed in this revision:
 
