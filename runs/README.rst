@@ -85,6 +85,7 @@ runs 2, 3 and 6 and after repair for run 5.
    53   357a36e     run 51, base masters given back           sign-off       -0.660    -6.500    0.057      0         0
    54   357a36e     make ci from a clean clone                global place
    55   357a36e     run 53, second pass on given-back cells   sign-off       -0.660    -6.451    0.057      0         0
+   56   357a36e     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -270,7 +271,9 @@ clone of commit a7bf5a9 with an empty home folder; it passed in 14
 minutes. Run 55 is run 53 with a second repair pass on the base cells
 whose masters were given back (commit ca5978d), on 6 threads; its whole
 sign-off run was killed for memory, and five of its checks were run again
-(``tracking_eco.rst``, section 7).
+(``tracking_eco.rst``, section 7). Run 56 is ``make ci`` from a clean
+clone of commit 6c8a5cd with an empty home folder; it passed in 11
+minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

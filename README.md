@@ -141,8 +141,7 @@ Closed in this revision:
   of uncertainty (commit 8bf4add); hold passes at every corner in runs 41
   and 42 (+0.063 ns at sign-off).
 - CI places without timing-driven mode: `make ci` from a clean clone of
-  commit 54d3521, which holds the ECO round's changes, passed in 14 minutes
-  (run 47; 8783c2b in 13, run 40).
+  commit 6c8a5cd passed in 11 minutes (run 56; a7bf5a9 in 14, run 54).
 - The tracking revision: specification (TXC Interface Specification,
   section 10), patch, model, generated cases, patched bench (12 of 12),
   coverage and mutants on the patched design, and an independent review
