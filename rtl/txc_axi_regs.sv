@@ -239,16 +239,33 @@ module txc_axi_regs (
   // Read channel
   // ------------------------------------------------------------------
 
+  // The accepted read address is registered beside the AXI pins, and the
+  // register is read one edge later, so the path to the style table at the
+  // east end of the block and back starts and ends at a register.
+  logic        read_accept;
+  logic        read_pending;
   logic [5:0]  read_address;
   logic        read_style;
   logic [3:0]  read_style_index;
   logic [31:0] read_value;
 
-  assign read_address     = s_axi_araddr[7:2];
-  assign read_style       = (s_axi_araddr[7:6] == 2'b01);
-  assign read_style_index = s_axi_araddr[5:2];
-  assign s_axi_arready = port_ready && !s_axi_rvalid;
+  assign read_accept      = s_axi_arvalid && s_axi_arready;
+  assign read_style       = (read_address[5:4] == 2'b01);
+  assign read_style_index = read_address[3:0];
+  assign s_axi_arready = port_ready && !s_axi_rvalid && !read_pending;
   assign s_axi_rresp   = 2'b00;
+
+  always_ff @(posedge clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      read_pending <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_pending <= read_accept;
+      if (read_accept) begin
+        read_address <= s_axi_araddr[7:2];
+      end
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
@@ -274,7 +291,7 @@ module txc_axi_regs (
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata  <= '0;
-    end else if (s_axi_arvalid && s_axi_arready) begin
+    end else if (read_pending) begin
       s_axi_rvalid <= 1'b1;
       s_axi_rdata  <= read_value;
     end else if (s_axi_rready) begin

@@ -868,7 +868,16 @@ module txc_tb;
   else protocol_error("a write was refused with no response waiting, or taken with one waiting");
 
   assert property (@(posedge clk_axi) disable iff (!rst_axi_n || axi_settle < 4)
-                   !s_axi_rvalid |-> s_axi_arready)
-  else protocol_error("arready is low with no read data waiting");
+                   !read_waiting |-> s_axi_arready)
+  else protocol_error("arready is low with no read accepted and unanswered");
+
+  // Read data follows at the second edge after the read's acceptance
+  assert property (@(posedge clk_axi) disable iff (!rst_axi_n)
+                   $past(s_axi_arvalid && s_axi_arready) |-> !s_axi_rvalid && !s_axi_arready)
+  else protocol_error("rvalid or arready was high at the first edge after the read was accepted");
+
+  assert property (@(posedge clk_axi) disable iff (!rst_axi_n)
+                   $past(s_axi_arvalid && s_axi_arready, 2) |-> s_axi_rvalid)
+  else protocol_error("rvalid did not rise at the second edge after the read was accepted");
 
 endmodule
