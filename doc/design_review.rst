@@ -15,8 +15,8 @@ it and worked from the requirements and the plan alone. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show. A second review of the plan added cases R2-1 to R2-5. Every finding
 below was fixed in the plan or the specification before the RTL was written.
-Rows from RF-1 on are RTL changes after the freeze, each with the report that
-gave its reason. Bench runs are named as in the TXC Verification Plan.
+Rows RF-1 and RF-2 are RTL changes after the freeze, each with the report
+that gave its reason. Bench runs are named as in the TXC Verification Plan.
 
 The tracking revision (TXC Text Compositor Block Specification, section 10) was
 reviewed in the same way, from the requirements, the specification with its
@@ -323,6 +323,11 @@ that covers it.
      - medium
      - In run 25 the legalized placement reaches the tree stage with a 98.1% window in the descriptor box, and the room step then moves 768 descriptor cells after the stage's last slew repair (777 cells move over 100 um in the stage, up to 691 um). Half-perimeter wire length rises from 2,686,550 to 3,123,245 um, and the stage's database has 4,549 pins over the 0.50 ns limit (853 at detailed placement), up to 3.58 ns at u_desc.advances[220]_reg/D, 676 um from its driver. The stage's closing timing is taken on those slews. The route stage's repair then adds 2,654 repeaters (run 25's record), 4,495 cells that belong to no region stand in the descriptor box, and the floorplan check fails on the route stage's database with a 74.8% window. The tree stage needs a slew and load repair after its room step. How much the route stage's repair then packs into run 28's sparser box is open, since run 28 has not yet reached the tree stage. The spread cannot simply return either, because at that stage the write strips' 151,111 um2 of hard blockage and the gap mouths' 28,937 um2 exceed the register box (58,611 um2) and the table box (101,627 um2), which the floorplan's rule for the placer rejects. Open.
      - Run 25's scan stitch, tree and global route databases and tree stage log, and the floorplan check on its detailed placement (98.1%), tree (57.3%) and global route (74.8%) databases. Run 42's sign-off: the step had taken flops of descriptor leaves up to 270 um from their clock buffers (u_desc.entries[7][7]_reg from (330, 671) to (152, 864) um in run 35), the source of 151 clock slew misses at tt and of the core skew's latest sink (0.983 ns at ss). Commit f911d3a leaves flops and latches in place (run 45).
+   * - RF-2
+     - RTL change after the freeze. Run 50's sign-off report: setup -0.472 ns at ss on 28 s_axi_rdata registers, the block's only setup misses. The read path started at the s_axi_araddr port with half the clk_axi period as its input budget, went 3.6 mm east to the style table's read selection and 3.6 mm back to the read data registers beside the AXI pins (row R4-9).
+     - high
+     - The accepted read address is a register beside the AXI pins and the read data registers load at the next edge from it, so the read path starts and ends at a register. rvalid rises one edge later than before, and arready stays low from the acceptance until the data is taken (TXC Interface Specification, section 8.1). The cases that the tests hold: a read of each register class (ID, CONTROL, the offsets, STATUS, the counters, a style color, an unmapped address), a read whose address changes in the cycle after acceptance, a read in the first cycles after an AXI reset, and the tracking revision's read-back of TRACKING. No reviewer outside the change has worked these cases; this row is not an independent review.
+     - Bench assertions on every AXI read of every run: rvalid and arready low in the cycle after acceptance and rvalid high in the cycle after that, arready high whenever no read is accepted and unanswered. The bench's read task now changes s_axi_araddr after acceptance. Bench runs axi (every register class and unmapped addresses), resets (a read in the first cycle after the AXI reset) and tracking_axi (read-back of TRACKING in the tracking revision). A copy with the former one-cycle read fails all 12 runs on the new assertions, and a copy that reads the register file through the port's address after acceptance fails all 12 runs with read mismatches (run 57's records). Sign-off timing of run 57.
 
 3 Deviations
 ============

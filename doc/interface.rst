@@ -514,10 +514,12 @@ the bytes that ``s_axi_wstrb`` selects, and ``s_axi_bvalid`` rises. It falls
 at the edge at which ``s_axi_bready`` is high.
 
 A read is accepted at a rising edge at which ``s_axi_arvalid`` and
-``s_axi_arready`` are high. ``s_axi_arready`` is high whenever no read data is
-waiting. ``s_axi_rvalid`` rises at that edge with ``s_axi_rdata`` holding the
-register's value from before the edge, and falls at the edge at which
-``s_axi_rready`` is high.
+``s_axi_arready`` are high. At that edge the block registers the read address
+and ``s_axi_arready`` falls. ``s_axi_rvalid`` rises at the next rising edge
+with ``s_axi_rdata`` holding the register's value from before that edge.
+``s_axi_rvalid`` falls at the edge at which ``s_axi_rready`` is high, and
+``s_axi_arready`` is high again from then on. ``s_axi_arready`` is high
+whenever no read is accepted and unanswered.
 
 Address bits [1:0] are ignored. Writes to read-only or unmapped addresses are
 accepted and change nothing, and reads of unmapped addresses return 0. Both

@@ -486,7 +486,7 @@ gave 30,318 cells after synthesis (section 2 plans about 34,000, an estimate).
 The outline is the one of section 7.1. From the freeze on, a change to the RTL
 needs a reason from a report, a review finding or a failing test.
 
-Two changes have been made since that freeze. The write register of section 4.4
+Three changes have been made since that freeze. The write register of section 4.4
 was added because run 19's sign-off report put the path from ``ld_data`` to the
 banks' ``din0`` pins at the top of three lists: worst setup path (``ld_data[3]``
 to glyph bank 0's ``din0[3]``, -0.937 ns at ss), worst slew (2.663 ns) and worst
@@ -503,6 +503,17 @@ the commit that adds this change, which gives 30,490 cells after synthesis at
 ``DESCRIPTOR_DEPTH`` 128. The glyph bank wrapper also carries an assertion that
 its write port never writes the address that its read port reads at the same
 edge. Synthesis leaves it out, so it changes no cell.
+
+The AXI4-Lite read was given a register stage because run 50's sign-off report
+put 28 ``s_axi_rdata`` registers at the top of the setup list (-0.472 ns at ss).
+The path started at the ``s_axi_araddr`` port, whose input budget leaves half
+the clk_axi period, crossed the block to the style table's multiplexers at the
+east end and came back to the read data registers beside the west pins. The
+accepted read address is now a register, and the read data registers load one
+edge later (TXC Interface Specification, section 8.1), so the path starts and
+ends at a register inside the clk_axi domain. The RTL is frozen at the commit
+that adds this change, which gives 30,465 cells after synthesis at
+``DESCRIPTOR_DEPTH`` 128 (run 57).
 
 10 Tracking Revision
 ====================

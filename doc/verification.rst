@@ -224,6 +224,17 @@ accepted at one of the first three clk_core edges, or an AXI transfer accepted
 at one of the first two clk_axi edges, fails the run. An edge at the release
 instant counts as the first.
 
+The AXI read's register stage (TXC Interface Specification, section 8.1) has
+assertions of its own: ``s_axi_rvalid`` and ``s_axi_arready`` are low in the
+cycle after a read's acceptance and ``s_axi_rvalid`` is high in the cycle after
+that. The read task changes ``s_axi_araddr`` once its read is accepted, so a
+register file that read through the port's address would return the wrong
+register. A copy of the RTL with the former one-cycle read fails all 12 runs
+on the assertions, and a copy that reads through the port's address after
+acceptance fails all 12 with read mismatches (``signoff run --only
+lock,design,bench``, the first with commit 02e6aa6's bench, the second with
+the changed read task).
+
 3.5 Timing Rules
 ----------------
 

@@ -99,7 +99,7 @@
      end
    end
  
-@@ -261,6 +269,7 @@
+@@ -278,6 +286,7 @@
          ADDRESS_ACTIVE_LINES:    read_value = {22'd0, active_lines};
          ADDRESS_H_OFFSET:        read_value = {23'd0, h_offset};
          ADDRESS_V_OFFSET:        read_value = {23'd0, v_offset};

@@ -60,9 +60,8 @@ INPUTS = {
         "held_data_low":     lambda bit: ("q", f"u_axi.held_data[{bit}]_reg"),
         "held_strobe_low":   lambda bit: ("q", "u_axi.held_strobe[0]_reg"),
         "tracking":          lambda bit: ("new", f"u_axi.tracking[{bit}]_reg"),
-        "s_axi_arvalid":     lambda bit: ("port", "s_axi_arvalid"),
-        "s_axi_araddr_word": lambda bit: ("port", f"s_axi_araddr[{bit + 2}]"),
-        "s_axi_rvalid":      lambda bit: ("q", "u_axi.s_axi_rvalid_reg"),
+        "read_pending":      lambda bit: ("q", "u_axi.read_pending_reg"),
+        "read_address":      lambda bit: ("q", f"u_axi.read_address[{bit}]_reg"),
         "read_data_next":    lambda bit: ("d", f"u_axi.s_axi_rdata[{bit}]_reg"),
     },
     "txc_tracking_shadow": {

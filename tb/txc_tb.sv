@@ -591,6 +591,8 @@ module txc_tb;
       check_limit(start, "AXI read address");
     end while (!arready_seen);
     s_axi_arvalid = 1'b0;
+    // The address is no longer valid: the block must read the one it took
+    s_axi_araddr  = ~address;
     do begin
       axi_edge();
       check_limit(start, "AXI read data");
@@ -871,13 +873,15 @@ module txc_tb;
                    !read_waiting |-> s_axi_arready)
   else protocol_error("arready is low with no read accepted and unanswered");
 
-  // Read data follows at the second edge after the read's acceptance
+  // The read data registers load at the first edge after the read's
+  // acceptance: rvalid and arready are low in the cycle after acceptance
+  // and rvalid is high in the cycle after that
   assert property (@(posedge clk_axi) disable iff (!rst_axi_n)
                    $past(s_axi_arvalid && s_axi_arready) |-> !s_axi_rvalid && !s_axi_arready)
-  else protocol_error("rvalid or arready was high at the first edge after the read was accepted");
+  else protocol_error("rvalid or arready was high in the cycle after the read was accepted");
 
   assert property (@(posedge clk_axi) disable iff (!rst_axi_n)
                    $past(s_axi_arvalid && s_axi_arready, 2) |-> s_axi_rvalid)
-  else protocol_error("rvalid did not rise at the second edge after the read was accepted");
+  else protocol_error("rvalid did not rise at the first edge after the read was accepted");
 
 endmodule

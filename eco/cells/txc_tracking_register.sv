@@ -26,9 +26,8 @@ module txc_tracking_register (
   output logic [3:0] tracking_next,
 
   // read channel
-  input  logic       s_axi_arvalid,
-  input  logic [5:0] s_axi_araddr_word,
-  input  logic       s_axi_rvalid,
+  input  logic       read_pending,
+  input  logic [5:0] read_address,
   input  logic [3:0] read_data_next,
   output logic [3:0] read_data_tracked
 );
@@ -54,10 +53,11 @@ module txc_tracking_register (
   assign tracking_next   = write_tracking ? write_data : tracking;
 
   // The base read data takes 0 at this address, so the register is ORed
-  // into the next read data of the base database
+  // into the next read data of the base database. The read data registers
+  // load at the edge after acceptance, from the registered read address.
   logic read_tracking;
 
-  assign read_tracking     = s_axi_arvalid && port_ready && !s_axi_rvalid && (s_axi_araddr_word == ADDRESS_TRACKING);
+  assign read_tracking     = read_pending && (read_address == ADDRESS_TRACKING);
   assign read_data_tracked = read_data_next | ({4{read_tracking}} & tracking);
 
 endmodule
