@@ -353,7 +353,10 @@ floorplan, the clock tree and the cell count and are covered by flow runs.
                         solid cells 40 pixels apart from row 26 to row 29, so that the
                         shadow alone keys the pixel two to the right of and below each
                         cell's last ink pixel, in shadow colors of alpha 128, 64, 213
-                        and 71 with Cb and Cr bytes of 0x7F, 0x7E, 0x7D and 0x77.
+                        and 71 with Cb and Cr bytes of 0x7F, 0x7E, 0x7D and 0x77. In
+                        the row below each cell the edge lies at full coverage with no
+                        face over it, in edge colors of alpha 8, 58, 143 and 251 with
+                        Y bytes of 0xFF, 0x05, 0x5A and 0x30.
    fifo_empty    3      One field of solid cells with clk_pix at 12.03 ns, faster than  FIFO empty in mid-line
                         clk_core, so that the output FIFO runs empty near the end of
                         every line and keyed words are left in it when the last window
@@ -494,9 +497,11 @@ changed RTL.
 
 The mutant run with all twelve bench runs catches 30 of 30 mutants drawn over
 all modules, with 3 more proved equivalent and redrawn, and 19 of 20 in control
-logic, with 1 more set aside. The two mutants listed below survived the runs
-made before the styles case had its second field. The keyer mutant is now
-caught by that field, and the aligner mutant is the one survivor.
+logic, with 1 more set aside. The three mutants listed below survived earlier
+runs. The first keyer mutant survived until the styles case had its second
+field, and the second until that field had edge colors of its own. Both keyer
+mutants are now caught by that field, and the aligner mutant is the one
+survivor.
 
 .. table:: Mutant survivors
 
@@ -509,6 +514,11 @@ caught by that field, and the aligner mutant is the one survivor.
             carry tree (``rtl/txc_keyer.sv`` line 232),
             in the sum that gives
             ``chroma_after_shadow``
+   all      The generate of bit 5 inverted where the     Caught by the styles case
+            first stage of the keyer's carry tree forms
+            the group generate of bit 6
+            (``rtl/txc_keyer.sv`` line 232), in the sum
+            that gives ``edge_luma_term``
    =======  ===========================================  =================================
 
 No output can differ under the aligner mutant in functional operation
@@ -531,31 +541,101 @@ reset 10 times while the flag was 1, in the roll, strobes, workload and
 backpressure cases. The outputs were the same at every clk_pix edge with and
 without the mutant.
 
-The keyer mutant acts in ``prefix_sum``, where the stage of distance 4 forms
-the group generate of bit 8 of the sum that resolves the shadow's premultiplied
-chroma. That stage takes the inverse of the group propagate of bits 8 to 5, so
-a carry generated in bits 4 to 1 passes into the group generate of bit 8 when
-bits 8 to 5 do not all propagate it, and is stopped when they do. The sum's
-inputs are the carry-save rows of ``m(a, c)``, for the shadow chroma alpha
-``a`` and the offset chroma ``c``, eight bits each. A bit-level model of the
-keyer's product and sum functions, evaluated outside the bench for all 65,536
-pairs, gives a different ``chroma_after_shadow`` for 19 of them, each by 2, for
-example ``a`` = 128 with ``c`` = 0xFF (a Cb or Cr byte of 0x7F) and ``a`` = 1
-with ``c`` = 0x80. A shadow pixel at full coverage has the color's alpha as
-``a``, so every such pair is reachable. Where the shadow has no outline, edge
-or face over it, each later layer passes the value unchanged, since
-``m(255, x)`` is ``x``, and the output chroma differs by 2. No shadow color of
-the two palettes that the other cases use gives one of those pairs at any
-coverage.
+The first keyer mutant acts in ``prefix_sum``, where the stage of distance 4
+forms the group generate of bit 8 of the sum that resolves the shadow's
+premultiplied chroma. That stage takes the inverse of the group propagate of
+bits 8 to 5, so a carry generated in bits 4 to 1 passes into the group generate
+of bit 8 when bits 8 to 5 do not all propagate it, and is stopped when they do.
+The sum's inputs are the carry-save rows of ``m(a, c)``, for the shadow chroma
+alpha ``a`` and the offset chroma ``c``, eight bits each. A bit-level model of
+the keyer's product and sum functions, evaluated outside the bench for all
+65,536 pairs, gives a different ``chroma_after_shadow`` for 19 of them, each by
+2, for example ``a`` = 128 with ``c`` = 0xFF (a Cb or Cr byte of 0x7F) and
+``a`` = 1 with ``c`` = 0x80. A shadow pixel at full coverage has the color's
+alpha as ``a``, so every such pair is reachable. Where the shadow has no
+outline, edge or face over it, each later layer passes the value unchanged,
+since ``m(255, x)`` is ``x``, and the output chroma differs by 2. No shadow
+color of the two palettes that the other cases use gives one of those pairs at
+any coverage.
 
 The second field of the styles case sets the shadow colors of the four styles
 to four of those pairs, alphas of 128, 64, 213 and 71 with Cb and Cr bytes of
 0x7F, 0x7E, 0x7D and 0x77. Its solid cells are read down to two rows below
 their last ink row, so its last keyed line has 48 pixels at which the shadow
 alone is keyed at full coverage, and the case generator checks their keys.
-Under the mutant the styles run fails with 624 mismatched words, all in the
+Under the mutant the styles run fails with 744 mismatched words, all in the
 last two keyed lines of that field. They are the chroma words of the 48 corner
-pixels and of the odd pixels after them, which carry their Cr, and 528 words
-at which the outline lies over the shadow at a weight that leaves the
-difference in the output. The bit-level model, carried through the later
-layers of the reference model, predicts the same 624 words.
+pixels and of the odd pixels after them, which carry their Cr, 528 words at
+which the outline lies over the shadow at a weight that leaves the difference
+in the output, and 120 words at which the edge of style 2 (alpha 143) lies
+over both. The bit-level model, carried through the later layers of the
+reference model, predicts the same 744 words. Before the field had edge colors
+of its own, the run failed with the first 624 of these.
+
+The second keyer mutant acts in the same function, in the sum that resolves the
+edge's premultiplied luma ``edge_luma_term``. Its first stage forms the group
+generate of bits 6 and 5 from the inverse of the generate of bit 5. Where bit 6
+propagates, the carry out of bit 6 is then inverted, unless bit 5 propagates a
+carry that reaches it, and so is the carry out of each higher even bit ``k``
+for which bits 7 to ``k`` all propagate. The carries out of the odd bits are
+formed without that group generate and are not changed. The sum's inputs are
+the carry-save rows of ``m(a, y)``, for the edge alpha ``a`` and the edge luma
+``y`` (the Y byte less 16, in nine bits). The bit-level model, evaluated for
+all 65,536 pairs of alpha and Y byte, gives a different ``edge_luma_term`` for
+54 of them, which are listed below with the mutant's value less the original.
+
+.. table:: Edge luma term differences
+
+   ==========  =====  ==================================================================
+   Difference  Pairs  Alpha and Y byte
+   ==========  =====  ==================================================================
+   +2          12     2 0xCF, 14 0xBD, 23 0xD2, 46 0x71, 74 0x9F, 82 0x02, 97 0x3E,
+                      143 0x5A, 164 0x09, 173 0x1E, 191 0x12, 194 0x27
+   -2          21     4 0xEF, 22 0xF2, 44 0x81, 47 0xFC, 58 0x05, 59 0xCC, 62 0xA2,
+                      67 0xD4, 73 0x8C, 94 0x86, 98 0x96, 113 0x3C, 118 0x6E, 124 0x59,
+                      134 0x72, 146 0x4E, 188 0x4B, 196 0x53, 223 0x14, 226 0x26,
+                      236 0x3F
+   +6          11     8 0xFF, 28 0xE6, 56 0x7B, 61 0xF8, 107 0x48, 116 0x8A, 122 0x84,
+                      214 0x2C, 232 0x4D, 239 0x18, 244 0x4A
+   -10         9      19 0xE0, 26 0xA8, 38 0x78, 52 0x5C, 76 0x44, 104 0x36, 152 0x2A,
+                      208 0x23, 247 0x20
+   +22         1      251 0x30
+   ==========  =====  ==================================================================
+
+An edge pixel at full coverage has the color's alpha as ``a``, so every such
+pair is reachable. The term is added to the layers below the edge, so the
+difference reaches ``luma_after_edge`` unchanged. It reaches the output luma
+wherever the face's alpha is 0, and at some pixels under a face of alpha below
+255. No edge color of the two palettes that the other cases use gives one of
+those pairs at any coverage.
+
+The second field of the styles case now also sets the edge colors of the four
+styles to four of those pairs, alphas of 8, 58, 143 and 251 with Y bytes of
+0xFF, 0x05, 0x5A and 0x30, whose terms differ by +6, -2, +2 and +22. In the
+row below its cells the edge lies at full coverage over the outline and the
+shadow with no face, in columns 0 to 23 of each of the 48 cells, and the case
+generator checks the keys of those 1,152 pixels. Under the mutant the styles
+run fails with 1,872 mismatched luma words, all in the first three keyed lines
+of that field. They are the 1,152 pixels of that row, the first and last
+column of every cell in the two rows above it (96 words in each line), and
+264 face pixels in each of those two lines in the cells of style 3, whose face
+alpha of 240 leaves part of the difference. The bit-level model, carried
+through the later layers of the reference model, predicts the same 1,872
+words, and none in the other eleven cases.
+
+The runs with the changed case are listed below.
+
+.. table:: Runs with the edge colors
+
+   ========================================  ===========================================
+   Run                                       Result
+   ========================================  ===========================================
+   ``signoff run --only lock,design,bench``  PASS, bench 17 of 17 items,
+                                             ``bench_line_cycles`` 1935
+   The same on a copy of the RTL with the    FAIL, bench 16 of 17 items, the styles run
+   mutant in ``edge_luma_term`` alone        with 1,872 mismatches. The copy passes the
+                                             styles case without the edge colors.
+   ``signoff run --only mutants``            PASS, 30 of 30 (100 %) in all with 3 proved
+                                             equivalent, 19 of 20 (95 %) in control with
+                                             1 set aside
+   ========================================  ===========================================

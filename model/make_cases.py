@@ -21,7 +21,7 @@ from txc_model import (  # noqa: E402
     LINE_CYCLES, LINE_CYCLES_MAX, LINE_PIXELS, NOT_CHECKED, NOT_OUTPUT, OUTPUT, PIXEL,
     RATED_CORE_PS, RATED_PIXEL_PS, STATUS, STATUS_RUNNING, STATUS_SYNCED, STATUS_UNDERRUN,
     STYLE_COLOR, TRACKING, V_OFFSET, RegisterFile, TxcModel, advance_word, axi_read, axi_write,
-    clocks, descriptor_word, end, end_of_line_word, figure, idle, load, mask, reset, tile_data_words,
+    clocks, descriptor_word, end, end_of_line_word, figure, idle, load, mask, mix, reset, tile_data_words,
     tile_header, video, wait,
 )
 
@@ -1203,13 +1203,20 @@ def styles():
     spaced = [(tile, index // 2 % 4) for index, tile in enumerate([tight, space] * (LINE_PIXELS // pitch))]
     shadow_colors = [color(128, 40, 0x7F, 0x7F), color(64, 120, 0x7E, 0x7E),
                      color(213, 200, 0x7D, 0x7D), color(71, 90, 0x77, 0x77)]
+    edge_colors = [color(8, 255, 128, 128), color(58, 5, 90, 240),
+                   color(143, 90, 240, 110), color(251, 48, 128, 128)]
+    second_colors = list(PALETTE)
+    second_colors[1::4] = edge_colors
+    second_colors[3::4] = shadow_colors
 
     # Two rows below and two pixels right of each cell's last ink pixel the shadow is keyed alone, in
-    # colors whose alpha and chroma pairs test the carries of the keyer's shadow chroma sum.
+    # colors whose alpha and chroma pairs test the carries of the keyer's shadow chroma sum. The edge
+    # colors do the same for the keyer's edge luma product, keyed without a face in the row below the cells.
     case.at(5, 600).tile(space).advance(space, 16 * pitch - advances[tight])
     case.write(V_OFFSET, 26 * 16)
-    for style, value in enumerate(shadow_colors):
-        case.write(STYLE_COLOR + 4 * (4 * style + 3), value)
+    for style in range(4):
+        case.write(STYLE_COLOR + 4 * (4 * style + 1), edge_colors[style])
+        case.write(STYLE_COLOR + 4 * (4 * style + 3), shadow_colors[style])
     for line in range(active_lines + 2):
         case.at(per_field + line - 1, 1100).glyphs(spaced, field_mark=line == 0)
 
@@ -1222,11 +1229,22 @@ def styles():
         alphas = np.array([shadow_colors[index % 4] >> 24 for index in range(len(corners))])
         keys = result.lines[2 * per_field - 1].words[corners] >> 20
         assert (keys == 4 * alphas + (alphas >> 6)).all()
+
+        # Edge over outline and shadow without a face, in columns 0 to 23 one row below each cell
+        starts = np.arange(0, LINE_PIXELS - 23, pitch)
+        columns = np.arange(24)
+        layer = np.array(second_colors).reshape(4, 4) >> 24
+        cell_style = (np.arange(len(starts)) % 4)[:, None]
+        shadow = np.where(columns >= 3, layer[cell_style, 3], 0)
+        outline = layer[cell_style, 2] + mix(255 - layer[cell_style, 2], shadow)
+        edge = layer[cell_style, 1] + mix(255 - layer[cell_style, 1], outline)
+        edge_keys = result.lines[2 * per_field - 2].words[starts[:, None] + columns] >> 20
+        assert (edge_keys == 4 * edge + (edge >> 6)).all()
         return (f"{measured['edge_off_centre']} edge and {measured['outline_off_centre']} outline pixels won "
                 f"off centre, {measured['edge_other_style']}/{measured['outline_other_style']}/"
                 f"{measured['shadow_other_style']} edge/outline/shadow pixels in a neighbour's style, "
                 f"{measured['edge_ties']} edge and {measured['outline_ties']} outline ties, "
-                f"{len(corners)} corners keyed by the shadow alone")
+                f"{len(corners)} corners keyed by the shadow alone, {edge_keys.size} edge pixels with no face")
 
     return case, summary
 
