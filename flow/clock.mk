@@ -16,10 +16,21 @@ export CLOCK_GATE_CELLS          = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_TREE_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_PAD_STAGE_NS        = 0.3
-export CLOCK_LEAF_WINDOW_NS      = 0.40
+export CLOCK_LEAF_WINDOW_NS      = 0.25
 export CLOCK_TRIM_NS             = 0.50
 export CLOCK_MACRO_BUFFER_UM     = 150
 export CLOCK_MACRO_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_8
+
+# Leaf buffers of gated nets with fewer sinks than the tree builder
+# clusters: nets of CLOCK_GATE_LEAF_FROM sinks up to CLOCK_GATE_LEAF_BELOW
+# that span more than CLOCK_GATE_LEAF_SPAN_UM (half-perimeter) are split
+# into groups of at most CLOCK_GATE_LEAF_SINKS sinks within that span, one
+# buffer each
+export CLOCK_GATE_LEAF_FROM      = 64
+export CLOCK_GATE_LEAF_BELOW     = 200
+export CLOCK_GATE_LEAF_SINKS     = 16
+export CLOCK_GATE_LEAF_SPAN_UM   = 100
+export CLOCK_GATE_LEAF_CELL      = sky130_fd_sc_hd__clkbuf_8
 
 # Scan enable and reset trees: whether they are built, pins and span of a
 # leaf buffer, and the cells. They are off: with the trees, the tree

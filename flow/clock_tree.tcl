@@ -580,6 +580,69 @@ foreach name $register_names {
     }
 }
 lappend tree_nets {*}$gate_nets
+
+# The tree builder clusters sinks into leaves only on nets with some
+# hundreds of sinks. A gated net with fewer, spread sinks got an H-tree of
+# three levels and no leaf buffer: in run 45 the resampler's gated clock
+# (93 sinks over 794 by 960 um) drove up to 18 flops over 737 by 441 um
+# from one branch, the worst clock slew at tt. Such a net's sinks are split
+# at the median of the longer side until each group fits a leaf by count
+# and span, and each group gets a leaf buffer at its centre, whose inputs
+# the tree builder then takes as its sinks.
+proc span_um {group} {
+    set xs [lmap iterm $group {lindex [iterm_point $iterm] 0}]
+    set ys [lmap iterm $group {lindex [iterm_point $iterm] 1}]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::micron)}]
+}
+
+proc leaf_groups {group} {
+    if {[llength $group] <= $::env(CLOCK_GATE_LEAF_SINKS) && [span_um $group] <= $::env(CLOCK_GATE_LEAF_SPAN_UM)} {
+        return [list $group]
+    }
+    set groups {}
+    foreach half [halve $group] {
+        if {[llength $half]} {
+            lappend groups {*}[leaf_groups $half]
+        }
+    }
+    return $groups
+}
+
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_GATE_LEAF_CELL)]
+set gate_leaves 0
+foreach net $gate_nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] < $::env(CLOCK_GATE_LEAF_FROM) || [llength $sinks] >= $::env(CLOCK_GATE_LEAF_BELOW)
+        || [span_um $sinks] <= $::env(CLOCK_GATE_LEAF_SPAN_UM)} continue
+    set groups [leaf_groups $sinks]
+    foreach group $groups {
+        if {[llength $group] < 2} continue
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [iterm_point $iterm] point_x point_y
+            incr x $point_x
+            incr y $point_y
+        }
+        set leaf [odb::dbInst_create $block $leaf_master clock_gate_leaf_[incr gate_leaves]]
+        $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $net
+        set leaf_net [odb::dbNet_create $block clock_gate_leaf_${gate_leaves}_out]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm X] connect $leaf_net
+        move_sinks $group $leaf_net
+    }
+    puts [format "clock gate leaves: %s, %d sinks over %.0f um, %d groups, %d leaf buffers so far" \
+              [$net getName] [llength $sinks] [span_um $sinks] [llength $groups] $gate_leaves]
+}
+
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -buf_list $::env(CLOCK_TREE_BUFFERS) \
     -root_buf $::env(CLOCK_TRUNK_CELL) \
@@ -775,9 +838,19 @@ proc net_driver_input {net} {
 }
 
 # count buffers in series ahead of the inputs, which share one net
+# Pads ahead of a macro clock pin stand at the pin, not at the macro's
+# origin: in run 57's tree stage two pads at line buffer 3's origin put
+# 1.09 ns ahead of its clk1 pin and made it the latest sink by 0.36 ns,
+# which the next lift then followed with 840 more pads
 proc pad_inputs {iterms count} {
-    set inst [[lindex $iterms 0] getInst]
-    lassign [$inst getLocation] x y
+    set first [lindex $iterms 0]
+    if {[is_macro $first]} {
+        set box [$first getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [[$first getInst] getLocation] x y
+    }
     set net [[lindex $iterms 0] getNet]
     for {set stage 0} {$stage < $count} {incr stage} {
         set pad [odb::dbInst_create $::block $::pad_master clock_pad_[incr ::pad_count]]
@@ -906,6 +979,11 @@ foreach roots [list $core_roots $axi_roots] {
             }
         }
     }
+    # A pad ahead of a leaf is slower than one ahead of a branch (0.30
+    # against 0.21 ns at ss in run 57), so the first lift counts at the
+    # configured stage delay, an upper bound, and stops short of the latest
+    # leaf rather than past it. The second counts at the delay it measured.
+    set stage_delay [expr {max($stage_delay, $::env(CLOCK_PAD_STAGE_NS))}]
     set added [lift $leaves $::env(CLOCK_LEAF_WINDOW_NS)]
     measure_stage $leaves $added
     lift $leaves $::env(CLOCK_LEAF_WINDOW_NS)
