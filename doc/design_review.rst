@@ -307,7 +307,7 @@ that covers it.
      - The register file's paths that the specification times in one clk_axi cycle from the port, with the table about 3.5 mm east of the AXI pins. A write takes its bytes at the accept edge, from s_axi_awaddr, s_axi_wdata and s_axi_wstrb to the table's flops. A read returns the register's value at its accept edge, from s_axi_araddr through the table's read selection back to the s_axi_rdata flops in the west zone (section 8.1 of the TXC Interface Specification). Both start from the 50% input budget.
      - low (margin)
      - No miss, but most of the margin is gone. On the tree stage's database with placement estimates at ss, the read path (s_axi_araddr[2] to s_axi_rdata[28]) has +0.083 ns of setup slack in run 25, where it is the block's worst path, against +3.632 ns in run 22b with the table beside the pins. The write path has +0.527 ns against +3.902 ns. On run 25's route stage database with global routing estimates they are +0.849 ns and +0.256 ns. Sign-off on extracted parasitics has not run on this floorplan. Placing the s_axi_rdata flops beside the table would take the return crossing off the read path and give it to the output budget. The write path's crossing follows from the table's place.
-     - Timing of runs 22b and 25 measured on their tree stage databases and on run 25's route stage database. Sign-off: -0.836 ns at ss in run 38 and -0.309 ns on 18 endpoints in run 42 (s_axi_araddr[2] to s_axi_rdata[30]), the block's only setup misses there, after the ECO round had reached +0.098 ns before routing its changed nets; -0.472 ns on 28 endpoints in run 45, whose worst path spends 3.97 ns going 3.6 mm east, 3.66 ns in two mux4_4 of the read selection and 2.55 ns coming back, of a 10.42 ns window (Burn-down Runs, section 3.12), so that no repeater repair closes it; the register stage at the table, or the s_axi_rdata flops beside it, has not been run. The tracking revision's read-back splice takes it to -0.660 ns (run 53).
+     - Timing of runs 22b and 25 measured on their tree stage databases and on run 25's route stage database. Sign-off: -0.836 ns at ss in run 38 and -0.309 ns on 18 endpoints in run 42 (s_axi_araddr[2] to s_axi_rdata[30]), the block's only setup misses there, after the ECO round had reached +0.098 ns before routing its changed nets; -0.472 ns on 28 endpoints in run 45, whose worst path spends 3.97 ns going 3.6 mm east, 3.66 ns in two mux4_4 of the read selection and 2.55 ns coming back, of a 10.42 ns window (Burn-down Runs, section 3.12), so that no repeater repair closes it; the register stage at the table, or the s_axi_rdata flops beside it, has not been run. The tracking revision's read-back splice takes it to -0.660 ns (run 53). With the read register stage of row RF-2 (run 57) the read path misses no more, and the write path has +0.213 ns at ss.
    * - R4-10
      - The write strips blocked from design repair to the route stage, and whether a write pin's net can be left without room for its repeaters.
      - none
@@ -327,7 +327,7 @@ that covers it.
      - RTL change after the freeze. Run 50's sign-off report: setup -0.472 ns at ss on 28 s_axi_rdata registers, the block's only setup misses. The read path started at the s_axi_araddr port with half the clk_axi period as its input budget, went 3.6 mm east to the style table's read selection and 3.6 mm back to the read data registers beside the AXI pins (row R4-9).
      - high
      - The accepted read address is a register beside the AXI pins and the read data registers load at the next edge from it, so the read path starts and ends at a register. rvalid rises one edge later than before, and arready stays low from the acceptance until the data is taken (TXC Interface Specification, section 8.1). The cases that the tests hold: a read of each register class (ID, CONTROL, the offsets, STATUS, the counters, a style color, an unmapped address), a read whose address changes in the cycle after acceptance, a read in the first cycles after an AXI reset, and the tracking revision's read-back of TRACKING. No reviewer outside the change has worked these cases; this row is not an independent review.
-     - Bench assertions on every AXI read of every run: rvalid and arready low in the cycle after acceptance and rvalid high in the cycle after that, arready high whenever no read is accepted and unanswered. The bench's read task now changes s_axi_araddr after acceptance. Bench runs axi (every register class and unmapped addresses), resets (a read in the first cycle after the AXI reset) and tracking_axi (read-back of TRACKING in the tracking revision). A copy with the former one-cycle read fails all 12 runs on the new assertions, and a copy that reads the register file through the port's address after acceptance fails all 12 runs with read mismatches (run 57's records). Sign-off timing of run 57.
+     - Bench assertions on every AXI read of every run: rvalid and arready low in the cycle after acceptance and rvalid high in the cycle after that, arready high whenever no read is accepted and unanswered. The bench's read task now changes s_axi_araddr after acceptance. Bench runs axi (every register class and unmapped addresses), resets (a read in the first cycle after the AXI reset) and tracking_axi (read-back of TRACKING in the tracking revision). A copy with the former one-cycle read fails all 12 runs on the new assertions, and a copy that reads the register file through the port's address after acceptance fails all 12 runs with read mismatches (run 57's records). Sign-off timing of run 57: no AXI path misses at ss, where the worst clk_axi path is the write to the style table (+0.213 ns).
 
 3 Deviations
 ============

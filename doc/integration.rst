@@ -15,14 +15,17 @@ with ten of the kit's SRAM macros inside. The chip carries two instances, one
 for each program output. Both are placed from the same views, and the
 ports of each instance are connected separately.
 
-The block is not signed off. Its present sign-off run is run 50 (``make
-signoff`` from a clean clone of commit 24e1309), whose final database is
-byte-for-byte run 45's; the slack, electrical, clocks and antenna checks
-are open there, and the project's skew and floorplan checks fail (the TXC
-README's status). Every figure below names the run that made it, and
-every figure will be replaced by the final sign-off run's. The views of
-run 50 were written with the hand-off scripts of a later commit, whose
-timing models leave the ports' drivers out (section 2).
+The block is not signed off. Its present sign-off run is run 57 (``make
+signoff`` from a clean clone of commit 02e6aa6, with the AXI read register
+stage); the slack, electrical, clocks and antenna checks are open there,
+and the project's skew (0.633 ns at ss) and floorplan checks fail (the TXC
+README's status). The hand-off views were last built from run 50 (commit
+24e1309, before the read register stage), with the hand-off scripts of a
+later commit, whose timing models leave the ports' drivers out (section
+2); the pin order, clocks and supplies of run 57 are the same as run 50's,
+and its port timing is in section 5. Every figure below names the run
+that made it, and every figure will be replaced by the final sign-off
+run's.
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
 
@@ -186,14 +189,15 @@ In scan shift every port has 40% of the 50 ns period (20 ns) against its
 chain's clock. The resets have no input delay. Each is bounded inside the
 block by one period of its own clock from its pin, 50 ns in shift.
 
-Run 50 misses the AXI read budget. Its worst setup path at ss is
-``s_axi_araddr[2]`` through the style table's read selection, 3.6 mm east
-of the AXI pins, back to ``u_axi.s_axi_rdata[29]``, at -0.472 ns, and 28 of
-13,057 endpoints miss, all on that path; the tracking revision's read-back
-takes it to -0.660 ns. The worst hold slack over both modes and corners is
-+0.057 ns. Until it is closed, a read meets its timing only where the
-chip's AXI input delay stays 0.472 ns (0.660 ns for the tracking
-revision) inside the 50% budget.
+The AXI read is registered inside the block (TXC Interface Specification,
+section 8.1), so ``s_axi_araddr`` ends at the read address register beside
+the pins. In run 57 no port path misses its budget at ss: the worst clk_axi
+path is the write from ``s_axi_awaddr[5]`` to the style table, 3.6 mm east
+of the pins, with +0.213 ns. The block's two setup misses at ss (-0.153 ns)
+lie inside the core, on the descriptor list's read. The worst hold slack
+over both modes and corners is +0.057 ns. The hand-off views of section 2
+were last built from run 50, before the read register stage, so their
+timing models still carry the former read path.
 
 6 Resets
 ========

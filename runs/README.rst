@@ -86,6 +86,18 @@ runs 2, 3 and 6 and after repair for run 5.
    54   357a36e     make ci from a clean clone                global place
    55   357a36e     run 53, second pass on given-back cells   sign-off       -0.660    -6.451    0.057      0         0
    56   357a36e     make ci from a clean clone                global place
+   57   02e6aa6     make signoff, AXI read register stage     sign-off       -0.153    -0.188    0.057      0         0
+   58a  02e6aa6     tree trial, leaves on all spread gates    clock tree
+   58b  02e6aa6     tree trial, leaves of 24 in 200 um        clock tree
+   58c  02e6aa6     tree trial, first lift at 0.3 ns          clock tree
+   58d  02e6aa6     tree trial, pads at the macro pin         clock tree
+   58e  02e6aa6     tree trial, 58d with gated leaves         clock tree
+   58f  02e6aa6     tree trial, 58e with gate buffers         clock tree
+   58g  02e6aa6     tree trial, 58d with 0.25 ns window       clock tree
+   58h  02e6aa6     tree trial, 58e with 0.25 ns window       clock tree
+   59   02e6aa6     run 57's placement, tree of 3402bc9       ECO round
+   60   02e6aa6     run 57's placement, tree of trial 58g     detail route
+   61   02e6aa6     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -274,6 +286,22 @@ sign-off run was killed for memory, and five of its checks were run again
 (``tracking_eco.rst``, section 7). Run 56 is ``make ci`` from a clean
 clone of commit 6c8a5cd with an empty home folder; it passed in 11
 minutes.
+
+Run 57 is ``make signoff`` from a clean clone of commit 02e6aa6 (the AXI
+read register stage) beside the project, on the flow's 8 threads. During
+global placement the clone was fast-forwarded to commit c8bfe11, which
+changes only the bench, the documents and the tracking ECO's read-back,
+none an input of a stage that had run. Its base ended SIGNOFF OPEN (25
+passed) and its tracking revision SIGNOFF OPEN (26 passed, setup -0.116
+ns), both recorded (``burn_down.rst``, section 3.14, and
+``tracking_eco.rst``, section 9). Trials 58a to 58h rerun
+the tree stage alone on run 57's scan database on 4 threads, and runs 59
+and 60 take two of them on through routing on 8 threads, from run 57's
+placement (``burn_down.rst``, section 3.15). Run 59 was stopped in its ECO
+round, once its routed clock tree had been measured, to free the cores for
+run 60.
+Run 61 is ``make ci`` from a clean clone of commit 3402bc9 with an empty
+home folder, beside runs 57 and 60; it passed in 12 minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,

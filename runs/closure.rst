@@ -356,6 +356,7 @@ rounds now follow the repair stage. Each round has three steps:
   diodes beside every pin of the input that broke the antenna rule, routes
   every net globally, gives the routed nets that the round left as they were
   their former guides back, and routes every net in detail.
+
 A fourth step, taken out after run 19 (below), put diodes beside the pins
 that the new route broke and routed only those nets again beside the kept
 wires (``flow/eco_antenna.tcl`` of commit 65c98b9).

@@ -299,3 +299,48 @@ check, gate-level simulation (24 of 24), power (121.49 mW), IR drop,
 frozen, DRC and LVS passed. Its figures are recorded in
 ``runs/signoff.csv`` under txc_eco. The repair on the ECO's own extraction
 (runs 53 and 55) came after commit 24e1309.
+
+9 Run 57: the Tracking Revision on the Read Register Stage
+==========================================================
+
+Run 57's ``make signoff`` (section 3.14 of the Burn-down Runs) went on from
+its base to the tracking ECO of commit c8bfe11, whose register cell takes
+the read-back from the registered read address and the pending flag
+(``u_axi.read_address`` and ``u_axi.read_pending``) in place of the AXI
+port, and its sign-off with ``--record``. The edit made 92 cells (u_axi
+28, u_control 9, u_walker 55), 17 of them flops, and the stage reported::
+
+   cells_added                 138
+   cells_moved                   0
+   nets_rerouted               212
+
+Its scan, shift, reset and latency checks passed, and its floorplan check
+(76.9%) and skew check at ss (0.633 ns) failed as the base's. The sign-off
+read **SIGNOFF OPEN**, 26 passed, the lock compared, with its figures
+recorded in ``runs/signoff.csv`` under txc_eco.
+
+.. table:: Run 57's tracking revision against its base
+
+   =====================  ==========================  ===========================
+   Check                  Base                        Tracking revision
+   =====================  ==========================  ===========================
+   setup at ss            -0.153 ns, 2 endpoints      -0.116 ns, 2 endpoints
+   hold                   +0.057 ns                   +0.057 ns
+   slew at ss             114 pins                    113 pins, all among the
+                                                      base's
+   clock pins at tt       54                          54
+   antenna nets           10                          the same 10
+   power                  124.21 mW                   124.16 mW
+   cells (command)        29,739                      29,816, 128 added
+   =====================  ==========================  ===========================
+
+Frozen (ports, pins, pin order, outline, clock tree and placement without
+a change), equivalence with the patched synthesis (6,334 of 6,334
+registers), the rtl check (6,454 of 6,457 registers proved and no
+difference in 64 random runs), gate-level simulation (24 of 24), DRC, LVS
+and IR drop passed. Both setup misses are the base's descriptor read.
+The read-back splice at the ``s_axi_rdata`` D pins is no longer on a miss,
+since the path into those pins now starts at the read address register.
+The slew miss lists were compared pin by pin: every pin over the limit in
+the tracking revision is over it in the base.
+

@@ -9,9 +9,9 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 4:2:2 fill for the mixer. The block is hardened flat as `txc` in sky130
 (sky130_fd_sc_hd) at 82.5 MHz, and the chip carries two copies of it.
 
-![Final txc layout](runs/txc_r42_final.png)
+![Final txc layout](runs/txc_r57_final.png)
 
-The picture shows run 42's final layout without fill, taps or wires (5.0 by
+The picture shows run 57's final layout without fill, taps or wires (5.0 by
 1.28 mm): glyph banks in two rows of three, line buffers in two rows of
 two, the register file's band at the west end beside the descriptor list's
 box, the walker and fetch region along the glyph cache channel, the style
@@ -22,56 +22,66 @@ orange, the soft blockages at the channel mouths in red and the macros' met3 pin
 ## Status
 
 The block is **not signed off**. The latest sign-off of the base revision
-is run 50, `make signoff` from a clean clone of commit 24e1309 (RTL
-357a36e) beside the project, so that the lock was compared: **SIGNOFF
-OPEN**, 25 passed, every failed item a listed miss in `signoff/pending`,
-recorded in `runs/signoff.csv`. Its final database is byte-for-byte run
-45's (tree stage and ECO round of commit dbfc065 on run 35's placement).
-Its misses: setup -0.472 ns at ss on 28 endpoints of the AXI read path
-through the style table's read selection (hold met), 81 slew misses at ss
-(glyph bank and line buffer address pins), 61 clock pins over 150 ps at tt
-(the resampler's gated leaves) and 10 antenna nets; of the project's
-checks, core skew at ss (0.763 ns against 0.6 ns) and the floorplan
-check's densest window (77.4% against 60%) fail. DRC (the kit's deck,
-SRAMs as black boxes, density not checked), LVS, routing, IR drop, power
-(121.54 mW), equivalence, gate-level simulation and the rest pass. The
-cause of each miss, read on run 45's database, is in `runs/burn_down.rst`,
-section 3.12: the AXI read path spends 6.5 of its 10.42 ns in 7.2 mm of
-wire to the table and back, so it needs a register stage at the table (an
-RTL change); the tree stage balances within 0.4 ns in pad steps of 0.3 ns,
-coarse against the 0.6 ns skew limit; the gated resampler net got no leaf
-buffers (834 um of wire a sink).
+is run 57, `make signoff` from a clean clone of commit 02e6aa6 (the AXI
+read register stage, an RTL change after freeze) beside the project, so
+that the lock was compared; the clone was fast-forwarded to commit c8bfe11
+(bench, documents and the tracking ECO's read-back only) during global
+placement. Its base ended **SIGNOFF OPEN**, 25 passed, every failed item a
+listed miss in `signoff/pending`, recorded in `runs/signoff.csv`
+(`runs/burn_down.rst`, section 3.14). The register stage took the AXI read
+path off the setup list (run 50: -0.472 ns on 28 endpoints). Its misses:
+setup -0.153 ns at ss on 2 endpoints of the descriptor list's read, whose
+path runs through a chain of 14 buf_1 repeaters (hold met, +0.057 ns), 114
+slew misses at ss (glyph bank write and address pins), 54 clock pins over
+150 ps at tt (the resampler's gated leaves) and 10 antenna nets; of the
+project's checks, core skew at ss (0.633 ns against 0.6 ns; 0.763 ns in
+run 50) and the floorplan check's densest window (76.9% against 60%) fail.
+DRC (the kit's deck, SRAMs as black boxes, density not checked), LVS,
+routing, IR drop, power (124.21 mW), equivalence, gate-level simulation
+and the rest pass.
 
-The tracking revision's function is now right. Run 46's ECO failed
-equivalence on 11 walker registers: synthesis shares an inverter between
-`next_extra`'s hold mux and the adder on bits 0 and 6, and the edit step
-moved it to the new flop. The step now follows each load's fan-out and
-splits such a cell (commit 9c1a119). On run 45's final database the ECO
-(run 49) adds 130 cells (limit 150), moves none, and passes equivalence,
-the rtl check, gate-level simulation (24 of 24), power, IR drop, frozen,
-DRC and LVS. Its route now gets a repair on its own extraction (commits
-4128546 and ca5978d), which took the ECO's own slew misses from 35 to 4
-(run 53: 85 at ss against the base's 81, 140 cells added) and, with a
-second pass, to 1 (run 55: 82, 145 cells added; its whole sign-off was
-killed for memory and five checks ran again). Its other
-misses are the base's: setup -0.660 ns on the same AXI read path, which
-the tracking register's read-back splice lengthens by 0.19 ns, clock slew
-and antenna (`runs/tracking_eco.rst`, sections 5 to 7).
+The tree stage's trials on run 57's placement (runs 58a to 60,
+`runs/burn_down.rst`, section 3.15) found why the balance had added so
+many pads: pads ahead of a macro clock pin stood at the macro's origin, and
+two of them made line buffer 3's clk1 the latest sink, which the next lift
+followed with 840 pads. Commit 3402bc9 places them at the pin and gives
+the resampler's and line store's gated nets leaf buffers bounded by
+distance. On run 59's routed tree the leaves take the register clock pins
+over 150 ps from 63 to 18 but the core skew at ss from 0.632 to 0.790 ns,
+so that commit is not yet a fix of the skew miss. Run 60 routes trial 58g (pads at the pin and the 0.25 ns window, without the leaves) from the same placement, to measure that tree on extraction; it was in detailed routing when this was written.
 
-Run 50's tracking revision (the ECO of commit 24e1309, as run 49's) ended
-**SIGNOFF OPEN**, 26 passed, recorded: equivalence, the rtl check and
-gate-level simulation pass, and its open items are the base's misses, the
-read-back splice's 0.19 ns on the AXI read path and its 35 slew misses
-of its own, which the later repair on extraction takes to one (run 55).
-Release 1.0 is not named: the base's misses have causes found on run 45
-whose fixes (the AXI read register stage, a finer clock balance, bounded
-gated leaves, SRAM address repeaters) have not been run, so run 50 stands
-as the clean-clone reference of commit 24e1309, not as a release.
-`make handoff` views of both revisions were built from run 50's
-databases with the hand-off scripts of commit 1caaeab.
+Run 57 went on to the tracking revision on its final database (the edit of
+commit c8bfe11, whose read-back takes the registered read address). The
+ECO stage added 138 cells by its own count (128 by the sign-off command's,
+which counts no diode; limit 150), moved none and routed 212 nets again.
+Its sign-off ended **SIGNOFF OPEN**, 26 passed, recorded: frozen (no
+change to ports, pins, pin order, outline, clock tree or placement),
+equivalence with the patched synthesis, the rtl check, gate-level
+simulation (24 of 24), DRC, LVS, power and IR drop pass. Its open items
+are the base's own misses, with no slew miss of its own: setup -0.116 ns
+at ss on the same descriptor read, 113 slew misses, 54 clock pins and the
+same 10 antenna nets; its skew (0.633 ns) and floorplan (76.9%) checks
+fail as the base's (`runs/tracking_eco.rst`, section 9).
+
+Release 1.0 is not named: no revision is signed off.
+`make handoff` views were last built from run 50's databases, before the
+read register stage.
 
 Closed in this revision:
 
+- RTL change after freeze (commit 02e6aa6): the accepted AXI read address
+  is registered beside the pins and the read data registers load one edge
+  later, for run 50's only setup misses (the read path crossed 7.2 mm to the
+  style table and back within half the clk_axi period). The interface
+  specification (section 8.1), bench assertions on every read, the bench's
+  read task, the tracking ECO's read-back and review row RF-2 follow it;
+  copies with the former one-cycle read or with a read through the port's
+  address fail all 12 bench runs. Synthesis gives 30,465 cells. Run 57 has
+  no AXI path among its misses.
+- Mutants: a keyer carry mutant in the edge luma sum survived the redrawn
+  set; the styles case's second field now keys four edge colors that
+  expose it (commit 5fcff69), and the run catches 30 of 30, control 19 of
+  20.
 - RTL change after freeze (commit 2fa1b20): the load unit's write register
   holds each tile word, its address and bank before the six glyph banks, for
   run 19's worst setup, slew and antenna net class. Specification, model,
@@ -92,9 +102,9 @@ Closed in this revision:
   synthesis; the netlist is byte-identical), and the bench case
   next_glyph makes the write hold's next-glyph term decide: a copy without
   the term stops on the assertion.
-- Mutants: 30 of 30 killed, control 19 of 20; the keyer carry is killed by
-  a second field of the styles case. The one survivor, `u_align.read_first`,
-  has its written argument (TXC Verification Plan, section 5.2).
+- Mutants: the first keyer carry mutant is killed by a second field of the
+  styles case. The one survivor, `u_align.read_first`, has its written
+  argument (TXC Verification Plan, section 5.2).
 - Independent review of the floorplan and flow changes of runs 24 to 28
   (rows R4-7 to R4-12), with its findings listed under Open items.
 - Floorplan inside the frozen outline: the glyph banks stand 27.20 um and
@@ -168,53 +178,57 @@ Closed in this revision:
 
 Open:
 
-- No run of the present flow has been signed off: run 45's misses above,
-  listed in `signoff/pending`, and the project's skew and floorplan checks.
+- No run of the present flow has been signed off: run 57's misses above,
+  listed in `signoff/pending` with the project's skew and floorplan checks.
+- Commit 3402bc9's tree stage has been routed (run 59) but not signed off,
+  and its gated leaves worsen the core skew on extraction.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
 come from run 8, tree figures from run 12, routed and sign-off figures from
-run 45 (RTL 357a36e, tree stage and ECO round of commit dbfc065 on run 35's
-placement; run 50, `make signoff` from a clean clone of commit 24e1309,
-gave the same final database and figures) or the other run that the row names (run 46 is `make signoff`
-from a clean clone of commit 54d3521), and from run 19 otherwise, and bench, coverage, latency and mutants
-from `make ci` on a clean clone of commit f8f797e (run 15) unless the row
-says otherwise. The runs are listed in `runs/README.rst` and described in
+run 57 (`make signoff` from a clean clone of commit 02e6aa6, fast-forwarded
+to c8bfe11 before any stage that those commits change) or the other run
+that the row names (run 45: RTL 357a36e, the same as run 50 from a clean
+clone of commit 24e1309; run 46: `make signoff` from a clean clone of
+commit 54d3521), and from run 19 otherwise, and bench, coverage, latency
+and mutants from the row's commit. The runs are listed in `runs/README.rst` and described in
 `runs/closure.rst` and `runs/burn_down.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 45: -0.472 ns on 28 of 13,057 endpoints at ss (TNS -4.896 ns), worst `s_axi_araddr[2]` through the style table's read selection to `u_axi.s_axi_rdata[29]`, 6.5 ns of its 10.42 ns window in wire (`runs/burn_down.rst`, section 3.12); tt and ff met. Run 46: -0.317 ns on 19; run 19: -0.937 ns. Tracking revision on run 45 (run 53): -0.660 ns | runs 19, 45, 46 and 53 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, runs 45 and 53: met at every corner (+0.057 ns); run 46: +0.063 ns; run 38: -0.034 ns at ff on 5 endpoints | runs 38, 45, 46 and 53 |
-| Clock skew | 0.6 ns per domain | run 45, on sign-off's parasitics: core 0.763 / 0.481 / 0.327 ns at ss / tt / ff (earliest `u_lines.g_bank[3].u_bank.u_sram/clk1`, latest `u_desc.entries[136][7]_reg`; 1,877 sinks more than 0.6 ns after the earliest, 1,645 of them descriptor flops), over the limit at ss; AXI 0.467 ns and pixel 0.052 ns at ss. Run 46: core 0.970 ns at ss; run 19: 1.028 ns | `make check-skew`, runs 19, 45 and 46 |
-| Clock slew | 150 ps | run 45: 321.38 ps at tt on 61 of 6,300 clock pins (worst `u_resample.row_difference[2]_reg/CLK`, leaves of the resampler's gated net, which the tree builder gave no leaf buffer); run 46: 340.21 ps on 158; not met | sign-off `clocks`, runs 45 and 46 |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | run 45: 81 pins over 0.5 ns at ss and 1 at tt (worst 0.737 ns on `u_cache.g_bank[2].u_bank.u_sram/addr0[5]`, a glyph bank address net whose buf_16 stands 700 um from the pin), no pin over its load limit; run 46: 121; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38, 45 and 46 |
-| Routing | met1 to met4, no overflow, clean | run 45: global routes with no overflow, detailed routing with no violation (run 35's route, the ECO round's after its DRT-1231 retry and each antenna pass's); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 10 nets over the antenna ratio (15 in run 46, 89 in run 42) | runs 35, 45 and 46 |
-| Power | (workload) | 121.54 mW on the workload at tt (run 45; 122.2 mW in run 46, 120.7 mW in run 19); the tracking revision 121.50 mW on its workload (run 53) | sign-off `power`, runs 45 and 53 |
-| Static IR drop | 3% per rail | 0.041% on VPWR, 0.028% on VGND, fed at every met5 pin shape | sign-off `ir`, run 19 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 57: -0.153 ns on 2 of 13,071 endpoints at ss (TNS -0.188 ns), worst `u_desc.ahead_index[12]` to `u_desc.next_entry[4]`, the descriptor list's read through a chain of 14 buf_1 repeaters (`runs/burn_down.rst`, section 3.14); tt and ff met; the AXI read path is off the list (run 45: -0.472 ns on 28 endpoints). Run 46: -0.317 ns on 19; run 19: -0.937 ns. Tracking revision on run 57: -0.116 ns on 2 endpoints of the same read (run 53 on run 45: -0.660 ns on the AXI read path) | runs 19, 45, 46 and 57 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 57: met at every corner (+0.057 ns, as in run 45); run 46: +0.063 ns; run 38: -0.034 ns at ff on 5 endpoints | runs 38, 45, 46 and 57 |
+| Clock skew | 0.6 ns per domain | run 57, on sign-off's parasitics: core 0.633 / 0.317 / 0.215 ns at ss / tt / ff (earliest `u_keyer.face_coverage_at[2][3]_reg`, latest `u_fifo.g_entry[4].stored[22]_reg` at ss), over the limit at ss; AXI 0.309 ns and pixel 0.035 ns at ss. Run 45: core 0.763 ns at ss; run 59 (gated leaves, routed, not signed off): 0.790 ns; run 19: 1.028 ns | `make check-skew`, runs 19, 45, 57 and 59 |
+| Clock slew | 150 ps | run 57: 265.93 ps at tt on 54 of 6,307 clock pins (worst `u_resample.style[0]_reg/CLK`, leaves of the resampler's gated net, which the tree builder gives no leaf buffer); run 45: 321.38 ps on 61; run 59's routed tree with leaf buffers on that net: 18 register clock pins over on its extraction (not signed off); not met | sign-off `clocks`, runs 45 and 57; run 59 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | run 57: 114 pins over 0.5 ns at ss and 1 at tt (worst 0.857 ns on `u_cache.g_bank[0].u_bank.u_sram/din0[6]`, glyph bank write and address nets), no pin over its load limit; run 45: 81; run 38: 1,886 slew and 10 load misses; not met | sign-off `electrical`, runs 38, 45 and 57 |
+| Routing | met1 to met4, no overflow, clean | run 57: global routes with no overflow, detailed routing with no violation (the ECO round's after its DRT-1231 retry); sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 10 nets over the antenna ratio (10 in run 45, 89 in run 42) | runs 45 and 57 |
+| Power | (workload) | 124.21 mW on the workload at tt (run 57; 121.54 mW in run 45, 120.7 mW in run 19); the tracking revision 124.16 mW on its workload (run 57) | sign-off `power`, runs 45 and 57 |
+| Static IR drop | 3% per rail | 0.040% on VPWR, 0.028% on VGND, fed at every met5 pin shape (run 57) | sign-off `ir`, run 57 |
 | Throughput | 1,940 core cycles per line at most | 1,935 in every run | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel | `make check-latency` |
-| Cell count | about 30,500 (estimate, corrected from 34,000) | 30,490 at DESCRIPTOR_DEPTH 128 with the write register and the walker change (30,318 at freeze) | synthesis, run 30 |
+| Cell count | about 30,500 (estimate, corrected from 34,000) | 30,465 at DESCRIPTOR_DEPTH 128 with the write register, the walker change and the read register stage (30,318 at freeze) | synthesis, run 57 |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
 | Utilization | 46% at the floorplan | 46.02% at the floorplan, 52.33% after the tree stage (run 22b); 52.40% on run 19's final layout | `make check-floorplan`, runs 19 and 22b |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
-| Coverage | 90% of lines and branches | 99.58% of lines, 96.76% of branches at commit d21f9f4; tracking revision 99.6% and 96.8% (commit 2310263) | `make coverage`, `make eco-coverage` |
-| Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit d21f9f4 (survivor `u_align.read_first`) | `make mutants` |
-| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 45's final layout: densest window 77.4% at (233, 723) um, not met (58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 45 |
-| Tracking ECO | at most 150 cells added, none moved outside the walker and fetch region, clock tree and pins kept, equivalence with the patched RTL | run 53 on run 45's base: 140 cells added by the stage's count (128 by the command's, which counts no diode), none moved or resized, 212 nets routed again; frozen, equiv, rtl and gate-level simulation pass (run 46's ECO failed equiv on 11 walker registers) | sign-off `frozen`, `equiv`, `rtl`, runs 46, 49 and 53 |
+| Coverage | 90% of lines and branches | 99.59% of lines, 96.79% of branches at commit 5fcff69; tracking revision 99.59% and 96.86% (commit c8bfe11) | `make coverage`, `make eco-coverage` |
+| Mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 19 of 20 at commit 5fcff69 (survivor `u_align.read_first`; 29 of 30 at c8bfe11, before the styles case's edge colors) | `make mutants` |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 57's final layout: densest window 76.9% at (233, 723) um, not met (77.4% in run 45, 58.9% in run 35, whose ECO round moved cells into room and broke timing); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 35 and 57 |
+| Tracking ECO | at most 150 cells added, none moved outside the walker and fetch region, clock tree and pins kept, equivalence with the patched RTL | run 57 on its own base: 138 cells added by the stage's count (128 by the command's, which counts no diode), none moved or resized, 212 nets routed again; frozen, equiv, rtl and gate-level simulation pass (run 46's ECO failed equiv on 11 walker registers) | sign-off `frozen`, `equiv`, `rtl`, `goals`, runs 46, 53 and 57 |
 
 ## Open items
 
 - The block is not signed off: antenna, electrical, slack and clocks stay
-  open in `signoff/pending` with run 45's figures and causes, and the
-  tracking revision's rows list the base's misses that it keeps and its own
-  slew misses. DRC passed with the SRAMs as black boxes and without the
-  density rules, which the command did not check.
-- No fix at the cause has been run for the AXI read path (a register stage
-  at the style table, an RTL change after freeze), the core skew (a
-  tighter balance window with finer pads), the gated resampler leaves
-  (leaves bounded by distance) or the SRAM address slew (repeaters beside
-  the pins); `runs/burn_down.rst`, sections 3.12 and 7.
+  open in `signoff/pending` with run 57's figures and causes, with the
+  project's skew and floorplan checks, and the tracking revision's rows
+  list the base's misses that it keeps. DRC passed with the SRAMs as black
+  boxes and without the density rules, which the command did not check.
+- No fix at the cause has been run for the descriptor list's read (a chain
+  of 14 buf_1 repeaters that design repair left on it, -0.153 ns in run
+  57) or the SRAM write and address slew (repeaters beside the pins). The
+  tree stage's gated leaves (commit 3402bc9) close most clock slew misses
+  but widen the core skew on extraction (run 59), and the skew miss needs a
+  balance that holds on extracted parasitics; `runs/burn_down.rst`,
+  sections 3.14, 3.15 and 7.
 - The write hold compares the walker's read row and tiles before each
   bank's write enable, so the enables leave logic, not a flop, and need the
   load unit beside the walker: fenced in the west zone they missed by 6.8 ns
@@ -223,22 +237,17 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   (`FANOUT_TREES=0`): on run 22b they made the stage's setup repair stall
   for over 14 minutes on the resets' recovery paths. The scan enable and
   resets stay design repair's chains.
-- `make signoff` from a clean clone: run 46 (commit 54d3521) is the last
-  that finished; run 50 (commit 24e1309, with the tree stage's change and
-  the ECO round's DRT-1231 retry) was running when this was written. The
-  tracking ECO's repair on extraction (commits 4128546 and ca5978d), the
-  hand-off models without port drivers and the Python stages' error check
-  came after commit 24e1309.
+- `make signoff` from a clean clone: run 57 (commit 02e6aa6, fast-forwarded
+  to c8bfe11 during global placement) is the last; commits 5fcff69 (the
+  styles case's edge colors) and 3402bc9 (the tree stage) came after it.
 - The tracking revision's layout ECO (`make eco-layout`,
   `flow/eco_tracking.*`) runs on the best routed base, which is not signed
-  off: on run 45's, 140 cells added (limit 150), none moved, 212 nets routed
-  again (run 53); its scan, shift, reset and latency checks pass and its
-  floorplan and skew checks fail as the base's. Its read-back splice takes
-  the AXI read path from -0.472 to -0.660 ns, and 4 slew misses are its
-  own (1 in run 55, 145 cells added). The edit adds 94 cells, 17 of them flops, where the requirements
-  estimate four flops, since the field needs its shadow copy and the walker
-  a register for the tracked advance (TXC Implementation Specification,
-  section 10).
+  off: on run 57's, 138 cells added (limit 150), none moved, 212 nets
+  routed again; its scan, shift, reset and latency checks pass and its
+  floorplan and skew checks fail as the base's. The edit adds 92 cells, 17
+  of them flops, where the requirements estimate four flops, since the
+  field needs its shadow copy and the walker a register for the tracked
+  advance (TXC Text Compositor Block Specification, section 10).
 - The ECO round's retry on DRT-1231 (commit dbfc065) took run 45's round
   past it: the second try routed to no violation after 20 iterations.
 - The antenna passes converge slowly: run 46's found 89, 29 and 17 nets
@@ -276,15 +285,15 @@ says otherwise. The runs are listed in `runs/README.rst` and described in
   patch touches neither the load unit nor the glyph banks.
 - The glyph bank assertion has no reset input, so it samples start-up
   values at the first clock edge; it has not fired falsely in any run.
-- Review findings left open (TXC Design Review Record): the AXI read path
-  from `s_axi_araddr` through the style table's read selection had +0.083 ns
-  at ss on run 25's tree stage, most of its margin gone with the table 3.5 mm
-  east (R4-9); design repair's first pass leaves a chain of 20 buffers on
-  the AXI write path (R4-11); the room step moves cells after the tree
+- Review findings left open (TXC Design Review Record): the AXI write path
+  to the style table 3.5 mm east keeps +0.213 ns at ss in run 57, and its
+  read path is closed by the read register stage (R4-9, RF-2); design
+  repair's first pass leaves chains of small buffers (R4-11), as on the
+  descriptor read of run 57; the room step moves cells after the tree
   stage's last slew repair (R4-12).
 - IR drop is judged with ideal supplies at every met5 pin shape, and the
   SRAM power is only what their Liberty states, so the figure is an estimate.
-- Cell count: 30,490 cells at the largest descriptor depth allowed. The
+- Cell count: 30,465 cells at the largest descriptor depth allowed. The
   count is reported as it is, and the design is neither padded nor cut
   (review finding DR-11). The limits give 61,000 cells, twice the planned
   30,500.
