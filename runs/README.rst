@@ -96,7 +96,7 @@ runs 2, 3 and 6 and after repair for run 5.
    58g  02e6aa6     tree trial, 58d with 0.25 ns window       clock tree
    58h  02e6aa6     tree trial, 58e with 0.25 ns window       clock tree
    59   02e6aa6     run 57's placement, tree of 3402bc9       ECO round
-   60   02e6aa6     run 57's placement, tree of trial 58g     detail route
+   60   02e6aa6     run 57's placement, tree of trial 58g     detail route                                             0
    61   02e6aa6     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 

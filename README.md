@@ -48,7 +48,7 @@ followed with 840 pads. Commit 3402bc9 places them at the pin and gives
 the resampler's and line store's gated nets leaf buffers bounded by
 distance. On run 59's routed tree the leaves take the register clock pins
 over 150 ps from 63 to 18 but the core skew at ss from 0.632 to 0.790 ns,
-so that commit is not yet a fix of the skew miss. Run 60 routes trial 58g (pads at the pin and the 0.25 ns window, without the leaves) from the same placement, to measure that tree on extraction; it was in detailed routing when this was written.
+so that commit is not yet a fix of the skew miss. Run 60 routed trial 58g (pads at the pin and the 0.25 ns window, without the leaves) from the same placement: 0.656 ns at ss and 62 register clock pins over 150 ps on extraction. None of the three trees meets the skew limit after routing, although each is within 0.5 ns on placement estimates, so the balance needs parasitics that hold after routing.
 
 Run 57 went on to the tracking revision on its final database (the edit of
 commit c8bfe11, whose read-back takes the registered read address). The
@@ -181,7 +181,9 @@ Open:
 - No run of the present flow has been signed off: run 57's misses above,
   listed in `signoff/pending` with the project's skew and floorplan checks.
 - Commit 3402bc9's tree stage has been routed (run 59) but not signed off,
-  and its gated leaves worsen the core skew on extraction.
+  and its gated leaves worsen the core skew on extraction (0.790 ns at ss);
+  without the leaves (run 60) the skew is 0.656 ns. `make signoff` at the
+  present commit builds 3402bc9's tree.
 - Everything else under Open items below.
 
 The run behind each figure is named in the table below. Placement figures
