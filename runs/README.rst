@@ -98,6 +98,7 @@ runs 2, 3 and 6 and after repair for run 5.
    59   02e6aa6     run 57's placement, tree of 3402bc9       ECO round
    60   02e6aa6     run 57's placement, tree of trial 58g     detail route                                             0
    61   02e6aa6     make ci from a clean clone                global place
+   62   02e6aa6     make ci from a clean clone                global place
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -301,7 +302,8 @@ placement (``burn_down.rst``, section 3.15). Run 59 was stopped in its ECO
 round, once its routed clock tree had been measured, to free the cores for
 run 60.
 Run 61 is ``make ci`` from a clean clone of commit 3402bc9 with an empty
-home folder, beside runs 57 and 60; it passed in 12 minutes.
+home folder, beside runs 57 and 60; it passed in 12 minutes. Run 62 is the
+same of commit 0a06c81; it passed in 13 minutes.
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
