@@ -31,8 +31,13 @@ export ASYNC_INPUTS = rst_core_n rst_axi_n rst_pix_n
 export CLOCK_PERIOD_PS  = 12121
 
 # Clock, delay and tie cells stay out of mapping, for the tree, hold repair
-# and hilomap; the weakest sizes too
-export SYNTH_DONT_USE   = *sdlclkp* *dlclkp* *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal* *conb* *_0
+# and hilomap; the weakest sizes too. a222oi comes in one size only, whose
+# output slew at ss exceeds the repairs' margined limit (0.40 ns) even
+# unloaded: each repair pass put more buf_1 repeaters beside it, and run 57
+# kept 35 such chains of 4 to 18, the setup miss (-0.153 ns) spending
+# 2.9 ns in one of 14 within 40 um of its a222oi_1. Without it the netlist
+# of commit 02e6aa6 maps to 30,573 cells against 30,465.
+export SYNTH_DONT_USE   = *sdlclkp* *dlclkp* *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal* *conb* *_0 *a222oi*
 export ABC_SCRIPT       = flow/abc_delay.script
 export TIE_CELL         = sky130_fd_sc_hd__conb_1
 export PORT_BUFFER      = sky130_fd_sc_hd__buf_2

@@ -19,6 +19,13 @@ set_padding
 
 # The write strips take the repairs' repeaters from here on (common.tcl)
 open_strips
+source flow/route_common.tcl
+
+# Repeaters beside the SRAM input pins (route_common.tcl), legalized in the
+# rows round each macro before any net is routed
+sram_pin_repeaters
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+check_placement -verbose
 
 # ------------------------------------------------------------------
 # Global routing
@@ -59,7 +66,6 @@ report_tns -min
 # every side of each macro: on run 17's, whose macros meet the core edge,
 # buffers put on an SRAM stayed there (DPL-0036). ROUTE_REPAIR=0 leaves the
 # repairs to the ECO rounds.
-source flow/route_common.tcl
 if {$::env(ROUTE_REPAIR)} {
     set snapshot [take_snapshot]
     apply_dont_use CLOCK_REPAIR_DONT_USE

@@ -21,6 +21,11 @@
 # met3 is the channel's only horizontal clock layer. met3 and met4 keep all
 # their tracks: the trunk's net is then 0.326 pF, and global routing still
 # converges.
+# A repeater beside every SRAM input pin whose driver stands farther off
+# than the reach (flow/route_common.tcl), put in before global routing
+export SRAM_PIN_REPEATER       = sky130_fd_sc_hd__buf_4
+export SRAM_PIN_REACH_UM       = 40
+
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.30  met2 0.25  met3 0.00  met4 0.00
 export DIODE_CELL              = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS      = 5

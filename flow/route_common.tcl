@@ -252,3 +252,74 @@ proc antenna_violations {file} {
     close $stream
     return $violations
 }
+
+# ------------------------------------------------------------------
+# Repeaters beside the SRAM input pins
+# ------------------------------------------------------------------
+
+# Every SRAM input pin whose driver stands farther than SRAM_PIN_REACH_UM
+# from it gets a repeater of its own in the row nearest the pin, so that
+# the wire into the macro is a few microns long. In run 57 the write and
+# address nets came to the pins from repeaters far off (bank 0's din0[6]
+# from 450 um, round the macro's side), and sign-off read 114 pins over
+# the SDC's 0.50 ns at ss, 0.857 ns at worst, on wires whose pin load is
+# only 6.9 fF: the slew was the wire's. The nets up to the repeaters are
+# ordinary nets, which the route stage's repair judges on global routes.
+# Clock pins and pins tied to a constant keep their nets.
+proc sram_pin_repeaters {} {
+    global block dbu
+    set master [[ord::get_db] findMaster $::env(SRAM_PIN_REPEATER)]
+    if {$master eq "NULL"} {
+        error "SRAM pin repeaters: no master $::env(SRAM_PIN_REPEATER)"
+    }
+    set reach [expr {$::env(SRAM_PIN_REACH_UM) * $dbu}]
+    set count 0
+    set near 0
+    set added {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(SRAM_MASTERS)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "" || [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $::env(TIE_CELL)]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found px py
+            lassign [$driver getAvgXY] found dx dy
+            if {abs($px - $dx) + abs($py - $dy) <= $reach} {
+                incr near
+                continue
+            }
+            incr count
+            set name sram_pin_repeater_$count
+            set repeater [odb::dbInst_create $block $master $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            if {$repeater eq "NULL" || $out eq "NULL"} {
+                error "SRAM pin repeaters: $name could not be made"
+            }
+            $iterm disconnect
+            $iterm connect $out
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $out
+            $repeater setLocation $px $py
+            $repeater setPlacementStatus PLACED
+            lappend added $repeater
+        }
+    }
+    move_off_macros $added
+    puts "SRAM pin repeaters: $count added, $near pins with a driver within $::env(SRAM_PIN_REACH_UM) um"
+    return $added
+}
