@@ -18,6 +18,9 @@ export CLOCK_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_PAD_STAGE_NS        = 0.3
 export CLOCK_LEAF_WINDOW_NS      = 0.25
 export CLOCK_TRIM_NS             = 0.50
+# The last lift and trim read a global route of the legal placement
+# (flow/clock_tree.tcl)
+export CLOCK_ROUTE_BALANCE       = 1
 export CLOCK_MACRO_BUFFER_UM     = 150
 export CLOCK_MACRO_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_8
 

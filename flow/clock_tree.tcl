@@ -744,7 +744,21 @@ while {$removed} {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 free_test_inputs
-estimate_parasitics -placement
+
+# The balance reads placement estimates until the last round, which reads
+# the parasitics of a global route (see the end of the stage): the
+# procedures below estimate with whichever is in force
+set clock_parasitics placement
+proc clock_estimate {} {
+    if {$::clock_parasitics eq "routes"} {
+        global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/clock_tree_route_congestion.rpt
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
+}
+clock_estimate
 
 # The registers, macro pins and gates below a load of a tap
 proc branch_sinks {iterm} {
@@ -802,7 +816,7 @@ proc lift {items window} {
         }
     }
     puts [format "clock balance: %d groups within %.3f ns of %.3f ns, %d pads" [dict size $ranges] $window $latest $::pad_count]
-    estimate_parasitics -placement
+    clock_estimate
     return $added
 }
 
@@ -885,7 +899,7 @@ proc balance {items slack {target ""}} {
         }
     }
     puts [format "clock balance: %d groups toward %.3f ns, %d pads" [dict size $means] $target $::pad_count]
-    estimate_parasitics -placement
+    clock_estimate
     return $added
 }
 
@@ -957,7 +971,9 @@ foreach slack {1.0 0.5 0.5} {
     }
 }
 
-foreach roots [list $core_roots $axi_roots] {
+# The leaves below roots: a dict of {inputs sinks}, where the inputs share
+# one net and the sinks are the registers and macro pins below them
+proc lift_groups {roots} {
     set leaves {}
     foreach root $roots {
         foreach net [leaf_sink_nets $root] {
@@ -979,6 +995,11 @@ foreach roots [list $core_roots $axi_roots] {
             }
         }
     }
+    return $leaves
+}
+
+foreach roots [list $core_roots $axi_roots] {
+    set leaves [lift_groups $roots]
     # A pad ahead of a leaf is slower than one ahead of a branch (0.30
     # against 0.21 ns at ss in run 57), so the first lift counts at the
     # configured stage delay, an upper bound, and stops short of the latest
@@ -1057,7 +1078,7 @@ proc trim {clock limit} {
         incr removed
     }
     puts [format "clock trim: %s, %d pads removed above registers later than %.3f ns" $clock $removed [expr {$earliest + $limit}]]
-    estimate_parasitics -placement
+    clock_estimate
     return $removed
 }
 
@@ -1124,6 +1145,61 @@ foreach pass {1 2 3} {
 optimize_mirroring
 check_legal_placement
 global_connect
+
+# ------------------------------------------------------------------
+# Last lift and trim on global routes
+# ------------------------------------------------------------------
+
+# The rounds above balance on placement estimates, which do not hold after
+# routing: on run 60's tree the skew at ss was 0.459 ns on placement
+# estimates, 0.619 ns on a global route of the same placement and 0.656 ns
+# on the extraction of its detailed route, whose earliest and latest
+# sinks the global route named as well (the resampler's registers early,
+# a FIFO entry late). So with CLOCK_ROUTE_BALANCE the leaves are lifted and
+# the gated branches trimmed once more on the parasitics of a global route
+# of the legal placement, rerouted incrementally after each change. The
+# route stage routes every net again from scratch.
+proc clock_spread {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {$clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    return [format "%s %.3f to %.3f ns, skew %.3f ns" $clock $low $high [expr {$high - $low}]]
+}
+
+if {$::env(CLOCK_ROUTE_BALANCE)} {
+    puts "clock routes: placement estimates, [clock_spread clk_core]"
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+        -congestion_report_file $report_dir/clock_tree_route_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "clock routes: global route, [clock_spread clk_core], [clock_spread clk_axi]"
+    global_route -start_incremental
+    set clock_parasitics routes
+    foreach roots [list $core_roots $axi_roots] {
+        lift [lift_groups $roots] $::env(CLOCK_LEAF_WINDOW_NS)
+    }
+    puts "clock routes: after the lift, [clock_spread clk_core], [clock_spread clk_axi]"
+    foreach pass {1 2 3} {
+        if {![trim clk_core $::env(CLOCK_TRIM_NS)]} break
+    }
+    # The last estimate left an incremental route open, which takes the
+    # legalization's moves as well
+    set clock_parasitics placement
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
+    check_legal_placement
+    global_connect
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/clock_tree_route_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "clock routes: legal, [clock_spread clk_core], [clock_spread clk_axi]"
+    report_slack routes
+}
 
 estimate_parasitics -placement
 report_slack legal
