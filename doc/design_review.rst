@@ -317,7 +317,7 @@ that covers it.
      - The two-pass slew repair, and whether the first pass, against the library's 1.5 ns, can leave anything that the second, against the SDC's 0.50 ns, cannot fix.
      - low
      - Not on slew. On run 25's design repair database, timed on the same placement estimates, 9 pins stay over 0.50 ns after both passes (at most 0.54 ns, csb1 of glyph bank 3), and the tree stage's passes found 9 and 316 violations and left none by their own count. The misses seen later come from moves after the passes (rows R4-10 and R4-12) and from clock nets, which neither pass touches (172 of the 310 pins in the route stage's slew report). The first pass does leave buffers that no later pass removes. The AXI write path of row R4-9 crosses 3.17 mm through 20 buf_6 repeaters 172 um apart, numbered among the first pass's buffers, which stay to the route stage at 0.27 ns each with 0.13 ns of slew and take 5.7 ns of the path.
-     - Run 25's design repair, tree and global route databases and stage logs. No test.
+     - Run 25's design repair, tree and global route databases and stage logs. No test. Run 57's final database: 35 chains of 4 to 18 buf_1 repeaters, each within about 40 um of an a222oi_1, which comes in one size and whose slew at ss exceeds the repairs' margined aim (0.40 ns) with almost no load, so every repair pass, not the first alone, added repeaters beside it; 14 of them took 2.9 ns of the descriptor read's setup miss (-0.153 ns). Commit 6001423 keeps a222oi out of mapping (Burn-down Runs, section 3.16).
    * - R4-12
      - No spread before the clock tree (CLOCK_SPREAD=0), with the room step after the tree's repair.
      - medium
