@@ -23,6 +23,10 @@ export CLOCK_TRIM_NS             = 0.50
 export CLOCK_ROUTE_BALANCE       = 1
 export CLOCK_MACRO_BUFFER_UM     = 150
 export CLOCK_MACRO_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_MACRO_BUFFER_AT     = 0.33
+# A chain of pads more than this far from its driver spreads along the
+# wire to its inputs (flow/clock_tree.tcl, pad_inputs)
+export CLOCK_PAD_SPREAD_UM       = 150
 
 # Leaf buffers of gated nets with fewer sinks than the tree builder
 # clusters: nets of CLOCK_GATE_LEAF_FROM sinks up to CLOCK_GATE_LEAF_BELOW

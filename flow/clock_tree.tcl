@@ -251,6 +251,52 @@ proc is_macro {iterm} {
     return [[[$iterm getInst] getMaster] isBlock]
 }
 
+# Points along a clock wire from (x0, y0) to (x1, y1), in database units:
+# at each fraction of the Manhattan length, on whichever of the two L-shaped
+# paths (across first, or up first) leaves fewer of them over a macro
+proc over_macro {x y} {
+    foreach macro $::macro_boxes {
+        lassign $macro xl yl xh yh
+        if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc path_points {x0 y0 x1 y1 fractions} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set best {}
+    set best_blocked -1
+    foreach across_first {1 0} {
+        set points {}
+        set blocked 0
+        foreach fraction $fractions {
+            set run [expr {$fraction * $length}]
+            if {$across_first} {
+                set along [expr {min($run, abs($dx))}]
+                set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+                set up [expr {$run - $along}]
+                set y [expr {$y0 + ($dy < 0 ? -$up : $up)}]
+            } else {
+                set up [expr {min($run, abs($dy))}]
+                set y [expr {$y0 + ($dy < 0 ? -$up : $up)}]
+                set along [expr {$run - $up}]
+                set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+            }
+            lappend points [list [expr {round($x)}] [expr {round($y)}]]
+            incr blocked [over_macro $x $y]
+        }
+        if {$best_blocked < 0 || $blocked < $best_blocked} {
+            set best $points
+            set best_blocked $blocked
+        }
+    }
+    return $best
+}
+
 proc move_sinks {iterms net} {
     foreach iterm $iterms {
         $iterm disconnect
@@ -666,10 +712,21 @@ foreach {iterm net_name} $held_sinks {
 # read and line buffer clocks. The balance below pads that branch like any
 # other. Copies made after the tree (runs 14 to 19) moved the SRAM
 # arrivals by up to 0.7 ns after the balance. The buffer stands beside the
-# pin on a tap, a clkbuf_16 that drives the wire to it, and beside the
-# gate on a gate: beside the pin (runs 25 to 42), it left the gate to
-# drive the long wire, and in run 42 a line buffer gate (sdlclkp_4) drove
-# 914 um, its own SRAM pin beside it at 1.023 ns of slew at ss.
+# pin on a tap, a clkbuf_16 that drives the wire to it, and a third of the
+# way along the wire on a gate (CLOCK_MACRO_BUFFER_AT), so that the gate
+# drives a third and the buffer, about twice as strong, the rest: beside
+# the pin (runs 25 to 42), it left the gate to drive the long wire, and in
+# run 42 a line buffer gate (sdlclkp_4) drove 914 um, its own SRAM pin
+# beside it at 1.023 ns of slew at ss; beside the gate (runs 45 to 63), the
+# buffer drove it, and in run 63 a clkbuf_8 reached line buffer 3's clk0
+# over 960 um at 0.749 ns; halfway (trial 66a), the gate drove 470 um at
+# 0.72 ns on a global route.
+set macro_boxes {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set macro_buffers 0
 set macro_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER_CELL)]
 foreach macro [$block getInsts] {
@@ -701,7 +758,8 @@ foreach macro [$block getInsts] {
         set buffer [odb::dbInst_create $block $macro_master $name]
         set root_driver [[$root getFirstOutput] getInst]
         if {[string match $::env(CLOCK_GATE_CELLS) [[$root_driver getMaster] getName]]} {
-            lassign [$root_driver getLocation] buffer_x buffer_y
+            lassign [$root_driver getLocation] gate_x gate_y
+            lassign [lindex [path_points $gate_x $gate_y $pin_x $pin_y [list $::env(CLOCK_MACRO_BUFFER_AT)]] 0] buffer_x buffer_y
         } else {
             set buffer_x $pin_x
             set buffer_y $pin_y
@@ -855,7 +913,12 @@ proc net_driver_input {net} {
 # Pads ahead of a macro clock pin stand at the pin, not at the macro's
 # origin: in run 57's tree stage two pads at line buffer 3's origin put
 # 1.09 ns ahead of its clk1 pin and made it the latest sink by 0.36 ns,
-# which the next lift then followed with 840 more pads
+# which the next lift then followed with 840 more pads.
+# A chain of pads whose driver stands far from its inputs spreads along
+# the wire between them, each pad a step nearer the inputs: in run 63 the
+# chains of the glyph banks' write clocks stood at their pins, 830 um from
+# the tap clkbuf_16 that drove them and six more chains over 2,310 um of
+# wire, at 0.70 to 0.73 ns of slew at ss.
 proc pad_inputs {iterms count} {
     set first [lindex $iterms 0]
     if {[is_macro $first]} {
@@ -866,9 +929,18 @@ proc pad_inputs {iterms count} {
         lassign [[$first getInst] getLocation] x y
     }
     set net [[lindex $iterms 0] getNet]
+    set points [lrepeat $count [list $x $y]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_PAD_SPREAD_UM) * $::micron} {
+            set points [path_points $driver_x $driver_y $x $y \
+                            [lmap stage [lsearch -all [lrepeat $count 0] 0] {expr {($stage + 1.0) / ($count + 1)}}]]
+        }
+    }
     for {set stage 0} {$stage < $count} {incr stage} {
         set pad [odb::dbInst_create $::block $::pad_master clock_pad_[incr ::pad_count]]
-        $pad setLocation $x $y
+        $pad setLocation {*}[lindex $points $stage]
         $pad setPlacementStatus PLACED
         [$pad findITerm A] connect $net
         set net [odb::dbNet_create $::block clock_pad_${::pad_count}_out]

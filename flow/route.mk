@@ -50,11 +50,16 @@ export DETAIL_ROUTE_ITERATIONS = 40
 # every other net. Larger margins did not serve: with 40% on slew and load
 # the repair crashed, and with 0.5 ns of setup margin the setup repair
 # stopped at -1.007 ns where 0.1 ns had reached -0.032 ns.
-# One round: run 38's round reached +0.098 ns of setup and +0.052 ns of
-# hold on its own extraction, and what sign-off then read came from the
-# round's route, which a second round would only route again (runs 38 to
-# 42 ran one round, ECO_ROUNDS=1).
-ECO_ROUNDS                     = 1
+# Two rounds: the first round's repair judges the nets that it changes on
+# placement estimates, and the route of those nets left 56 slew misses at
+# ss in run 63 (481 before the round on its input's extraction, 15 after
+# its repair). A second round on run 63's routed database read the same 56
+# on its own extraction, repaired them to 16 (13 of them clock pins, which
+# the rounds hold) and left 8 and then 1 antenna net to its passes (trial
+# 66r). Runs 38 to 63 ran one round; run 44's second round on run 42's
+# database spent 2 h 20 min in detailed routing through the descriptor
+# box's dense spot, which the rows and regions since have thinned.
+ECO_ROUNDS                     = 2
 export ECO_SLEW_MARGIN         = 20
 export ECO_CAP_MARGIN          = 20
 export ECO_SETUP_MARGIN_NS     = 0.10
