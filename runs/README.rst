@@ -99,6 +99,12 @@ runs 2, 3 and 6 and after repair for run 5.
    60   02e6aa6     run 57's placement, tree of trial 58g     detail route                                             0
    61   02e6aa6     make ci from a clean clone                global place
    62   02e6aa6     make ci from a clean clone                global place
+   63   02e6aa6     make signoff, SRAM pin repeaters, route   sign-off       +0.129    0         0.052      0         0
+   64a  02e6aa6     run 57's scan db, tree round on routes    detail route                                  0
+   65   02e6aa6     make ci from a clean clone                global place
+   66a  02e6aa6     run 63's scan db, pads spread, buffer     clock tree
+   66b  02e6aa6     66a with the gate buffer at a third       clock tree
+   66r  02e6aa6     second ECO round on run 63's route        ECO round                                     0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -304,6 +310,23 @@ run 60.
 Run 61 is ``make ci`` from a clean clone of commit 3402bc9 with an empty
 home folder, beside runs 57 and 60; it passed in 12 minutes. Run 62 is the
 same of commit 0a06c81; it passed in 13 minutes.
+Run 63 is ``make signoff`` from a clean clone of commit 6001423 (repeaters
+beside the SRAM input pins, a222oi out of mapping), stopped as its tree
+stage began and fast-forwarded to commit 895dc89, which changes only the
+tree stage (its last round on a global route); it went on from the tree
+stage. Both revisions ended SIGNOFF FAIL, setup and clock slew met, and
+failed only on their stale pending rows and on one SRAM output pin over
+its load limit, with 56 slew pins at ss and 2 antenna nets open; the
+project's skew check passes at every corner (``burn_down.rst``, section
+3.17). Trial 64a took run 57's scan database through the tree stage of
+commit 895dc89 and the route stage of 6001423 to detailed routing on 6
+threads (section 3.16). Run 65 is ``make ci`` from a clean clone of commit
+b2054cd; it passed in 11 min 39 s. Trials 66a and 66b rerun the tree stage
+on run 63's scan database on 4 threads with the pad chains spread along
+long clock wires and a gate's SRAM clock buffer halfway (66a) or a third of
+the way (66b) to its pin, and read clock slew and arrivals on a global
+route of the result; trial 66r is a second ECO round on run 63's routed
+database (section 3.18).
 
 Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
