@@ -515,6 +515,14 @@ ends at a register inside the clk_axi domain. The RTL is frozen at the commit
 that adds this change, which gives 30,465 cells after synthesis at
 ``DESCRIPTOR_DEPTH`` 128 (run 57).
 
+Synthesis maps no cell to a222oi after the freeze (``SYNTH_DONT_USE``). That
+cell comes in one size, and its output slew at ss with almost no load, 0.46
+ns, is over the 0.40 ns that design repair aims for, so each repair pass
+added a buf_1 repeater beside it: run 57's final layout had 35 chains of 4 to
+18 of them, and 14 took 2.9 ns of the descriptor list's read, its only setup
+miss. The RTL does not change; the same RTL gives 30,573 cells (30,563 by the
+sign-off command's count) in place of 30,465.
+
 10 Tracking Revision
 ====================
 
