@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 =====================================
-TXC Tracking ECO on Run 46
+TXC Tracking ECO Runs
 =====================================
 
 1 What Ran
@@ -344,3 +344,19 @@ since the path into those pins now starts at the read address register.
 The slew miss lists were compared pin by pin: every pin over the limit in
 the tracking revision is over it in the base.
 
+10 Run 66: the Tracking Revision of Release 1.0
+===============================================
+
+Run 66's ``make signoff`` (section 3.19 of the Burn-down Runs) went on from
+its base to the tracking ECO of the same commit. The edit made 89 cells
+(u_axi 28, u_control 9, u_walker 52), 17 of them flops, and the stage
+reported the same figures as run 63's::
+
+   cells_added                 127
+   cells_moved                   0
+   nets_rerouted               210
+
+The run was stopped with its session while the tracking revision's checks
+and sign-off ran, so it left no verdict and no figures of that revision.
+Run 63's tracking revision, on an identical base, is in the Burn-down
+Runs, section 3.17.
