@@ -221,13 +221,13 @@ The resets need no order among themselves, and each may be asserted alone
 at any time. A core reset restarts the load stream parser, so the font DMA
 must be reset with the core and resume at a word boundary. After
 ``rst_core_n`` rises, the load stream accepts no word at the first three
-rising edges of clk_core, and after ``rst_axi_n`` rises the AXI4-Lite port
-accepts no transfer at the first two rising edges of clk_axi. After a core or
-pixel reset the outputs carry the transparent pixel until the first field
-that starts after a descriptor with the field mark. The full effect of each
-reset is given in the TXC Interface Specification, section 3.2. In scan
-shift the tester holds every reset inactive, and ``test_mode`` bypasses the
-synchronizers.
+rising edges of clk_core. After ``rst_axi_n`` rises, the AXI4-Lite port
+accepts no transfer at the first three rising edges of clk_axi, and its
+ready outputs are high from the fourth. After a core or pixel reset the
+outputs carry the transparent pixel until the first field that starts after
+a descriptor with the field mark. The full effect of each reset is given in
+the TXC Interface Specification, section 3.2. In scan shift the tester holds
+every reset inactive, and ``test_mode`` bypasses the synchronizers.
 
 7 Supplies
 ==========

@@ -101,8 +101,9 @@ listed below.
    Reset         Cleared                                                        Kept
    ============  =============================================================  ==============================
    rst_core_n    descriptor list, walker, prefetch, discard count, load parser  glyph cache contents,
-                 and held word, tile write register (section 4.3), field sync,  AXI registers
-                 advance table (every entry 16), status and counters, FIFO
+                 and held word, tile write register (section 4.3), field sync,  AXI configuration registers
+                 advance table (every entry 16), status and counters
+                 (UNDERRUN, LATE_LINE and LINE_CYCLES_MAX included), FIFO
                  write side, line sequencing. The pixel side clears its FIFO
                  read side and sends the transparent pixel.
    rst_pix_n     strobe capture, FIFO read side, output registers (transparent  load parser, tile write
@@ -117,13 +118,13 @@ While a domain is in reset its ports accept no transfer: ``ld_ready``,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
 ``mix_key`` and ``mix_fill`` carry the transparent pixel (section 7.3).
 ld_ready is also low while the pixel reset is seen in the core. The release of
-each reset passes its two-stage synchronizer, so the AXI4-Lite port accepts no
-transfer at the first two rising edges of clk_axi after ``rst_axi_n`` rises,
-and the load stream none at the first three rising edges of clk_core after
-``rst_core_n`` rises. After ``rst_core_n`` rises with no pixel reset seen in
-the core, ``ld_ready`` is low up to and including the fifth rising edge of
-clk_core and high from the sixth, unless a word is held. After ``rst_axi_n``
-rises, ``s_axi_arready`` is high from the fourth rising edge of clk_axi.
+each reset passes its two-stage synchronizer. The AXI4-Lite port accepts no
+transfer at the first three rising edges of clk_axi after ``rst_axi_n`` rises,
+and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high from the
+fourth. The load stream accepts no word at the first three rising edges of
+clk_core after ``rst_core_n`` rises. After ``rst_core_n`` rises with no pixel
+reset seen in the core, ``ld_ready`` is low up to and including the fifth
+rising edge of clk_core and high from the sixth, unless a word is held.
 
 After a core reset or a pixel reset the core sends nothing to the pixel side
 until the next field strobe. Every descriptor that reaches the block is
@@ -193,10 +194,10 @@ Tile data word ``w`` of row ``r`` of tile ``t`` is written to glyph bank
 ``3 * (r mod 2) + w`` at address ``16 * t + r / 2``. The word is taken in the
 cycle it transfers and enters a write register, which writes it to the bank in
 the next cycle. The walker conflicts with the word in any cycle in which it is
-drawing a line whose two source rows (section 6.2) include ``r`` and whose
-current glyph or next glyph uses tile ``t``, and the write waits while the
-conflict lasts. The outcomes for a word that transfers at rising edge ``E`` of
-clk_core are listed below.
+drawing a line (section 4.5) whose two source rows (section 6.1) include ``r``
+and whose current glyph or next glyph uses tile ``t``, and the write waits
+while the conflict lasts. The outcomes for a word that transfers at rising
+edge ``E`` of clk_core are listed below.
 
 .. table:: Tile data word against the walker's reads
 
@@ -232,13 +233,22 @@ advance was fetched before the write keeps the old advance.
 
 Descriptors enter the descriptor list, which holds ``2 * DESCRIPTOR_DEPTH``
 entries in two buffers used in turn. A descriptor is held while the list is
-full. The walker frees entries as it fetches them.
+full. The walker frees entries as it fetches them. Besides the list, the walker
+holds up to three descriptors that it has fetched ahead (its fetch, second and
+next slots). It fetches none past the EOL of the line in progress or, between
+lines, past the EOL of the next line. With no line drawn the block therefore
+accepts ``2 * DESCRIPTOR_DEPTH`` descriptors plus up to three before it holds
+the next.
 
 After a core reset or a pixel reset the load unit drops every descriptor until
 one with FIELD set. That descriptor and all after it enter the list. The
 dropped descriptors still transfer on the stream. ``STATUS.SYNCED`` is 1 from
 the cycle after the FIELD descriptor enters the list until the next reset. In
 normal operation FIELD is ignored.
+
+A descriptor that is held because the list is full when a pixel reset comes is
+treated as one that arrives after the reset. A held FIELD descriptor enters the
+list and sets ``STATUS.SYNCED``, and any other held descriptor is dropped.
 
 4.5 Wait mark
 -------------
@@ -249,6 +259,13 @@ is empty, the walker holds no prefetched descriptor and no line is being drawn.
 A held TILE header also holds its 96 data words. Because the stream is in
 order, nothing behind a held word is accepted, so a marked load that replaces a
 tile still in use never changes a line whose list came before it.
+
+A drawn line is being drawn from its line start up to and including the
+walker's last cycle of the line. That is the 1,922nd advancing cycle counted
+from the one in which the walker forms the address of pixel 0, because the walk
+covers pixels 0 to 1,919 and the two look-ahead slots of section 5.3. This
+holds also after the line has reached its EOL or has underrun, so a marked word
+behind a short list is released only at the end of the walk.
 
 The lists behind a marked load arrive only after it. A marked load that is
 longer than the gap between the end of one line and the start of the next
@@ -507,19 +524,23 @@ of that FIFO write, for every line period, drawn or not.
 8.1 Access
 ----------
 
-A write is accepted at a rising edge of clk_axi at which ``s_axi_awvalid`` and
-``s_axi_wvalid`` are both high and no write response is waiting. At that edge
-``s_axi_awready`` and ``s_axi_wready`` are high together, the register takes
-the bytes that ``s_axi_wstrb`` selects, and ``s_axi_bvalid`` rises. It falls
-at the edge at which ``s_axi_bready`` is high.
+Once the AXI reset has been released (section 3.2), ``s_axi_awready`` is high
+while no write response is waiting and no write address is held, and
+``s_axi_wready`` while no write response is waiting and no write data are
+held. The address and data handshakes complete independently, each at a rising
+edge of clk_axi at which its valid and ready are both high. The half that
+arrives first is held. The write takes effect at the edge at which the other
+half arrives, or at which both arrive together. At that edge the register takes
+the bytes that ``s_axi_wstrb`` selects and ``s_axi_bvalid`` rises. It falls at
+the edge at which ``s_axi_bready`` is high.
 
 A read is accepted at a rising edge at which ``s_axi_arvalid`` and
 ``s_axi_arready`` are high. At that edge the block registers the read address
 and ``s_axi_arready`` falls. ``s_axi_rvalid`` rises at the next rising edge
-with ``s_axi_rdata`` holding the register's value from before that edge.
-``s_axi_rvalid`` falls at the edge at which ``s_axi_rready`` is high, and
-``s_axi_arready`` is high again from then on. ``s_axi_arready`` is high
-whenever no read is accepted and unanswered.
+with ``s_axi_rdata`` holding the register's value as it stood just after the
+edge that accepted the read. ``s_axi_rvalid`` falls at the edge at which
+``s_axi_rready`` is high, and ``s_axi_arready`` is high again from then on.
+``s_axi_arready`` is high whenever no read is accepted and unanswered.
 
 Address bits [1:0] are ignored. Writes to read-only or unmapped addresses are
 accepted and change nothing, and reads of unmapped addresses return 0. Both
@@ -548,7 +569,8 @@ or mid-field therefore changes nothing until the next field.
    0x18     STATUS             mixed   0x0000_0000     [0] UNDERRUN (W1C), [1] LATE_LINE (W1C),
                                                        [8] SYNCED (RO), [9] RUNNING (RO)
    0x1C     LINE_CYCLES        RO      0x0000_0000     [11:0] count of the last completed line
-   0x20     LINE_CYCLES_MAX    RW      0x0000_0000     [11:0] largest count; any write clears it
+   0x20     LINE_CYCLES_MAX    RW      0x0000_0000     [11:0] largest count; any write clears it,
+                                                       whatever ``s_axi_wstrb``
    0x24     FIELD_COUNT        RO      0x0000_0000     [15:0] field strobes seen by the core
    0x40     STYLE_COLOR        RW      0x0000_0000     16 registers at 0x40 + 16 s + 4 l, for style
                                                        s and layer l (0 face, 1 edge, 2 outline,
@@ -580,8 +602,9 @@ listed below.
    ==========================================  ==========================================================
    Requests                                    Outcome
    ==========================================  ==========================================================
-   AXI read and write of one register at one   The read returns the value from before the write.
-   edge
+   AXI read and write of one register at one   The read returns every write that took effect up to and
+   edge                                        including the edge that accepted the read, and none
+                                               after it (section 8.1).
    Tile data write to a word that the walker   The write waits while the conflict lasts, and the next
    reads                                       data word waits behind it (section 4.3). The read returns
                                                the old word.

@@ -145,15 +145,17 @@ A word enters the register in the cycle it is taken from the stream and is
 written to its bank in the next cycle, one cycle later than the stream
 transfer.
 
-The conflict test of the TXC Interface Specification, section 4.3, compares
-the registered tile and row with the walker's current and next glyph tiles and
-its rows ``r`` and ``r + 1``. While the test holds, the bank enables stay low
-and the register keeps its word, so the walker's read returns the old word,
-including a read in the cycle of the transfer or in the cycle after it. The
-next data word then waits in the parser's held-word register with ``ld_ready``
-low, and is taken in the cycle in which the waiting word is written. The core
-reset clears the register's valid flag, like the parser state, so a word not
-yet written is dropped.
+While the walker is drawing a line, the conflict test of the TXC Interface
+Specification, section 4.3, compares the registered tile and row with the
+walker's current and next glyph tiles and its rows ``r`` and ``r + 1``. Between
+lines and in vertical blanking the test does not hold, and the next line reads
+the new word. While the test holds, the bank enables stay low and the register
+keeps its word, so the walker's read returns the old word, including a read in
+the cycle of the transfer or in the cycle after it. The next data word then
+waits in the parser's held-word register with ``ld_ready`` low, and is taken
+in the cycle in which the waiting word is written. The core reset clears the
+register's valid flag, like the parser state, so a word not yet written is
+dropped.
 
 5 Pipeline
 ==========
