@@ -221,7 +221,7 @@ the reset release of the specification. As it asserts ``rst_core_n`` or
 ``rst_axi_n``, the testbench records the time of the coming release, and it
 counts the rising edges of that domain's clock from then on. A load word
 accepted at one of the first three clk_core edges, or an AXI transfer accepted
-at one of the first two clk_axi edges, fails the run. An edge at the release
+at one of the first three clk_axi edges, fails the run. An edge at the release
 instant counts as the first.
 
 The AXI read's register stage (TXC Interface Specification, section 8.1) has

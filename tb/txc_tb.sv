@@ -29,7 +29,7 @@ module txc_tb;
 
   // Edges after a reset release at which a port still refuses every transfer
   localparam int CORE_RELEASE_EDGES = 3;
-  localparam int AXI_RELEASE_EDGES  = 2;
+  localparam int AXI_RELEASE_EDGES  = 3;
 
   // Edge after a core reset alone at which ld_ready is first high
   localparam int CORE_OPEN_EDGE     = 6;
@@ -824,7 +824,7 @@ module txc_tb;
                    axi_released_edges < AXI_RELEASE_EDGES
                    |-> !(s_axi_awvalid && s_axi_awready) && !(s_axi_wvalid && s_axi_wready)
                        && !(s_axi_arvalid && s_axi_arready))
-  else protocol_error("an AXI transfer was accepted within two clk_axi edges of the rst_axi_n release");
+  else protocol_error("an AXI transfer was accepted within three clk_axi edges of the rst_axi_n release");
 
   // Master valid held until ready
   assert property (@(posedge clk_axi) disable iff (!rst_axi_n)
