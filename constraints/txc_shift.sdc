@@ -25,9 +25,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------
 
-# Shift selects the scan data of every flop, opens every clock gate and
-# bypasses the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# test_mode bypasses the reset synchronizers. scan_en is left free,
+# because the tester changes it between shift and capture: its path to
+# every scan flop and clock gate is timed from its port budget below.
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------
@@ -113,3 +113,8 @@ set_max_delay 12.121 -ignore_clock_latency -from [get_clocks clk_core] -to [get_
 set_max_delay 12.121 -ignore_clock_latency -from [get_clocks clk_pix]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_pix]  -to [get_clocks clk_core]
+
+# scan_en counts from clk_core and also reaches the pixel domain's flops and
+# clock gates, to which the tester's aligned clocks give the whole shift
+# period, so those paths keep it in place of the crossing bound
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_pix]

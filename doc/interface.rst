@@ -70,12 +70,14 @@ edge of the clock given.
    mix_fill                out    20     clk_pix     premultiplied fill, Y in [19:10], C in [9:0]
    scan_in                 in     8      shift       scan chain inputs
    scan_out                out    8      shift       scan chain outputs
-   scan_en                 in     1      static      scan shift enable
+   scan_en                 in     1      shift       scan shift enable
    test_mode               in     1      static      test mode (reset bypass, clock gates open)
    ======================  =====  =====  ==========  =========================================
 
-``scan_en`` and ``test_mode`` are 0 in functional operation. Scan chains 0 to 5
-are clocked by clk_core, chain 6 by clk_axi and chain 7 by clk_pix.
+``scan_en`` and ``test_mode`` are 0 in functional operation. ``test_mode`` is
+held at 1 through a test, while ``scan_en`` changes between shift and capture
+and is timed against clk_core at the shift period. Scan chains 0 to 5 are
+clocked by clk_core, chain 6 by clk_axi and chain 7 by clk_pix.
 
 3 Clocks and Resets
 ===================

@@ -432,7 +432,8 @@ the mean clock arrival at the registers, as listed below.
    s_axi_*                     west   clk_axi     50% (12.121 ns)  50% (12.121 ns)
    vid_*                       east   clk_pix     40% (5.387 ns)
    mix_*                       east   clk_pix                      40% (5.387 ns)
-   scan_*, test_mode           west   shift       40% of 50 ns     40% of 50 ns
+   scan_*                      west   shift       40% of 50 ns     40% of 50 ns
+   test_mode                   west   static
    ==========================  =====  ==========  ===============  ================
 
 7.4 Power grid
@@ -466,10 +467,16 @@ on the gate for the read and line buffer clocks, and the balance pads that
 branch like any other. Skew is checked on the extracted parasitics of the
 routed block at ss, tt and ff.
 
-The scan enable and the synchronized resets are built as buffered trees in
-the same stage: the sinks are divided into four groups at each level, with a
-buffer at the middle of each group, down to leaves of at most 32 pins within
-a 300 um span.
+The scan enable is built as a buffered tree in the same stage. Its sinks are
+divided into four groups at each level, with a buffer at the middle of each
+group, down to leaves of at most 32 pins within a 300 um span. In shift mode
+its path from the pin to the scan enable of every flip-flop and clock gate
+is timed with 40% of the 50 ns period as input delay. The synchronized
+resets are left as the buffer chains of design repair, which the setup
+repair after the tree times for recovery. Built as trees on the same
+placement, they left that repair at -0.195 ns on the recovery of
+``u_control.strobe_pending_reg`` at ss, where the chains left -0.106 ns
+(trials 69b and 69a).
 
 8 Scan
 ======

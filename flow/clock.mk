@@ -39,11 +39,12 @@ export CLOCK_GATE_LEAF_SINKS     = 16
 export CLOCK_GATE_LEAF_SPAN_UM   = 100
 export CLOCK_GATE_LEAF_CELL      = sky130_fd_sc_hd__clkbuf_8
 
-# Scan enable and reset trees: whether they are built, pins and span of a
-# leaf buffer, and the cells. They are off: with the trees, the tree
-# stage's setup repair of run 22b stalled for over 14 minutes on the
-# resets' recovery paths, whose top levels cross the die as repeater chains.
-export FANOUT_TREES              = 0
+# Scan enable and reset trees: whether each is built, pins and span of a
+# leaf buffer, and the cells. The reset trees are off: with them the tree
+# stage's setup repair ended 0.09 ns worse, on the resets' recovery paths,
+# whose top levels cross the die as repeater chains.
+export SCAN_ENABLE_TREE          = 1
+export RESET_TREES               = 0
 export FANOUT_TREE_SINKS         = 32
 export FANOUT_TREE_SPAN_UM       = 300
 export FANOUT_LEAF_CELL          = sky130_fd_sc_hd__buf_6

@@ -172,7 +172,9 @@ foreach iterm [$scan_net getITerms] {
 if {[llength $port_loads] == 1 && [is_plain_buffer [[lindex $port_loads 0] getInst]]} {
     set scan_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
 }
-lappend roots $scan_net scan_enable_tree
+if {$::env(SCAN_ENABLE_TREE)} {
+    lappend roots $scan_net scan_enable_tree
+}
 
 # A reset tree starts at the first cell ahead of the flops' reset pins that
 # is not a buffer. Resets from a port or a tie keep their buffers.
@@ -188,14 +190,14 @@ foreach inst [$block getInsts] {
             set net [[[$driver getInst] findITerm A] getNet]
         }
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $::env(TIE_CELL)} continue
-        if {[$net getName] ni $root_names} {
+        if {$::env(RESET_TREES) && [$net getName] ni $root_names} {
             lappend roots $net reset_tree
             lappend root_names [$net getName]
         }
     }
 }
 
-foreach {net label} [expr {$::env(FANOUT_TREES) ? $roots : {}}] {
+foreach {net label} $roots {
     set count [llength [buffered_sinks $net]]
     if {$count <= $::env(FANOUT_TREE_SINKS)} continue
     build_tree $net [unbuffer $net] $label

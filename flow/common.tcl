@@ -90,10 +90,11 @@ proc read_constraints {file} {
 }
 
 # The repair stages leave the scan enable and the test mode free, so that
-# scan_en gets a buffer tree and the shift paths get hold repair. Sign-off's
-# modes hold each of them by case analysis, so no path from the two ports is
-# timed there, and the flow cuts them too. Timed at the core period, the
-# 5,900-load scan_en tree failed every flop by up to 17 ns and drew the
+# the shift paths get hold repair, and cut the paths from the two ports.
+# Sign-off's functional mode holds both ports by case analysis, and its
+# shift mode times scan_en at the 50 ns shift period, which the scan enable
+# tree of the tree stage meets with room. Timed at the core period, the
+# 5,900-load scan_en net failed every flop by up to 17 ns and drew the
 # setup repair after the clock tree onto it.
 proc free_test_inputs {} {
     unset_case_analysis [get_ports $::env(TEST_INPUTS)]
