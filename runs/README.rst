@@ -105,6 +105,12 @@ runs 2, 3 and 6 and after repair for run 5.
    66a  02e6aa6     run 63's scan db, pads spread, buffer     clock tree
    66b  02e6aa6     66a with the gate buffer at a third       clock tree
    66r  02e6aa6     second ECO round on run 63's route        ECO round                                     0
+   66   02e6aa6     make signoff of c80fa3f                   sign-off       +0.129    0         0.052      0         0
+   67   02e6aa6     make signoff of ae24791                   ECO round      stopped
+   68   02e6aa6     make signoff of e98c772                   sign-off       +0.077    0         0.051      0         0
+   69a  02e6aa6     run 68's scan db, scan enable tree        clock tree     -0.106
+   69b  02e6aa6     69a with the reset trees                  clock tree     -0.191
+   70   02e6aa6     make signoff of 0269413, scan_en tree     sign-off       +0.031    0         0.048      0         0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -332,6 +338,17 @@ Runs 9 and 10 are ``make ci`` from clean clones with an empty home folder:
 run 9 of commit bdfd0fd passed in 75 minutes and run 10 of commit e36060d,
 at low priority beside run 8s's routing, in 106 minutes. Global placement
 took most of each.
+
+Run 66 is ``make signoff`` from a clean clone of commit c80fa3f, whose base
+repeats run 63's figures; its tracking sign-off was stopped with its
+session. Run 67, from commit ae24791, was stopped in its second ECO round.
+Run 68 is ``make signoff`` from a clean clone of commit e98c772 (the flow
+of ae24791) and ended SIGNOFF FAIL in its base, its antenna row having
+nothing left under it. Trials 69a and 69b ran the tree stage of commit
+0269413 on run 68's stitched placement, and run 70 is ``make signoff``
+from a clean clone of that commit (``burn_down.rst``, sections 3.20 and
+3.21). Runs 68 and 70 ran outside the project's folder, so the lock was
+not compared.
 
 2 Records
 =========
