@@ -15,17 +15,15 @@ with ten of the kit's SRAM macros inside. The chip carries two instances, one
 for each program output. Both are placed from the same views, and the
 ports of each instance are connected separately.
 
-The block is not signed off. Its present sign-off run is run 57 (``make
-signoff`` from a clean clone of commit 02e6aa6, with the AXI read register
-stage); the slack, electrical, clocks and antenna checks are open there,
-and the project's skew (0.633 ns at ss) and floorplan checks fail (the TXC
-README's status). The hand-off views were last built from run 50 (commit
-24e1309, before the read register stage), with the hand-off scripts of a
-later commit, whose timing models leave the ports' drivers out (section
-2); the pin order, clocks and supplies of run 57 are the same as run 50's,
-and its port timing is in section 5. Every figure below names the run
-that made it, and every figure will be replaced by the final sign-off
-run's.
+The block is not signed off. Its latest layout is run 70 (``make signoff``
+from a clean clone of commit 0269413), in which both revisions end with
+setup, hold, clock slew, port skew, load, DRC, LVS and IR drop passing,
+and with 10 slew pins at ss, 1 antenna net, the project's skew check at ss
+(core 0.700 ns, AXI 0.651 ns) and its floorplan check (a density window
+inside the block) as listed misses (the TXC README's status). The
+hand-off views have not been built from run 70's databases: the pin and
+insertion figures below come from runs 66 and 63, whose clock tree stage
+differs, and each names its run.
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
 
@@ -90,9 +88,10 @@ The die is 5,045.74 by 1,281.64 um. Every signal pin is a met3 shape of
 0.30 by 1.00 um at the west or east edge of the die, on a pitch of 2.72 um
 within a group and with 8.16 um between groups. No pin lies on the north or
 south edge. The groups are listed below, each edge counted from its north
-end, as read from run 50's final database (the same as run 19's).
+end, as read from run 66's final database (the same as run 19's). The pins
+are placed by the floorplan, which run 70 shares.
 
-.. table:: Pin groups, run 50
+.. table:: Pin groups, run 66
 
    ============  ====  =====  ====  ================
    Group         Edge  Order  Pins  y (um)
@@ -143,20 +142,22 @@ that alignment. Every path between ``clk_pix`` and the other clocks passes a
 synchronizer inside the block.
 
 The insertion delays from each clock pin to the block's registers are listed
-below, from the timing models of run 50's final database, which count no
+below, from the timing models of run 63's final database, which count no
 driver at the clock pin. The AXI tree's root is delayed so that its
-insertion delay tracks the core tree's. The core tree's spread at ss is
-over the specification's skew of 0.6 ns (0.763 ns in run 50's skew check,
-which times the clock pins as driven by clkbuf_4).
+insertion delay tracks the core tree's. The spread of each tree was within
+the specification's skew of 0.6 ns at every corner in run 63's skew check
+(core 0.583 ns and AXI 0.539 ns at ss). In run 70 it is not at ss: core
+7.628 to 8.329 ns (0.700 ns) and AXI 7.784 to 8.436 ns (0.651 ns) on
+sign-off's extraction, with clock pins driven by clkbuf_4.
 
-.. table:: Clock insertion delay, run 50 (ns, least to greatest)
+.. table:: Clock insertion delay, run 63 (ns, least to greatest)
 
    ========  ==============  ==============  ==============
    Clock     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
    ========  ==============  ==============  ==============
-   clk_core  5.839 to 6.566  3.264 to 3.721  2.134 to 2.445
-   clk_axi   6.299 to 6.744  3.532 to 3.779  2.344 to 2.491
-   clk_pix   0.842 to 0.892  0.479 to 0.509  0.326 to 0.348
+   clk_core  7.087 to 7.642  3.968 to 4.284  2.598 to 2.821
+   clk_axi   7.442 to 7.956  4.154 to 4.417  2.744 to 2.890
+   clk_pix   0.850 to 0.898  0.482 to 0.512  0.330 to 0.352
    ========  ==============  ==============  ==============
 
 5 Port Budgets
@@ -180,24 +181,45 @@ delay is 0 ns on every port.
    vid_line_strobe, vid_field_strobe   clk_pix   40% (5.387 ns)
    mix_key, mix_fill                   clk_pix                    40% (5.387 ns)
    scan_in[0:5], scan_out[0:5]         clk_core  40% (4.848 ns)   40% (4.848 ns)
-   scan_en, test_mode                  clk_core  40% (4.848 ns)
    scan_in[6], scan_out[6]             clk_axi   40% (9.697 ns)   40% (9.697 ns)
    scan_in[7], scan_out[7]             clk_pix   40% (5.387 ns)   40% (5.387 ns)
    ==================================  ========  ===============  ================
 
-In scan shift every port has 40% of the 50 ns period (20 ns) against its
-chain's clock. The resets have no input delay. Each is bounded inside the
-block by one period of its own clock from its pin, 50 ns in shift.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, so no path
+from them is timed. In scan shift every scan port has 40% of the 50 ns period
+(20 ns) against its chain's clock, as listed below, and so does every other
+port against its own clock. ``test_mode`` is held at 1 in shift and is timed
+in neither mode, so the tester must set it before the test and keep it.
+
+.. table:: Port budgets, scan shift mode
+
+   ==================================  ========  ===============  ================
+   Ports                               Clock     Input delay      Output delay
+   ==================================  ========  ===============  ================
+   scan_in[0:5], scan_out[0:5]         clk_core  40% (20 ns)      40% (20 ns)
+   scan_en                             clk_core  40% (20 ns)
+   scan_in[6], scan_out[6]             clk_axi   40% (20 ns)      40% (20 ns)
+   scan_in[7], scan_out[7]             clk_pix   40% (20 ns)      40% (20 ns)
+   ==================================  ========  ===============  ================
+
+``scan_en`` is timed in shift from its pin through the scan enable tree to
+the scan enable of every flip-flop and clock gate, in all three domains, so
+it must settle at the pin within 20 ns of a rising edge, and its setting
+then holds for the next edge. In run 70 the tree takes at most 4.66 ns at ss from the pin to a scan
+enable, so setup holds with 16.76 ns to spare at ss and hold with 0.284 ns
+at ff. Its hold check into the pixel
+domain is cut with the crossings between clk_core and clk_pix.
+
+The resets have no input delay. Each is bounded inside the block by one
+period of its own clock from its pin, 50 ns in shift.
 
 The AXI read is registered inside the block (TXC Interface Specification,
 section 8.1), so ``s_axi_araddr`` ends at the read address register beside
-the pins. In run 57 no port path misses its budget at ss: the worst clk_axi
-path is the write from ``s_axi_awaddr[5]`` to the style table, 3.6 mm east
-of the pins, with +0.213 ns. The block's two setup misses at ss (-0.153 ns)
-lie inside the core, on the descriptor list's read. The worst hold slack
-over both modes and corners is +0.057 ns. The hand-off views of section 2
-were last built from run 50, before the read register stage, so their
-timing models still carry the former read path.
+the pins. In run 70 no path misses at any corner: the worst setup path at
+ss runs from the core reset synchronizer to ``u_desc.ahead_index[12]_reg``
+with +0.031 ns, and the worst hold slack over both modes and corners is
++0.048 ns. The timing models of section 2 carry these
+paths.
 
 6 Resets
 ========
@@ -250,15 +272,15 @@ layers are listed below.
    =====  =========  ==========  =========  ============================================
 
 Since met5 is the kit's top metal, the chip's grid joins the straps on met5.
-The block draws 121.5 mW at tt on the workload of run 50. The second
+The block draws 126.9 mW at tt on the workload of run 70. The second
 instance draws as much from the chip's grid.
 
 8 Sign-off Coverage
 ===================
 
-The checks of run 50 on the layout are listed below with what they left out.
+The checks of run 70 on the layout are listed below with what they left out.
 
-.. table:: Layout checks, run 50
+.. table:: Layout checks, run 70
 
    =============  ======  ==================================================  =============================================
    Check          Result  Covered                                             Left out
@@ -268,8 +290,8 @@ The checks of run 50 on the layout are listed below with what they left out.
                                                                               the density rules, left to the chip after
                                                                               its fill; Magic's rules
    LVS            pass    extraction compared with the database               the SRAMs' insides (abstracts)
-   Antenna        open    the technology LEF's rules                          10 nets over the ratio
-   IR drop        pass    0.041% on VPWR and 0.028% on VGND at tt, workload   dynamic drop; current density; the SRAMs'
+   Antenna        open    the technology LEF's rules                          1 net over the ratio 
+   IR drop        pass    0.040% on VPWR and 0.028% on VGND at tt, workload   dynamic drop; current density; the SRAMs'
                           activity plus 4 mW a glyph bank and 2 mW a line     inner grids; the chip's drop to the met5
                           buffer, every met5 strap held at the supply         straps
    =============  ======  ==================================================  =============================================
@@ -298,10 +320,7 @@ AXI4-Lite register map, its shadow copy at field start, and the tracked
 glyph advance. It keeps the base's outline, pins, pin order and clock
 tree (the sign-off command's frozen check), so one floorplan slot serves
 either revision, and its views replace the base's one for one
-(``build/txc/handoff/tracking/``). Run 50's ECO added 130 cells to the
-base's final database and moved none. Its timing models give the same
-clock insertion delays as the base's within 4 ps at every corner, its
-pin order is the base's, and its AXI read path is 0.19 ns longer at ss,
-since the field's read-back joins the read data at the ``s_axi_rdata``
-flops (section 5).
-
+(``build/txc/handoff/tracking/``). Run 70's ECO added 130 cells to the
+base's final database by the sign-off command's count and moved none. Its
+worst setup path at ss has +0.024 ns against the base's +0.031 ns, and its
+clock arrivals at ss lie within 12 ps of the base's in the skew check.
