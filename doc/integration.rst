@@ -21,9 +21,8 @@ setup, hold, clock slew, port skew, load, DRC, LVS and IR drop passing,
 and with 10 slew pins at ss, 1 antenna net, the project's skew check at ss
 (core 0.700 ns, AXI 0.651 ns) and its floorplan check (a density window
 inside the block) as listed misses (the TXC README's status). The
-hand-off views have not been built from run 70's databases: the pin and
-insertion figures below come from runs 66 and 63, whose clock tree stage
-differs, and each names its run.
+hand-off views below are built from run 70's final databases. Every figure
+below names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
 
@@ -88,10 +87,9 @@ The die is 5,045.74 by 1,281.64 um. Every signal pin is a met3 shape of
 0.30 by 1.00 um at the west or east edge of the die, on a pitch of 2.72 um
 within a group and with 8.16 um between groups. No pin lies on the north or
 south edge. The groups are listed below, each edge counted from its north
-end, as read from run 66's final database (the same as run 19's). The pins
-are placed by the floorplan, which run 70 shares.
+end, as read from run 70's final database (the same as run 19's).
 
-.. table:: Pin groups, run 66
+.. table:: Pin groups, run 70
 
    ============  ====  =====  ====  ================
    Group         Edge  Order  Pins  y (um)
@@ -142,22 +140,21 @@ that alignment. Every path between ``clk_pix`` and the other clocks passes a
 synchronizer inside the block.
 
 The insertion delays from each clock pin to the block's registers are listed
-below, from the timing models of run 63's final database, which count no
+below, from the timing models of run 70's final database, which count no
 driver at the clock pin. The AXI tree's root is delayed so that its
-insertion delay tracks the core tree's. The spread of each tree was within
-the specification's skew of 0.6 ns at every corner in run 63's skew check
-(core 0.583 ns and AXI 0.539 ns at ss). In run 70 it is not at ss: core
-7.628 to 8.329 ns (0.700 ns) and AXI 7.784 to 8.436 ns (0.651 ns) on
-sign-off's extraction, with clock pins driven by clkbuf_4.
+insertion delay tracks the core tree's. The spread of each tree is within
+the specification's skew of 0.6 ns at tt and ff but not at ss in run 70's
+skew check, which times the clock pins as driven by clkbuf_4: core 0.700
+ns and AXI 0.651 ns at ss on sign-off's extraction.
 
-.. table:: Clock insertion delay, run 63 (ns, least to greatest)
+.. table:: Clock insertion delay, run 70 (ns, least to greatest)
 
    ========  ==============  ==============  ==============
    Clock     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
    ========  ==============  ==============  ==============
-   clk_core  7.087 to 7.642  3.968 to 4.284  2.598 to 2.821
-   clk_axi   7.442 to 7.956  4.154 to 4.417  2.744 to 2.890
-   clk_pix   0.850 to 0.898  0.482 to 0.512  0.330 to 0.352
+   clk_core  7.182 to 7.849  4.000 to 4.386  2.618 to 2.869
+   clk_axi   7.278 to 7.899  4.057 to 4.360  2.681 to 2.860
+   clk_pix   0.862 to 0.914  0.490 to 0.523  0.334 to 0.358
    ========  ==============  ==============  ==============
 
 5 Port Budgets
@@ -322,5 +319,6 @@ tree (the sign-off command's frozen check), so one floorplan slot serves
 either revision, and its views replace the base's one for one
 (``build/txc/handoff/tracking/``). Run 70's ECO added 130 cells to the
 base's final database by the sign-off command's count and moved none. Its
-worst setup path at ss has +0.024 ns against the base's +0.031 ns, and its
-clock arrivals at ss lie within 12 ps of the base's in the skew check.
+timing models give the same clock insertion delays as the base's within
+11 ps at every corner, its pin order is the base's, and its worst setup
+path at ss has +0.024 ns against the base's +0.031 ns.

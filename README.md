@@ -68,9 +68,9 @@ the same constraints fails hold on run 68's repeater chain (-0.493 ns at
 ss, 32 endpoints). The synchronized resets stay design repair's buffer
 chains (Open items).
 
-`make handoff` was not run on run 70's databases. The clock insertion
-delays and pin figures of `doc/integration.rst` come from runs 63 and 66
-and are marked so.
+`make handoff` builds every view of both revisions from run 70's final
+databases (24 files); `doc/integration.rst` gives their pin groups and
+clock insertion delays.
 
 The run behind each figure is named in the table below. Routed and
 sign-off figures come from run 70 (`make signoff` from a clean clone of
