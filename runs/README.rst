@@ -111,6 +111,7 @@ runs 2, 3 and 6 and after repair for run 5.
    69a  02e6aa6     run 68's scan db, scan enable tree        clock tree     -0.106
    69b  02e6aa6     69a with the reset trees                  clock tree     -0.191
    70   02e6aa6     make signoff of 0269413, scan_en tree     sign-off       +0.031    0         0.048      0         0
+   70b  02e6aa6     sign-off of 38bb552 on run 70             sign-off       +0.031    0         0.048      0         0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -348,7 +349,9 @@ nothing left under it. Trials 69a and 69b ran the tree stage of commit
 0269413 on run 68's stitched placement, and run 70 is ``make signoff``
 from a clean clone of that commit (``burn_down.rst``, sections 3.20 and
 3.21). Runs 68 and 70 ran outside the project's folder, so the lock was
-not compared.
+not compared. Run 70b is the sign-off alone of commit 38bb552, whose
+pending rows carry run 70's misses, on run 70's databases from a clone
+beside the project; both revisions ended SIGNOFF OPEN.
 
 2 Records
 =========

@@ -30,10 +30,13 @@ only. Both revisions ended **SIGNOFF FAIL**, 26 passed in the base and 27
 in the tracking revision, and only because the pending load row had
 nothing left under it ("remove the row"): every other failed item is a
 listed miss. The clone stood outside the project's folder, so the lock
-was not compared (`not applicable: lock`). `signoff/pending` at this
-commit carries run 70's misses and no load row. A sign-off of this commit
-on run 70's databases, from a clone beside the project, had not finished
-when this commit was made. The figures are recorded in `runs/signoff.csv`
+was not compared (`not applicable: lock`). `signoff/pending` at commit
+38bb552 carries run 70's misses and no load row, and `signoff run` of that
+commit, from a clean clone beside the project (so that the lock was
+compared), on run 70's base databases ended **SIGNOFF OPEN**, 27 passed,
+open: antenna and electrical (run 70b). The tracking revision's sign-off of the same commit on run 70's
+tracking databases ended **SIGNOFF OPEN**, 28 passed, open: antenna and
+electrical. The figures are recorded in `runs/signoff.csv`
 (`runs/burn_down.rst`, sections 3.20 and 3.21).
 
 Met in run 70: setup and hold in both modes at every corner (setup
