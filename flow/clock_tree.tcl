@@ -1202,10 +1202,17 @@ foreach inst $clock_buffers {
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 
 # Room in the fetch region, after the last buffers of the stage
+# The scan enable tree's buffers, timed in shift mode only (16.76 ns of
+# setup slack at ss in run 70), leave every window fuller than the other
+# cells' destination bound, ROOM_DENSITY less 5 points: in run 70 the densest window of the walker and fetch region, 77.7% at
+# (233, 723) um on the final database, held a leaf buffer of the tree
+# (15 um2, 0.6 points), which stood there at the tree stage when the
+# window was 55% full.
 foreach pass {1 2} {
     estimate_parasitics -placement
     foreach region {fetch descriptors} {
         region_room $region $::env(ROOM_WINDOW_UM) $::env(ROOM_DENSITY) $::env(ROOM_SLACK_NS)
+        region_room $region $::env(ROOM_WINDOW_UM) [expr {$::env(ROOM_DENSITY) - 0.05}] $::env(ROOM_SLACK_NS) scan_enable_tree_*
     }
     detailed_placement -max_displacement $::env(MAX_DISPLACEMENT_UM)
 }

@@ -395,8 +395,9 @@ proc cell_slack {name} {
 # the step runs after the tree is built, and in run 35 it took flops of
 # one leaf up to 270 um from their clock buffer (u_desc.entries[7][7]_reg
 # from (330, 671) to (152, 864) um), which left that leaf 1,008 um of wire
-# and 301 ps of clock slew at tt in run 42.
-proc region_room {region_name window_um target slack_floor} {
+# and 301 ps of clock slew at tt in run 42. With a pattern, only the cells
+# whose names match it move.
+proc region_room {region_name window_um target slack_floor {pattern *}} {
     set block  [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set window [expr {round($window_um * $micron)}]
@@ -454,6 +455,7 @@ proc region_room {region_name window_um target slack_floor} {
             set inst [lindex $entry 1]
             if {[dict get $load $key] <= $target * $window_area} break
             set master [$inst getMaster]
+            if {![string match $pattern [$inst getName]]} continue
             if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
                 || [regexp {clkbuf|clkinv|sdlclkp|dlclkp|tapvpwrvgnd|diode|conb|__(s?e?df|dlx|dlr)} [$master getName]]
                 || [string match clock_* [$inst getName]]} {

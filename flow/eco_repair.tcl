@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source flow/eco_common.tcl
+source flow/eco_clock.tcl
 
 open_eco_round $::env(ECO_INPUT) repair
 set round $::env(ECO_ROUND)
@@ -28,6 +29,16 @@ foreach net [signal_nets] {
     }
 }
 set snapshot [take_snapshot]
+
+# ------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------
+
+# The early clock leaves are lifted on the input's extraction
+# (flow/eco_clock.tcl), before the repairs read the timing
+if {$::env(ECO_CLOCK_BALANCE)} {
+    balance_clock_leaves $::env(ECO_CLOCK_WINDOW_NS) clock_pad_eco$round
+}
 
 # ------------------------------------------------------------------
 # Slew, load and timing repair

@@ -71,6 +71,14 @@ export EXTRACT_CUT_OHMS        = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_ANTENNA_DIODES      = 2
 export ECO_ANTENNA_ROUNDS      = 3
 export ECO_ROUTE_ALL           = 0
+# Clock balance of each round on its input's extraction (flow/eco_clock.tcl):
+# the leaves that arrive more than the window ahead of their clock's
+# latest sink at ss get pads. The skew limit is 0.6 ns; the window leaves
+# room for the change of the padded nets' routes and for sign-off's
+# extraction, which read run 70's core skew at ss 0.005 ns above the last
+# round's and its AXI skew 0.017 ns above.
+export ECO_CLOCK_BALANCE       = 1
+export ECO_CLOCK_WINDOW_NS     = 0.45
 # Hold uncertainty of the clk_core and clk_axi crossings in the rounds: run
 # 38's round repaired hold to +0.052 ns on its extraction, and sign-off read
 # -0.034 ns at ff on u_control.line_cycles[7]_reg to
@@ -121,7 +129,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 # corner), then the repair and the route of the changed nets. The rules
 # are written out for each round, since make uses a pattern rule only once
 # in a chain.
-ECO_SCRIPTS = flow/eco_common.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
+ECO_SCRIPTS = flow/eco_common.tcl flow/eco_clock.tcl flow/route_common.tcl flow/common.tcl $(SDC_FILE)
 
 define eco_round
 $(BUILD_DIR)/eco_$(1)/extracted: $(2) flow/eco_extract.tcl
