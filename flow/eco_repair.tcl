@@ -11,10 +11,13 @@ set round $::env(ECO_ROUND)
 
 # Placement estimates stand for the nets that the edit step left without
 # wires, and the extraction of the routed nets replaces them on the rest
-estimate_parasitics -placement
-foreach corner $::env(ECO_CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+proc read_round_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner $::env(ECO_CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
 }
+read_round_parasitics
 report_figures eco_${round}_start
 
 # The antenna violations of the routed input, served after the repairs
@@ -35,9 +38,14 @@ set snapshot [take_snapshot]
 # ------------------------------------------------------------------
 
 # The early clock leaves are lifted on the input's extraction
-# (flow/eco_clock.tcl), before the repairs read the timing
+# (flow/eco_clock.tcl), before the repairs read the timing. The pads' nets
+# and the nets that they cut are estimated again, as the nets that the
+# repairs change are (the estimator stops on nets edited beside it,
+# EST-0104), and the extraction is read again for the rest.
 if {$::env(ECO_CLOCK_BALANCE)} {
     balance_clock_leaves $::env(ECO_CLOCK_WINDOW_NS) clock_pad_eco$round
+    read_round_parasitics
+    report_figures eco_${round}_clock
 }
 
 # ------------------------------------------------------------------
