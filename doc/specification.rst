@@ -458,8 +458,12 @@ buffers and wire of the same kind as the core feeder, not by delay cells, so
 that it tracks the core tree's insertion delay at every corner. The pixel tree
 sits at the east end, behind a buffer at its port.
 
-The trees are built and balanced once, in the clock tree stage, and no later
-stage copies or moves a clock cell. A clock gate hangs on its tap, and the
+The trees are built and balanced in the clock tree stage, and no later stage
+copies or moves a clock cell. Each ECO round on the routed block then pads
+the leaves again on the extraction that it reads: a leaf whose earliest sink
+arrives more than 0.45 ns ahead of its clock's latest sink at ss gets clock
+buffers ahead of it, since the global route on which the tree stage balances
+does not give the routed arrivals leaf by leaf. A clock gate hangs on its tap, and the
 registers of a tap on a buffer beside it, so that gated and ungated branches
 stand level. Each SRAM clock pin that lies more than 150 um from its driver
 gets a clock buffer of its own beside it, on the tap for the write clocks and
@@ -469,7 +473,9 @@ routed block at ss, tt and ff.
 
 The scan enable is built as a buffered tree in the same stage. Its sinks are
 divided into four groups at each level, with a buffer at the middle of each
-group, down to leaves of at most 32 pins within a 300 um span. In shift mode
+group, down to leaves of at most 32 pins within a 300 um span. Its buffers
+stand outside the windows of the walker and fetch region that are over 50%
+full after the tree stage's repairs. In shift mode
 its path from the pin to the scan enable of every flip-flop and clock gate
 is timed with 40% of the 50 ns period as input delay. The synchronized
 resets are left as the buffer chains of design repair, which the setup

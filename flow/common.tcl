@@ -507,6 +507,21 @@ proc region_room {region_name window_um target slack_floor {pattern *}} {
 # Clock buffers
 # ------------------------------------------------------------------
 
+# The clock sinks: every register clock pin and every macro clock pin
+proc clock_sink_pins {} {
+    set sinks [all_registers -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+                if {[get_property $pin is_register_clock]} {
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
 # The clock tree's buffers, held against data repair
 proc hold_clock_buffers {} {
     set held {}

@@ -21,18 +21,8 @@
 # Every register clock pin and macro clock pin of each clock, with its
 # arrival at the slowest corner loaded: a dict of clock to {arrival iterm}
 proc clock_sink_arrivals {} {
-    set sinks [all_registers -clock_pins]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-                if {[get_property $pin is_register_clock]} {
-                    lappend sinks $pin
-                }
-            }
-        }
-    }
     set arrivals {}
-    foreach pin $sinks {
+    foreach pin [clock_sink_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} {
             error "clock balance: [get_full_name $pin] has no clock arrival"

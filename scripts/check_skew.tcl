@@ -47,16 +47,7 @@ if {[info exists ::env(SKEW_SPEF_DIR)] && $::env(SKEW_SPEF_DIR) ne ""} {
 # Sinks
 # ------------------------------------------------------------------
 
-set sinks [all_registers -clock_pins]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-            if {[get_property $pin is_register_clock]} {
-                lappend sinks $pin
-            }
-        }
-    }
-}
+set sinks [clock_sink_pins]
 
 set faults {}
 set arrivals {}
