@@ -22,7 +22,8 @@
 # arrival at the slowest corner loaded: a dict of clock to {arrival iterm}
 proc clock_sink_arrivals {} {
     set arrivals {}
-    foreach pin [clock_sink_pins] {
+    # A macro clock pin is both a register clock pin and a macro's
+    foreach pin [lsort -unique [clock_sink_pins]] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} {
             error "clock balance: [get_full_name $pin] has no clock arrival"
@@ -57,20 +58,44 @@ proc leaf_inputs {net sinks} {
     return $sinks
 }
 
-# count pads in series ahead of the inputs, which share one net, at the
-# first input (at the centre of a macro pin)
+# count pads in series ahead of the inputs, which share one net. A pad
+# ahead of one input stands at it (at the centre of a macro pin) and is a
+# CLOCK_PAD_CELL. Pads ahead of several sinks stand at their centre, and
+# the last of them, which drives the sinks, is a copy of the net's driver
+# (the largest tree buffer if a gate drives it):
+# in run 71 a clkbuf_4 pad driving the 12 registers of a FIFO entry's leaf
+# gave their clock pins 252.51 ps of slew at tt, against 150 ps.
 proc eco_pad_inputs {iterms count prefix} {
     set first [lindex $iterms 0]
-    set box [$first getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![[[$first getInst] getMaster] isBlock]} {
+    set net [$first getNet]
+    set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
+    set last_master $pad_master
+    if {[llength $iterms] > 1} {
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] point_x point_y
+            incr x $point_x
+            incr y $point_y
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            set last_master [[$driver getInst] getMaster]
+        } else {
+            set last_master [[ord::get_db] findMaster [lindex $::env(CLOCK_TREE_BUFFERS) end]]
+        }
+    } elseif {[[[$first getInst] getMaster] isBlock]} {
+        set box [$first getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
         lassign [[$first getInst] getLocation] x y
     }
-    set master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
-    set net [$first getNet]
     set pads {}
     for {set stage 0} {$stage < $count} {incr stage} {
+        set master [expr {$stage == $count - 1 ? $last_master : $pad_master}]
         set pad [odb::dbInst_create $::block $master ${prefix}_[incr ::eco_pad_count]]
         if {$pad eq "NULL"} {
             error "clock balance: pad ${prefix}_$::eco_pad_count could not be made"
