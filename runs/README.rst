@@ -112,6 +112,8 @@ runs 2, 3 and 6 and after repair for run 5.
    69b  02e6aa6     69a with the reset trees                  clock tree     -0.191
    70   02e6aa6     make signoff of 0269413, scan_en tree     sign-off       +0.031    0         0.048      0         0
    70b  02e6aa6     sign-off of 38bb552 on run 70             sign-off       +0.031    0         0.048      0         0
+   71t  02e6aa6     ECO rounds of b9b9cbc on run 70's route   ECO round      +0.101    0         0.051                0
+   71   02e6aa6     make signoff of 7470736, ECO clock lift   sign-off       +0.111    0         0.051      0         0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -352,6 +354,12 @@ from a clean clone of that commit (``burn_down.rst``, sections 3.20 and
 not compared. Run 70b is the sign-off alone of commit 38bb552, whose
 pending rows carry run 70's misses, on run 70's databases from a clone
 beside the project; both revisions ended SIGNOFF OPEN.
+Trial 71t ran the ECO rounds of commit b9b9cbc on run 70's detailed
+route; its figures are the second round's own, on the kit's extraction.
+Run 71 is ``make signoff`` from a clean clone of commit 7470736, beside
+the project; its base ended SIGNOFF FAIL on clock slew at tt and the run
+was stopped in the tracking revision's ECO (``burn_down.rst``, sections
+3.22 and 3.23).
 
 2 Records
 =========
