@@ -15,14 +15,14 @@ with ten of the kit's SRAM macros inside. The chip carries two instances, one
 for each program output. Both are placed from the same views, and the
 ports of each instance are connected separately.
 
-The block is not signed off. Its latest layout is run 70 (``make signoff``
-from a clean clone of commit 0269413), in which both revisions end with
-setup, hold, clock slew, port skew, load, DRC, LVS and IR drop passing,
-and with 10 slew pins at ss, 1 antenna net, the project's skew check at ss
-(core 0.700 ns, AXI 0.651 ns) and its floorplan check (a density window
-inside the block) as listed misses (the TXC README's status). The
-hand-off views below are built from run 70's final databases. Every figure
-below names the run that made it.
+The block is not signed off. Its latest layout is run 72 (``make signoff``
+of commit fcc3763), whose base revision ends with setup, hold, clock slew,
+the project's clock skew check, port skew, load, DRC, LVS and IR drop
+passing, and with 4 slew pins at ss, 3 antenna nets and the project's
+floorplan check (a density window inside the block) as listed misses
+(the TXC README's status). The base revision's hand-off views below are
+built from run 72's final database; the tracking revision's were last
+built from run 70's. Every figure below names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
 
@@ -87,7 +87,8 @@ The die is 5,045.74 by 1,281.64 um. Every signal pin is a met3 shape of
 0.30 by 1.00 um at the west or east edge of the die, on a pitch of 2.72 um
 within a group and with 8.16 um between groups. No pin lies on the north or
 south edge. The groups are listed below, each edge counted from its north
-end, as read from run 70's final database (the same as run 19's).
+end, as read from run 70's final database (the same as run 19's and run
+72's).
 
 .. table:: Pin groups, run 70
 
@@ -140,21 +141,22 @@ that alignment. Every path between ``clk_pix`` and the other clocks passes a
 synchronizer inside the block.
 
 The insertion delays from each clock pin to the block's registers are listed
-below, from the timing models of run 70's final database, which count no
+below, from the timing models of run 72's final database, which count no
 driver at the clock pin. The AXI tree's root is delayed so that its
 insertion delay tracks the core tree's. The spread of each tree is within
-the specification's skew of 0.6 ns at tt and ff but not at ss in run 70's
-skew check, which times the clock pins as driven by clkbuf_4: core 0.700
-ns and AXI 0.651 ns at ss on sign-off's extraction.
+the specification's skew of 0.6 ns at every corner in run 72's skew check,
+which times the clock pins as driven by clkbuf_4: core 0.446, 0.310 and
+0.199 ns, AXI 0.373, 0.179 and 0.095 ns at ss, tt and ff on sign-off's
+extraction.
 
-.. table:: Clock insertion delay, run 70 (ns, least to greatest)
+.. table:: Clock insertion delay, run 72 (ns, least to greatest)
 
    ========  ==============  ==============  ==============
    Clock     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
    ========  ==============  ==============  ==============
-   clk_core  7.182 to 7.849  4.000 to 4.386  2.618 to 2.869
-   clk_axi   7.278 to 7.899  4.057 to 4.360  2.681 to 2.860
-   clk_pix   0.862 to 0.914  0.490 to 0.523  0.334 to 0.358
+   clk_core  7.497 to 7.921  4.144 to 4.440  2.718 to 2.907
+   clk_axi   7.523 to 7.878  4.187 to 4.357  2.766 to 2.857
+   clk_pix   0.858 to 0.906  0.488 to 0.518  0.333 to 0.354
    ========  ==============  ==============  ==============
 
 5 Port Budgets
@@ -212,10 +214,9 @@ period of its own clock from its pin, 50 ns in shift.
 
 The AXI read is registered inside the block (TXC Interface Specification,
 section 8.1), so ``s_axi_araddr`` ends at the read address register beside
-the pins. In run 70 no path misses at any corner: the worst setup path at
-ss runs from the core reset synchronizer to ``u_desc.ahead_index[12]_reg``
-with +0.031 ns, and the worst hold slack over both modes and corners is
-+0.048 ns. The timing models of section 2 carry these
+the pins. In run 72 no path misses at any corner: the worst setup slack
+at ss is +0.124 ns, and the worst hold slack over both modes and corners
+is +0.051 ns. The timing models of section 2 carry these
 paths.
 
 6 Resets
@@ -269,15 +270,15 @@ layers are listed below.
    =====  =========  ==========  =========  ============================================
 
 Since met5 is the kit's top metal, the chip's grid joins the straps on met5.
-The block draws 126.9 mW at tt on the workload of run 70. The second
+The block draws 128.0 mW at tt on the workload of run 72. The second
 instance draws as much from the chip's grid.
 
 8 Sign-off Coverage
 ===================
 
-The checks of run 70 on the layout are listed below with what they left out.
+The checks of run 72 on the layout are listed below with what they left out.
 
-.. table:: Layout checks, run 70
+.. table:: Layout checks, run 72
 
    =============  ======  ==================================================  =============================================
    Check          Result  Covered                                             Left out
@@ -287,8 +288,8 @@ The checks of run 70 on the layout are listed below with what they left out.
                                                                               the density rules, left to the chip after
                                                                               its fill; Magic's rules
    LVS            pass    extraction compared with the database               the SRAMs' insides (abstracts)
-   Antenna        open    the technology LEF's rules                          1 net over the ratio 
-   IR drop        pass    0.040% on VPWR and 0.028% on VGND at tt, workload   dynamic drop; current density; the SRAMs'
+   Antenna        open    the technology LEF's rules                          3 nets over the ratio
+   IR drop        pass    0.04% on VPWR and 0.03% on VGND at tt, workload     dynamic drop; current density; the SRAMs'
                           activity plus 4 mW a glyph bank and 2 mW a line     inner grids; the chip's drop to the met5
                           buffer, every met5 strap held at the supply         straps
    =============  ======  ==================================================  =============================================

@@ -114,6 +114,7 @@ runs 2, 3 and 6 and after repair for run 5.
    70b  02e6aa6     sign-off of 38bb552 on run 70             sign-off       +0.031    0         0.048      0         0
    71t  02e6aa6     ECO rounds of b9b9cbc on run 70's route   ECO round      +0.101    0         0.051                0
    71   02e6aa6     make signoff of 7470736, ECO clock lift   sign-off       +0.111    0         0.051      0         0
+   72   02e6aa6     make signoff of fcc3763 on run 71 route   sign-off       +0.124    0         0.051      0         0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -359,7 +360,9 @@ route; its figures are the second round's own, on the kit's extraction.
 Run 71 is ``make signoff`` from a clean clone of commit 7470736, beside
 the project; its base ended SIGNOFF FAIL on clock slew at tt and the run
 was stopped in the tracking revision's ECO (``burn_down.rst``, sections
-3.22 and 3.23).
+3.22 and 3.23). Run 72 is ``make signoff`` of commit fcc3763 in a clean
+clone beside the project whose build folder took run 71's databases
+through the detailed route (section 3.24).
 
 2 Records
 =========

@@ -9,9 +9,9 @@ buffers, and composites the four layers into premultiplied 10-bit key and
 4:2:2 fill for the mixer. The block is hardened flat as `txc` in sky130
 (sky130_fd_sc_hd) at 82.5 MHz, and the chip carries two copies of it.
 
-![Final txc layout](runs/txc_r70_final.png)
+![Final txc layout](runs/txc_r72_final.png)
 
-The picture shows run 70's final layout without fill, taps or wires (5.0 by
+The picture shows run 72's final layout without fill, taps or wires (5.0 by
 1.28 mm): glyph banks in two rows of three, line buffers in two rows of
 two, the register file's band at the west end beside the descriptor list's
 box, the walker and fetch region along the glyph cache channel, the style
@@ -23,103 +23,107 @@ orange, the soft blockages at the channel mouths in red and the macros' met3 pin
 
 The block is **not signed off**: no run has given SIGNOFF PASS.
 
-Run 70 is `make signoff` from a clean clone of commit 0269413, on the
-flow's 8 threads, and every figure below marked run 70 comes from it. The
-commits after 0269413 change documents, run records and `signoff/pending`
-only. Both revisions ended **SIGNOFF FAIL**, 26 passed in the base and 27
-in the tracking revision, and only because the pending load row had
-nothing left under it ("remove the row"): every other failed item is a
-listed miss. The clone stood outside the project's folder, so the lock
-was not compared (`not applicable: lock`). `signoff/pending` at commit
-38bb552 carries run 70's misses and no load row, and `signoff run` of that
-commit, from a clean clone beside the project (so that the lock was
-compared), on run 70's base databases ended **SIGNOFF OPEN**, 27 passed,
-open: antenna and electrical (run 70b). The tracking revision's sign-off of the same commit on run 70's
-tracking databases ended **SIGNOFF OPEN**, 28 passed, open: antenna and
-electrical. The figures are recorded in `runs/signoff.csv`
-(`runs/burn_down.rst`, sections 3.20 and 3.21).
+Run 72 is `make signoff` of commit fcc3763, the last flow change, in a
+clean clone beside the project (the lock compared), on the flow's 8
+threads, and every figure below marked run 72 comes from it. Its build
+folder took run 71's databases through the detailed route and its
+extraction, since commit fcc3763 changes only the ECO rounds' clock
+balance after run 71's commit 7470736; run 71 was `make signoff` of
+7470736 from an empty folder (`runs/burn_down.rst`, sections 3.22 to
+3.24). The base revision ended **SIGNOFF OPEN**, 27 passed, open:
+antenna and electrical, both listed in `signoff/pending`.
+The tracking revision's part of run 72 had not ended when this was
+written; its figures below are those of run 70 where marked.
+The figures are recorded in `runs/signoff.csv`.
 
-Met in run 70: setup and hold in both modes at every corner (setup
-+0.031 ns at ss, hold +0.048 ns at ff), clock slew (126.66 ps at tt against
-150 ps), port skew, load, DRC (the kit's deck, SRAMs as black boxes,
-density not checked), LVS, routing, IR drop, power (126.92 mW on the
-workload at tt), equivalence, the rtl check, gate-level simulation (24 of
-24), bench, coverage, mutants, crossings, and the project's scan, latency,
-shift and reset checks. The tracking ECO added 148 cells by its own count
-(130 by sign-off's, limit 150), moved none and routed 216 nets again;
-frozen, equivalence and the rtl check pass.
+Met in run 72: setup and hold in both modes at every corner (setup
++0.124 ns at ss, hold +0.051 ns at ff), clock slew, clock skew by the
+project's check at ss, tt and ff in both revisions (core 0.446 ns and AXI
+0.373 ns at ss), port skew, load, DRC (the kit's deck, SRAMs as black
+boxes, density not checked), LVS, routing, IR drop, power (127.97 mW on
+the workload at tt), equivalence, the rtl check, gate-level simulation
+(24 of 24), bench, coverage, mutants, crossings, and the project's scan,
+latency, shift and reset checks.
 
-Open in run 70, each in `signoff/pending` with its figure and cause:
+Open in run 72, each in `signoff/pending` with its figure and cause:
 
-- slew: 10 pins over 0.5 ns at ss, none at tt (56 in run 63): the clk0
-  pins of line buffers 3 and 1, five SRAM pin repeaters' inputs,
-  `u_resample.cell_876/B` (0.575 ns, the worst) and one line buffer input.
-- antenna: 1 net (`net25457` on met3, ratio 9,538 against 6,460).
-- the project's skew check at ss: core 0.700 ns and AXI 0.651 ns against
-  0.6 ns (tt and ff pass). Run 68, the same flow without the scan enable
-  tree, read 0.582 and 0.275 ns, so the scan enable tree's buffers and
-  wires moved clock arrivals after the tree stage.
+- slew: 4 pins over 0.5 ns at ss, none at tt (10 in run 70): the clk0 pin
+  of line buffer 3 (0.546 ns, the worst) and SRAM pin repeater inputs.
+- antenna: 3 nets (2 on met2 at select pins in the descriptor list, 1 on
+  met1 at a scan input of the keyer; the worst ratio 600.85 against 400).
 - the project's floorplan check: the walker and fetch region's densest 50
-  um window is 77.7% full against 60%; four attempts have not met it.
+  um window is 76.5% full against 60%; four attempts have not met it.
+
+Clock skew: the tree stage balances on a global route, whose arrivals
+differ from the routed extraction's by -0.72 to +0.05 ns from leaf to
+leaf (run 70), so each ECO round lifts, on its own extraction, the leaves
+more than 0.45 ns ahead of their clock's latest sink at ss. In run 72 the
+first round put in 312 pads (core 0.692 and AXI 0.542 ns on its input),
+the second none.
 
 Scan enable: `scan_en` is built as a buffered tree (410 buffers, leaves of
 at most 32 pins within 300 um) and is timed in scan shift mode from its
 20 ns input budget to the scan enable of all 6,342 scan flops and clock
 gates. In run 70 it takes at most 4.66 ns from the pin at ss, with +16.76
-ns of setup at ss and +0.284 ns of hold at ff. Sign-off's slack check with
+ns of setup at ss and +0.284 ns of hold at ff; in run 72 sign-off's slack
+check passes in shift mode at every corner. Sign-off's slack check with
 the same constraints fails hold on run 68's repeater chain (-0.493 ns at
-ss, 32 endpoints). The synchronized resets stay design repair's buffer
+ss, 32 endpoints). The tree's buffers stay out of the walker and fetch
+region's windows over 50% full (21 moved in run 72's tree stage). The synchronized resets stay design repair's buffer
 chains (Open items).
 
-`make handoff` builds every view of both revisions from run 70's final
-databases (24 files); `doc/integration.rst` gives their pin groups and
-clock insertion delays.
+`make handoff-revision` built the base revision's views from run 72's
+final database, and `doc/integration.rst` gives their clock insertion
+delays and pin groups; the tracking revision's views were last built from
+run 70's (`make handoff` builds both).
 
 The run behind each figure is named in the table below. Routed and
-sign-off figures come from run 70 (`make signoff` from a clean clone of
-commit 0269413) unless the row names another run. The runs are listed in
+sign-off figures come from run 72 (`make signoff` of commit fcc3763)
+unless the row names another run. The runs are listed in
 `runs/README.rst` and described in `runs/closure.rst`,
 `runs/burn_down.rst` and `runs/tracking_eco.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 70: met at every corner in both modes, +0.031 ns at ss; the tracking revision +0.024 ns. Run 63: +0.129 ns; run 57: -0.153 ns; run 19: -0.937 ns | runs 19, 57, 63 and 70 |
-| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 70: met at every corner in both modes, +0.048 ns; the tracking revision +0.030 ns; scan_en in shift +0.284 ns at ff | runs 63 and 70 |
-| Clock skew | 0.6 ns per domain | run 70, on sign-off's parasitics: core 0.700 / 0.404 / 0.264 ns at ss / tt / ff (earliest `u_resample.blend_style[1]_reg`, latest `u_lines.held_outer[4]_reg` at ss), AXI 0.651 / 0.318 / 0.187 ns, pixel 0.055 ns at ss: not met at ss. Run 68 (no scan enable tree): 0.582 and 0.275 ns; run 63: 0.583 ns; run 19: 1.028 ns | `make check-skew`, runs 19, 63, 68 and 70 |
-| Clock slew | 150 ps | run 70: 126.66 ps at tt: met. Run 63: 131.63 ps; run 57: 265.93 ps on 54 pins | sign-off `clocks`, runs 57, 63 and 70 |
-| Slew and load | 0.5 ns (SDC), Liberty load limits | run 70: 10 pins over 0.5 ns at ss, none at tt (worst 0.575 ns at `u_resample.cell_876/B`), no load pin over: slew not met. Run 63: 56 pins and 1 load pin; run 57: 114 pins | sign-off `electrical`, runs 57, 63 and 70 |
-| Routing | met1 to met4, no overflow, clean | run 70: global routes with no overflow, detailed routing with no violation in both ECO rounds; sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 1 net over the antenna ratio (2 in run 63, 10 in run 57) | runs 57, 63 and 70 |
-| Power | (workload) | 126.92 mW on the workload at tt (run 70; 124.80 mW in run 63); the tracking revision 126.89 mW | sign-off `power`, runs 63 and 70 |
-| Static IR drop | 3% per rail | passes in run 70, fed at every met5 pin shape; 0.040% on VPWR and 0.028% on VGND in run 66 | sign-off `ir`, runs 66 and 70 |
+| Core clock | 12.121 ns at ss_100C_1v60, 5% OCV, 3% uncertainty | sign-off, run 72: met at every corner in both modes, +0.124 ns at ss. Run 70: +0.031 ns (the tracking revision +0.024 ns); Run 63: +0.129 ns; run 57: -0.153 ns; run 19: -0.937 ns | runs 19, 57, 63, 70 and 72 |
+| Hold | ss_100C_1v60 and ff_n40C_1v95 | sign-off, run 72: met at every corner in both modes, +0.051 ns (run 70's tracking revision +0.030 ns); scan_en in shift +0.284 ns at ff in run 70 | runs 63, 70 and 72 |
+| Clock skew | 0.6 ns per domain | run 72, on sign-off's parasitics: core 0.446 / 0.310 / 0.199 ns at ss / tt / ff (earliest `u_keyer.edge_chroma_alpha[5]_reg`, latest `u_lines.held_outer[4]_reg` at ss), AXI 0.373 / 0.179 / 0.095 ns, pixel 0.050 / 0.031 / 0.022 ns: met. Run 70: core 0.700 ns and AXI 0.651 ns at ss (not met); run 68: 0.582 ns; run 19: 1.028 ns | `make check-skew`, runs 19, 68, 70 and 72 |
+| Clock slew | 150 ps | run 72: met at tt (sign-off `clocks`, 22 of 22). Run 71: 252.51 ps on 12 pins behind one ECO pad; run 70: 126.66 ps. Run 63: 131.63 ps; run 57: 265.93 ps on 54 pins | sign-off `clocks`, runs 57, 63, 70, 71 and 72 |
+| Slew and load | 0.5 ns (SDC), Liberty load limits | run 72: 4 pins over 0.5 ns at ss, none at tt (worst 0.546 ns at line buffer 3's clk0), no load pin over: slew not met. Run 70: 10 pins; Run 63: 56 pins and 1 load pin; run 57: 114 pins | sign-off `electrical`, runs 57, 63, 70 and 72 |
+| Routing | met1 to met4, no overflow, clean | run 72: sign-off routing, DRC (kit deck, SRAMs as black boxes, density not checked) and LVS pass; 3 nets over the antenna ratio (1 in run 70, 2 in run 63, 10 in run 57) | runs 57, 63, 70 and 72 |
+| Power | (workload) | 127.97 mW on the workload at tt (run 72; 126.92 mW in run 70, 124.80 mW in run 63) | sign-off `power`, runs 63, 70 and 72 |
+| Static IR drop | 3% per rail | passes in run 72, fed at every met5 pin shape; 0.040% on VPWR and 0.028% on VGND in run 66 | sign-off `ir`, runs 66 and 72 |
 | Throughput | 1,940 core cycles per line at most | 1,935 (sign-off, run 70, both revisions) | bench, `FIGURE line_cycles` |
 | Latency | 16 cycles beyond the two-line delay | 16 advancing cycles for every pixel (run 70, both revisions) | `make check-latency` |
 | Cell count | about 30,500 (estimate, corrected from 34,000) | 30,563 by sign-off's count at DESCRIPTOR_DEPTH 128, with a222oi out of mapping (30,318 at freeze) | synthesis, run 70 |
 | Macros | 6 glyph banks, 4 line buffers | 6 + 4 | synthesis |
-| Utilization | 46% at the floorplan | 46.04% at the floorplan, 51.64% placed on run 70's final layout | `make check-floorplan`, run 70 |
+| Utilization | 46% at the floorplan | 46.04% at the floorplan, 51.68% placed on run 72's final layout | `make check-floorplan`, run 72 |
 | Outline | about 4:1, pins on short edges | die 5,045.74 x 1,281.64 um (3.9:1), pins west and east only | floorplan |
 | Coverage | 90% of lines and branches | passes in both revisions (sign-off, run 70); 99.59% of lines and 96.79% of branches in run 66 | sign-off `coverage`, runs 66 and 70 |
 | Mutants | 26 of 30 all, 14 of 20 control | passes in both revisions (sign-off, run 70); 30 of 30 and 19 of 20 in run 66 (survivor `u_align.read_first`) | sign-off `mutants`, runs 66 and 70 |
-| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 70's final layout: densest window 77.7% at (233, 723) um, not met (76.9% in run 63); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 63 and 70 |
+| ECO room | walker and fetch region under 60% local density; prefetch slack recorded | run 72's final layout: densest window 76.5% at (233, 671) um, not met (77.7% in run 70, 76.9% in run 63); every region's cells inside their regions; prefetch slack of the next advance +4.11 ns at ss in run 14 | `make check-floorplan`, runs 14, 63, 70 and 72 |
 | Tracking ECO | at most 150 cells added, none moved outside the walker and fetch region, clock tree and pins kept, equivalence with the patched RTL | run 70 on its own base: 130 cells added by sign-off's count (148 by the stage's), none moved, 216 nets routed again; frozen, equiv, rtl and gate-level simulation pass; the base's slew and antenna misses kept, none of its own | sign-off `frozen`, `equiv`, `rtl`, `goals`, run 70 |
 
 ## Open items
 
-- The block is not signed off: in run 70, electrical (10 slew pins at ss)
-  and antenna (1 net) stay open in `signoff/pending`, with the project's
-  skew and floorplan checks. DRC passed with the SRAMs as black boxes and
+- The block is not signed off: in run 72, electrical (4 slew pins at ss)
+  and antenna (3 nets) stay open in `signoff/pending`, with the project's
+  floorplan check. DRC passed with the SRAMs as black boxes and
   without the density rules, which the command did not check.
 - Slew at ss, three attempts: repeaters beside the SRAM pins (run 63: 114
   pins to 56), spread clock pads and gate buffers (trial 66b: clock-net
   pins over 0.5 ns from 15 to 3 on a global route) and a second ECO round
-  (trial 66r: 56 to 19 on the routed database; run 70: 10). What limits it: the ECO
+  (trial 66r: 56 to 19 on the routed database; run 70: 10; run 72: 4). What limits it: the ECO
   round judges the nets that it changes on placement estimates, and design
   repair spaces its long-wire repeaters up to 1,000 um apart
   (`MAX_WIRE_LENGTH_UM`), which the round does not split
   (`runs/burn_down.rst`, sections 3.17 and 3.18).
-- Core and AXI skew at ss (0.700 and 0.651 ns in run 70) came with the
-  scan enable tree: the tree stage read 0.407 ns on its global route, and
-  run 68 without the tree 0.582 ns after routing. No attempt at its cause
-  has been made.
+- Clock skew rests on the ECO rounds' clock balance, which pads early
+  leaves on each round's extraction (312 pads in run 72's first round);
+  the tree stage's own balance on a global route left 0.692 ns (core) on
+  the detailed route's extraction. The second round's lift is the last:
+  sign-off reads the route of its changes without another balance.
+  The tracking ECO does not balance the clock.
 - The shift-mode hold from `scan_en` into the pixel domain is cut with the
   crossings between clk_core and clk_pix; `scan_en` reaches the pixel side
   after the core clock's insertion delay, about 2 ns after the pixel clock
