@@ -20,9 +20,11 @@ of commit fcc3763), whose base revision ends with setup, hold, clock slew,
 the project's clock skew check, port skew, load, DRC, LVS and IR drop
 passing, and with 4 slew pins at ss, 3 antenna nets and the project's
 floorplan check (a density window inside the block) as listed misses
-(the TXC README's status). The base revision's hand-off views below are
-built from run 72's final database; the tracking revision's were last
-built from run 70's. Every figure below names the run that made it.
+(the TXC README's status); its tracking revision, laid out by the ECO on
+that base in the same run, passes the same checks and keeps 2 of the
+antenna nets and the 4 slew pins. The hand-off views below are built
+from run 72's final databases, one for each revision. Every figure below
+names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
 
@@ -318,8 +320,9 @@ AXI4-Lite register map, its shadow copy at field start, and the tracked
 glyph advance. It keeps the base's outline, pins, pin order and clock
 tree (the sign-off command's frozen check), so one floorplan slot serves
 either revision, and its views replace the base's one for one
-(``build/txc/handoff/tracking/``). Run 70's ECO added 130 cells to the
+(``build/txc/handoff/tracking/``). Run 72's ECO added 126 cells to the
 base's final database by the sign-off command's count and moved none. Its
 timing models give the same clock insertion delays as the base's within
-11 ps at every corner, its pin order is the base's, and its worst setup
-path at ss has +0.024 ns against the base's +0.031 ns.
+1 ps at every corner, its pin order and abstract (LEF) are the base's,
+and sign-off reads its worst setup at ss as +0.119 ns against the base's
++0.124 ns and its worst hold at ff as +0.012 ns against +0.051 ns.

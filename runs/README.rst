@@ -362,7 +362,11 @@ the project; its base ended SIGNOFF FAIL on clock slew at tt and the run
 was stopped in the tracking revision's ECO (``burn_down.rst``, sections
 3.22 and 3.23). Run 72 is ``make signoff`` of commit fcc3763 in a clean
 clone beside the project whose build folder took run 71's databases
-through the detailed route (section 3.24).
+through the detailed route (section 3.24); both revisions ended SIGNOFF
+OPEN. Its ``--record`` wrote ``runs/signoff.csv`` in that clone, which was
+lost before the file was copied; the project's ``runs/signoff.csv`` holds
+the same 28 figures, read from the two ``report.json`` files in run 72's
+build folder and written in the command's format.
 
 2 Records
 =========

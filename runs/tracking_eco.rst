@@ -360,3 +360,31 @@ The run was stopped with its session while the tracking revision's checks
 and sign-off ran, so it left no verdict and no figures of that revision.
 Run 63's tracking revision, on an identical base, is in the Burn-down
 Runs, section 3.17.
+
+11 Run 72: the Tracking Revision after the Clock Balance
+========================================================
+
+Run 72's ``make signoff`` (section 3.24 of the Burn-down Runs) went on from
+its base, whose ECO rounds balance the clock leaves, to the tracking ECO of
+the same commit, fcc3763. The edit made 89 cells (u_axi 28, u_control 9,
+u_walker 52), 17 of them flops; 114 cells of the added logic were left
+after the repairs, the repair on the ECO's own extraction added 12 and gave
+9 base cells their own master back, and the stage reported::
+
+   tracking ECO: 138 cells added, 0 cells moved, 208 nets rerouted
+
+Sign-off's frozen check counted 126 cells added (at most 150 in goals), 0
+removed, resized or moved, and 502 nets rerouted, with ports, pins, pin
+order, outline, clock tree and placement unchanged. The sign-off ended
+**SIGNOFF OPEN**, 28 passed, open: antenna (net18577 on met2, 462.32, and
+scan_hop56 on met1, 478.71, both the base's; the base's third net,
+net24163, passes in this revision) and electrical (the
+base's 4 slew pins at ss, the worst the clk0 pin of line buffer 3 at 0.546
+ns). Setup was +0.119 ns at ss (the base +0.124 ns) and power 127.93 mW.
+Hold was +0.012 ns at ff (the base +0.051 ns), on the scan hop from
+``u_walker.next_extra[8]_reg/Q`` to ``u_walker.next_tile[3]_reg/SCD``
+inside the walker, whose capture clock arrives 0.34 ns after the launch
+clock. The project's skew check on sign-off's extraction passed at ss, tt
+and ff (core 0.446, 0.311 and 0.199 ns, AXI 0.372, 0.178 and 0.094 ns).
+The floorplan check failed as the base's; the scan, latency, shift and
+reset checks passed.
