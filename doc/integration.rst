@@ -15,15 +15,15 @@ with ten of the kit's SRAM macros inside. The chip carries two instances, one
 for each program output. Both are placed from the same views, and the
 ports of each instance are connected separately.
 
-The block is not signed off. Its latest layout is run 72 (``make signoff``
-of commit fcc3763), whose base revision ends with setup, hold, clock slew,
+The block is not signed off. Its latest layout is run 73 (``make signoff``
+of commit c7ff171), whose base revision ends with setup, hold, clock slew,
 the project's clock skew check, port skew, load, DRC, LVS and IR drop
-passing, and with 4 slew pins at ss, 3 antenna nets and the project's
+passing, and with 4 slew pins at ss, 2 antenna nets and the project's
 floorplan check (a density window inside the block) as listed misses
 (the TXC README's status); its tracking revision, laid out by the ECO on
-that base in the same run, passes the same checks and keeps 2 of the
+that base in the same run, passes the same checks and keeps the 2
 antenna nets and the 4 slew pins. The hand-off views below are built
-from run 72's final databases, one for each revision. Every figure below
+from run 73's final databases, one for each revision. Every figure below
 names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty views are estimates
 (section 9).
@@ -143,21 +143,21 @@ that alignment. Every path between ``clk_pix`` and the other clocks passes a
 synchronizer inside the block.
 
 The insertion delays from each clock pin to the block's registers are listed
-below, from the timing models of run 72's final database, which count no
+below, from the timing models of run 73's final database, which count no
 driver at the clock pin. The AXI tree's root is delayed so that its
 insertion delay tracks the core tree's. The spread of each tree is within
-the specification's skew of 0.6 ns at every corner in run 72's skew check,
-which times the clock pins as driven by clkbuf_4: core 0.446, 0.310 and
-0.199 ns, AXI 0.373, 0.179 and 0.095 ns at ss, tt and ff on sign-off's
+the specification's skew of 0.6 ns at every corner in run 73's skew check,
+which times the clock pins as driven by clkbuf_4: core 0.446, 0.307 and
+0.198 ns, AXI 0.355, 0.168 and 0.089 ns at ss, tt and ff on sign-off's
 extraction.
 
-.. table:: Clock insertion delay, run 72 (ns, least to greatest)
+.. table:: Clock insertion delay, run 73 (ns, least to greatest)
 
    ========  ==============  ==============  ==============
    Clock     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
    ========  ==============  ==============  ==============
-   clk_core  7.497 to 7.921  4.144 to 4.440  2.718 to 2.907
-   clk_axi   7.523 to 7.878  4.187 to 4.357  2.766 to 2.857
+   clk_core  7.495 to 7.920  4.143 to 4.436  2.717 to 2.905
+   clk_axi   7.523 to 7.862  4.187 to 4.347  2.766 to 2.851
    clk_pix   0.858 to 0.906  0.488 to 0.518  0.333 to 0.354
    ========  ==============  ==============  ==============
 
@@ -216,8 +216,8 @@ period of its own clock from its pin, 50 ns in shift.
 
 The AXI read is registered inside the block (TXC Interface Specification,
 section 8.1), so ``s_axi_araddr`` ends at the read address register beside
-the pins. In run 72 no path misses at any corner: the worst setup slack
-at ss is +0.124 ns, and the worst hold slack over both modes and corners
+the pins. In run 73 no path misses at any corner: the worst setup slack
+at ss is +0.108 ns, and the worst hold slack over both modes and corners
 is +0.051 ns. The timing models of section 2 carry these
 paths.
 
@@ -272,15 +272,15 @@ layers are listed below.
    =====  =========  ==========  =========  ============================================
 
 Since met5 is the kit's top metal, the chip's grid joins the straps on met5.
-The block draws 128.0 mW at tt on the workload of run 72. The second
+The block draws 128.0 mW at tt on the workload of run 73. The second
 instance draws as much from the chip's grid.
 
 8 Sign-off Coverage
 ===================
 
-The checks of run 72 on the layout are listed below with what they left out.
+The checks of run 73 on the layout are listed below with what they left out.
 
-.. table:: Layout checks, run 72
+.. table:: Layout checks, run 73
 
    =============  ======  ==================================================  =============================================
    Check          Result  Covered                                             Left out
@@ -290,7 +290,7 @@ The checks of run 72 on the layout are listed below with what they left out.
                                                                               the density rules, left to the chip after
                                                                               its fill; Magic's rules
    LVS            pass    extraction compared with the database               the SRAMs' insides (abstracts)
-   Antenna        open    the technology LEF's rules                          3 nets over the ratio
+   Antenna        open    the technology LEF's rules                          2 nets over the ratio
    IR drop        pass    0.04% on VPWR and 0.03% on VGND at tt, workload     dynamic drop; current density; the SRAMs'
                           activity plus 4 mW a glyph bank and 2 mW a line     inner grids; the chip's drop to the met5
                           buffer, every met5 strap held at the supply         straps
@@ -320,9 +320,9 @@ AXI4-Lite register map, its shadow copy at field start, and the tracked
 glyph advance. It keeps the base's outline, pins, pin order and clock
 tree (the sign-off command's frozen check), so one floorplan slot serves
 either revision, and its views replace the base's one for one
-(``build/txc/handoff/tracking/``). Run 72's ECO added 126 cells to the
+(``build/txc/handoff/tracking/``). Run 73's ECO added 124 cells to the
 base's final database by the sign-off command's count and moved none. Its
 timing models give the same clock insertion delays as the base's within
-1 ps at every corner, its pin order and abstract (LEF) are the base's,
-and sign-off reads its worst setup at ss as +0.119 ns against the base's
-+0.124 ns and its worst hold at ff as +0.012 ns against +0.051 ns.
+15 ps at every corner, its pin order and abstract (LEF) are the base's,
+and sign-off reads its worst setup at ss as +0.106 ns against the base's
++0.108 ns and its worst hold at ff as +0.014 ns against +0.051 ns.

@@ -115,6 +115,7 @@ runs 2, 3 and 6 and after repair for run 5.
    71t  02e6aa6     ECO rounds of b9b9cbc on run 70's route   ECO round      +0.101    0         0.051                0
    71   02e6aa6     make signoff of 7470736, ECO clock lift   sign-off       +0.111    0         0.051      0         0
    72   02e6aa6     make signoff of fcc3763 on run 71 route   sign-off       +0.124    0         0.051      0         0
+   73   02e6aa6     make signoff of c7ff171, empty folder     sign-off       +0.108    0         0.051      0         0
    ===  ==========  ========================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 1 stopped in its timing report, so its timing was not read. Run 4 ran on
@@ -363,10 +364,10 @@ was stopped in the tracking revision's ECO (``burn_down.rst``, sections
 3.22 and 3.23). Run 72 is ``make signoff`` of commit fcc3763 in a clean
 clone beside the project whose build folder took run 71's databases
 through the detailed route (section 3.24); both revisions ended SIGNOFF
-OPEN. Its ``--record`` wrote ``runs/signoff.csv`` in that clone, which was
-lost before the file was copied; the project's ``runs/signoff.csv`` holds
-the same 28 figures, read from the two ``report.json`` files in run 72's
-build folder and written in the command's format.
+OPEN. Run 73 is ``make signoff`` of commit c7ff171, whose flow is commit
+fcc3763's, in a clean clone beside the project with an empty build
+folder; both revisions ended SIGNOFF OPEN (section 3.25), and
+``runs/signoff.csv`` is its record.
 
 2 Records
 =========

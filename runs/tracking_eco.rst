@@ -388,3 +388,29 @@ clock. The project's skew check on sign-off's extraction passed at ss, tt
 and ff (core 0.446, 0.311 and 0.199 ns, AXI 0.372, 0.178 and 0.094 ns).
 The floorplan check failed as the base's; the scan, latency, shift and
 reset checks passed.
+
+12 Run 73: the Tracking Revision from an Empty Folder
+=====================================================
+
+Run 73's ``make signoff`` (section 3.25 of the Burn-down Runs), of commit
+c7ff171 from an empty build folder, went on from its base to the tracking
+ECO. The edit made the same 89 cells as run 72's; 114 cells of the added
+logic were left after the repairs, the repair on the ECO's own extraction
+added 10 and gave 8 base cells their own master back, and the stage
+reported::
+
+   tracking ECO: 136 cells added, 0 cells moved, 205 nets rerouted
+
+Sign-off's frozen check counted 124 cells added (at most 150 in goals), 0
+removed, resized or moved, and 557 nets rerouted, with ports, pins, pin
+order, outline, clock tree and placement unchanged. The sign-off ended
+**SIGNOFF OPEN**, 28 passed, open: antenna (the base's 2 nets, net22789
+and scan_hop56, none of the ECO's own) and electrical (the base's 4 slew
+pins at ss). Setup was +0.106 ns at ss (the base +0.108 ns), power 127.92
+mW, and hold +0.014 ns at ff (the base +0.051 ns), on the same scan hop
+as run 72's, from ``u_walker.next_extra[8]_reg/Q`` to
+``u_walker.next_tile[3]_reg/SCD``, whose capture clock arrives 0.34 ns
+after the launch clock. The project's skew check on sign-off's extraction
+passed at ss, tt and ff (core 0.446, 0.293 and 0.191 ns, AXI 0.358, 0.169
+and 0.089 ns). The floorplan check failed as the base's; the scan,
+latency, shift and reset checks passed.
