@@ -108,7 +108,7 @@ unless the row names another run. The runs are listed in
 ## Open items
 
 - The block is not signed off: in run 73, electrical (4 slew pins at ss)
-  and antenna (3 nets) stay open in `signoff/pending`, with the project's
+  and antenna (2 nets) stay open in `signoff/pending`, with the project's
   floorplan check. DRC passed with the SRAMs as black boxes and
   without the density rules, which the command did not check.
 - Slew at ss, three attempts: repeaters beside the SRAM pins (run 63: 114
@@ -151,6 +151,11 @@ unless the row names another run. The runs are listed in
   advance (TXC Text Compositor Block Specification, section 10).
 - The ECO round's retry on DRT-1231 (commit dbfc065) took run 45's round
   past it: the second try routed to no violation after 20 iterations.
+- The ECO rounds do not repeat exactly at the flow's 8 threads: from the
+  same detailed route and extraction, byte for byte, run 73's first round
+  legalized its repair 4 um of wire length apart from run 72's, and the
+  two runs' final layouts differ (setup +0.108 against +0.124 ns, antenna
+  2 nets against 3). The cause has not been traced.
 - The antenna passes converge slowly: run 46's found 89, 29 and 17 nets
   before its three passes and left 15, since each pass's route breaks the
   rule on other nets.
